@@ -1,0 +1,370 @@
+=====================================
+Brotli verify decoder: interface
+=====================================
+
+1 Function
+==========
+
+``brotli_verifier`` checks the output of one compression engine's encoder.
+For every meta-block that the encoder writes, the job controller passes a
+64-bit descriptor. A free decode lane reads the compressed meta-block and the
+encoder's command log from the job buffer, decodes the meta-block as RFC 7932
+describes it, compares every decoded command and literal with the log, and
+returns one 32-bit verdict. Four lanes work on four meta-blocks at once, so
+verdicts can leave in another order than their descriptors arrived. A tag in
+the descriptor is returned in the verdict to pair them.
+
+A register port on its own clock holds the lane enables, the verdict counters
+and the first mismatch.
+
+2 Ports
+=======
+
+All ports except the register port are synchronous to ``core_clk``. Every
+input is registered at the boundary and every output comes straight from a
+flip-flop. The table below lists the ports.
+
+================== ===== ===== ========== ==========================================
+port               dir   width clock      function
+================== ===== ===== ========== ==========================================
+core_clk           in    1     \-         core clock, 870 MHz (900 MHz in the ECO revision)
+core_rst_n         in    1     async      core reset, active low
+desc_valid         in    1     core_clk   descriptor valid
+desc_ready         out   1     core_clk   descriptor accepted when both are high
+desc_data          in    64    core_clk   descriptor (section 3)
+verdict_valid      out   1     core_clk   verdict valid
+verdict_ready      in    1     core_clk   verdict taken when both are high
+verdict_data       out   32    core_clk   verdict (section 4)
+buf_req_valid      out   1     core_clk   job-buffer request valid
+buf_req_ready      in    1     core_clk   request taken when both are high
+buf_req_data       out   40    core_clk   request (section 5)
+buf_rsp_valid      in    1     core_clk   response valid, no back-pressure
+buf_rsp_tag        in    6     core_clk   tag of the request being answered
+buf_rsp_data       in    256   core_clk   one 32-byte line
+csr_clk            in    1     \-         register-port clock, 200 MHz
+csr_rst_n          in    1     async      register-port reset, active low
+csr_req            in    1     csr_clk    access request (section 7)
+csr_ack            out   1     csr_clk    access acknowledge
+csr_write          in    1     csr_clk    1 for a write
+csr_addr           in    8     csr_clk    byte address, bits 1:0 ignored
+csr_wdata          in    32    csr_clk    write data
+csr_rdata          out   32    csr_clk    read data, valid while csr_ack is high
+scan_en            in    1     \-         scan shift enable, 0 in functional mode
+test_mode          in    1     \-         test mode, 0 in functional mode
+scan_in            in    8     \-         scan chain inputs
+scan_out           out   8     \-         scan chain outputs
+================== ===== ===== ========== ==========================================
+
+The valid/ready ports follow one rule. A sender that raises valid holds valid
+and its data unchanged until the cycle in which ready is also high. A receiver
+may raise or drop ready in any cycle.
+
+3 Descriptor
+============
+
+The descriptor names the meta-block by the two places in the job buffer that
+hold it. Addresses count 32-byte lines. The table below gives the fields.
+
+======= ============ ==============================================================
+bits    field        meaning
+======= ============ ==============================================================
+63:58   tag          returned in the verdict, unique among outstanding meta-blocks
+57      stream_start 1 for the first meta-block of a stream
+56      \-           reserved, must be 0
+55:28   stream_base  line address of the first byte of the compressed stream
+27:0    log_base     line address of the meta-block's start record
+======= ============ ==============================================================
+
+The meta-block itself begins at the bit that the start record gives, counted
+from bit 0 of line ``stream_base``. When ``stream_start`` is 1, that bit is the
+first bit of the stream, the lane decodes the stream header (WBITS) before the
+meta-block header, and the start record must hold the initial state of RFC 7932
+(section 6.1).
+
+``desc_ready`` is high while at least one enabled lane is idle. An accepted
+descriptor goes to the lowest-numbered idle enabled lane. The dispatcher reads
+the lane enables only between meta-blocks, so a lane that is disabled finishes
+its current meta-block and then takes no more.
+
+4 Verdict
+=========
+
+Each accepted descriptor gives exactly one verdict. The table below gives its
+fields.
+
+======= ============= =============================================================
+bits    field         meaning
+======= ============= =============================================================
+31:26   tag           the descriptor's tag
+25:24   lane          lane that decoded the meta-block
+23:22   outcome       0 pass, 1 mismatch, 2 not verifiable, 3 malformed
+21:16   reason        cause within the outcome, 0 for a pass
+15:0    command       for a pass, the number of commands in the meta-block; otherwise
+                      the index of the command in which the fault was found (the
+                      first command is 0); both modulo 65,536
+======= ============= =============================================================
+
+The reason codes are listed below. A lane reports the first fault that it
+finds and stops decoding that meta-block.
+
+======= ====== ======================================================================
+outcome reason cause
+======= ====== ======================================================================
+1       1      insert length differs from the command record
+1       2      copy length differs
+1       3      distance differs
+1       4      literal differs
+1       5      context bytes of the first command record differ from the start record
+1       6      end record differs from the final state (ring, context bytes, output
+               position or window bits)
+1       7      end record's bit position differs from the end of the meta-block
+1       8      start record of a stream's first meta-block is not the initial state,
+               or its window bits differ from the stream header
+1       9      unexpected record type in the log
+2       1      more than eight literal trees
+2       2      more than four insert-and-copy trees
+2       3      more than four distance trees
+2       4      more than four block types in a category
+2       5      long codes exceed the long-code list (section 8.3)
+3       1      invalid prefix code (over-subscribed or incomplete, or a bad
+               code-length code)
+3       2      simple prefix code with a repeated or out-of-range symbol
+3       3      invalid context map (tree index out of range, or a run past its end)
+3       4      reserved bit set, or an invalid WBITS or MNIBBLES field
+3       5      distance beyond the window and the static dictionary
+3       6      command runs past the meta-block length
+3       7      non-zero padding bits
+======= ====== ======================================================================
+
+Verdicts are returned in the order in which the lanes finish. Where two lanes
+finish in the same cycle, the order between them is free.
+
+5 Job-buffer port
+=================
+
+A lane reads the compressed stream and its log in 32-byte lines. A request
+carries a tag and a line address, and the response returns the tag with the
+line. The table below gives the request.
+
+======= ======= ==========================================================
+bits    field   meaning
+======= ======= ==========================================================
+39:34   tag     lane (bits 39:38) and the lane's response slot (bits 37:34)
+33:0    line    line address
+======= ======= ==========================================================
+
+Byte k of a line is on ``buf_rsp_data[8k+7:8k]``. Bits of the compressed stream
+are taken from the least significant bit of each byte first, so stream bit n of
+a line is ``buf_rsp_data[n]``.
+
+A lane requests a line only when the slot for its response is free, so the
+block always takes a response and ``buf_rsp_valid`` has no ready. Responses may
+arrive in any order and in any cycle after their request, up to 200 core_clk
+cycles after it. Requests of the four lanes are merged round-robin, and the
+job buffer may hold ``buf_req_ready`` low for any number of cycles. A response
+whose tag names no outstanding request is discarded.
+
+6 Command log
+=============
+
+The log of one meta-block is a sequence of records in consecutive lines,
+starting at ``log_base``. It begins with a start record, holds one command
+record for each command, each followed by its literals, and ends with an end
+record. The end record of meta-block N is the start record of meta-block N+1
+of the same stream, stored once, so the lane of N checks the state from which
+the lane of N+1 starts.
+
+6.1 Boundary record
+-------------------
+
+A boundary record fills one line. The table below gives its fields.
+
+========= ================ ===========================================================
+bits      field            meaning
+========= ================ ===========================================================
+31:0      bit_position     first bit of the next meta-block header, from bit 0 of the
+                           stream (for a stream's first record: 0, the stream header)
+63:32     output_position  bytes of output before the next meta-block, modulo 2^32
+71:64     p1               last byte of output
+79:72     p2               byte before the last
+84:80     window_bits      WBITS of the stream (10 to 24)
+95:85     \-               0
+127:96    distance_0       last distance
+159:128   distance_1       second-to-last distance
+191:160   distance_2       third-to-last distance
+223:192   distance_3       fourth-to-last distance
+247:224   \-               0
+255:248   type             0x02
+========= ================ ===========================================================
+
+The initial state is bit_position 0, output_position 0, p1 and p2 0, and the
+distances 4, 11, 15 and 16 (last first).
+
+6.2 Command record and literals
+-------------------------------
+
+Command records and literals are packed in 16-byte entries, two to a line
+(entry 0 in bits 127:0). The table below gives a command record.
+
+========= ================ ===========================================================
+bits      field            meaning
+========= ================ ===========================================================
+24:0      insert_length    literals of the command
+31:25     \-               0
+56:32     copy_length      bytes copied, 0 when the meta-block ends after the literals
+63:57     \-               0
+95:64     distance         distance of the copy (backward or dictionary), 0 with no copy
+103:96    p1               byte of output just before the command's first literal
+111:104   p2               byte before p1
+119:112   \-               0
+127:120   type             0x01
+========= ================ ===========================================================
+
+The ``insert_length`` literals follow in the next entries, 16 to an entry,
+literal k of the command in byte k modulo 16 of entry k/16. The last entry is
+padded with zeros, and the next record begins in the entry after it. The end
+record begins on the next line, and a free entry before it holds zeros.
+
+The context bytes p1 and p2 of each command are taken by the log writer from
+the input data. The lane forms literal contexts from them for the command's
+first literal and from its own literals after that. It compares the first
+command's p1 and p2 with the start record. It cannot check the context bytes
+that follow a copy, because it keeps no output history.
+
+An uncompressed meta-block is logged as one command record with its length
+as insert_length, no copy and its bytes as literals. A metadata meta-block and
+an empty last meta-block have no command records.
+
+7 Register port
+===============
+
+7.1 Access
+----------
+
+An access is a four-phase handshake on ``csr_clk``. The host raises
+``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` and holds all
+four until it samples ``csr_ack`` high. The block raises ``csr_ack`` when the
+access is done, at least two cycles after it samples ``csr_req``. For a read,
+``csr_rdata`` is valid while ``csr_ack`` is high. The host then drops
+``csr_req``, and the block drops ``csr_ack`` in the next cycle. The host raises
+``csr_req`` for the next access only after it samples ``csr_ack`` low.
+
+7.2 Registers
+-------------
+
+Every register is 32 bits wide. Addresses that the table below does not list
+read as 0 and ignore writes. Every access is acknowledged.
+
+======= ========================= ====== ====== =====================================
+address register                  access reset  function
+======= ========================= ====== ====== =====================================
+0x00    ID                        R      0x42560001 block identifier
+0x04    CONTROL                   RW     0xF    bits 3:0 lane enables
+0x08    STATUS                    R      0      bits 3:0 lane busy, bit 8 first
+                                                mismatch valid
+0x10    MISMATCH_VERDICT          R/W    0      verdict word of the first verdict that
+                                                is not a pass; a write clears it and
+                                                the valid bit
+0x14    MISMATCH_POSITION         R      0      output position (bytes from the stream
+                                                start) at which that lane stopped
+0x20    LANE0_PASS_COUNT          R/W    0      passes of lane 0, bits 15:0
+0x24    LANE0_MISMATCH_COUNT      R/W    0      mismatches of lane 0, bits 15:0
+0x28    LANE0_REJECT_COUNT        R/W    0      not-verifiable and malformed verdicts
+                                                of lane 0, bits 15:0
+0x30    LANE1_PASS_COUNT ...      R/W    0      as lane 0, at 0x30, 0x34, 0x38
+0x40    LANE2_PASS_COUNT ...      R/W    0      as lane 0, at 0x40, 0x44, 0x48
+0x50    LANE3_PASS_COUNT ...      R/W    0      as lane 0, at 0x50, 0x54, 0x58
+======= ========================= ====== ====== =====================================
+
+Counters stop at 0xFFFF. A write to a counter clears it, whatever the data.
+Each verdict is counted once, in the counter of its lane and outcome, after it
+leaves on ``verdict_data`` or shortly before.
+
+7.3 Where accesses and events meet
+----------------------------------
+
+- A counter write in the same ``csr_clk`` cycle as an increment of that
+  counter leaves the counter at 1: the increment is kept.
+- A write to MISMATCH_VERDICT in the same cycle as a new mismatch leaves the
+  new mismatch recorded and valid.
+- A change of the lane enables applies to every descriptor accepted more than
+  16 ``core_clk`` cycles after ``csr_ack`` of the write. For a descriptor
+  accepted earlier, either setting may apply.
+- Lane busy in STATUS lags the lanes by up to four ``csr_clk`` cycles.
+
+8 Supported streams
+===================
+
+8.1 Decoded
+-----------
+
+The lane decodes the stream header and every kind of meta-block of RFC 7932:
+compressed, uncompressed, metadata and the empty last one. Within a compressed
+meta-block it decodes simple and complex prefix codes, block-type and
+block-count codes for the three categories, NPOSTFIX and NDIRECT, the literal
+context modes, both context maps with their run-length codes and the inverse
+move-to-front transform, and every insert-and-copy, literal and distance code,
+with the last-distance ring and references to the static dictionary. A
+dictionary reference is checked for its length (4 to 24), word index and
+transform (below 121), and then compared by its distance and length alone.
+
+8.2 Limits
+----------
+
+A meta-block gets the not-verifiable verdict if it has more than eight literal
+trees, more than four insert-and-copy or distance trees, or more than four
+block types in any category.
+
+8.3 Long-code list
+------------------
+
+Codes longer than 8 bits are kept in one list of 10-bit symbols per lane
+(1,272 entries less the per-length values). A meta-block whose trees need more
+gets outcome 2, reason 5. Every meta-block whose insert-and-copy trees hold up
+to 128 8-bit and 512 10-bit codes each, and whose other trees hold no codes
+longer than 8 bits, fits.
+
+9 Resets
+========
+
+9.1 Core reset
+--------------
+
+``core_rst_n`` is asserted asynchronously and released synchronously to
+``core_clk`` inside the block. It must stay low for at least 256 ``core_clk``
+cycles, with both clocks running. That length covers the reset pipeline, the
+job buffer's longest response latency and one return of the event handshake.
+
+While the core is in reset, ``desc_ready``, ``verdict_valid`` and
+``buf_req_valid`` are low and responses are discarded. Meta-blocks in flight
+are lost, with no verdict. The register port keeps working. Its registers,
+counters and lane enables keep their values. A verdict event that was crossing
+into the register port when the reset began is either counted once, with its
+true contents, or not at all.
+
+9.2 Register-port reset
+-----------------------
+
+``csr_rst_n`` is asserted asynchronously and released synchronously to
+``csr_clk``. It must stay low for at least 8 ``csr_clk`` cycles. While it is
+low, ``csr_ack`` is low and no access is taken. Every register returns to its
+reset value, so the lanes are enabled. The core keeps decoding. Verdicts
+still leave on ``verdict_data``. A verdict event that was crossing when the
+reset began is either counted once after the reset or not at all.
+
+9.3 Both resets
+---------------
+
+Both resets may be asserted and released in any order. The first access and
+the first descriptor may be presented in the first cycle after the reset of
+their own domain is released. They are taken once the block's internal reset
+has ended, within four cycles of their clock.
+
+10 Test
+=======
+
+``scan_en`` and ``test_mode`` are 0 in functional mode. In shift mode both are
+1 and both clocks run at 100 MHz. There are eight scan chains, from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold ``core_clk`` flip-flops
+and chain 7 holds ``csr_clk`` flip-flops. Each chain inverts the data that it
+shifts.
