@@ -89,8 +89,8 @@ its current meta-block and then takes no more.
 4 Verdict
 =========
 
-Each accepted descriptor gives exactly one verdict. The table below gives its
-fields.
+Each accepted descriptor gives exactly one verdict, unless a core reset ends
+its meta-block first (section 9.1). The table below gives its fields.
 
 ======= ============= =============================================================
 bits    field         meaning
@@ -253,28 +253,30 @@ access is done, at least two cycles after it samples ``csr_req``. For a read,
 -------------
 
 Every register is 32 bits wide. Addresses that the table below does not list
-read as 0 and ignore writes. Every access is acknowledged.
+read as 0 and ignore writes. Every access is acknowledged. In the access
+column, R is read only, RW is read and write, and RC is read, with a write of
+any data clearing the register.
 
-======= ========================= ====== ====== =====================================
-address register                  access reset  function
-======= ========================= ====== ====== =====================================
+======= ========================= ====== ========== =====================================
+address register                  access reset      function
+======= ========================= ====== ========== =====================================
 0x00    ID                        R      0x42560001 block identifier
-0x04    CONTROL                   RW     0xF    bits 3:0 lane enables
-0x08    STATUS                    R      0      bits 3:0 lane busy, bit 8 first
-                                                mismatch valid
-0x10    MISMATCH_VERDICT          R/W    0      verdict word of the first verdict that
-                                                is not a pass; a write clears it and
-                                                the valid bit
-0x14    MISMATCH_POSITION         R      0      output position (bytes from the stream
-                                                start) at which that lane stopped
-0x20    LANE0_PASS_COUNT          R/W    0      passes of lane 0, bits 15:0
-0x24    LANE0_MISMATCH_COUNT      R/W    0      mismatches of lane 0, bits 15:0
-0x28    LANE0_REJECT_COUNT        R/W    0      not-verifiable and malformed verdicts
-                                                of lane 0, bits 15:0
-0x30    LANE1_PASS_COUNT ...      R/W    0      as lane 0, at 0x30, 0x34, 0x38
-0x40    LANE2_PASS_COUNT ...      R/W    0      as lane 0, at 0x40, 0x44, 0x48
-0x50    LANE3_PASS_COUNT ...      R/W    0      as lane 0, at 0x50, 0x54, 0x58
-======= ========================= ====== ====== =====================================
+0x04    CONTROL                   RW     0xF        bits 3:0 lane enables
+0x08    STATUS                    R      0          bits 3:0 lane busy, bit 8 first
+                                                    mismatch valid
+0x10    MISMATCH_VERDICT          RC     0          verdict word of the first verdict that
+                                                    is not a pass; a write clears it and
+                                                    the valid bit
+0x14    MISMATCH_POSITION         R      0          output position (bytes from the stream
+                                                    start) at which that lane stopped
+0x20    LANE0_PASS_COUNT          RC     0          passes of lane 0, bits 15:0
+0x24    LANE0_MISMATCH_COUNT      RC     0          mismatches of lane 0, bits 15:0
+0x28    LANE0_REJECT_COUNT        RC     0          not-verifiable and malformed verdicts
+                                                    of lane 0, bits 15:0
+0x30    LANE1_PASS_COUNT ...      RC     0          as lane 0, at 0x30, 0x34, 0x38
+0x40    LANE2_PASS_COUNT ...      RC     0          as lane 0, at 0x40, 0x44, 0x48
+0x50    LANE3_PASS_COUNT ...      RC     0          as lane 0, at 0x50, 0x54, 0x58
+======= ========================= ====== ========== =====================================
 
 Counters stop at 0xFFFF. A write to a counter clears it, whatever the data.
 Each verdict is counted once, in the counter of its lane and outcome, after it
@@ -320,9 +322,9 @@ block types in any category.
 
 Codes longer than 8 bits are kept in one list of 10-bit symbols per lane
 (1,272 entries less the per-length values). A meta-block whose trees need more
-gets outcome 2, reason 5. Every meta-block whose insert-and-copy trees hold up
-to 128 8-bit and 512 10-bit codes each, and whose other trees hold no codes
-longer than 8 bits, fits.
+gets outcome 2, reason 5. A meta-block fits if at most two of its
+insert-and-copy trees have codes longer than 8 bits, each of them with up to
+128 8-bit and 512 10-bit codes, and no other tree has codes longer than 8 bits.
 
 9 Resets
 ========

@@ -1,0 +1,505 @@
+=========================================
+Brotli verify decoder: specification
+=========================================
+
+.. |interface| replace:: *Brotli verify decoder: interface*
+
+1 Design
+========
+
+``brotli_verifier`` checks one compression engine's encoder. It decodes every
+RFC 7932 meta-block that the encoder writes, compares the decoded commands and
+literals with the encoder's command log, and returns one 32-bit verdict per
+meta-block. The ports, data formats, registers and reset behaviour seen from
+outside are specified in |interface|, which this document does not repeat.
+
+The block holds a dispatcher, a read arbiter, a register port and ``LANES``
+decode lanes. ``LANES`` is 4, which gives the 12 SRAM macros of the block. A
+value of 3 is accepted if the first synthesis is far from the planned size
+(section 11). The block is hardened flat in ASAP7, as one level with one
+database for timing, clock tree, scan and the clock raise.
+
+The block is delivered in two revisions. The base revision runs ``core_clk``
+at 870 MHz. The ECO revision runs it at 900 MHz and is derived from the routed
+base database by timing ECO (section 12).
+
+1.1 Units
+---------
+
+Each unit is one RTL module in its own file. The units are listed below.
+
+===================================== ====== ==========================================================
+module                                clock  function
+===================================== ====== ==========================================================
+``brotli_verifier``                   both   top level, lanes, port registers, reset synchronizers
+``dispatcher``                        core   takes descriptors, picks the lowest-numbered idle enabled
+                                             lane, merges verdicts
+``read_arbiter``                      core   round-robin over lane requests onto the 40-bit request
+                                             port, steers tagged responses
+``register_port``                     csr    request/acknowledge front end
+``register_file``                     csr    lane enables, verdict counters, first mismatch, status
+``event_bridge``                      both   lane enables into the core domain, verdict events out
+``verifier_lane``                     core   one lane with its three SRAMs and clock gates
+``bit_unpacker``                      core   response slots, 64-bit bit window, log records
+``table_builder``                     core   headers, prefix-code descriptions, canonical codes,
+                                             context maps, table fill
+``symbol_decoder``                    core   two-cycle symbol loop, context modes, block switches,
+                                             insert-and-copy and distance codes, last-distance ring
+``log_comparator``                    core   compares decoded commands and literals with the log,
+                                             forms the verdict
+``sram_256x128``, ``sram_256x64``     core   wrappers of ``fakeram_256x128`` and ``fakeram_256x64``
+``clock_gate``                        any    wrapper of ``ICGx4_ASAP7_75t_L``, test enable on
+                                             ``scan_en``
+``sync_cell``, ``reset_sync``         any    two-flop synchronizer, reset synchronizer
+===================================== ====== ==========================================================
+
+2 Lane
+======
+
+2.1 Pipeline
+------------
+
+A lane starts when the dispatcher hands it a descriptor. The ``bit_unpacker``
+fetches the log from ``log_base`` and the compressed stream from the bit
+position of the start record, keeps a 64-bit window of stream bits and passes
+log entries in order. The ``table_builder`` decodes the meta-block header, the
+prefix-code descriptions and the context maps, and fills the tables. The
+``symbol_decoder`` then decodes commands, literals and distances, and the
+``log_comparator`` checks each of them against the log as it is produced. The
+lane stops at the first fault and returns its verdict.
+
+A tree's fill starts only after all its code lengths are decoded, because the
+next tree's code lengths are written into the same rows of ``u_aux_table``.
+
+2.2 Symbol loop
+---------------
+
+One symbol is decoded every two cycles. The loop cannot be pipelined further,
+because the next table address depends on the length of the current code.
+
+* In cycle A the first-level row addressed by the low 8 bits of the window is
+  read, and the entry of the current tree is selected from the eight 16-bit
+  entries of the row.
+* In cycle B the window is shifted by the code length and extra bits, the low
+  8 bits of the shifted window are driven to the next macro's address pins,
+  and the next literal's context is formed and looked up in the literal
+  context map to select the next tree.
+
+A shift of more than 56 bits stalls the loop for one refill cycle. Only an
+insert-and-copy code with long insert and copy extra bits can need it (at
+most 15 + 24 + 24 = 63 bits). A code longer than 8 bits takes two more cycles
+(section 2.3). The literal context map (256 x 3 bits), the distance context
+map (16 x 2 bits), the block-type and block-count codes and the code-length
+code are held in registers.
+
+2.3 Memory map
+--------------
+
+Each lane holds three macros, mapped as shown below. No macro has a write
+mask, so every first-level fill is a read-modify-write of each row.
+
+================= =================== =====================================================
+instance          macro               contents
+================= =================== =====================================================
+``u_lit_table``   ``fakeram_256x128`` first-level entries of literal trees 0 to 7, one
+                                      16-bit entry per tree, row = 8-bit peek
+``u_cmd_table``   ``fakeram_256x128`` first-level entries of insert-and-copy trees 0 to 3
+                                      and distance trees 0 to 3, row = 8-bit peek
+``u_aux_table``   ``fakeram_256x64``  44 rows of code lengths of the tree being built
+                                      (16 lengths of 4 bits a row, 704 symbols), and 212
+                                      rows of the long-code list (six 10-bit symbols a
+                                      row, 1,272 symbols)
+================= =================== =====================================================
+
+A first-level entry holds a 10-bit symbol and its code length. For a peek that
+is the prefix of longer codes, it holds the tree's offset into the long-code
+list instead. A long code is decoded canonically from the tree's first code and
+list offset for each length from 9 to 15. Where these per-length values are
+kept in the macro, they take list space. The exact accounting of the list is
+given in |interface|, section 8.3.
+
+Read data of a macro is valid only in the cycle after the access, and a read of
+the row being written returns the old data.
+
+2.4 Context and state from the log
+----------------------------------
+
+A literal's context is formed from the last two bytes of output. After a copy
+or a dictionary reference those bytes are not in the lane, which keeps no
+output history. Each command record therefore carries the two bytes that
+precede the command's first literal. The state that RFC 7932 carries from one
+meta-block to the next (distance ring, last two bytes, output position, window
+size and bit position) is held in boundary records. The end record of
+meta-block N is the start record of meta-block N+1, so consecutive meta-blocks
+of one stream can decode in different lanes at once. The formats are given in
+|interface|, section 6.
+
+3 Throughput
+============
+
+Each lane must sustain 0.375 symbols per cycle on 64 KiB meta-blocks, table
+rebuilds included, and four lanes must sustain 1.5. The budget below is for a
+workload meta-block of 64 KiB of output with eight literal trees, four
+insert-and-copy trees, four distance trees and four block types per category.
+At about 40% of output bytes as literals it holds about 26,200 literals and
+4,400 commands, or about 35,000 symbols (estimate).
+
+============================================================== ========== ============
+phase                                                          cycles     basis
+============================================================== ========== ============
+start record, headers, context modes, context maps             1,000      estimate
+code lengths of 16 trees                                       4,800      estimate
+fill of 16 trees, 256 rows read and written each               8,192      derived
+35,000 symbols at 2 cycles                                     70,000     derived
+long codes, block switches, refill stalls                      3,500      estimate
+total                                                          87,500
+============================================================== ========== ============
+
+The budget gives 0.40 symbols per cycle per lane and 1.6 for four lanes. At
+0.375 the meta-block may take 93,300 cycles, so about 5,800 cycles (6.7%) are
+left for arbiter contention and job-buffer latency.
+
+A workload meta-block needs about 4,400 log lines and 500 stream lines
+(estimate). Four lanes then ask for about 0.22 lines per cycle, well within
+the one request per cycle of the request port.
+
+The figure is measured by the testbench's workload run as the lowest lane's
+decoded symbols over its cycles from the first descriptor to its last verdict,
+and printed as ``FIGURE lane_symbols_per_cycle``.
+
+4 Clocks
+========
+
+The block has two clocks, asynchronous to each other in every mode. SDC clock
+names equal their ports. The clocks are listed below.
+
+============ ================================== ======== ================== ================
+clock        functional mode                    shift    setup uncertainty  hold uncertainty
+============ ================================== ======== ================== ================
+``core_clk`` 1.149 ns (870 MHz), ECO 1.111 ns   10 ns    30 ps              8 ps
+``csr_clk``  5.0 ns (200 MHz)                   10 ns    100 ps             8 ps
+============ ================================== ======== ================== ================
+
+The register file is in the ``csr_clk`` domain. Lane enables and lane busy
+cross through ``sync_cell``. Each lane's verdict event (verdict word and
+position) crosses to the register file by a four-phase level handshake, with
+the data held stable until it is acknowledged. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period with
+``set_false_path -hold``. The outcome where a register access meets a verdict
+event is given in |interface|, section 7.3.
+
+5 Resets
+========
+
+``core_rst_n`` and ``csr_rst_n`` are active low. Each is asserted
+asynchronously into its own ``reset_sync`` and released synchronously.
+Functional registers use a synchronous reset from that synchronizer,
+distributed through one register stage per lane, because no ASAP7 scan flop
+has an asynchronous reset. Every ``clock_gate`` is forced open while its
+domain is in reset, so that the registers behind it see the reset.
+
+What each reset does at the ports is given in |interface|, section 9.
+
+5.1 Core reset
+--------------
+
+The minimum length of ``core_rst_n`` is 256 ``core_clk`` cycles, with both
+clocks running. It is derived below. The job-buffer bound and the handshake
+return overlap in time, so the sum is conservative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 12 18
+
+   * - item
+     - cycles
+     - basis
+   * - reset entry through the synchronizer, the lane stage, the clock gate
+       and the register clear
+     - 4
+     - estimate
+   * - latency bound of a response to a request taken before the reset
+     - 200
+     - interface
+   * - handshake return, with the request low seen on the csr side (3 csr
+       cycles), the acknowledge dropped (1 csr cycle) and the acknowledge low
+       seen on the core side (3 core cycles), at 4.35 core cycles per csr
+       cycle
+     - 21
+     - derived
+   * - sum
+     - 225
+     -
+   * - minimum length
+     - 256
+     -
+
+The response bound makes every response to a request from before the reset
+arrive while the core is still in reset, where it is discarded. The handshake
+return lets a verdict event in flight complete, or be dropped, before the core
+leaves reset. The event data registers on the core side have no
+reset and hold their value through a core reset, and only the request is
+reset. After a reset the core side raises a new request only once it has seen
+the acknowledge low.
+
+5.2 Register-port reset
+-----------------------
+
+The minimum length of ``csr_rst_n`` is 8 ``csr_clk`` cycles. Entry and the
+synchronous clear of every register, including both stages of each incoming
+synchronizer, take about 3 cycles (estimate). The core side sees the
+acknowledge low within one ``csr_clk`` cycle. The minimum is twice that need.
+
+6 Modes and scan
+================
+
+The block has two modes, each with its own SDC. They are listed below.
+
+========= ============ ============= ============================ =========================
+mode      ``scan_en``  ``test_mode`` clocks                       SDC
+========= ============ ============= ============================ =========================
+func      0            0             section 4                    ``constraints/func.sdc``
+shift     1            1             both at 10 ns                ``constraints/shift.sdc``
+========= ============ ============= ============================ =========================
+
+Every functional flop is a scan flop (``SDFHx1``). Its only output is QN, so
+the chains invert. There are eight chains. Chains 0 to 6 hold ``core_clk``
+flops, balanced within 10% and stitched in placement order. Chain 7 holds
+``csr_clk`` flops. The flops of ``reset_sync`` have an asynchronous clear and
+are not scanned. No chain ends on the first stage of a synchronizer.
+
+Clock gates are placed only through ``clock_gate``, one level per lane (lane
+idle, table builder, comparator, context-map bank), with the test enable on
+``scan_en``.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is sized from the synthesized cell area plus the macro area at 54%
+starting utilization, with an aspect of 1.6:1 and the long side east-west. The
+first estimate is derived below. The outline is recomputed from the first
+synthesis and fixed at RTL freeze.
+
+==================================== ======================================== ==========
+item                                 value                                    basis
+==================================== ======================================== ==========
+standard cells                       50,000 x 0.13 um2 = 6,500 um2            estimate
+``fakeram_256x128``                  16.72 x 84.0 um, 1,404.5 um2             kit
+``fakeram_256x64``                   16.72 x 42.0 um, 702.2 um2               kit
+macros                               8 x 1,404.5 + 4 x 702.2 = 14,045 um2     derived
+core area                            20,545 / 0.54 = 38,050 um2               derived
+core outline                         247 x 154 um                             derived
+die outline, 2.16 um margin          251 x 158 um                             derived
+==================================== ======================================== ==========
+
+The cells take about 27% of the core area outside the macros, which leaves
+room for the response registers, hold buffers and timing repair.
+
+7.2 Placement of units and macros
+---------------------------------
+
+The core is divided west to east into a west strip of 20 um and four lane
+slices of (247 - 20) / 4 = 56.75 um. The west strip holds the dispatcher, the
+verdict merge, the register port and the clock and reset entry.
+
+Each lane slice holds two macro stacks flush with the south core edge and a
+logic channel between them. The west stack is ``u_aux_table`` (42 um) under
+``u_lit_table`` (84 um), 126 um high. The east stack is ``u_cmd_table``
+(84 um). Two stacks of 16.72 um and their 1.08 um halos leave a channel of
+about 21 um. Macro pins are on one vertical edge on M4, so macros are placed
+only as N, FN, S or FS, with the pins facing their own channel. Stacks of
+neighbouring lanes stand back to back.
+
+The band above the stacks is 28 um high over the west stack and 70 um over the
+east stack. It holds the read arbiter at the north centre, the north-edge
+response registers and each lane's ``bit_unpacker`` at the top of its channel.
+The 256-bit response bus is registered at the north edge and again at each
+lane, and runs east-west over the macros on M6, above their M1 to M4
+obstructions.
+
+7.3 Pins
+--------
+
+Pins are placed by script from the table below. West pins are on M4 and M6,
+north and south pins on M5 and M7. ``buf_rsp_data`` is spread evenly along the
+north edge, and the request pins sit at the north centre. The east edge has
+no pins.
+
+========================= ================================================= ======= ===============
+edge                      ports                                             pins    pitch
+========================= ================================================= ======= ===============
+west                      ``desc_*``, ``verdict_*``                         100     1.5 um
+north                     ``buf_req_*``, ``buf_rsp_*``                      305     0.8 um
+southwest corner          ``core_clk``, ``core_rst_n``                      2
+south, west part          ``csr_*``, ``csr_clk``, ``csr_rst_n``             77
+south, east part          ``scan_en``, ``test_mode``, ``scan_in``,          18
+                          ``scan_out``
+========================= ================================================= ======= ===============
+
+8 Power grid
+============
+
+The grid is a mesh from M1 to M9, laid out as shown below. The block's supply
+pins are on M9. Macros are joined from M5 to their M4 supply pins. Vias from M6
+to M7 and from M8 to M9 use the cut pitches that the ASAP7 rules need.
+
+========== ===================================== ======================
+layer      use                                   pitch
+========== ===================================== ======================
+M1, M2     cell rails                            row height, 0.27 um
+M5, M6     straps                                about 5.4 um
+M7         sparse straps, shared with signals    wide
+M8, M9     main mesh, supply pins on M9          coarse
+========== ===================================== ======================
+
+The static drop must be at most 3% per rail, which is 21 mV at the TT supply of
+0.70 V. It is analyzed with 3 mW for each ``fakeram_256x128`` and 2 mW for each
+``fakeram_256x64``, 32 mW for the 12 macros, plus the cell power of the
+workload run. The block is one level, so the whole 3% is its own, from its M9
+pins to the cell rails. The allocation below guides the strap pitches and is
+an estimate until the drop is measured.
+
+============================================ ============
+part of the grid                             share of drop
+============================================ ============
+M8 and M9 mesh                               30%
+M5 to M7 straps and their vias               30%
+M1 and M2 rails and via stacks               40%
+============================================ ============
+
+9 Clock tree
+============
+
+The ``core_clk`` pin is at the southwest corner. A pre-placed trunk runs north
+in the west strip to mid-height, then east at mid-height on M6 and M7 with a
+double-width rule, about 300 um in all (estimate). It has one tap in the west
+strip and one in each lane channel. The trunk is balanced by construction, and
+the tree builder builds only below the taps. The north band is fed from the
+lane taps and the west-strip tap.
+
+Each lane has one level of clock gates under its tap, built from ``ICGx4``
+(39 ps at SS into 10 fF, against 68 ps for ``ICGx1``). Every branch, gated or
+not, is built to one latency, and ungated branches get a matching delay,
+because the port registers in the west strip and the north band must arrive
+within 30 ps of the mean arrival. SRAM clock pins are hung on the register
+tree. ``csr_clk`` has its own small tree in the west strip.
+
+The budget at SS is given below. Skew must be at most 80 ps over every
+register and macro clock pin.
+
+============================================ ==========
+segment                                      SS budget
+============================================ ==========
+``core_clk`` pin to the taps (trunk)         170 ps
+tap to register and macro clock pins         150 ps
+margin                                       30 ps
+insertion delay limit                        350 ps
+============================================ ==========
+
+10 Timing budgets
+=================
+
+10.1 Symbol loop
+----------------
+
+Setup is signed off at SS with 5% OCV, and hold at SS and FF. The worst logic
+paths are the two halves of the symbol loop. Their estimates are given below
+against the period less the 30 ps setup uncertainty.
+
+=========== ==================================================== ========= ========= =========
+half        path                                                 estimate  870 MHz   900 MHz
+=========== ==================================================== ========= ========= =========
+cycle A     macro clock-to-output (240 ps), entry select         500 ps    1,119 ps  1,081 ps
+cycle B     window shift (250 ps), address wire (80 ps), macro   400 ps    1,119 ps  1,081 ps
+            setup (55 ps)
+cycle B     context function (200 ps), 256-entry map mux         750 ps    1,119 ps  1,081 ps
+            (400 ps)
+=========== ==================================================== ========= ========= =========
+
+The 900 MHz revision takes 38 ps from every path and is limited to sizing, Vt
+swaps, buffering and cell moves. The base revision must therefore keep every path's setup slack
+above 5% of the period (57 ps) after placement. Macro inputs need about 50 ps
+of hold at every corner, so room for hold buffers is kept beside each macro's
+pin edge.
+
+10.2 Ports
+----------
+
+Every port is registered at the boundary, and every output comes straight
+from a flop. External delays are a share of the period, counted from the mean
+clock arrival at the registers. The internal budgets are given below.
+
+============================== ============ ============ ============
+ports                          external     870 MHz      900 MHz
+============================== ============ ============ ============
+``desc_*``, ``verdict_*``      40%          689 ps       667 ps
+``buf_req_*``, ``buf_rsp_*``   50%          574 ps       556 ps
+``csr_*``                      50%          2,500 ps     2,500 ps
+============================== ============ ============ ============
+
+10.3 Threshold voltage
+----------------------
+
+LVT is the base flavor. SLVT comes only from timing repair and ECO, and must
+stay at or below 32% of cells in both revisions.
+
+11 Size
+=======
+
+A lane is estimated at 11,000 cells and the top logic at 5,000, so four lanes
+give about 50,000 cells (estimate). The first synthesis counts cells at 3 and
+4 lanes. If 4 lanes are within 25% of 50,000 cells, ``LANES`` stays at 4.
+Otherwise this specification is corrected to the synthesized size, and the
+design is neither padded nor cut.
+
+12 Clock raise
+==============
+
+After netlist freeze the routed 870 MHz database is raised to 900 MHz by
+scripted timing ECO rounds. Sizing, Vt swaps, buffering and cell moves are
+allowed, and at most 3% of instances (about 1,500, estimate) are touched over
+all rounds. Floorplan, macros, pins, scan chains and the clock tree's
+structure are frozen. Clock buffers may be resized. Each round is proved
+equivalent to the frozen netlist. The SLVT, insertion delay, skew and IR drop
+limits still hold. Both databases are delivered.
+
+13 Sign-off
+===========
+
+The block is signed off as one level, ``brotli_verifier``, at the ASAP7 SS,
+TT and FF corners, in modes ``func`` and ``shift``. The two revisions are
+configured as shown below. Both include the locked
+``signoff/brotli_verifier.limits.toml``. The ECO configuration adds a
+``[frozen]`` table, which compares the ECO layout with the routed base
+database.
+
+========== ==================================== ============================
+revision   configuration                        ``core_clk`` period
+========== ==================================== ============================
+base       ``signoff/brotli_verifier.toml``     1.149 ns
+ECO        ``signoff/brotli_verifier_eco.toml`` 1.111 ns
+========== ==================================== ============================
+
+The project's own scripts measure utilization, insertion delay, skew, SLVT
+share, touched-instance share, clock-pin slew and scan chains, and run the
+four-state reset simulation.
+
+14 Limits of the design
+=======================
+
+The design has the following known limits.
+
+* The long-code list holds 1,272 symbols less the per-length values. Some
+  meta-blocks within the tree and block-type limits need more and get the
+  not-verifiable verdict (|interface|, section 8.3). Re-reading a tree's
+  description from the job buffer when it does not fit is open work. No
+  layout of one 256x64 macro holds 16 full trees.
+* Context bytes after a copy or a dictionary reference are taken from the log
+  unchecked. Only the first command's bytes are checked, against the start
+  record. A wrong byte in a later command record is found only where it
+  changes a decoded literal.
+* A dictionary reference is checked for its length, word index and transform,
+  and compared by its distance and length alone.
