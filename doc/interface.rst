@@ -99,13 +99,15 @@ bits    field         meaning
 25:24   lane          lane that decoded the meta-block
 23:22   outcome       0 pass, 1 mismatch, 2 not verifiable, 3 malformed
 21:16   reason        cause within the outcome, 0 for a pass
-15:0    command       for a pass, the number of commands in the meta-block; otherwise
-                      the index of the command in which the fault was found (the
-                      first command is 0); both modulo 65,536
+15:0    command       the number of commands completed before the fault, or in the
+                      whole meta-block for a pass, modulo 65,536
 ======= ============= =============================================================
 
-The reason codes are listed below. A lane reports the first fault that it
-finds and stops decoding that meta-block.
+The reason codes are listed below. A lane reports the first fault in the
+order of the decode and stops decoding that meta-block. A command record is
+examined when its command begins, after the meta-block header and every table.
+Within one decoded value, a fault of the stream comes before its comparison
+with the log. Each limit of section 8.2 is checked when its count is read.
 
 ======= ====== ======================================================================
 outcome reason cause
@@ -131,7 +133,8 @@ outcome reason cause
 3       2      simple prefix code with a repeated or out-of-range symbol
 3       3      invalid context map (tree index out of range, or a run past its end)
 3       4      reserved bit set, or an invalid WBITS or MNIBBLES field
-3       5      distance beyond the window and the static dictionary
+3       5      distance of zero or less, or beyond the window and the static
+               dictionary
 3       6      command runs past the meta-block length
 3       7      non-zero padding bits
 ======= ====== ======================================================================
@@ -198,7 +201,13 @@ bits      field            meaning
 ========= ================ ===========================================================
 
 The initial state is bit_position 0, output_position 0, p1 and p2 0, and the
-distances 4, 11, 15 and 16 (last first).
+distances 4, 11, 15 and 16 (last first). After a meta-block with ISLAST set,
+bit_position is the end of the stream, after the padding to the next byte.
+
+The lane checks the end record in this order: its type, then the state
+(mismatch 6), then bit_position (mismatch 7). It compares p1 and p2 only where
+it knows the last two output bytes, which is when the meta-block has no
+command or its last command ends after its literals.
 
 6.2 Command record and literals
 -------------------------------
@@ -309,6 +318,7 @@ move-to-front transform, and every insert-and-copy, literal and distance code,
 with the last-distance ring and references to the static dictionary. A
 dictionary reference is checked for its length (4 to 24), word index and
 transform (below 121), and then compared by its distance and length alone.
+The output position advances by the length of the transformed word.
 
 8.2 Limits
 ----------
@@ -320,9 +330,11 @@ block types in any category.
 8.3 Long-code list
 ------------------
 
-Codes longer than 8 bits are kept in one list of 10-bit symbols per lane
-(1,272 entries less the per-length values). A meta-block whose trees need more
-gets outcome 2, reason 5. A meta-block fits if at most two of its
+Codes longer than 8 bits are kept in one list of 10-bit entries per lane, 212
+rows of six entries. Every tree with such codes takes ceil((7 + n) / 6) rows,
+starting on a row of its own, for its seven per-length counts (lengths 9 to 15)
+and its n long symbols. A meta-block gets outcome 2, reason 5, as soon as the
+code lengths of one of its trees take the sum past 212 rows. A meta-block fits if at most two of its
 insert-and-copy trees have codes longer than 8 bits, each of them with up to
 128 8-bit and 512 10-bit codes, and no other tree has codes longer than 8 bits.
 

@@ -1,0 +1,189 @@
+# -----------------------------------------------------------------------------
+# test_lane_model.py : lane model against streams of the brotli package
+# -----------------------------------------------------------------------------
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lane_model  # noqa: E402
+import rfc7932  # noqa: E402
+from bit_stream import BitReader, BitWriter  # noqa: E402
+from encoder import (  # noqa: E402
+    write_context_map, write_count_byte, write_length_header, write_prefix_code, write_window_bits,
+)
+from job_buffer import BoundaryRecord, CommandRecord, pack_descriptor  # noqa: E402
+from web_text import web_text  # noqa: E402
+
+import stream_check
+
+
+class OracleLog:
+    """Stands in for the command log when the stream comes from another
+    encoder: context bytes and literals are read from the known output."""
+
+    def __init__(self, lane, start, data):
+        self.lane = lane
+        self.start = start
+        self.data = data
+
+    def boundary(self):
+        return self.start
+
+    def command(self):
+        position = self.start.output_position + self.lane.position
+        return CommandRecord(0, 0, 0, self.data[position - 1] if position >= 1 else 0,
+                             self.data[position - 2] if position >= 2 else 0)
+
+    def literal(self, index):
+        return self.data[self.start.output_position + self.lane.position + index]
+
+    def finish_command(self, insert_length):
+        pass
+
+
+class OracleLane(lane_model.Lane):
+    """The lane model as a plain decoder, without the lane's limits."""
+
+    max_block_types = 256
+    max_literal_trees = 256
+    max_command_trees = 256
+    max_distance_trees = 256
+    long_code_rows = 1 << 20
+
+    def __init__(self, stream, start, data, stream_start):
+        super().__init__(stream, pack_descriptor(0, stream_start, 0, 0))
+        self.log = OracleLog(self, start, data)
+        self.data = data
+        self.copies = 0
+        self.dictionary_words = 0
+
+    def compare_lengths(self, record, insert_length, copy_length):
+        pass
+
+    def compare_distance(self, record, distance, copy_length, dictionary):
+        position = self.start.output_position + self.position
+        if dictionary:
+            self.dictionary_words += 1
+            return
+        self.copies += 1
+        for index in range(copy_length):
+            assert self.data[position + index] == self.data[position + index - distance]
+
+    def end(self):
+        output = self.start.output_position + self.output
+        self.final = BoundaryRecord(
+            bit_position=self.stream_bit(),
+            output_position=output,
+            p1=self.data[output - 1] if output >= 1 else 0,
+            p2=self.data[output - 2] if output >= 2 else 0,
+            window_bits=self.window_bits,
+            distances=tuple(self.ring),
+        )
+
+
+def decode_all(stream, data):
+    """Decodes every meta-block of a stream; returns the lanes."""
+    lanes = []
+    probe = OracleLane(stream, None, data, True)
+    probe.reader = BitReader(stream, 0)
+    start = BoundaryRecord(window_bits=probe.read_window_bits())
+    while True:
+        lane = OracleLane(stream, start, data, not lanes)
+        try:
+            lane.run()
+        except lane_model.Fault as fault:
+            raise AssertionError(f"meta-block {len(lanes)}: {fault}") from None
+        lanes.append(lane)
+        if lane.last:
+            break
+        start = lane.final
+    assert lanes[-1].final.output_position == len(data)
+    assert lanes[-1].final.bit_position == 8 * len(stream)
+    return lanes
+
+
+def test_brotli_streams_decode():
+    data, _ = web_text(3, 150000)
+    for quality in (0, 1, 2, 5, 9, 11):
+        for window in (10, 16, 22):
+            stream = stream_check.compress(data, quality, window)
+            lanes = decode_all(stream, data)
+            assert sum(lane.statistics.symbols for lane in lanes) > 0
+
+
+def single_symbol(symbol, alphabet):
+    return [1 if value == symbol else 0 for value in range(alphabet)]
+
+
+def context_probe(mode, pairs):
+    """Literal context of each (p1, p2) as the brotli package decodes it: an
+    uncompressed meta-block sets p2 and p1, then a one-literal meta-block
+    whose tree for context c holds only the symbol c."""
+    writer = BitWriter()
+    write_window_bits(writer, 16)
+    for p1, p2 in pairs:
+        write_length_header(writer, False, 2, uncompressed=True)
+        writer.align()
+        writer.write_bytes(bytes([p2, p1]))
+        write_length_header(writer, False, 1)
+        for _ in range(3):
+            write_count_byte(writer, 0)
+        writer.write(0, 6)
+        writer.write(mode, 2)
+        write_count_byte(writer, 63)
+        write_context_map(writer, list(range(64)), 64, run_max=0, mtf=False)
+        write_count_byte(writer, 0)
+        for tree in range(64):
+            write_prefix_code(writer, single_symbol(tree, 256))
+        write_prefix_code(writer, single_symbol(rfc7932.join_command(1, 0, True), 704))
+        write_prefix_code(writer, single_symbol(0, 64))
+    writer.write(3, 2)
+    writer.align()
+    output = stream_check.decompress(writer.getvalue())
+    return [output[3 * index + 2] for index in range(len(pairs))]
+
+
+@pytest.mark.parametrize("mode", range(4))
+def test_context_tables_match_brotli(mode):
+    pairs = [(value, 0) for value in range(256)] + [(0, value) for value in range(256)]
+    pairs += [(0xBC, 0xC3), (0x41, 0xE6), (0xFF, 0x80)]
+    expected = [rfc7932.literal_context(mode, p1, p2) for p1, p2 in pairs]
+    assert context_probe(mode, pairs) == expected
+
+
+def test_transform_lengths_match_brotli():
+    """A dictionary reference of every transform, for a short and a long
+    word, must give the output length that the model expects."""
+    writer = BitWriter()
+    write_window_bits(writer, 22)
+    position = 0
+    lengths = []
+    for transform in range(rfc7932.TRANSFORM_COUNT):
+        for word_length in (4, 11, 24):
+            output_length = rfc7932.transformed_length(word_length, transform)
+            if output_length == 0:
+                continue
+            word = (transform << rfc7932.DICTIONARY_INDEX_BITS[word_length]) + 1
+            distance = position + 1 + word
+            code, extra, bits = rfc7932.encode_long_distance(distance, 0, 0)
+            copy_code = rfc7932.length_code(rfc7932.COPY_LENGTH, word_length)
+            write_length_header(writer, False, output_length)
+            for _ in range(3):
+                write_count_byte(writer, 0)
+            writer.write(0, 6)
+            writer.write(0, 2)
+            write_count_byte(writer, 0)
+            write_count_byte(writer, 0)
+            write_prefix_code(writer, single_symbol(0, 256))
+            write_prefix_code(writer, single_symbol(rfc7932.join_command(0, copy_code, False), 704))
+            write_prefix_code(writer, single_symbol(code, 64))
+            writer.write(word_length - rfc7932.COPY_LENGTH[copy_code][0], rfc7932.COPY_LENGTH[copy_code][1])
+            writer.write(extra, bits)
+            position += output_length
+            lengths.append(output_length)
+    writer.write(3, 2)
+    writer.align()
+    assert len(stream_check.decompress(writer.getvalue())) == sum(lengths)
