@@ -364,7 +364,8 @@ true contents, or not at all.
 low, ``csr_ack`` is low and no access is taken. Every register returns to its
 reset value, so the lanes are enabled. The core keeps decoding. Verdicts
 still leave on ``verdict_data``. A verdict event that was crossing when the
-reset began is either counted once after the reset or not at all.
+reset began, or that arises while the reset is asserted, is either counted once
+after the reset or not at all.
 
 9.3 Both resets
 ---------------
