@@ -297,7 +297,10 @@ leaves on ``verdict_data`` or shortly before.
 - A counter write in the same ``csr_clk`` cycle as an increment of that
   counter leaves the counter at 1: the increment is kept.
 - A write to MISMATCH_VERDICT in the same cycle as a new mismatch leaves the
-  new mismatch recorded and valid.
+  new mismatch recorded and valid. A write clears the valid bit and the
+  verdict word but leaves MISMATCH_POSITION until the next mismatch.
+- Where the events of two lanes reach the register port in the same
+  ``csr_clk`` cycle, the lower-numbered lane's mismatch is recorded.
 - A change of the lane enables applies to every descriptor accepted more than
   16 ``core_clk`` cycles after ``csr_ack`` of the write. For a descriptor
   accepted earlier, either setting may apply.
@@ -363,9 +366,9 @@ true contents, or not at all.
 ``csr_clk``. It must stay low for at least 8 ``csr_clk`` cycles. While it is
 low, ``csr_ack`` is low and no access is taken. Every register returns to its
 reset value, so the lanes are enabled. The core keeps decoding. Verdicts
-still leave on ``verdict_data``. A verdict event that was crossing when the
-reset began, or that arises while the reset is asserted, is either counted once
-after the reset or not at all.
+still leave on ``verdict_data``, and those that leave while the reset is
+asserted are not counted. A verdict event that was crossing when the reset
+began is either counted once after the reset or not at all.
 
 9.3 Both resets
 ---------------
@@ -373,7 +376,7 @@ after the reset or not at all.
 Both resets may be asserted and released in any order. The first access and
 the first descriptor may be presented in the first cycle after the reset of
 their own domain is released. They are taken once the block's internal reset
-has ended, within four cycles of their clock.
+has ended, at the latest at the fifth edge of their clock after the release.
 
 10 Test
 =======

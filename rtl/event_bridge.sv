@@ -1,0 +1,134 @@
+// -----------------------------------------------------------------------------
+// event_bridge.sv : one lane's crossings between core and register port
+// -----------------------------------------------------------------------------
+module event_bridge (
+  input  logic        core_clk,
+  input  logic        core_reset,
+  input  logic        csr_clk,
+  input  logic        csr_reset,
+
+  input  logic        enable_csr,
+  output logic        enable_core,
+  input  logic        busy_core,
+  output logic        busy_csr,
+
+  output logic        event_ready,
+  input  logic        event_take,
+  input  logic [31:0] event_verdict,
+  input  logic [31:0] event_position,
+
+  output logic        event_pending,
+  input  logic        event_accept,
+  output logic [29:0] held_verdict,
+  output logic [31:0] held_position
+);
+
+  // ===========================================================================
+  // Lane enable and busy
+  // ===========================================================================
+  logic busy_held;
+
+  // The enable synchronizer has no reset, so it keeps following the register
+  // port through a core reset and is valid in the first cycle after it.
+  sync_cell u_enable_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (enable_csr),
+    .data_out (enable_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      busy_held <= 1'b0;
+    else
+      busy_held <= busy_core;
+  end
+
+  sync_cell u_busy_sync (
+    .clk      (csr_clk),
+    .reset    (csr_reset),
+    .data_in  (busy_held),
+    .data_out (busy_csr)
+  );
+
+  // ===========================================================================
+  // Verdict event, core side
+  // ===========================================================================
+  logic event_request;
+  logic event_ack;
+  logic ack_core;
+
+  // The acknowledge synchronizer has no reset either, so after a core reset
+  // no request is raised until the true acknowledge is seen low. The minimum
+  // core reset gives the register port time to drop it.
+  sync_cell u_ack_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (event_ack),
+    .data_out (ack_core)
+  );
+
+  assign event_ready = ~event_request & ~ack_core;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      event_request <= 1'b0;
+    else if (event_take)
+      event_request <= 1'b1;
+    else if (ack_core)
+      event_request <= 1'b0;
+  end
+
+  // Only the request is reset. The event data keeps its value through a core
+  // reset because the register port may be sampling it while the request is
+  // being cleared. The lane field is not held, since the lane is known.
+  always_ff @(posedge core_clk) begin
+    if (event_take) begin
+      held_verdict  <= {event_verdict[31:26], event_verdict[23:0]};
+      held_position <= event_position;
+    end
+  end
+
+  // ===========================================================================
+  // Verdict event, register-port side
+  // ===========================================================================
+  logic request_csr;
+
+  sync_cell u_request_sync (
+    .clk      (csr_clk),
+    .reset    (1'b0),
+    .data_in  (event_request),
+    .data_out (request_csr)
+  );
+
+  assign event_pending = request_csr & ~event_ack & ~csr_reset;
+
+  // In a register-port reset the acknowledge follows the request, so events
+  // are dropped uncounted and the lanes never wait on a port held in reset.
+  always_ff @(posedge csr_clk) begin
+    if (csr_reset)
+      event_ack <= request_csr;
+    else if (event_accept)
+      event_ack <= 1'b1;
+    else if (!request_csr)
+      event_ack <= 1'b0;
+  end
+
+  // ===========================================================================
+  // Handshake checks
+  // ===========================================================================
+  always @(posedge core_clk) begin
+    if (!core_reset) begin
+      request_held : assert (!$past(event_request & ~ack_core) || event_request);
+      take_ready   : assert (!event_take || event_ready);
+    end
+    data_held : assert (!$past(event_request)
+                        || ($stable(held_verdict) && $stable(held_position)));
+  end
+
+  always @(posedge csr_clk) begin
+    if (!csr_reset)
+      accept_pending : assert (!event_accept || event_pending);
+  end
+
+endmodule

@@ -1,0 +1,174 @@
+// -----------------------------------------------------------------------------
+// register_file.sv : lane enables, verdict counters and first mismatch
+// -----------------------------------------------------------------------------
+module register_file #(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+
+  input  logic                   access_write,
+  input  logic [5:0]             access_index,
+  input  logic [31:0]            access_wdata,
+  output logic [31:0]            read_data,
+
+  output logic [LANES-1:0]       lane_enable,
+  input  logic [LANES-1:0]       lane_busy,
+
+  input  logic [LANES-1:0]       event_pending,
+  output logic [LANES-1:0]       event_accept,
+  input  logic [LANES-1:0][29:0] event_verdict,
+  input  logic [LANES-1:0][31:0] event_position
+);
+
+  // ===========================================================================
+  // Register map (word index = byte address / 4)
+  // ===========================================================================
+  localparam logic [31:0] BLOCK_ID         = 32'h4256_0001;
+  localparam logic [5:0]  ID_INDEX         = 6'd0;
+  localparam logic [5:0]  CONTROL_INDEX    = 6'd1;
+  localparam logic [5:0]  STATUS_INDEX     = 6'd2;
+  localparam logic [5:0]  VERDICT_INDEX    = 6'd4;
+  localparam logic [5:0]  POSITION_INDEX   = 6'd5;
+  localparam int          COUNTER_BASE     = 8;
+  localparam int          COUNTER_STRIDE   = 4;
+
+  // ===========================================================================
+  // Event intake
+  // ===========================================================================
+  logic        intake_valid;
+  logic [1:0]  intake_lane;
+  logic [29:0] intake_verdict;
+  logic [31:0] intake_position;
+  logic [1:0]  pending_lane;
+  logic [29:0] pending_verdict;
+  logic [31:0] pending_position;
+
+  // One event is taken per cycle, lowest lane first. The held data of the
+  // core side is sampled only under the synchronized request of its lane.
+  assign event_accept = event_pending & -event_pending;
+
+  always_comb begin
+    pending_lane     = '0;
+    pending_verdict  = '0;
+    pending_position = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      pending_lane     |= 2'(lane) & {2{event_accept[lane]}};
+      pending_verdict  |= event_verdict[lane] & {30{event_accept[lane]}};
+      pending_position |= event_position[lane] & {32{event_accept[lane]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      intake_valid <= 1'b0;
+    else
+      intake_valid <= |event_pending;
+  end
+
+  always_ff @(posedge clk) begin
+    if (|event_pending) begin
+      intake_lane     <= pending_lane;
+      intake_verdict  <= pending_verdict;
+      intake_position <= pending_position;
+    end
+  end
+
+  // ===========================================================================
+  // Verdict counters
+  // ===========================================================================
+  logic [1:0]  intake_outcome;
+  logic [2:0]  intake_class;
+  logic [15:0] count [LANES][3];
+
+  // Classes are pass, mismatch and reject (not verifiable or malformed).
+  assign intake_outcome = intake_verdict[23:22];
+  assign intake_class   = {intake_outcome[1], intake_outcome == 2'd1, intake_outcome == 2'd0};
+
+  // A clear that meets an increment leaves 1, so no verdict is lost.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar kind = 0; kind < 3; kind++) begin : g_kind
+      logic increment;
+      logic clear;
+
+      assign increment = intake_valid & (intake_lane == 2'(lane)) & intake_class[kind];
+      assign clear     = access_write & (access_index == 6'(COUNTER_BASE + COUNTER_STRIDE * lane + kind));
+
+      always_ff @(posedge clk) begin
+        if (reset)
+          count[lane][kind] <= '0;
+        else if (clear)
+          count[lane][kind] <= {15'd0, increment};
+        else if (increment & ~&count[lane][kind])
+          count[lane][kind] <= count[lane][kind] + 16'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // First mismatch
+  // ===========================================================================
+  logic        mismatch_valid;
+  logic [31:0] mismatch_verdict;
+  logic [31:0] mismatch_position;
+  logic        mismatch_clear;
+  logic        mismatch_record;
+
+  // A new mismatch wins over a clear in the same cycle. The position register
+  // is read-only and keeps its value through a clear.
+  assign mismatch_clear  = access_write & (access_index == VERDICT_INDEX);
+  assign mismatch_record = intake_valid & (intake_outcome != 2'd0) & (~mismatch_valid | mismatch_clear);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mismatch_valid    <= 1'b0;
+      mismatch_verdict  <= '0;
+      mismatch_position <= '0;
+    end else if (mismatch_record) begin
+      mismatch_valid    <= 1'b1;
+      mismatch_verdict  <= {intake_verdict[29:24], intake_lane, intake_verdict[23:0]};
+      mismatch_position <= intake_position;
+    end else if (mismatch_clear) begin
+      mismatch_valid   <= 1'b0;
+      mismatch_verdict <= '0;
+    end
+  end
+
+  // ===========================================================================
+  // Control
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (reset)
+      lane_enable <= '1;
+    else if (access_write & (access_index == CONTROL_INDEX))
+      lane_enable <= access_wdata[LANES-1:0];
+  end
+
+  // ===========================================================================
+  // Read data
+  // ===========================================================================
+  always_comb begin
+    read_data = '0;
+    case (access_index)
+      ID_INDEX:       read_data = BLOCK_ID;
+      CONTROL_INDEX:  read_data[LANES-1:0] = lane_enable;
+      STATUS_INDEX:   read_data = {23'd0, mismatch_valid, 4'd0, 4'(lane_busy)};
+      VERDICT_INDEX:  read_data = mismatch_verdict;
+      POSITION_INDEX: read_data = mismatch_position;
+      default:        read_data = '0;
+    endcase
+    for (int lane = 0; lane < LANES; lane++)
+      for (int kind = 0; kind < 3; kind++)
+        if (access_index == 6'(COUNTER_BASE + COUNTER_STRIDE * lane + kind))
+          read_data = {16'd0, count[lane][kind]};
+  end
+
+  // ===========================================================================
+  // Handshake checks
+  // ===========================================================================
+  always @(posedge clk) begin
+    if (!reset)
+      accept_single : assert ($onehot0(event_accept) && ((event_accept & ~event_pending) == '0));
+  end
+
+endmodule
