@@ -1,0 +1,1627 @@
+// -----------------------------------------------------------------------------
+// symbol_decoder.sv : two-cycle symbol loop of one lane
+// -----------------------------------------------------------------------------
+module symbol_decoder (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // Control
+  input  logic                  start,
+  input  logic                  cancel,
+  input  logic                  mismatch,
+  output logic                  finished,
+
+  // Meta-block from the table builder
+  input  logic [1:0]            kind,
+  input  logic                  is_last,
+  input  logic [24:0]           meta_block_length,
+  input  logic [2:0][2:0]       block_types,
+  input  logic [2:0][24:0]      block_count,
+  input  logic [3:0][1:0]       context_modes,
+  input  logic                  literal_map_used,
+  input  logic                  distance_map_used,
+  input  logic [1:0]            postfix_bits,
+  input  logic [6:0]            direct_codes,
+  input  logic [4:0]            window_bits,
+  input  logic                  builder_fault,
+  input  logic [1:0]            builder_fault_outcome,
+  input  logic [5:0]            builder_fault_reason,
+
+  // Start state
+  input  logic [31:0]           start_output_position,
+  input  logic [7:0]            start_p1,
+  input  logic [7:0]            start_p2,
+  input  logic [3:0][31:0]      start_distance,
+
+  // Bit window
+  input  logic [63:0]           window,
+  input  logic [6:0]            window_count,
+  input  logic [31:0]           bit_position,
+  output logic [6:0]            consume,
+
+  // Tables
+  output logic                  literal_enable,
+  output logic                  command_enable,
+  output logic [7:0]            table_address,
+  input  logic [127:0]          literal_read_data,
+  input  logic [127:0]          command_read_data,
+  output logic                  aux_enable,
+  output logic [7:0]            aux_address,
+  input  logic [63:0]           aux_read_data,
+
+  // Block-switch codes
+  output logic                  code_decode_start,
+  output logic [2:0]            code_decode_slot,
+  output logic [14:0]           code_decode_bits,
+  input  logic                  code_decode_done,
+  input  logic [4:0]            code_decode_symbol,
+  input  logic [3:0]            code_decode_length,
+
+  // Context maps
+  output logic [1:0]            literal_row,
+  output logic [5:0]            literal_context,
+  input  logic [2:0]            literal_tree,
+  output logic [1:0]            distance_row,
+  output logic [1:0]            distance_context,
+  input  logic [1:0]            distance_tree,
+
+  // Command records
+  input  logic                  command_valid,
+  input  logic [7:0]            command_p1,
+  input  logic [7:0]            command_p2,
+
+  // Decoded events
+  output logic                  decoded_lengths_valid,
+  input  logic                  decoded_lengths_ready,
+  output logic [24:0]           decoded_insert_length,
+  output logic [24:0]           decoded_copy_length,
+  output logic                  decoded_overrun,
+  output logic                  decoded_literal_valid,
+  input  logic                  decoded_literal_ready,
+  output logic [7:0]            decoded_literal,
+  output logic                  decoded_distance_valid,
+  input  logic                  decoded_distance_ready,
+  output logic [31:0]           decoded_distance,
+  output logic                  decoded_end_valid,
+  input  logic                  decoded_end_ready,
+  output logic [31:0]           final_output_position,
+  output logic [7:0]            final_p1,
+  output logic [7:0]            final_p2,
+  output logic [4:0]            final_window_bits,
+  output logic [3:0][31:0]      final_distance,
+  output logic [31:0]           final_bit_position,
+  output logic                  final_context_known,
+  output logic                  decoded_fault_valid,
+  input  logic                  decoded_fault_ready,
+  output logic [1:0]            decoded_fault_outcome,
+  output logic [5:0]            decoded_fault_reason
+);
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam logic [1:0] KIND_COMPRESSED   = 2'd0;
+  localparam logic [1:0] KIND_UNCOMPRESSED = 2'd1;
+
+  localparam logic [1:0] SYMBOL_LITERAL  = 2'd0;
+  localparam logic [1:0] SYMBOL_COMMAND  = 2'd1;
+  localparam logic [1:0] SYMBOL_DISTANCE = 2'd2;
+
+  localparam logic [1:0] OUTCOME_MALFORMED = 2'd3;
+  localparam logic [5:0] REASON_DISTANCE   = 6'd5;
+  localparam logic [5:0] REASON_LENGTH     = 6'd6;
+  localparam logic [5:0] REASON_PADDING    = 6'd7;
+
+  typedef enum logic [4:0] {
+    STATE_IDLE,
+    STATE_UNCOMPRESSED_LENGTHS,
+    STATE_UNCOMPRESSED,
+    STATE_ADDRESS,
+    STATE_TABLE,
+    STATE_SHIFT,
+    STATE_REFILL,
+    STATE_LONG_PURE,
+    STATE_LONG_DATA,
+    STATE_MIXED_LOW,
+    STATE_MIXED_HIGH,
+    STATE_MIXED_START,
+    STATE_MIXED_SEARCH,
+    STATE_SWITCH_TYPE,
+    STATE_SWITCH_TYPE_WAIT,
+    STATE_SWITCH_COUNT,
+    STATE_SWITCH_COUNT_WAIT,
+    STATE_END_WAIT,
+    STATE_END_ALIGN,
+    STATE_RECORD,
+    STATE_END,
+    STATE_FAULT,
+    STATE_DONE
+  } decoder_state;
+
+  typedef enum logic [2:0] {
+    DISTANCE_IDLE,
+    DISTANCE_VALUE,
+    DISTANCE_CHECK,
+    DISTANCE_WORD,
+    DISTANCE_OUTPUT
+  } distance_state;
+
+  decoder_state  state;
+  distance_state resolve;
+  logic            lengths_pending;
+  logic            distance_pending;
+  logic         resolve_invalid;
+  logic         resolve_dictionary;
+
+  // ---------------------------------------------------------------------------
+  // Code tables of RFC 7932
+  // ---------------------------------------------------------------------------
+  function automatic logic [4:0] insert_bits(input logic [4:0] code);
+    case (code)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5: return 5'd0;
+      5'd6, 5'd7:   return 5'd1;
+      5'd8, 5'd9:   return 5'd2;
+      5'd10, 5'd11: return 5'd3;
+      5'd12, 5'd13: return 5'd4;
+      5'd14, 5'd15: return 5'd5;
+      5'd16:        return 5'd6;
+      5'd17:        return 5'd7;
+      5'd18:        return 5'd8;
+      5'd19:        return 5'd9;
+      5'd20:        return 5'd10;
+      5'd21:        return 5'd12;
+      5'd22:        return 5'd14;
+      default:      return 5'd24;
+    endcase
+  endfunction
+
+  function automatic logic [24:0] insert_base(input logic [4:0] code);
+    case (code)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6: return {20'd0, code};
+      5'd7:    return 25'd8;
+      5'd8:    return 25'd10;
+      5'd9:    return 25'd14;
+      5'd10:   return 25'd18;
+      5'd11:   return 25'd26;
+      5'd12:   return 25'd34;
+      5'd13:   return 25'd50;
+      5'd14:   return 25'd66;
+      5'd15:   return 25'd98;
+      5'd16:   return 25'd130;
+      5'd17:   return 25'd194;
+      5'd18:   return 25'd322;
+      5'd19:   return 25'd578;
+      5'd20:   return 25'd1090;
+      5'd21:   return 25'd2114;
+      5'd22:   return 25'd6210;
+      default: return 25'd22594;
+    endcase
+  endfunction
+
+  function automatic logic [4:0] copy_bits(input logic [4:0] code);
+    case (code)
+      5'd8, 5'd9:   return 5'd1;
+      5'd10, 5'd11: return 5'd2;
+      5'd12, 5'd13: return 5'd3;
+      5'd14, 5'd15: return 5'd4;
+      5'd16, 5'd17: return 5'd5;
+      5'd18:        return 5'd6;
+      5'd19:        return 5'd7;
+      5'd20:        return 5'd8;
+      5'd21:        return 5'd9;
+      5'd22:        return 5'd10;
+      5'd23:        return 5'd24;
+      default:      return 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic [24:0] copy_base(input logic [4:0] code);
+    case (code)
+      5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8: return {20'd0, code} + 25'd2;
+      5'd9:    return 25'd12;
+      5'd10:   return 25'd14;
+      5'd11:   return 25'd18;
+      5'd12:   return 25'd22;
+      5'd13:   return 25'd30;
+      5'd14:   return 25'd38;
+      5'd15:   return 25'd54;
+      5'd16:   return 25'd70;
+      5'd17:   return 25'd102;
+      5'd18:   return 25'd134;
+      5'd19:   return 25'd198;
+      5'd20:   return 25'd326;
+      5'd21:   return 25'd582;
+      5'd22:   return 25'd1094;
+      default: return 25'd2118;
+    endcase
+  endfunction
+
+  // Insert and copy code bits 4:3 of the command cells 2 to 10
+  function automatic logic [3:0] command_cell(input logic [3:0] group);
+    case (group)
+      4'd2:    return {2'd0, 2'd0};
+      4'd3:    return {2'd0, 2'd1};
+      4'd4:    return {2'd1, 2'd0};
+      4'd5:    return {2'd1, 2'd1};
+      4'd6:    return {2'd0, 2'd2};
+      4'd7:    return {2'd2, 2'd0};
+      4'd8:    return {2'd1, 2'd2};
+      4'd9:    return {2'd2, 2'd1};
+      default: return {2'd2, 2'd2};
+    endcase
+  endfunction
+
+  // Context of a UTF-8 literal from the last byte
+  function automatic logic [5:0] utf8_last(input logic [7:0] value);
+    if (value[7]) begin
+      return {4'd0, value[6], value[0]};
+    end
+    case (value)
+      8'h09, 8'h0A, 8'h0D: return 6'd4;
+      8'h20: return 6'd8;
+      8'h22, 8'h27: return 6'd16;
+      8'h25: return 6'd20;
+      8'h28, 8'h3C, 8'h5B, 8'h7B: return 6'd24;
+      8'h29, 8'h3E, 8'h5D, 8'h7D: return 6'd28;
+      8'h2C, 8'h3A, 8'h3B: return 6'd32;
+      8'h2E: return 6'd36;
+      8'h3D: return 6'd40;
+      8'h41, 8'h45, 8'h49, 8'h4F, 8'h55: return 6'd48;
+      8'h61, 8'h65, 8'h69, 8'h6F, 8'h75: return 6'd56;
+      8'h7F: return 6'd0;
+      default: begin
+        if (value >= 8'h30 && value <= 8'h39) begin
+          return 6'd44;
+        end else if (value >= 8'h41 && value <= 8'h5A) begin
+          return 6'd52;
+        end else if (value >= 8'h61 && value <= 8'h7A) begin
+          return 6'd60;
+        end else if (value >= 8'h21) begin
+          return 6'd12;
+        end
+        return 6'd0;
+      end
+    endcase
+  endfunction
+
+  // Context of a UTF-8 literal from the byte before the last
+  function automatic logic [1:0] utf8_second(input logic [7:0] value);
+    if (value[7]) begin
+      return value[6] ? 2'd2 : 2'd0;
+    end
+    if (value >= 8'h30 && value <= 8'h39) begin
+      return 2'd2;
+    end else if (value >= 8'h41 && value <= 8'h5A) begin
+      return 2'd2;
+    end else if (value >= 8'h61 && value <= 8'h7A) begin
+      return 2'd3;
+    end else if (value >= 8'h21 && value <= 8'h7E) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  function automatic logic [2:0] signed_class(input logic [7:0] value);
+    if (value == 8'd0) begin
+      return 3'd0;
+    end else if (value < 8'd16) begin
+      return 3'd1;
+    end else if (value < 8'd64) begin
+      return 3'd2;
+    end else if (value < 8'd128) begin
+      return 3'd3;
+    end else if (value < 8'd192) begin
+      return 3'd4;
+    end else if (value < 8'd240) begin
+      return 3'd5;
+    end else if (value < 8'd255) begin
+      return 3'd6;
+    end
+    return 3'd7;
+  endfunction
+
+  function automatic logic [5:0] context_of(input logic [1:0] mode, input logic [7:0] last,
+                                            input logic [7:0] second);
+    case (mode)
+      2'd0:    return last[5:0];
+      2'd1:    return last[7:2];
+      2'd2:    return utf8_last(last) | {4'd0, utf8_second(second)};
+      default: return {signed_class(last), signed_class(second)};
+    endcase
+  endfunction
+
+  // Index bits of the dictionary words of each length
+  function automatic logic [3:0] word_index_bits(input logic [4:0] length);
+    case (length)
+      5'd4, 5'd5, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12: return 4'd10;
+      5'd6, 5'd7:          return 4'd11;
+      5'd13, 5'd14:        return 4'd9;
+      5'd15, 5'd18:        return 4'd8;
+      5'd16, 5'd17, 5'd19, 5'd20: return 4'd7;
+      5'd21, 5'd22:        return 4'd6;
+      default:             return 4'd5;
+    endcase
+  endfunction
+
+  // Bytes that a transform adds (prefix and suffix) and omits from the word
+  function automatic logic [7:0] transform_change(input logic [6:0] transform);
+    case (transform)
+      7'd0, 7'd9, 7'd44:  return {4'd0, 4'd0};
+      7'd3, 7'd12:        return {4'd0, 4'd1};
+      7'd11, 7'd27:       return {4'd0, 4'd2};
+      7'd23, 7'd26:       return {4'd0, 4'd3};
+      7'd34, 7'd42:       return {4'd0, 4'd4};
+      7'd39, 7'd63:       return {4'd0, 4'd5};
+      7'd40, 7'd56:       return {4'd0, 4'd6};
+      7'd48, 7'd55:       return {4'd0, 4'd7};
+      7'd59:              return {4'd0, 4'd8};
+      7'd54, 7'd64:       return {4'd0, 4'd9};
+      7'd1, 7'd4, 7'd6, 7'd19, 7'd20, 7'd22, 7'd24, 7'd30, 7'd32, 7'd36, 7'd51, 7'd57, 7'd66,
+      7'd68, 7'd74, 7'd76, 7'd78, 7'd79, 7'd85, 7'd87, 7'd94, 7'd99, 7'd101, 7'd112, 7'd113:
+                          return {4'd1, 4'd0};
+      7'd2, 7'd14, 7'd15, 7'd21, 7'd31, 7'd50, 7'd58, 7'd67, 7'd69, 7'd70, 7'd71, 7'd77, 7'd83,
+      7'd86, 7'd88, 7'd89, 7'd96, 7'd97, 7'd102, 7'd103, 7'd104, 7'd105, 7'd107, 7'd108, 7'd109,
+      7'd114, 7'd115, 7'd116:
+                          return {4'd2, 4'd0};
+      7'd7, 7'd13, 7'd18, 7'd28, 7'd33, 7'd52, 7'd53, 7'd61, 7'd65, 7'd81, 7'd82, 7'd84, 7'd91,
+      7'd98, 7'd110, 7'd111, 7'd117, 7'd118, 7'd119, 7'd120:
+                          return {4'd3, 4'd0};
+      7'd8, 7'd16, 7'd17, 7'd38, 7'd45, 7'd46, 7'd47, 7'd60, 7'd90, 7'd92, 7'd95, 7'd100, 7'd106:
+                          return {4'd4, 4'd0};
+      7'd49:              return {4'd4, 4'd1};
+      7'd5, 7'd10, 7'd25, 7'd41, 7'd72, 7'd80, 7'd93:
+                          return {4'd5, 4'd0};
+      7'd29, 7'd35, 7'd37, 7'd43:
+                          return {4'd6, 4'd0};
+      7'd75:              return {4'd7, 4'd0};
+      7'd62:              return {4'd9, 4'd0};
+      default:            return {4'd13, 4'd0};
+    endcase
+  endfunction
+
+  function automatic logic [24:0] low_mask(input logic [4:0] count);
+    return ~(25'h1FFFFFF << count);
+  endfunction
+
+  // The low length bits of value, in reverse order
+  function automatic logic [6:0] reverse7(input logic [6:0] value, input logic [2:0] length);
+    return {value[0], value[1], value[2], value[3], value[4], value[5], value[6]} >> (3'd7 - length);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Meta-block parameters
+  // ---------------------------------------------------------------------------
+  logic [1:0]       meta_kind;
+  logic             meta_last;
+  logic [24:0]      length_limit;
+  logic [2:0][2:0]  types;
+  logic [3:0][1:0]  modes;
+  logic             literal_maps;
+  logic             distance_maps;
+  logic [1:0]       postfix;
+  logic [6:0]       direct;
+  logic [9:0]       distance_base;
+  logic [4:0]       window_size_bits;
+  logic [24:0]      max_backward;
+
+  // ---------------------------------------------------------------------------
+  // Decoder state
+  // ---------------------------------------------------------------------------
+  logic [1:0]       current_kind;
+  logic [1:0]       next_kind;
+  logic [9:0]       entry_symbol;
+  logic [3:0]       entry_length;
+  logic [6:0]       entry_total;
+  logic [4:0]       entry_insert_code;
+  logic [4:0]       entry_copy_code;
+  logic             entry_implicit;
+  logic [4:0]       entry_first_bits;
+  logic [4:0]       entry_copy_bits;
+
+  logic [2:0]       literal_tree_select;
+  logic [1:0]       distance_tree_select;
+
+  logic [2:0][1:0]  block_type;
+  logic [2:0][1:0]  block_previous;
+  logic [2:0][24:0] block_left;
+  logic [1:0]       switch_category;
+
+  logic [7:0]       last_byte;
+  logic [7:0]       second_byte;
+  logic [24:0]      insert_left;
+  logic [24:0]      copy_length;
+  logic [4:0]       copy_code;
+  logic             command_implicit;
+  logic             command_ends;
+  logic             command_stops;
+  logic             command_seen;
+  logic             lengths_stage;
+  logic [23:0]      first_extra;
+  logic [23:0]      second_extra;
+
+  logic [24:0]      block_position;
+  logic [31:0]      output_position;
+  logic [3:0][31:0] ring;
+
+  // Long codes
+  logic [2:0]       long_column;
+  logic [3:0]       long_length;
+  logic [7:0]       long_row;
+  logic [6:0][9:0]  mixed_counts;
+  logic [15:0]      mixed_first;
+  logic [15:0]      mixed_code;
+  logic [10:0]      mixed_index;
+  logic [3:0]       mixed_length;
+
+  // ---------------------------------------------------------------------------
+  // Derived signals
+  // ---------------------------------------------------------------------------
+  logic [1:0]  literal_row_offset;
+  logic [1:0]  distance_row_offset;
+  logic [31:0] max_distance;
+
+  assign literal_row_offset  = 2'(3'd4 - types[0]);
+  assign distance_row_offset = 2'(3'd4 - types[2]);
+  assign max_distance        = (output_position < {7'd0, max_backward}) ? output_position : {7'd0, max_backward};
+
+  // ---------------------------------------------------------------------------
+  // Table entry and symbol fields
+  // ---------------------------------------------------------------------------
+  logic [15:0]  table_entry;
+  logic [9:0]   source_symbol;
+  logic [3:0]   source_length;
+  logic [4:0]   symbol_insert_code;
+  logic [4:0]   symbol_copy_code;
+  logic         symbol_implicit;
+  logic [4:0]   symbol_first_bits;
+  logic [4:0]   symbol_copy_bits;
+  logic [6:0]   symbol_total;
+  logic [9:0]   distance_relative;
+  logic [9:0]   list_symbol;
+
+  always_comb begin
+    case (current_kind)
+      SYMBOL_LITERAL:  table_entry = literal_read_data[16 * literal_tree_select +: 16];
+      SYMBOL_COMMAND:  table_entry = command_read_data[16 * block_type[1] +: 16];
+      default:         table_entry = command_read_data[16 * (5'd4 + {3'd0, distance_tree_select}) +: 16];
+    endcase
+  end
+
+  assign list_symbol   = aux_read_data[10 * long_column +: 10];
+  assign source_symbol = (state == STATE_LONG_DATA) ? list_symbol : table_entry[9:0];
+  assign source_length = (state == STATE_LONG_DATA) ? long_length : table_entry[13:10];
+
+  always_comb begin
+    logic [3:0] group;
+    logic [3:0] high_codes;
+    group      = 4'(source_symbol >> 6);
+    high_codes = command_cell(group);
+    if (source_symbol < 10'd128) begin
+      symbol_insert_code = {2'd0, source_symbol[5:3]};
+      symbol_copy_code   = {1'b0, source_symbol[6], source_symbol[2:0]};
+      symbol_implicit    = 1'b1;
+    end else begin
+      symbol_insert_code = {high_codes[3:2], source_symbol[5:3]};
+      symbol_copy_code   = {high_codes[1:0], source_symbol[2:0]};
+      symbol_implicit    = 1'b0;
+    end
+    distance_relative = source_symbol - distance_base;
+    symbol_copy_bits  = 5'd0;
+    case (current_kind)
+      SYMBOL_COMMAND: begin
+        symbol_first_bits = insert_bits(symbol_insert_code);
+        symbol_copy_bits  = copy_bits(symbol_copy_code);
+      end
+      SYMBOL_DISTANCE: begin
+        symbol_first_bits = (source_symbol < distance_base)
+                          ? 5'd0 : 5'd1 + 5'(distance_relative >> (postfix + 2'd1));
+      end
+      default: begin
+        symbol_first_bits = 5'd0;
+      end
+    endcase
+    symbol_total = {3'd0, source_length} + {2'd0, symbol_first_bits} + {2'd0, symbol_copy_bits};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle B: shift, extra bits, next address
+  // ---------------------------------------------------------------------------
+  logic [63:0]  shifted;
+  logic [23:0]  extra_one;
+  logic [23:0]  extra_two;
+  logic         shift_room;
+  logic         shift_long;
+  logic         last_literal;
+  logic         distance_ready;
+  logic         literal_room;
+  logic         shift_go;
+  logic         command_hold;
+  logic [1:0]   following_kind;
+  logic         following_switch;
+  logic [24:0]  following_left;
+
+  assign shifted    = window >> entry_total;
+  assign extra_one  = 24'(window >> entry_length) & 24'(low_mask(entry_first_bits));
+  assign extra_two  = 24'(window >> ({2'd0, entry_length} + {1'b0, entry_first_bits})) & 24'(low_mask(entry_copy_bits));
+  assign shift_long = entry_total > 7'd56;
+  assign shift_room = shift_long ? window_count >= entry_total : window_count >= entry_total + 7'd8;
+  assign last_literal = insert_left == 25'd1;
+
+  // The distance unit may still be writing the ring or the positions, but a
+  // new command waits only when its start depends on the result: a reference
+  // into the dictionary can change where the meta-block ends.
+  assign distance_ready = resolve == DISTANCE_IDLE
+                       || (resolve == DISTANCE_CHECK && !resolve_dictionary && !resolve_invalid
+                           && !distance_pending);
+
+  logic [1:0] literal_count;
+
+  assign literal_room = literal_count != 2'd2;
+
+  always_comb begin
+    command_hold = 1'b0;
+    shift_go     = 1'b0;
+    case (current_kind)
+      SYMBOL_LITERAL: begin
+        shift_go = literal_room
+                && !(last_literal && command_implicit && !command_ends && !distance_ready);
+      end
+      SYMBOL_COMMAND: begin
+        command_hold = command_stops;
+        shift_go     = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
+      end
+      default: begin
+        shift_go = resolve == DISTANCE_IDLE && !lengths_stage;
+      end
+    endcase
+    shift_go = shift_go && shift_room && !mismatch;
+  end
+
+  always_comb begin
+    following_kind = SYMBOL_COMMAND;
+    case (current_kind)
+      SYMBOL_LITERAL: begin
+        if (!last_literal) begin
+          following_kind = SYMBOL_LITERAL;
+        end else if (command_implicit) begin
+          following_kind = SYMBOL_COMMAND;
+        end else begin
+          following_kind = SYMBOL_DISTANCE;
+        end
+      end
+      SYMBOL_COMMAND: begin
+        if (entry_insert_code != 5'd0) begin
+          following_kind = SYMBOL_LITERAL;
+        end else if (entry_implicit) begin
+          following_kind = SYMBOL_COMMAND;
+        end else begin
+          following_kind = SYMBOL_DISTANCE;
+        end
+      end
+      default: begin
+        following_kind = SYMBOL_COMMAND;
+      end
+    endcase
+    following_left   = block_left[following_kind];
+    following_switch = following_left == ((following_kind == current_kind) ? 25'd1 : 25'd0);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Context map lookups
+  // ---------------------------------------------------------------------------
+  logic [7:0] context_last;
+  logic [7:0] context_second;
+  logic [1:0] context_mode;
+
+  always_comb begin
+    if (state == STATE_SHIFT && current_kind == SYMBOL_LITERAL) begin
+      context_last   = entry_symbol[7:0];
+      context_second = last_byte;
+    end else if (state == STATE_SHIFT && current_kind == SYMBOL_COMMAND) begin
+      context_last   = command_p1;
+      context_second = command_p2;
+    end else begin
+      context_last   = last_byte;
+      context_second = second_byte;
+    end
+    context_mode = modes[block_type[0]];
+  end
+
+  assign literal_row      = block_type[0] + literal_row_offset;
+  assign literal_context  = context_of(context_mode, context_last, context_second);
+  assign distance_row     = block_type[2] + distance_row_offset;
+  assign distance_context = (state == STATE_SHIFT)
+                          ? ((entry_copy_code > 5'd2) ? 2'd3 : entry_copy_code[1:0])
+                          : ((copy_code > 5'd2) ? 2'd3 : copy_code[1:0]);
+
+  // ---------------------------------------------------------------------------
+  // Long codes
+  // ---------------------------------------------------------------------------
+  logic [6:0]  pure_offset;
+  logic [7:0]  pure_sum;
+  logic [4:0]  pure_rows;
+  logic [2:0]  pure_column;
+  logic [10:0] mixed_sum;
+  logic [6:0]  mixed_rows;
+  logic [2:0]  mixed_column;
+  logic [14:0] reversed_window;
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 15; bit_index++) begin
+      reversed_window[bit_index] = window[14 - bit_index];
+    end
+  end
+
+  // Division by six of small sums by multiplication
+  assign pure_offset  = reverse7(window[14:8], 3'(long_length - 4'd8));
+  assign pure_sum     = {5'd0, long_column} + {1'b0, pure_offset};
+  assign pure_rows    = 5'((16'(pure_sum) * 16'd171) >> 10);
+  assign pure_column  = 3'(pure_sum - 8'(pure_rows) * 8'd6);
+  assign mixed_sum    = mixed_index + 11'(mixed_code - mixed_first) + 11'd7;
+  assign mixed_rows   = 7'((23'(mixed_sum) * 23'd2731) >> 14);
+  assign mixed_column = 3'(mixed_sum - 11'(mixed_rows) * 11'd6);
+
+  logic [15:0] mixed_start;
+
+  always_comb begin
+    logic [15:0] total;
+    total = 16'd0;
+    for (int length = 9; length <= 15; length++) begin
+      total = total + ({6'd0, mixed_counts[length - 9]} << (15 - length));
+    end
+    mixed_start = 16'h8000 - total;
+  end
+
+  logic [15:0] mixed_limit;
+  logic        mixed_hit;
+
+  assign mixed_limit = mixed_first + {6'd0, mixed_counts[mixed_length - 4'd9]};
+  assign mixed_hit   = mixed_code < mixed_limit;
+
+  // ---------------------------------------------------------------------------
+  // Distance unit
+  // ---------------------------------------------------------------------------
+  logic [9:0]   resolve_symbol;
+  logic [23:0]  resolve_extra;
+  logic         resolve_implicit;
+  logic [25:0]  resolve_offset;
+  logic [7:0]   resolve_low;
+  logic [33:0]  resolve_threshold;
+  logic [32:0]  resolve_short;
+  logic [31:0]  resolve_distance;
+  logic [24:0]  resolve_output;
+  logic [31:0]  resolve_reach;
+
+  // A long distance is a dictionary reference when its extra bits exceed
+  // floor((reach - NDIRECT - 1 - low) / 2^NPOSTFIX) - offset. The symbol-free
+  // part is registered every cycle from the output position, which no literal
+  // or copy changes in the two cycles before a distance symbol's cycle B.
+  logic [33:0]  reach_base;
+  logic [2:0]   reach_low;
+
+  always_ff @(posedge clk) begin
+    logic [33:0] reach_direct;
+    reach_direct = {2'b00, max_distance} - {27'd0, direct} - 34'd1;
+    reach_base   <= 34'($signed(reach_direct) >>> postfix) + 34'd4;
+    reach_low    <= 3'(reach_direct) & ~(3'h7 << postfix);
+  end
+
+  // Parameters of a distance symbol, formed in cycle B from the symbol alone
+  logic [9:0]   shift_relative;
+  logic         shift_high;
+  logic [2:0]   shift_low;
+  logic [25:0]  shift_offset;
+  logic [7:0]   shift_low_sum;
+  logic [33:0]  shift_threshold;
+  logic [32:0]  shift_short;
+
+  always_comb begin
+    logic [1:0]  short_slot;
+    logic [2:0]  short_delta;
+    logic        short_negative;
+
+    shift_relative = entry_symbol - distance_base;
+    shift_high     = shift_relative[{2'd0, postfix}];
+    shift_low      = 3'(shift_relative) & ~(3'h7 << postfix);
+    shift_offset   = ((26'd2 + {25'd0, shift_high}) << entry_first_bits) - 26'd4;
+    shift_low_sum  = {5'd0, shift_low} + {1'b0, direct} + 8'd1;
+    shift_threshold = reach_base
+                    - {33'd0, shift_low > reach_low}
+                    - ({8'd0, 26'd2 + {25'd0, shift_high}} << entry_first_bits);
+
+    case (entry_symbol[3:0])
+      4'd0, 4'd1, 4'd2, 4'd3: short_slot = entry_symbol[1:0];
+      4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: short_slot = 2'd0;
+      default: short_slot = 2'd1;
+    endcase
+    case (entry_symbol[3:0])
+      4'd4, 4'd5, 4'd10, 4'd11: short_delta = 3'd1;
+      4'd6, 4'd7, 4'd12, 4'd13: short_delta = 3'd2;
+      4'd8, 4'd9, 4'd14, 4'd15: short_delta = 3'd3;
+      default:                  short_delta = 3'd0;
+    endcase
+    short_negative = entry_symbol[3:0] >= 4'd4 && !entry_symbol[0];
+    shift_short    = short_negative
+                   ? {1'b0, ring[short_slot]} - {30'd0, short_delta}
+                   : {1'b0, ring[short_slot]} + {30'd0, short_delta};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Event outputs
+  // ---------------------------------------------------------------------------
+  logic [1:0][7:0] literal_queue;
+  logic            uncompressed_go;
+  logic            literal_push;
+  logic [7:0]      literal_push_value;
+  logic            literal_pop;
+
+  // Events are offered one at a time in decode order. Each kind keeps its own
+  // payload, and a queue of kinds gives the order.
+  localparam logic [2:0] EVENT_LENGTHS  = 3'd0;
+  localparam logic [2:0] EVENT_LITERAL  = 3'd1;
+  localparam logic [2:0] EVENT_DISTANCE = 3'd2;
+  localparam logic [2:0] EVENT_END      = 3'd3;
+  localparam logic [2:0] EVENT_FAULT    = 3'd4;
+
+  logic [7:0][2:0] event_order;
+  logic [2:0]      event_head;
+  logic [2:0]      event_tail;
+  logic [3:0]      event_count;
+  logic [2:0]      event_first;
+  logic            event_push;
+  logic [2:0]      event_push_kind;
+  logic            event_pop;
+  logic            end_pending;
+  logic            lengths_overrun;
+  logic            distance_overrun;
+  logic            lengths_new;
+  logic            distance_new;
+  logic            end_new;
+  logic            fault_new;
+
+  assign event_first = event_order[event_head];
+
+  assign decoded_lengths_valid  = event_count != 4'd0 && event_first == EVENT_LENGTHS;
+  assign decoded_literal_valid  = event_count != 4'd0 && event_first == EVENT_LITERAL;
+  assign decoded_distance_valid = event_count != 4'd0 && event_first == EVENT_DISTANCE;
+  assign decoded_end_valid      = event_count != 4'd0 && event_first == EVENT_END;
+  assign decoded_fault_valid    = event_count != 4'd0 && event_first == EVENT_FAULT;
+  assign decoded_overrun        = (event_first == EVENT_LENGTHS) ? lengths_overrun : distance_overrun;
+  assign decoded_literal        = literal_queue[0];
+
+  assign literal_pop        = decoded_literal_valid && decoded_literal_ready;
+  assign literal_push       = (state == STATE_SHIFT && shift_go && current_kind == SYMBOL_LITERAL)
+                           || (state == STATE_UNCOMPRESSED && uncompressed_go);
+  assign literal_push_value = (state == STATE_UNCOMPRESSED) ? window[7:0] : entry_symbol[7:0];
+  assign event_pop   = (decoded_lengths_valid && decoded_lengths_ready)
+                    || literal_pop
+                    || (decoded_distance_valid && decoded_distance_ready)
+                    || (decoded_end_valid && decoded_end_ready)
+                    || (decoded_fault_valid && decoded_fault_ready);
+
+  always_comb begin
+    event_push      = 1'b1;
+    event_push_kind = EVENT_LITERAL;
+    if (literal_push) begin
+      event_push_kind = EVENT_LITERAL;
+    end else if (lengths_new) begin
+      event_push_kind = EVENT_LENGTHS;
+    end else if (distance_new) begin
+      event_push_kind = EVENT_DISTANCE;
+    end else if (end_new) begin
+      event_push_kind = EVENT_END;
+    end else if (fault_new) begin
+      event_push_kind = EVENT_FAULT;
+    end else begin
+      event_push = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || cancel) begin
+      event_head  <= 3'd0;
+      event_tail  <= 3'd0;
+      event_count <= 4'd0;
+      event_order <= '0;
+    end else begin
+      if (event_push) begin
+        event_order[event_tail] <= event_push_kind;
+        event_tail              <= event_tail + 3'd1;
+      end
+      if (event_pop) begin
+        event_head <= event_head + 3'd1;
+      end
+      event_count <= event_count + {3'd0, event_push} - {3'd0, event_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || cancel || start) begin
+      literal_count <= 2'd0;
+      literal_queue <= '0;
+    end else begin
+      case ({literal_push, literal_pop})
+        2'b10: begin
+          literal_queue[literal_count[0]] <= literal_push_value;
+          literal_count                   <= literal_count + 2'd1;
+        end
+        2'b01: begin
+          literal_queue[0] <= literal_queue[1];
+          literal_count    <= literal_count - 2'd1;
+        end
+        2'b11: begin
+          if (literal_count == 2'd1) begin
+            literal_queue[0] <= literal_push_value;
+          end else begin
+            literal_queue[0] <= literal_queue[1];
+            literal_queue[1] <= literal_push_value;
+          end
+        end
+        default: begin
+          literal_count <= literal_count;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Window consumption
+  // ---------------------------------------------------------------------------
+  logic [6:0] take;
+  logic [2:0] padding_bits;
+  logic [24:0] switch_extra;
+
+  logic padding_set;
+
+  assign padding_bits = 3'd0 - bit_position[2:0];
+  assign padding_set  = (window[7:0] & ~(8'hFF << padding_bits)) != 8'd0;
+  assign switch_extra = 25'(window >> code_decode_length) & low_mask(switch_count_bits(code_decode_symbol));
+
+  function automatic logic [4:0] switch_count_bits(input logic [4:0] symbol);
+    case (symbol)
+      5'd0, 5'd1, 5'd2, 5'd3:      return 5'd2;
+      5'd4, 5'd5, 5'd6, 5'd7:      return 5'd3;
+      5'd8, 5'd9, 5'd10, 5'd11:    return 5'd4;
+      5'd12, 5'd13, 5'd14, 5'd15:  return 5'd5;
+      5'd16, 5'd17:                return 5'd6;
+      5'd18:                       return 5'd7;
+      5'd19:                       return 5'd8;
+      5'd20:                       return 5'd9;
+      5'd21:                       return 5'd10;
+      5'd22:                       return 5'd11;
+      5'd23:                       return 5'd12;
+      5'd24:                       return 5'd13;
+      default:                     return 5'd24;
+    endcase
+  endfunction
+
+  function automatic logic [24:0] switch_count_base(input logic [4:0] symbol);
+    case (symbol)
+      5'd0:    return 25'd1;
+      5'd1:    return 25'd5;
+      5'd2:    return 25'd9;
+      5'd3:    return 25'd13;
+      5'd4:    return 25'd17;
+      5'd5:    return 25'd25;
+      5'd6:    return 25'd33;
+      5'd7:    return 25'd41;
+      5'd8:    return 25'd49;
+      5'd9:    return 25'd65;
+      5'd10:   return 25'd81;
+      5'd11:   return 25'd97;
+      5'd12:   return 25'd113;
+      5'd13:   return 25'd145;
+      5'd14:   return 25'd177;
+      5'd15:   return 25'd209;
+      5'd16:   return 25'd241;
+      5'd17:   return 25'd305;
+      5'd18:   return 25'd369;
+      5'd19:   return 25'd497;
+      5'd20:   return 25'd753;
+      5'd21:   return 25'd1265;
+      5'd22:   return 25'd2289;
+      5'd23:   return 25'd4337;
+      5'd24:   return 25'd8433;
+      default: return 25'd16625;
+    endcase
+  endfunction
+
+  assign uncompressed_go = window_count >= 7'd8 && literal_room && insert_left != 25'd0 && !mismatch;
+
+  always_comb begin
+    take = 7'd0;
+    case (state)
+      STATE_SHIFT: begin
+        take = shift_go ? entry_total : 7'd0;
+      end
+      STATE_UNCOMPRESSED: begin
+        take = uncompressed_go ? 7'd8 : 7'd0;
+      end
+      STATE_SWITCH_TYPE_WAIT: begin
+        take = code_decode_done ? {3'd0, code_decode_length} : 7'd0;
+      end
+      STATE_SWITCH_COUNT_WAIT: begin
+        take = code_decode_done
+             ? {3'd0, code_decode_length} + {2'd0, switch_count_bits(code_decode_symbol)} : 7'd0;
+      end
+      STATE_END_ALIGN: begin
+        take = (window_count >= 7'd8 && !padding_set) ? {4'd0, padding_bits} : 7'd0;
+      end
+      default: begin
+        take = 7'd0;
+      end
+    endcase
+  end
+
+  assign consume = take;
+
+  // ---------------------------------------------------------------------------
+  // Memory ports
+  // ---------------------------------------------------------------------------
+  logic table_read;
+
+  assign table_read     = (state == STATE_SHIFT && shift_go && !shift_long && !following_switch
+                           && !(current_kind == SYMBOL_COMMAND && !command_valid)
+                           && !(current_kind == SYMBOL_LITERAL && last_literal && command_ends))
+                       || (state == STATE_ADDRESS && window_count >= 7'd16);
+  assign table_address  = (state == STATE_SHIFT) ? shifted[7:0] : window[7:0];
+  assign literal_enable = table_read
+                       && ((state == STATE_SHIFT) ? following_kind == SYMBOL_LITERAL : next_kind == SYMBOL_LITERAL);
+  assign command_enable = table_read
+                       && ((state == STATE_SHIFT) ? following_kind != SYMBOL_LITERAL : next_kind != SYMBOL_LITERAL);
+
+  always_comb begin
+    aux_enable  = 1'b0;
+    aux_address = 8'd0;
+    case (state)
+      STATE_TABLE: begin
+        aux_enable  = table_entry[15] && table_entry[14];
+        aux_address = table_entry[10:3];
+      end
+      STATE_LONG_PURE: begin
+        aux_enable  = window_count >= 7'd15;
+        aux_address = long_row + {3'd0, pure_rows};
+      end
+      STATE_MIXED_LOW: begin
+        aux_enable  = 1'b1;
+        aux_address = long_row + 8'd1;
+      end
+      STATE_MIXED_SEARCH: begin
+        aux_enable  = mixed_hit;
+        aux_address = long_row + {1'b0, mixed_rows};
+      end
+      default: begin
+        aux_enable = 1'b0;
+      end
+    endcase
+  end
+
+  // A command switch waits until the last command is known not to end the
+  // meta-block, because a switch reads stream bits.
+  logic switch_blocked;
+
+  assign switch_blocked    = switch_category == SYMBOL_COMMAND
+                          && (command_stops || !distance_ready || lengths_stage);
+  assign code_decode_start = ((state == STATE_SWITCH_TYPE && !switch_blocked) || state == STATE_SWITCH_COUNT)
+                          && window_count >= 7'd48 && !mismatch;
+  assign code_decode_slot  = (state == STATE_SWITCH_TYPE) ? {1'b0, switch_category}
+                                                          : 3'd3 + {1'b0, switch_category};
+  assign code_decode_bits  = window[14:0];
+
+  // ---------------------------------------------------------------------------
+  // Faults and new events
+  // ---------------------------------------------------------------------------
+  logic        fault_now;
+  logic [5:0]  fault_now_reason;
+  logic        word_length_valid;
+  logic        transform_valid;
+  logic [24:0] transform_output;
+  logic [24:0] lengths_insert;
+  logic [24:0] lengths_remaining;
+
+  always_comb begin
+    logic [31:0] word;
+    logic [31:0] transform;
+    logic [7:0]  change;
+    logic [24:0] kept;
+    word              = resolve_distance - resolve_reach - 32'd1;
+    transform         = word >> word_index_bits(copy_length[4:0]);
+    change            = transform_change(transform[6:0]);
+    kept              = (copy_length > {21'd0, change[3:0]}) ? copy_length - {21'd0, change[3:0]} : 25'd0;
+    transform_valid   = transform < 32'd121;
+    transform_output  = kept + {21'd0, change[7:4]};
+    word_length_valid = copy_length >= 25'd4 && copy_length <= 25'd24;
+    lengths_insert    = insert_base(entry_insert_code) + {1'b0, first_extra};
+    lengths_remaining = length_limit - block_position;
+
+    fault_now        = 1'b1;
+    fault_now_reason = REASON_DISTANCE;
+    if (resolve == DISTANCE_CHECK && (resolve_invalid || (resolve_dictionary && !word_length_valid))) begin
+      fault_now_reason = REASON_DISTANCE;
+    end else if (resolve == DISTANCE_WORD && !transform_valid) begin
+      fault_now_reason = REASON_DISTANCE;
+    end else if (state == STATE_END_ALIGN && window_count >= 7'd8 && padding_set) begin
+      fault_now_reason = REASON_PADDING;
+    end else begin
+      fault_now = 1'b0;
+    end
+  end
+
+  logic distance_output;
+  logic overrun_now;
+
+  assign overrun_now = (lengths_stage && lengths_insert > lengths_remaining)
+                    || (distance_output
+                        && {1'b0, block_position}
+                           + {1'b0, (resolve == DISTANCE_OUTPUT) ? resolve_output : copy_length}
+                           > {1'b0, length_limit});
+
+  assign distance_output = (resolve == DISTANCE_CHECK && !resolve_invalid && !resolve_dictionary
+                            || resolve == DISTANCE_OUTPUT)
+                        && !distance_pending;
+  assign lengths_new     = lengths_stage || state == STATE_UNCOMPRESSED_LENGTHS;
+  assign distance_new    = distance_output;
+  assign end_new         = state == STATE_END && !end_pending;
+  assign fault_new       = (fault_now && state != STATE_FAULT && state != STATE_DONE && state != STATE_IDLE)
+                        || (state == STATE_IDLE && start && builder_fault);
+
+  always_ff @(posedge clk) begin
+    if (reset || cancel) begin
+      state                  <= STATE_IDLE;
+      finished               <= 1'b0;
+      meta_kind              <= KIND_COMPRESSED;
+      meta_last              <= 1'b0;
+      length_limit           <= 25'd0;
+      types                  <= '0;
+      modes                  <= '0;
+      literal_maps           <= 1'b0;
+      distance_maps          <= 1'b0;
+      postfix                <= 2'd0;
+      direct                 <= 7'd0;
+      distance_base          <= 10'd16;
+      window_size_bits       <= 5'd0;
+      max_backward           <= 25'd0;
+      current_kind           <= SYMBOL_COMMAND;
+      next_kind              <= SYMBOL_COMMAND;
+      entry_symbol           <= 10'd0;
+      entry_length           <= 4'd0;
+      entry_total            <= 7'd0;
+      entry_insert_code      <= 5'd0;
+      entry_copy_code        <= 5'd0;
+      entry_implicit         <= 1'b0;
+      entry_first_bits       <= 5'd0;
+      entry_copy_bits        <= 5'd0;
+      literal_tree_select    <= 3'd0;
+      distance_tree_select   <= 2'd0;
+      block_type             <= '0;
+      block_previous         <= {3{2'd1}};
+      block_left             <= '0;
+      switch_category        <= 2'd0;
+      last_byte              <= 8'd0;
+      second_byte            <= 8'd0;
+      insert_left            <= 25'd0;
+      copy_length            <= 25'd0;
+      copy_code              <= 5'd0;
+      command_implicit       <= 1'b0;
+      command_ends           <= 1'b0;
+      command_stops          <= 1'b0;
+      command_seen           <= 1'b0;
+      lengths_stage          <= 1'b0;
+      first_extra            <= 24'd0;
+      second_extra           <= 24'd0;
+      block_position         <= 25'd0;
+      output_position        <= 32'd0;
+      ring                   <= '0;
+      long_column            <= 3'd0;
+      long_length            <= 4'd0;
+      long_row               <= 8'd0;
+      mixed_counts           <= '0;
+      mixed_first            <= 16'd0;
+      mixed_code             <= 16'd0;
+      mixed_index            <= 11'd0;
+      mixed_length           <= 4'd9;
+      resolve                <= DISTANCE_IDLE;
+      resolve_symbol         <= 10'd0;
+      resolve_extra          <= 24'd0;
+      resolve_implicit       <= 1'b0;
+      resolve_offset         <= 26'd0;
+      resolve_low            <= 8'd0;
+      resolve_threshold      <= 34'd0;
+      resolve_short          <= 33'd0;
+      resolve_distance       <= 32'd0;
+      resolve_dictionary     <= 1'b0;
+      resolve_invalid        <= 1'b0;
+      resolve_output         <= 25'd0;
+      resolve_reach          <= 32'd0;
+      lengths_pending        <= 1'b0;
+      lengths_overrun        <= 1'b0;
+      distance_pending       <= 1'b0;
+      distance_overrun       <= 1'b0;
+      end_pending            <= 1'b0;
+      decoded_insert_length  <= 25'd0;
+      decoded_copy_length    <= 25'd0;
+      decoded_distance       <= 32'd0;
+      final_bit_position     <= 32'd0;
+      final_context_known    <= 1'b0;
+      decoded_fault_outcome  <= 2'd0;
+      decoded_fault_reason   <= 6'd0;
+    end else begin
+      if (decoded_lengths_valid && decoded_lengths_ready) begin
+        lengths_pending <= 1'b0;
+      end
+      if (decoded_distance_valid && decoded_distance_ready) begin
+        distance_pending <= 1'b0;
+      end
+      if (decoded_end_valid && decoded_end_ready) begin
+        state <= STATE_DONE;
+      end
+      if (decoded_fault_valid && decoded_fault_ready) begin
+        state <= STATE_DONE;
+      end
+      if ((decoded_lengths_valid && decoded_lengths_ready && lengths_overrun)
+          || (decoded_distance_valid && decoded_distance_ready && distance_overrun)) begin
+        state <= STATE_DONE;
+      end
+
+      // -----------------------------------------------------------------------
+      // Lengths of the command decoded in the last cycle B
+      // -----------------------------------------------------------------------
+      if (lengths_stage) begin
+        logic [24:0] insert_length;
+        logic [24:0] copy_value;
+        logic [24:0] remaining;
+        logic [25:0] after_copy;
+        insert_length = insert_base(entry_insert_code) + {1'b0, first_extra};
+        copy_value    = copy_base(copy_code) + {1'b0, second_extra};
+        remaining     = length_limit - block_position;
+        after_copy    = {1'b0, insert_length} + {1'b0, copy_value};
+        lengths_stage         <= 1'b0;
+        lengths_pending       <= 1'b1;
+        lengths_overrun       <= insert_length > remaining;
+        decoded_insert_length <= insert_length;
+        decoded_copy_length   <= (insert_length == remaining) ? 25'd0 : copy_value;
+        if (insert_length > remaining) begin
+          state <= STATE_FAULT;
+        end else begin
+          insert_left           <= insert_length;
+          copy_length           <= copy_value;
+          command_ends          <= insert_length == remaining;
+          command_stops         <= after_copy >= {1'b0, remaining};
+          if (insert_length == 25'd0 && command_implicit) begin
+            resolve          <= DISTANCE_VALUE;
+            resolve_implicit <= 1'b1;
+          end
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // Distance unit
+      // -----------------------------------------------------------------------
+      case (resolve)
+        DISTANCE_VALUE: begin
+          if (resolve_implicit) begin
+            resolve_distance   <= ring[0];
+            resolve_invalid    <= 1'b0;
+            resolve_dictionary <= ring[0] > max_distance;
+          end else if (resolve_symbol < 10'd16) begin
+            resolve_distance   <= resolve_short[31:0];
+            resolve_invalid    <= resolve_short[32] || resolve_short == 33'd0;
+            resolve_dictionary <= resolve_short[31:0] > max_distance;
+          end else if (resolve_symbol < distance_base) begin
+            resolve_distance   <= {22'd0, resolve_symbol} - 32'd15;
+            resolve_invalid    <= 1'b0;
+            resolve_dictionary <= {22'd0, resolve_symbol} - 32'd15 > max_distance;
+          end else begin
+            resolve_distance   <= ((32'(resolve_offset) + {8'd0, resolve_extra}) << postfix) + {24'd0, resolve_low};
+            resolve_invalid    <= 1'b0;
+            resolve_dictionary <= $signed({10'd0, resolve_extra}) > $signed(resolve_threshold);
+          end
+          resolve_reach <= max_distance;
+          resolve       <= DISTANCE_CHECK;
+        end
+
+        DISTANCE_CHECK: begin
+          if (resolve_invalid || (resolve_dictionary && !word_length_valid)) begin
+            resolve <= DISTANCE_IDLE;
+          end else if (resolve_dictionary) begin
+            resolve <= DISTANCE_WORD;
+          end
+        end
+
+        DISTANCE_WORD: begin
+          if (!transform_valid) begin
+            resolve <= DISTANCE_IDLE;
+          end else begin
+            resolve_output <= transform_output;
+            resolve        <= DISTANCE_OUTPUT;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      // Backward references update the ring and the positions at once. A
+      // copy past the meta-block length travels with its distance event.
+      if (distance_output) begin
+        logic [24:0] output_length;
+        logic [25:0] block_end;
+        output_length = (resolve == DISTANCE_OUTPUT) ? resolve_output : copy_length;
+        block_end     = {1'b0, block_position} + {1'b0, output_length};
+        distance_pending <= 1'b1;
+        distance_overrun <= block_end > {1'b0, length_limit};
+        decoded_distance <= resolve_distance;
+        if (!resolve_dictionary && !(resolve_implicit || resolve_symbol == 10'd0)) begin
+          ring <= {ring[2:0], resolve_distance};
+        end
+        block_position  <= block_end[24:0];
+        output_position <= output_position + {7'd0, output_length};
+        command_stops   <= block_end >= {1'b0, length_limit};
+        resolve         <= DISTANCE_IDLE;
+        if (block_end > {1'b0, length_limit}) begin
+          state <= STATE_FAULT;
+        end
+      end
+
+      // -----------------------------------------------------------------------
+      // Symbol loop
+      // -----------------------------------------------------------------------
+      case (state)
+
+        STATE_IDLE: begin
+          if (start) begin
+            finished         <= 1'b0;
+            meta_kind        <= kind;
+            meta_last        <= is_last;
+            length_limit     <= meta_block_length;
+            types            <= block_types;
+            modes            <= context_modes;
+            literal_maps     <= literal_map_used;
+            distance_maps    <= distance_map_used;
+            postfix          <= postfix_bits;
+            direct           <= direct_codes;
+            distance_base    <= 10'd16 + {3'd0, direct_codes};
+            window_size_bits <= window_bits;
+            max_backward     <= (25'd1 << window_bits) - 25'd16;
+            block_type       <= '0;
+            block_previous   <= {3{2'd1}};
+            block_left       <= block_count;
+            last_byte        <= start_p1;
+            second_byte      <= start_p2;
+            output_position  <= start_output_position;
+            ring             <= start_distance;
+            block_position   <= 25'd0;
+            command_stops    <= 1'b0;
+            command_ends     <= 1'b0;
+            command_seen     <= 1'b0;
+            insert_left      <= 25'd0;
+            resolve          <= DISTANCE_IDLE;
+            if (builder_fault) begin
+              state                 <= STATE_FAULT;
+              decoded_fault_outcome <= builder_fault_outcome;
+              decoded_fault_reason  <= builder_fault_reason;
+            end else if (kind == KIND_COMPRESSED) begin
+              next_kind <= SYMBOL_COMMAND;
+              state     <= STATE_ADDRESS;
+            end else if (kind == KIND_UNCOMPRESSED) begin
+              state <= STATE_UNCOMPRESSED_LENGTHS;
+            end else begin
+              state <= is_last ? STATE_END_ALIGN : STATE_END;
+            end
+          end
+        end
+
+        // ---------------------------------------------------------------------
+        // Uncompressed meta-block
+        // ---------------------------------------------------------------------
+        STATE_UNCOMPRESSED_LENGTHS: begin
+          lengths_pending       <= 1'b1;
+          lengths_overrun       <= 1'b0;
+          decoded_insert_length <= length_limit;
+          decoded_copy_length   <= 25'd0;
+          insert_left           <= length_limit;
+          command_ends          <= 1'b1;
+          state                 <= STATE_UNCOMPRESSED;
+        end
+
+        STATE_UNCOMPRESSED: begin
+          if (uncompressed_go) begin
+            second_byte        <= last_byte;
+            last_byte          <= window[7:0];
+            insert_left        <= insert_left - 25'd1;
+            output_position    <= output_position + 32'd1;
+            block_position     <= block_position + 25'd1;
+          end
+          if (insert_left == 25'd0) begin
+            state <= STATE_END_WAIT;
+          end
+        end
+
+        // ---------------------------------------------------------------------
+        // Compressed meta-block: address, table read (A), shift (B)
+        // ---------------------------------------------------------------------
+        STATE_ADDRESS: begin
+          current_kind <= next_kind;
+          if (window_count >= 7'd16 && !mismatch) begin
+            literal_tree_select  <= literal_maps ? literal_tree : 3'd0;
+            distance_tree_select <= distance_maps ? distance_tree : 2'd0;
+            state                <= STATE_TABLE;
+          end
+        end
+
+        STATE_TABLE: begin
+          if (table_entry[15]) begin
+            long_length <= 4'd8 + {1'b0, table_entry[13:11]};
+            long_row    <= table_entry[10:3];
+            long_column <= table_entry[2:0];
+            state       <= table_entry[14] ? STATE_MIXED_LOW : STATE_LONG_PURE;
+          end else begin
+            entry_symbol      <= source_symbol;
+            entry_length      <= source_length;
+            entry_total       <= symbol_total;
+            entry_insert_code <= symbol_insert_code;
+            entry_copy_code   <= symbol_copy_code;
+            entry_implicit    <= symbol_implicit;
+            entry_first_bits  <= symbol_first_bits;
+            entry_copy_bits   <= symbol_copy_bits;
+            state             <= STATE_SHIFT;
+          end
+        end
+
+        STATE_LONG_PURE: begin
+          if (window_count >= 7'd15) begin
+            long_column <= pure_column;
+            state       <= STATE_LONG_DATA;
+          end
+        end
+
+        STATE_MIXED_LOW: begin
+          for (int column = 0; column < 6; column++) begin
+            mixed_counts[column] <= aux_read_data[10 * column +: 10];
+          end
+          state <= STATE_MIXED_HIGH;
+        end
+
+        STATE_MIXED_HIGH: begin
+          mixed_counts[6] <= aux_read_data[9:0];
+          state           <= STATE_MIXED_START;
+        end
+
+        STATE_MIXED_START: begin
+          if (window_count >= 7'd15) begin
+            mixed_first  <= mixed_start >> 6;
+            mixed_code   <= {7'd0, reversed_window[14:6]};
+            mixed_index  <= 11'd0;
+            mixed_length <= 4'd9;
+            state        <= STATE_MIXED_SEARCH;
+          end
+        end
+
+        STATE_MIXED_SEARCH: begin
+          if (mixed_hit) begin
+            long_length <= mixed_length;
+            long_column <= mixed_column;
+            state       <= STATE_LONG_DATA;
+          end else begin
+            mixed_index  <= mixed_index + {1'b0, mixed_counts[mixed_length - 4'd9]};
+            mixed_first  <= {mixed_limit[14:0], 1'b0};
+            mixed_code   <= {mixed_code[14:0], window[{2'd0, mixed_length}]};
+            mixed_length <= mixed_length + 4'd1;
+          end
+        end
+
+        STATE_LONG_DATA: begin
+          entry_symbol      <= source_symbol;
+          entry_length      <= source_length;
+          entry_total       <= symbol_total;
+          entry_insert_code <= symbol_insert_code;
+          entry_copy_code   <= symbol_copy_code;
+          entry_implicit    <= symbol_implicit;
+          entry_first_bits  <= symbol_first_bits;
+          entry_copy_bits   <= symbol_copy_bits;
+          state             <= STATE_SHIFT;
+        end
+
+        STATE_SHIFT: begin
+          if (current_kind == SYMBOL_COMMAND && command_hold && distance_ready && !lengths_stage) begin
+            state <= STATE_END_WAIT;
+          end else if (shift_go) begin
+            first_extra  <= extra_one;
+            second_extra <= extra_two;
+            block_left[current_kind] <= block_left[current_kind] - 25'd1;
+            case (current_kind)
+              SYMBOL_LITERAL: begin
+                second_byte        <= last_byte;
+                last_byte          <= entry_symbol[7:0];
+                insert_left        <= insert_left - 25'd1;
+                output_position    <= output_position + 32'd1;
+                block_position     <= block_position + 25'd1;
+                if (last_literal && !command_ends && command_implicit) begin
+                  resolve          <= DISTANCE_VALUE;
+                  resolve_implicit <= 1'b1;
+                end
+              end
+              SYMBOL_COMMAND: begin
+                if (command_valid) begin
+                  second_byte <= command_p2;
+                  last_byte   <= command_p1;
+                end
+                copy_code        <= entry_copy_code;
+                command_implicit <= entry_implicit;
+                command_seen     <= 1'b1;
+                lengths_stage    <= 1'b1;
+              end
+              default: begin
+                resolve           <= DISTANCE_VALUE;
+                resolve_implicit  <= 1'b0;
+                resolve_symbol    <= entry_symbol;
+                resolve_extra     <= extra_one;
+                resolve_offset    <= shift_offset;
+                resolve_low       <= shift_low_sum;
+                resolve_threshold <= shift_threshold;
+                resolve_short     <= shift_short;
+              end
+            endcase
+
+            literal_tree_select  <= literal_maps ? literal_tree : 3'd0;
+            if (current_kind == SYMBOL_COMMAND) begin
+              distance_tree_select <= distance_maps ? distance_tree : 2'd0;
+            end
+
+            if (current_kind == SYMBOL_LITERAL && last_literal && command_ends) begin
+              state <= STATE_END_WAIT;
+            end else begin
+              next_kind    <= following_kind;
+              current_kind <= following_kind;
+              if (current_kind == SYMBOL_COMMAND && !command_valid) begin
+                state <= STATE_RECORD;
+              end else if (following_switch) begin
+                switch_category <= following_kind;
+                state           <= STATE_SWITCH_TYPE;
+              end else if (shift_long) begin
+                state <= STATE_REFILL;
+              end else begin
+                state <= STATE_TABLE;
+              end
+            end
+          end
+        end
+
+        STATE_REFILL: begin
+          state <= STATE_ADDRESS;
+        end
+
+        // The record of the command arrives after its insert-and-copy symbol.
+        STATE_RECORD: begin
+          if (command_valid) begin
+            second_byte     <= command_p2;
+            last_byte       <= command_p1;
+            switch_category <= next_kind;
+            state           <= (block_left[next_kind] == 25'd0) ? STATE_SWITCH_TYPE : STATE_ADDRESS;
+          end
+        end
+
+        // ---------------------------------------------------------------------
+        // Block switch
+        // ---------------------------------------------------------------------
+        STATE_SWITCH_TYPE: begin
+          if (switch_blocked) begin
+            if (command_stops && distance_ready && !lengths_stage) begin
+              state <= STATE_END_WAIT;
+            end
+          end else if (code_decode_start) begin
+            state <= STATE_SWITCH_TYPE_WAIT;
+          end
+        end
+
+        STATE_SWITCH_TYPE_WAIT: begin
+          if (code_decode_done) begin
+            logic [1:0] current;
+            logic [1:0] chosen;
+            logic [2:0] count;
+            current = block_type[switch_category];
+            count   = types[switch_category];
+            if (code_decode_symbol == 5'd0) begin
+              chosen = block_previous[switch_category];
+            end else if (code_decode_symbol == 5'd1) begin
+              chosen = ({1'b0, current} + 3'd1 == count) ? 2'd0 : current + 2'd1;
+            end else begin
+              chosen = 2'(code_decode_symbol - 5'd2);
+            end
+            block_previous[switch_category] <= current;
+            block_type[switch_category]     <= chosen;
+            state                           <= STATE_SWITCH_COUNT;
+          end
+        end
+
+        STATE_SWITCH_COUNT: begin
+          if (code_decode_start) begin
+            state <= STATE_SWITCH_COUNT_WAIT;
+          end
+        end
+
+        STATE_SWITCH_COUNT_WAIT: begin
+          if (code_decode_done) begin
+            block_left[switch_category] <= switch_count_base(code_decode_symbol) + switch_extra;
+            state                       <= STATE_ADDRESS;
+          end
+        end
+
+        // ---------------------------------------------------------------------
+        // End of the meta-block
+        // ---------------------------------------------------------------------
+        STATE_END_WAIT: begin
+          if (resolve == DISTANCE_IDLE && !lengths_stage && event_count == 4'd0 && !fault_now) begin
+            if (meta_kind == KIND_COMPRESSED && block_position != length_limit) begin
+              next_kind <= SYMBOL_COMMAND;
+              state     <= (block_left[1] == 25'd0) ? STATE_SWITCH_TYPE : STATE_ADDRESS;
+              switch_category <= 2'd1;
+            end else begin
+              state <= meta_last ? STATE_END_ALIGN : STATE_END;
+            end
+          end
+        end
+
+        STATE_END_ALIGN: begin
+          if (window_count >= 7'd8 && !padding_set) begin
+            state <= STATE_END;
+          end
+        end
+
+        STATE_END: begin
+          if (!end_pending) begin
+            end_pending         <= 1'b1;
+            final_bit_position  <= bit_position;
+            final_context_known <= meta_kind != KIND_COMPRESSED || command_ends;
+          end
+        end
+
+        STATE_DONE: begin
+          finished <= 1'b1;
+        end
+
+        default: begin
+          state <= state;
+        end
+
+      endcase
+
+      // Faults in decode order: the distance of a command before the lengths
+      // of the next one
+      if (overrun_now) begin
+        state <= STATE_FAULT;
+      end
+
+      if (fault_now && state != STATE_FAULT && state != STATE_DONE && state != STATE_IDLE) begin
+        state                 <= STATE_FAULT;
+        decoded_fault_outcome <= OUTCOME_MALFORMED;
+        decoded_fault_reason  <= fault_now_reason;
+        resolve               <= DISTANCE_IDLE;
+      end
+
+      if (mismatch && state != STATE_IDLE) begin
+        state <= STATE_DONE;
+      end
+    end
+  end
+
+  assign final_output_position = output_position;
+  assign final_p1              = last_byte;
+  assign final_p2              = second_byte;
+  assign final_window_bits     = window_size_bits;
+  assign final_distance        = ring;
+
+  // ---------------------------------------------------------------------------
+  // Protocol checks
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (consume <= window_count);
+      assert (!(literal_push && literal_count == 2'd2 && !literal_pop));
+      assert (int'(literal_push) + int'(lengths_new) + int'(distance_new) + int'(end_new) + int'(fault_new) <= 1);
+      assert (!(event_push && event_count == 4'd8));
+      assert (!(state == STATE_SHIFT && shift_go && current_kind == SYMBOL_DISTANCE && resolve != DISTANCE_IDLE));
+    end
+  end
+
+endmodule
