@@ -37,12 +37,12 @@ module bit_unpacker #(
   input  logic [255:0] response_data
 );
 
-  // Slots 0 to 3 hold stream lines and slots 4 to 11 log lines. Slots 12 to
+  // Slots 0 to 2 hold stream lines and slots 3 to 9 log lines. Slots 10 to
   // 15 are not used. The log gets more slots because a workload meta-block
-  // reads about four log lines for every stream line. Eight log lines keep
+  // reads about four log lines for every stream line. Seven log lines keep
   // the symbol loop's pace with responses up to about 70 cycles late.
-  localparam int STREAM_SLOTS = 4;
-  localparam int LOG_SLOTS    = 8;
+  localparam int STREAM_SLOTS = 3;
+  localparam int LOG_SLOTS    = 7;
   localparam int SLOTS        = STREAM_SLOTS + LOG_SLOTS;
   localparam int CHUNKS       = 4 * STREAM_SLOTS;
   localparam int LOG_ENTRIES  = 2 * LOG_SLOTS;
@@ -447,18 +447,20 @@ module bit_unpacker #(
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
-  // Checks are judged only once a reset has been seen, because simulation
-  // may start from a random state.
-  logic reset_seen;
+  // Checks are judged only after a reset, because simulation may start from
+  // a random state. The flag starts at zero by its declaration, which a
+  // random start does not override. Only the checks read it, so synthesis
+  // removes it with them.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reset_seen <= 1'b1;
+      checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
+    if (checks_armed && !reset) begin
       assert (consume <= window_count);
       assert (!log_pop || log_valid);
       assert (!start || idle);

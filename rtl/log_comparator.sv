@@ -187,7 +187,8 @@ module log_comparator #(
   assign decoded_literal_ready  = state == STATE_LITERALS && log_valid;
   assign decoded_distance_ready = state == STATE_DISTANCE;
   assign decoded_end_ready      = state == STATE_END_HIGH && log_valid;
-  assign decoded_fault_ready    = state == STATE_HEADER
+  // A fault that follows the window size report is taken after it.
+  assign decoded_fault_ready    = (state == STATE_HEADER && !window_bits_seen)
                                 || state == STATE_BETWEEN
                                 || state == STATE_LITERALS
                                 || state == STATE_DISTANCE;
@@ -562,18 +563,20 @@ module log_comparator #(
                         + 3'(decoded_end_valid)
                         + 3'(decoded_fault_valid);
 
-  // Checks are judged only once a reset has been seen, because simulation
-  // may start from a random state.
-  logic reset_seen;
+  // Checks are judged only after a reset, because simulation may start from
+  // a random state. The flag starts at zero by its declaration, which a
+  // random start does not override. Only the checks read it, so synthesis
+  // removes it with them.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reset_seen <= 1'b1;
+      checks_armed <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_seen && !reset) begin
+    if (checks_armed && !reset) begin
       assert (!start || state == STATE_IDLE);
       assert (mismatch || events_offered <= 3'd1);
       assert (!(decoded_literal_valid && state == STATE_BETWEEN));
