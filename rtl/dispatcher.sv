@@ -119,8 +119,17 @@ module dispatcher #(
   // ===========================================================================
   // Handshake checks
   // ===========================================================================
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       verdict_held : assert (!$past(verdict_valid & ~verdict_ready)
                              || (verdict_valid && $stable(verdict_data)));
       grant_taken  : assert ((verdict_grant & ~lane_verdict_valid) == '0);

@@ -117,17 +117,34 @@ module event_bridge (
   // ===========================================================================
   // Handshake checks
   // ===========================================================================
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic csr_checks_armed = 1'b0;
+
+  always_ff @(posedge csr_clk) begin
+    if (csr_reset)
+      csr_checks_armed <= 1'b1;
+  end
+
+  logic core_checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset)
+      core_checks_armed <= 1'b1;
+  end
+
   always @(posedge core_clk) begin
-    if (!core_reset) begin
+    if (core_checks_armed && !core_reset) begin
       request_held : assert (!$past(event_request & ~ack_core) || event_request);
       take_ready   : assert (!event_take || event_ready);
     end
-    data_held : assert (!$past(event_request)
-                        || ($stable(held_verdict) && $stable(held_position)));
+    if (core_checks_armed)
+      data_held : assert (!$past(event_request)
+                          || ($stable(held_verdict) && $stable(held_position)));
   end
 
   always @(posedge csr_clk) begin
-    if (!csr_reset)
+    if (csr_checks_armed && !csr_reset)
       accept_pending : assert (!event_accept || event_pending);
   end
 

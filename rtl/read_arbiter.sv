@@ -184,8 +184,17 @@ module read_arbiter #(
   // ===========================================================================
   // Handshake checks
   // ===========================================================================
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       request_held : assert (!$past(buf_req_valid & ~buf_req_ready)
                              || (buf_req_valid && $stable(buf_req_data)));
       skid_behind  : assert (!skid_valid || buf_req_valid);

@@ -166,8 +166,17 @@ module register_file #(
   // ===========================================================================
   // Handshake checks
   // ===========================================================================
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!reset)
+    if (checks_armed && !reset)
       accept_single : assert ($onehot0(event_accept) && ((event_accept & ~event_pending) == '0));
   end
 

@@ -61,8 +61,17 @@ module register_port (
   // ===========================================================================
   // Handshake checks
   // ===========================================================================
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       request_held  : assert (!$past(request & ~csr_ack) || request);
       request_after : assert (!$rose(request) || !csr_ack);
     end
