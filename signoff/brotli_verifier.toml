@@ -33,3 +33,31 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# =============================================================================
+# Ports beyond the specification's budgets
+# =============================================================================
+# Scan ports are timed in both modes at half the period of their chain's
+# clock. Shift mode keeps the functional budgets of the other ports.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name       = ["desc_*", "verdict_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["buf_req_*", "buf_rsp_*", "csr_*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# Every port is driven by a four-fold buffer and loaded with 4 fF.
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
