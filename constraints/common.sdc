@@ -52,7 +52,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set csr_outside  [at_mean_arrival csr_clk]
 
-# West edge: descriptors and verdicts
+# West edge, descriptors and verdicts
 set west_inputs  [get_ports {desc_valid desc_data[*] verdict_ready}]
 set west_outputs [get_ports {desc_ready verdict_valid verdict_data[*]}]
 set_input_delay  {*}$core_outside -max [expr {0.40 * $core_period}] $west_inputs
@@ -60,7 +60,7 @@ set_input_delay  {*}$core_outside -min 0.0 $west_inputs
 set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $west_outputs
 set_output_delay {*}$core_outside -min 0.0 $west_outputs
 
-# North edge: job buffer
+# North edge, job buffer
 set north_inputs  [get_ports {buf_req_ready buf_rsp_valid buf_rsp_tag[*] buf_rsp_data[*]}]
 set north_outputs [get_ports {buf_req_valid buf_req_data[*]}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $north_inputs
@@ -68,7 +68,7 @@ set_input_delay  {*}$core_outside -min 0.0 $north_inputs
 set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $north_outputs
 set_output_delay {*}$core_outside -min 0.0 $north_outputs
 
-# South edge: register port
+# South edge, register port
 set csr_inputs  [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set csr_outputs [get_ports {csr_ack csr_rdata[*]}]
 set_input_delay  {*}$csr_outside -max [expr {0.50 * $csr_period}] $csr_inputs
@@ -76,7 +76,7 @@ set_input_delay  {*}$csr_outside -min 0.0 $csr_inputs
 set_output_delay {*}$csr_outside -max [expr {0.50 * $csr_period}] $csr_outputs
 set_output_delay {*}$csr_outside -min 0.0 $csr_outputs
 
-# South edge: scan chains 0 to 6 on core_clk, chain 7 on csr_clk
+# Scan chains 0 to 6 on core_clk, chain 7 on csr_clk
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_outside -max [expr {0.50 * $core_period}] $core_scan_inputs
@@ -94,6 +94,8 @@ set_output_delay {*}$csr_outside -min 0.0 [get_ports {scan_out[7]}]
 # Both resets are asserted asynchronously into their own reset_sync. The
 # bound keeps the raw reset within one core_clk cycle of every synchronizer
 # stage that it reaches, and a hold check has no meaning for it.
+set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
+set_input_delay {*}$csr_outside  0.0 [get_ports csr_rst_n]
 set reset_ports [get_ports {core_rst_n csr_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -24,28 +24,29 @@ module context_map_bank (
   // ends in the top N places and the reader offsets its block type. The
   // literal map shifts on every edge of its own gated clock, which runs only
   // while the builder writes it, so its flip-flops need no hold multiplexer.
-  // Neither map is reset, because every entry is written before it is read.
-  logic [255:0][2:0] literal_map;
-  logic [15:0][1:0]  distance_map;
+  // Neither map is reset. The decoder reads a map only when the meta-block
+  // wrote it, and forces tree 0 otherwise.
+  logic [767:0] literal_map;
+  logic [31:0]  distance_map;
 
   always_ff @(posedge literal_clk) begin
-    literal_map <= {shift_value, literal_map[255:1]};
+    literal_map <= {shift_value, literal_map[767:3]};
   end
 
   always_ff @(posedge clk) begin
     if (distance_shift) begin
-      distance_map <= {shift_value[1:0], distance_map[15:1]};
+      distance_map <= {shift_value[1:0], distance_map[31:2]};
     end
   end
 
-  assign literal_bottom  = literal_map[0];
-  assign distance_bottom = distance_map[0];
+  assign literal_bottom  = literal_map[2:0];
+  assign distance_bottom = distance_map[1:0];
 
   // Row first, from the registered block type, then the late context
-  logic [63:0][2:0] literal_row_entries;
+  logic [191:0] literal_row_entries;
 
-  assign literal_row_entries = literal_map[64 * literal_row +: 64];
-  assign literal_tree        = literal_row_entries[literal_context];
-  assign distance_tree       = distance_map[{distance_row, distance_context}];
+  assign literal_row_entries = literal_map[192 * literal_row +: 192];
+  assign literal_tree        = literal_row_entries[3 * literal_context +: 3];
+  assign distance_tree       = distance_map[2 * {distance_row, distance_context} +: 2];
 
 endmodule

@@ -33,12 +33,12 @@ module small_code_table (
   // ---------------------------------------------------------------------------
   // Storage
   // ---------------------------------------------------------------------------
-  logic [TYPE_SLOTS-1:0][4:0][2:0]              type_counts;
-  logic [TYPE_SLOTS-1:0][TYPE_SYMBOLS-1:0][2:0] type_symbols;
-  logic [WIDE_SLOTS-1:0][14:0][4:0]             wide_counts;
-  logic [WIDE_SLOTS-1:0][WIDE_SYMBOLS-1:0][4:0] wide_symbols;
-  logic [6:0]                                   single;
-  logic [4:0]                                   load_index;
+  logic [2:0] type_counts  [TYPE_SLOTS][5];
+  logic [2:0] type_symbols [TYPE_SLOTS][TYPE_SYMBOLS];
+  logic [4:0] wide_counts  [WIDE_SLOTS][15];
+  logic [4:0] wide_symbols [WIDE_SLOTS][WIDE_SYMBOLS];
+  logic [6:0] single;
+  logic [4:0] load_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -55,7 +55,7 @@ module small_code_table (
   always_ff @(posedge clk) begin
     if (load_start && load_slot < 3'(TYPE_SLOTS)) begin
       for (int length = 0; length < 5; length++) begin
-        type_counts[load_slot[1:0]][length] <= load_counts[length][2:0];
+        type_counts[load_slot[1:0]][length] <= 3'(load_counts[length]);
       end
     end
     if (load_symbol_valid && load_slot < 3'(TYPE_SLOTS) && load_index < 5'(TYPE_SYMBOLS)) begin
@@ -69,7 +69,9 @@ module small_code_table (
 
   always_ff @(posedge clk) begin
     if (load_start && load_slot >= 3'(TYPE_SLOTS)) begin
-      wide_counts[load_wide_slot] <= load_counts;
+      for (int length = 0; length < 15; length++) begin
+        wide_counts[load_wide_slot][length] <= load_counts[length];
+      end
     end
     if (load_symbol_valid && load_slot >= 3'(TYPE_SLOTS) && load_index < 5'(WIDE_SYMBOLS)) begin
       wide_symbols[load_wide_slot][load_index] <= load_symbol;
@@ -94,18 +96,16 @@ module small_code_table (
   logic [15:0] limit;
   logic        hit;
   logic [4:0]  next_count;
-  logic [1:0]  wide_slot;
 
   function automatic logic [4:0] stored_count(input logic [2:0] select, input logic [3:0] code_length);
     if (code_length == 4'd0 || code_length == 4'd15 && select < 3'(TYPE_SLOTS)) begin
       return 5'd0;
     end else if (select < 3'(TYPE_SLOTS)) begin
-      return (code_length <= 4'd5) ? {2'b00, type_counts[select[1:0]][code_length - 4'd1]} : 5'd0;
+      return (code_length <= 4'd5) ? {2'b00, type_counts[select[1:0]][3'(code_length - 4'd1)]} : 5'd0;
     end
     return wide_counts[2'(select - 3'(TYPE_SLOTS))][code_length - 4'd1];
   endfunction
 
-  assign wide_slot  = 2'(slot - 3'(TYPE_SLOTS));
   assign limit      = first + {11'd0, count};
   assign hit        = {1'b0, code} < limit;
   assign next_count = stored_count(slot, length + 4'd1);

@@ -9,7 +9,6 @@ module symbol_decoder (
   input  logic                  start,
   input  logic                  cancel,
   input  logic                  mismatch,
-  output logic                  finished,
 
   // Meta-block from the table builder
   input  logic [1:0]            kind,
@@ -109,7 +108,6 @@ module symbol_decoder (
 
   localparam logic [1:0] OUTCOME_MALFORMED = 2'd3;
   localparam logic [5:0] REASON_DISTANCE   = 6'd5;
-  localparam logic [5:0] REASON_LENGTH     = 6'd6;
   localparam logic [5:0] REASON_PADDING    = 6'd7;
 
   typedef enum logic [4:0] {
@@ -121,15 +119,19 @@ module symbol_decoder (
     STATE_SHIFT,
     STATE_REFILL,
     STATE_LONG_PURE,
+    STATE_LONG_READ,
     STATE_LONG_DATA,
     STATE_MIXED_LOW,
     STATE_MIXED_HIGH,
     STATE_MIXED_START,
     STATE_MIXED_SEARCH,
+    STATE_MIXED_DIVIDE,
+    STATE_MIXED_READ,
     STATE_SWITCH_TYPE,
     STATE_SWITCH_TYPE_WAIT,
     STATE_SWITCH_COUNT,
     STATE_SWITCH_COUNT_WAIT,
+    STATE_SWITCH_EXTRA,
     STATE_END_WAIT,
     STATE_END_ALIGN,
     STATE_RECORD,
@@ -143,15 +145,18 @@ module symbol_decoder (
     DISTANCE_VALUE,
     DISTANCE_CHECK,
     DISTANCE_WORD,
+    DISTANCE_LENGTH,
     DISTANCE_OUTPUT
   } distance_state;
 
   decoder_state  state;
   distance_state resolve;
-  logic            lengths_pending;
-  logic            distance_pending;
-  logic         resolve_invalid;
-  logic         resolve_dictionary;
+
+  // Flags read by the loop ahead of their own sections
+  logic          lengths_pending;
+  logic          distance_pending;
+  logic          resolve_invalid;
+  logic          resolve_dictionary;
 
   // ---------------------------------------------------------------------------
   // Code tables of RFC 7932
@@ -287,7 +292,7 @@ module symbol_decoder (
   // Context of a UTF-8 literal from the byte before the last
   function automatic logic [1:0] utf8_second(input logic [7:0] value);
     if (value[7]) begin
-      return value[6] ? 2'd2 : 2'd0;
+      return (value[6:5] == 2'b11) ? 2'd2 : 2'd0;
     end
     if (value >= 8'h30 && value <= 8'h39) begin
       return 2'd2;
@@ -383,6 +388,18 @@ module symbol_decoder (
     return ~(25'h1FFFFFF << count);
   endfunction
 
+  // Quotient and remainder of a list position up to 133, as a table
+  function automatic logic [7:0] divide_by_six(input logic [7:0] value);
+    logic [7:0] result;
+    result = 8'd0;
+    for (int position = 0; position < 133; position++) begin
+      if (value == 8'(position)) begin
+        result = {5'(position / 6), 3'(position % 6)};
+      end
+    end
+    return result;
+  endfunction
+
   // The low length bits of value, in reverse order
   function automatic logic [6:0] reverse7(input logic [6:0] value, input logic [2:0] length);
     return {value[0], value[1], value[2], value[3], value[4], value[5], value[6]} >> (3'd7 - length);
@@ -412,11 +429,14 @@ module symbol_decoder (
   logic [9:0]       entry_symbol;
   logic [3:0]       entry_length;
   logic [6:0]       entry_total;
+  logic [6:0]       entry_need;
   logic [4:0]       entry_insert_code;
   logic [4:0]       entry_copy_code;
   logic             entry_implicit;
   logic [4:0]       entry_first_bits;
   logic [4:0]       entry_copy_bits;
+  logic             entry_high;
+  logic [2:0]       entry_low;
 
   logic [2:0]       literal_tree_select;
   logic [1:0]       distance_tree_select;
@@ -434,7 +454,6 @@ module symbol_decoder (
   logic             command_implicit;
   logic             command_ends;
   logic             command_stops;
-  logic             command_seen;
   logic             lengths_stage;
   logic [23:0]      first_extra;
   logic [23:0]      second_extra;
@@ -452,6 +471,7 @@ module symbol_decoder (
   logic [15:0]      mixed_code;
   logic [10:0]      mixed_index;
   logic [3:0]       mixed_length;
+  logic [9:0]       mixed_count;
 
   // ---------------------------------------------------------------------------
   // Derived signals
@@ -514,7 +534,7 @@ module symbol_decoder (
       end
       SYMBOL_DISTANCE: begin
         symbol_first_bits = (source_symbol < distance_base)
-                          ? 5'd0 : 5'd1 + 5'(distance_relative >> (postfix + 2'd1));
+                          ? 5'd0 : 5'd1 + 5'(distance_relative >> ({1'b0, postfix} + 3'd1));
       end
       default: begin
         symbol_first_bits = 5'd0;
@@ -526,7 +546,7 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   // Cycle B: shift, extra bits, next address
   // ---------------------------------------------------------------------------
-  logic [63:0]  shifted;
+  logic [7:0]   shifted_address;
   logic [23:0]  extra_one;
   logic [23:0]  extra_two;
   logic         shift_room;
@@ -535,16 +555,15 @@ module symbol_decoder (
   logic         distance_ready;
   logic         literal_room;
   logic         shift_go;
-  logic         command_hold;
   logic [1:0]   following_kind;
   logic         following_switch;
   logic [24:0]  following_left;
 
-  assign shifted    = window >> entry_total;
+  assign shifted_address = 8'(window >> entry_total);
   assign extra_one  = 24'(window >> entry_length) & 24'(low_mask(entry_first_bits));
   assign extra_two  = 24'(window >> ({2'd0, entry_length} + {1'b0, entry_first_bits})) & 24'(low_mask(entry_copy_bits));
   assign shift_long = entry_total > 7'd56;
-  assign shift_room = shift_long ? window_count >= entry_total : window_count >= entry_total + 7'd8;
+  assign shift_room = window_count >= entry_need;
   assign last_literal = insert_left == 25'd1;
 
   // The distance unit may still be writing the ring or the positions, but a
@@ -559,16 +578,14 @@ module symbol_decoder (
   assign literal_room = literal_count != 2'd2;
 
   always_comb begin
-    command_hold = 1'b0;
-    shift_go     = 1'b0;
+    shift_go = 1'b0;
     case (current_kind)
       SYMBOL_LITERAL: begin
         shift_go = literal_room
                 && !(last_literal && command_implicit && !command_ends && !distance_ready);
       end
       SYMBOL_COMMAND: begin
-        command_hold = command_stops;
-        shift_go     = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
+        shift_go = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
       end
       default: begin
         shift_go = resolve == DISTANCE_IDLE && !lengths_stage;
@@ -639,25 +656,28 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   logic [6:0]  pure_offset;
   logic [7:0]  pure_sum;
+  logic [7:0]  pure_position;
   logic [4:0]  pure_rows;
   logic [2:0]  pure_column;
   logic [10:0] mixed_sum;
   logic [6:0]  mixed_rows;
   logic [2:0]  mixed_column;
-  logic [14:0] reversed_window;
+  logic [8:0]  reversed_window;
 
   always_comb begin
-    for (int bit_index = 0; bit_index < 15; bit_index++) begin
-      reversed_window[bit_index] = window[14 - bit_index];
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      reversed_window[bit_index] = window[8 - bit_index];
     end
   end
 
-  // Division by six of small sums by multiplication
+  // A pure prefix gives the list position of its first code, and the next
+  // length - 8 window bits are added to it. A mixed prefix is searched length
+  // by length with the tree's counts of lengths 9 to 15, which head its part
+  // of the list, and its position is divided by six by multiplication.
   assign pure_offset  = reverse7(window[14:8], 3'(long_length - 4'd8));
   assign pure_sum     = {5'd0, long_column} + {1'b0, pure_offset};
-  assign pure_rows    = 5'((16'(pure_sum) * 16'd171) >> 10);
-  assign pure_column  = 3'(pure_sum - 8'(pure_rows) * 8'd6);
-  assign mixed_sum    = mixed_index + 11'(mixed_code - mixed_first) + 11'd7;
+  assign {pure_rows, pure_column} = divide_by_six(pure_position);
+  assign mixed_sum    = mixed_index + 11'd7;
   assign mixed_rows   = 7'((23'(mixed_sum) * 23'd2731) >> 14);
   assign mixed_column = 3'(mixed_sum - 11'(mixed_rows) * 11'd6);
 
@@ -675,7 +695,7 @@ module symbol_decoder (
   logic [15:0] mixed_limit;
   logic        mixed_hit;
 
-  assign mixed_limit = mixed_first + {6'd0, mixed_counts[mixed_length - 4'd9]};
+  assign mixed_limit = mixed_first + {6'd0, mixed_count};
   assign mixed_hit   = mixed_code < mixed_limit;
 
   // ---------------------------------------------------------------------------
@@ -699,15 +719,23 @@ module symbol_decoder (
   logic [33:0]  reach_base;
   logic [2:0]   reach_low;
 
+  // Both reach candidates are offset before the minimum is taken, to keep
+  // one subtraction on the path.
+  logic [33:0] reach_offset;
+
   always_ff @(posedge clk) begin
+    logic [33:0] from_position;
+    logic [33:0] from_window;
     logic [33:0] reach_direct;
-    reach_direct = {2'b00, max_distance} - {27'd0, direct} - 34'd1;
-    reach_base   <= 34'($signed(reach_direct) >>> postfix) + 34'd4;
-    reach_low    <= 3'(reach_direct) & ~(3'h7 << postfix);
+    from_position = {2'b00, output_position} - reach_offset;
+    from_window   = {9'd0, max_backward} - reach_offset;
+    reach_direct  = (output_position < {7'd0, max_backward}) ? from_position : from_window;
+    reach_offset  <= {27'd0, direct} + 34'd1 - (34'd4 << postfix);
+    reach_base    <= 34'($signed(reach_direct) >>> postfix);
+    reach_low     <= 3'(reach_direct) & ~(3'h7 << postfix);
   end
 
   // Parameters of a distance symbol, formed in cycle B from the symbol alone
-  logic [9:0]   shift_relative;
   logic         shift_high;
   logic [2:0]   shift_low;
   logic [25:0]  shift_offset;
@@ -720,9 +748,8 @@ module symbol_decoder (
     logic [2:0]  short_delta;
     logic        short_negative;
 
-    shift_relative = entry_symbol - distance_base;
-    shift_high     = shift_relative[{2'd0, postfix}];
-    shift_low      = 3'(shift_relative) & ~(3'h7 << postfix);
+    shift_high     = entry_high;
+    shift_low      = entry_low;
     shift_offset   = ((26'd2 + {25'd0, shift_high}) << entry_first_bits) - 26'd4;
     shift_low_sum  = {5'd0, shift_low} + {1'b0, direct} + 8'd1;
     shift_threshold = reach_base
@@ -870,12 +897,19 @@ module symbol_decoder (
   logic [6:0] take;
   logic [2:0] padding_bits;
   logic [24:0] switch_extra;
+  logic [4:0]  switch_bits;
+  logic [24:0] switch_base;
 
   logic padding_set;
 
-  assign padding_bits = 3'd0 - bit_position[2:0];
+  // The padding is taken from a registered bit offset, which is current
+  // because the state before the end never consumes.
+  always_ff @(posedge clk) begin
+    padding_bits <= 3'd0 - bit_position[2:0];
+  end
+
   assign padding_set  = (window[7:0] & ~(8'hFF << padding_bits)) != 8'd0;
-  assign switch_extra = 25'(window >> code_decode_length) & low_mask(switch_count_bits(code_decode_symbol));
+  assign switch_extra = 25'(window) & low_mask(switch_bits);
 
   function automatic logic [4:0] switch_count_bits(input logic [4:0] symbol);
     case (symbol)
@@ -941,8 +975,10 @@ module symbol_decoder (
         take = code_decode_done ? {3'd0, code_decode_length} : 7'd0;
       end
       STATE_SWITCH_COUNT_WAIT: begin
-        take = code_decode_done
-             ? {3'd0, code_decode_length} + {2'd0, switch_count_bits(code_decode_symbol)} : 7'd0;
+        take = code_decode_done ? {3'd0, code_decode_length} : 7'd0;
+      end
+      STATE_SWITCH_EXTRA: begin
+        take = {2'd0, switch_bits};
       end
       STATE_END_ALIGN: begin
         take = (window_count >= 7'd8 && !padding_set) ? {4'd0, padding_bits} : 7'd0;
@@ -964,7 +1000,7 @@ module symbol_decoder (
                            && !(current_kind == SYMBOL_COMMAND && !command_valid)
                            && !(current_kind == SYMBOL_LITERAL && last_literal && command_ends))
                        || (state == STATE_ADDRESS && window_count >= 7'd16);
-  assign table_address  = (state == STATE_SHIFT) ? shifted[7:0] : window[7:0];
+  assign table_address  = (state == STATE_SHIFT) ? shifted_address : window[7:0];
   assign literal_enable = table_read
                        && ((state == STATE_SHIFT) ? following_kind == SYMBOL_LITERAL : next_kind == SYMBOL_LITERAL);
   assign command_enable = table_read
@@ -978,17 +1014,17 @@ module symbol_decoder (
         aux_enable  = table_entry[15] && table_entry[14];
         aux_address = table_entry[10:3];
       end
-      STATE_LONG_PURE: begin
-        aux_enable  = window_count >= 7'd15;
+      STATE_LONG_READ: begin
+        aux_enable  = 1'b1;
         aux_address = long_row + {3'd0, pure_rows};
       end
       STATE_MIXED_LOW: begin
         aux_enable  = 1'b1;
         aux_address = long_row + 8'd1;
       end
-      STATE_MIXED_SEARCH: begin
-        aux_enable  = mixed_hit;
-        aux_address = long_row + {1'b0, mixed_rows};
+      STATE_MIXED_READ: begin
+        aux_enable  = 1'b1;
+        aux_address = long_row;
       end
       default: begin
         aux_enable = 1'b0;
@@ -1015,21 +1051,22 @@ module symbol_decoder (
   logic [5:0]  fault_now_reason;
   logic        word_length_valid;
   logic        transform_valid;
+  logic [31:0] transform_index;
+  logic [7:0]  resolve_change;
+  logic        resolve_bad;
   logic [24:0] transform_output;
   logic [24:0] lengths_insert;
   logic [24:0] lengths_remaining;
 
   always_comb begin
     logic [31:0] word;
-    logic [31:0] transform;
-    logic [7:0]  change;
     logic [24:0] kept;
     word              = resolve_distance - resolve_reach - 32'd1;
-    transform         = word >> word_index_bits(copy_length[4:0]);
-    change            = transform_change(transform[6:0]);
-    kept              = (copy_length > {21'd0, change[3:0]}) ? copy_length - {21'd0, change[3:0]} : 25'd0;
-    transform_valid   = transform < 32'd121;
-    transform_output  = kept + {21'd0, change[7:4]};
+    transform_index   = word >> word_index_bits(copy_length[4:0]);
+    kept              = (copy_length > {21'd0, resolve_change[3:0]})
+                      ? copy_length - {21'd0, resolve_change[3:0]} : 25'd0;
+    transform_valid   = transform_index < 32'd121;
+    transform_output  = kept + {21'd0, resolve_change[7:4]};
     word_length_valid = copy_length >= 25'd4 && copy_length <= 25'd24;
     lengths_insert    = insert_base(entry_insert_code) + {1'b0, first_extra};
     lengths_remaining = length_limit - block_position;
@@ -1038,7 +1075,7 @@ module symbol_decoder (
     fault_now_reason = REASON_DISTANCE;
     if (resolve == DISTANCE_CHECK && (resolve_invalid || (resolve_dictionary && !word_length_valid))) begin
       fault_now_reason = REASON_DISTANCE;
-    end else if (resolve == DISTANCE_WORD && !transform_valid) begin
+    end else if (resolve == DISTANCE_LENGTH && resolve_bad) begin
       fault_now_reason = REASON_DISTANCE;
     end else if (state == STATE_END_ALIGN && window_count >= 7'd8 && padding_set) begin
       fault_now_reason = REASON_PADDING;
@@ -1068,7 +1105,6 @@ module symbol_decoder (
   always_ff @(posedge clk) begin
     if (reset || cancel) begin
       state                  <= STATE_IDLE;
-      finished               <= 1'b0;
       meta_kind              <= KIND_COMPRESSED;
       meta_last              <= 1'b0;
       length_limit           <= 25'd0;
@@ -1086,17 +1122,22 @@ module symbol_decoder (
       entry_symbol           <= 10'd0;
       entry_length           <= 4'd0;
       entry_total            <= 7'd0;
+      entry_need             <= 7'd0;
       entry_insert_code      <= 5'd0;
       entry_copy_code        <= 5'd0;
       entry_implicit         <= 1'b0;
       entry_first_bits       <= 5'd0;
       entry_copy_bits        <= 5'd0;
+      entry_high             <= 1'b0;
+      entry_low              <= 3'd0;
       literal_tree_select    <= 3'd0;
       distance_tree_select   <= 2'd0;
       block_type             <= '0;
       block_previous         <= {3{2'd1}};
       block_left             <= '0;
       switch_category        <= 2'd0;
+      switch_bits            <= 5'd0;
+      switch_base            <= 25'd0;
       last_byte              <= 8'd0;
       second_byte            <= 8'd0;
       insert_left            <= 25'd0;
@@ -1105,7 +1146,6 @@ module symbol_decoder (
       command_implicit       <= 1'b0;
       command_ends           <= 1'b0;
       command_stops          <= 1'b0;
-      command_seen           <= 1'b0;
       lengths_stage          <= 1'b0;
       first_extra            <= 24'd0;
       second_extra           <= 24'd0;
@@ -1115,11 +1155,13 @@ module symbol_decoder (
       long_column            <= 3'd0;
       long_length            <= 4'd0;
       long_row               <= 8'd0;
+      pure_position          <= 8'd0;
       mixed_counts           <= '0;
       mixed_first            <= 16'd0;
       mixed_code             <= 16'd0;
       mixed_index            <= 11'd0;
       mixed_length           <= 4'd9;
+      mixed_count            <= 10'd0;
       resolve                <= DISTANCE_IDLE;
       resolve_symbol         <= 10'd0;
       resolve_extra          <= 24'd0;
@@ -1132,6 +1174,8 @@ module symbol_decoder (
       resolve_dictionary     <= 1'b0;
       resolve_invalid        <= 1'b0;
       resolve_output         <= 25'd0;
+      resolve_change         <= 8'd0;
+      resolve_bad            <= 1'b0;
       resolve_reach          <= 32'd0;
       lengths_pending        <= 1'b0;
       lengths_overrun        <= 1'b0;
@@ -1229,11 +1273,17 @@ module symbol_decoder (
         end
 
         DISTANCE_WORD: begin
-          if (!transform_valid) begin
+          resolve_change <= transform_change(transform_index[6:0]);
+          resolve_bad    <= !transform_valid;
+          resolve        <= DISTANCE_LENGTH;
+        end
+
+        DISTANCE_LENGTH: begin
+          resolve_output <= transform_output;
+          if (resolve_bad) begin
             resolve <= DISTANCE_IDLE;
           end else begin
-            resolve_output <= transform_output;
-            resolve        <= DISTANCE_OUTPUT;
+            resolve <= DISTANCE_OUTPUT;
           end
         end
 
@@ -1270,7 +1320,6 @@ module symbol_decoder (
 
         STATE_IDLE: begin
           if (start) begin
-            finished         <= 1'b0;
             meta_kind        <= kind;
             meta_last        <= is_last;
             length_limit     <= meta_block_length;
@@ -1293,7 +1342,6 @@ module symbol_decoder (
             block_position   <= 25'd0;
             command_stops    <= 1'b0;
             command_ends     <= 1'b0;
-            command_seen     <= 1'b0;
             insert_left      <= 25'd0;
             resolve          <= DISTANCE_IDLE;
             if (builder_fault) begin
@@ -1306,7 +1354,11 @@ module symbol_decoder (
             end else if (kind == KIND_UNCOMPRESSED) begin
               state <= STATE_UNCOMPRESSED_LENGTHS;
             end else begin
-              state <= is_last ? STATE_END_ALIGN : STATE_END;
+              if (is_last) begin
+                state <= STATE_END_ALIGN;
+              end else begin
+                state <= STATE_END;
+              end
             end
           end
         end
@@ -1354,25 +1406,38 @@ module symbol_decoder (
             long_length <= 4'd8 + {1'b0, table_entry[13:11]};
             long_row    <= table_entry[10:3];
             long_column <= table_entry[2:0];
-            state       <= table_entry[14] ? STATE_MIXED_LOW : STATE_LONG_PURE;
+            if (table_entry[14]) begin
+              state <= STATE_MIXED_LOW;
+            end else begin
+              state <= STATE_LONG_PURE;
+            end
           end else begin
             entry_symbol      <= source_symbol;
             entry_length      <= source_length;
             entry_total       <= symbol_total;
+            entry_need        <= (symbol_total > 7'd56) ? symbol_total : symbol_total + 7'd8;
             entry_insert_code <= symbol_insert_code;
             entry_copy_code   <= symbol_copy_code;
             entry_implicit    <= symbol_implicit;
             entry_first_bits  <= symbol_first_bits;
             entry_copy_bits   <= symbol_copy_bits;
+            entry_high        <= distance_relative[{2'd0, postfix}];
+            entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
             state             <= STATE_SHIFT;
           end
         end
 
+        // The list position is registered before the division by six.
         STATE_LONG_PURE: begin
           if (window_count >= 7'd15) begin
-            long_column <= pure_column;
-            state       <= STATE_LONG_DATA;
+            pure_position <= pure_sum;
+            state         <= STATE_LONG_READ;
           end
+        end
+
+        STATE_LONG_READ: begin
+          long_column <= pure_column;
+          state       <= STATE_LONG_DATA;
         end
 
         STATE_MIXED_LOW: begin
@@ -1390,9 +1455,10 @@ module symbol_decoder (
         STATE_MIXED_START: begin
           if (window_count >= 7'd15) begin
             mixed_first  <= mixed_start >> 6;
-            mixed_code   <= {7'd0, reversed_window[14:6]};
+            mixed_code   <= {7'd0, reversed_window};
             mixed_index  <= 11'd0;
             mixed_length <= 4'd9;
+            mixed_count  <= mixed_counts[0];
             state        <= STATE_MIXED_SEARCH;
           end
         end
@@ -1400,30 +1466,44 @@ module symbol_decoder (
         STATE_MIXED_SEARCH: begin
           if (mixed_hit) begin
             long_length <= mixed_length;
-            long_column <= mixed_column;
-            state       <= STATE_LONG_DATA;
+            mixed_index <= mixed_index + 11'(mixed_code - mixed_first);
+            state       <= STATE_MIXED_DIVIDE;
           end else begin
-            mixed_index  <= mixed_index + {1'b0, mixed_counts[mixed_length - 4'd9]};
+            mixed_index  <= mixed_index + {1'b0, mixed_count};
             mixed_first  <= {mixed_limit[14:0], 1'b0};
             mixed_code   <= {mixed_code[14:0], window[{2'd0, mixed_length}]};
             mixed_length <= mixed_length + 4'd1;
+            mixed_count  <= (mixed_length == 4'd15) ? 10'd0 : mixed_counts[mixed_length - 4'd8];
           end
+        end
+
+        STATE_MIXED_DIVIDE: begin
+          long_row    <= long_row + {1'b0, mixed_rows};
+          long_column <= mixed_column;
+          state       <= STATE_MIXED_READ;
+        end
+
+        STATE_MIXED_READ: begin
+          state <= STATE_LONG_DATA;
         end
 
         STATE_LONG_DATA: begin
           entry_symbol      <= source_symbol;
           entry_length      <= source_length;
           entry_total       <= symbol_total;
+          entry_need        <= (symbol_total > 7'd56) ? symbol_total : symbol_total + 7'd8;
           entry_insert_code <= symbol_insert_code;
           entry_copy_code   <= symbol_copy_code;
           entry_implicit    <= symbol_implicit;
           entry_first_bits  <= symbol_first_bits;
           entry_copy_bits   <= symbol_copy_bits;
+          entry_high        <= distance_relative[{2'd0, postfix}];
+          entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
           state             <= STATE_SHIFT;
         end
 
         STATE_SHIFT: begin
-          if (current_kind == SYMBOL_COMMAND && command_hold && distance_ready && !lengths_stage) begin
+          if (current_kind == SYMBOL_COMMAND && command_stops && distance_ready && !lengths_stage) begin
             state <= STATE_END_WAIT;
           end else if (shift_go) begin
             first_extra  <= extra_one;
@@ -1448,7 +1528,6 @@ module symbol_decoder (
                 end
                 copy_code        <= entry_copy_code;
                 command_implicit <= entry_implicit;
-                command_seen     <= 1'b1;
                 lengths_stage    <= 1'b1;
               end
               default: begin
@@ -1497,7 +1576,11 @@ module symbol_decoder (
             second_byte     <= command_p2;
             last_byte       <= command_p1;
             switch_category <= next_kind;
-            state           <= (block_left[next_kind] == 25'd0) ? STATE_SWITCH_TYPE : STATE_ADDRESS;
+            if (block_left[next_kind] == 25'd0) begin
+              state <= STATE_SWITCH_TYPE;
+            end else begin
+              state <= STATE_ADDRESS;
+            end
           end
         end
 
@@ -1540,11 +1623,20 @@ module symbol_decoder (
           end
         end
 
+        // The extra bits of the count are read in their own cycle, from
+        // registered fields of the symbol, to keep the symbol off the consume
+        // path.
         STATE_SWITCH_COUNT_WAIT: begin
           if (code_decode_done) begin
-            block_left[switch_category] <= switch_count_base(code_decode_symbol) + switch_extra;
-            state                       <= STATE_ADDRESS;
+            switch_bits <= switch_count_bits(code_decode_symbol);
+            switch_base <= switch_count_base(code_decode_symbol);
+            state       <= STATE_SWITCH_EXTRA;
           end
+        end
+
+        STATE_SWITCH_EXTRA: begin
+          block_left[switch_category] <= switch_base + switch_extra;
+          state                       <= STATE_ADDRESS;
         end
 
         // ---------------------------------------------------------------------
@@ -1554,10 +1646,18 @@ module symbol_decoder (
           if (resolve == DISTANCE_IDLE && !lengths_stage && event_count == 4'd0 && !fault_now) begin
             if (meta_kind == KIND_COMPRESSED && block_position != length_limit) begin
               next_kind <= SYMBOL_COMMAND;
-              state     <= (block_left[1] == 25'd0) ? STATE_SWITCH_TYPE : STATE_ADDRESS;
+              if (block_left[1] == 25'd0) begin
+                state <= STATE_SWITCH_TYPE;
+              end else begin
+                state <= STATE_ADDRESS;
+              end
               switch_category <= 2'd1;
             end else begin
-              state <= meta_last ? STATE_END_ALIGN : STATE_END;
+              if (meta_last) begin
+                state <= STATE_END_ALIGN;
+              end else begin
+                state <= STATE_END;
+              end
             end
           end
         end
@@ -1574,10 +1674,6 @@ module symbol_decoder (
             final_bit_position  <= bit_position;
             final_context_known <= meta_kind != KIND_COMPRESSED || command_ends;
           end
-        end
-
-        STATE_DONE: begin
-          finished <= 1'b1;
         end
 
         default: begin

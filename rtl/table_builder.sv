@@ -131,6 +131,7 @@ module table_builder (
     STATE_MAP_RUN_MAX,
     STATE_MAP_SYMBOL,
     STATE_MAP_SYMBOL_WAIT,
+    STATE_MAP_RUN_BITS,
     STATE_MAP_RUN,
     STATE_MAP_TRANSFORM,
     STATE_MAP_ROTATE,
@@ -398,8 +399,23 @@ module table_builder (
   logic [4:0]  run_end;
   logic [15:0][3:0] row_merged;
   logic        row_complete;
+  logic        row_flush;
+  logic        row_flushed;
+  logic        row_write;
+  logic [5:0]  row_write_row;
+  logic [63:0] row_write_data;
   logic [3:0]  histogram_length;
   logic [9:0]  histogram_increment;
+
+  // A repeat that continues the last one has a longer run arithmetic, so it
+  // is applied in the cycle after it is taken.
+  logic        chained;
+  logic        chain_pending;
+  logic [11:0] chain_delta;
+  logic [3:0]  chain_length;
+  logic        apply;
+  logic [11:0] apply_delta;
+  logic [3:0]  apply_length;
 
   always_comb begin
     new_length   = (held_symbol == 5'd16) ? previous_length : 4'd0;
@@ -412,24 +428,28 @@ module table_builder (
                   + {9'd0, held_extra} + 12'd3;
     end
     repeat_delta = next_repeat - base_repeat;
+    chained      = held_symbol >= 5'd16 && base_repeat != 12'd0;
 
-    if (held_symbol < 5'd16) begin
-      run_length       = 10'd1;
-      run_value        = held_symbol[3:0];
-      histogram_length = held_symbol[3:0];
-      histogram_increment = 10'd1;
-      space_after      = space - ((held_symbol[3:0] != 4'd0) ? (26'd32768 >> held_symbol[3:0]) : 26'd0);
+    if (chain_pending) begin
+      apply_delta  = chain_delta;
+      apply_length = chain_length;
+    end else if (held_symbol < 5'd16) begin
+      apply_delta  = 12'd1;
+      apply_length = held_symbol[3:0];
     end else begin
-      run_length       = repeat_delta[9:0];
-      run_value        = new_length;
-      histogram_length = new_length;
-      histogram_increment = repeat_delta[9:0];
-      space_after      = space - ((new_length != 4'd0)
-                                  ? ({14'd0, repeat_delta} << (4'd15 - new_length)) : 26'd0);
+      apply_delta  = {9'd0, held_extra} + 12'd3;
+      apply_length = new_length;
     end
-    symbol_total = {1'b0, symbol_count} + ((held_symbol < 5'd16) ? 11'd1 : {1'b0, repeat_delta[9:0]});
-    repeat_past  = held_symbol >= 5'd16
-                && (repeat_delta[11:10] != 2'd0 || symbol_total > {1'b0, alphabet});
+
+    // A length of L takes 2^(15 - L) of the code space for each symbol.
+    run_length          = apply_delta[9:0];
+    run_value           = apply_length;
+    histogram_length    = apply_length;
+    histogram_increment = apply_delta[9:0];
+    space_after         = space - ((apply_length != 4'd0)
+                                   ? ({14'd0, apply_delta} << (4'd15 - apply_length)) : 26'd0);
+    symbol_total        = {1'b0, symbol_count} + {1'b0, apply_delta[9:0]};
+    repeat_past         = apply_delta[11:10] != 2'd0 || symbol_total > {1'b0, alphabet};
   end
 
   // Entries written into the row this cycle: the rest of a run, or the first
@@ -437,7 +457,8 @@ module table_builder (
   logic [9:0] write_run;
   logic [3:0] write_value;
 
-  assign write_run   = (pending_run != 10'd0) ? pending_run : (held_accept ? run_length : 10'd0);
+  assign apply       = (held_accept && !chained) || chain_pending;
+  assign write_run   = (pending_run != 10'd0) ? pending_run : (apply ? run_length : 10'd0);
   assign write_value = (pending_run != 10'd0) ? pending_value : run_value;
 
   always_comb begin
@@ -450,12 +471,15 @@ module table_builder (
                         ? write_value : row_lengths[entry];
     end
     row_complete = run_now != 10'd0 && run_end == 5'd16;
+    row_flush    = state == STATE_LENGTHS_END && pending_run == 10'd0 && write_index[3:0] != 4'd0
+                && !row_flushed;
   end
 
   assign held_accept = state == STATE_LENGTHS
                     && held_valid
                     && pending_run == 10'd0
-                    && !lengths_stop;
+                    && !lengths_stop
+                    && !chain_pending;
 
   // ---------------------------------------------------------------------------
   // Scanner: symbols in canonical order
@@ -577,6 +601,12 @@ module table_builder (
   // ---------------------------------------------------------------------------
   // Fill of the first-level tables and the long-code list
   // ---------------------------------------------------------------------------
+  // A first-level entry is {0, 0, length, symbol} for a code of up to 8 bits.
+  // For a prefix of longer codes it is {1, 0, length - 8, row, column} of the
+  // first code's list place when all codes under the prefix share one length,
+  // and {1, 1, 0, tree row, 0} otherwise. A tree's part of the list starts on
+  // its own row with the counts of lengths 9 to 15, followed by its long
+  // symbols in canonical order, six 10-bit entries to a row.
   logic        fill_big;
   logic        fill_table_command;
   logic [2:0]  fill_slot;
@@ -609,14 +639,15 @@ module table_builder (
   end
 
   assign rewrite_idle   = rewrite_count == 9'd0 || (rewrite_phase && rewrite_count == 9'd1);
-  assign emit_ready     = fill_big ? (state == STATE_FILL && rewrite_idle) : (state == STATE_FILL);
+  // The first symbol of a new length waits one cycle while the end of that
+  // length's code range is formed.
+  assign emit_ready     = fill_big ? (state == STATE_FILL && rewrite_idle && emit_length == fill_length)
+                                   : (state == STATE_FILL);
   assign code_step      = 16'h8000 >> emit_length;
-  assign length_end_now = (emit_length == fill_length)
-                        ? length_end
-                        : code_position + ({6'd0, histogram[(emit_length == 4'd0) ? 4'd0 : emit_length - 4'd1]}
+  assign length_end_now = code_position + ({6'd0, histogram[(emit_length == 4'd0) ? 4'd0 : emit_length - 4'd1]}
                                            << (4'd15 - emit_length));
   assign prefix_first   = code_position[6:0] == 7'd0;
-  assign prefix_pure    = {1'b0, code_position} + 17'd128 <= {1'b0, length_end_now};
+  assign prefix_pure    = {1'b0, code_position} + 17'd128 <= {1'b0, length_end};
   assign long_entry     = prefix_pure
                         ? {1'b1, 1'b0, 3'(emit_length - 4'd8), list_row[7:0], list_column}
                         : {1'b1, 1'b1, 3'd0, tree_row, 3'd0};
@@ -652,11 +683,10 @@ module table_builder (
     aux_address    = 8'd0;
     aux_write_data = 64'd0;
     if (state == STATE_LENGTHS || state == STATE_LENGTHS_END) begin
-      aux_enable     = row_complete || (state == STATE_LENGTHS_END && pending_run == 10'd0
-                                        && write_index[3:0] != 4'd0);
-      aux_write      = aux_enable;
-      aux_address    = {2'b00, write_index[9:4]};
-      aux_write_data = row_merged;
+      aux_enable     = row_write;
+      aux_write      = row_write;
+      aux_address    = {2'b00, row_write_row};
+      aux_write_data = row_write_data;
     end else if (state == STATE_FILL_SETUP) begin
       aux_enable     = purpose == PURPOSE_TREE && long_symbols != 10'd0 && list_next < LIST_END;
       aux_write      = aux_enable;
@@ -695,7 +725,7 @@ module table_builder (
 
   always_comb begin
     for (int length = 0; length < 15; length++) begin
-      histogram_small[length] = histogram[length][4:0];
+      histogram_small[length] = 5'(histogram[length]);
     end
   end
 
@@ -721,17 +751,18 @@ module table_builder (
   logic        rotate_transform;
   logic [2:0]  rotate_input;
   logic [2:0]  rotate_output;
-  logic [4:0]  map_symbol_value;
+  logic [2:0]  map_symbol_value;
   logic [24:0] map_run;
+  logic [4:0]  extra_bits;
+  logic [24:0] extra_base;
 
   assign rotate_total     = map_distance ? 9'd16 : 9'd256;
   assign rotate_skip      = rotate_total - map_size;
   assign rotate_transform = rotate_count >= rotate_skip;
   assign rotate_input     = map_distance ? {1'b0, distance_bottom} : literal_bottom;
   assign rotate_output    = rotate_transform ? move_to_front[rotate_input] : rotate_input;
-  assign map_symbol_value = code_decode_symbol - run_max;
-  assign map_run          = (25'd1 << code_decode_symbol)
-                          + (25'(window >> code_decode_length) & low_mask(code_decode_symbol));
+  assign map_symbol_value = 3'(code_decode_symbol - run_max);
+  assign map_run          = (25'd1 << extra_bits) + (25'(window) & low_mask(extra_bits));
 
   always_comb begin
     map_write = 1'b0;
@@ -740,7 +771,7 @@ module table_builder (
       STATE_MAP_SYMBOL_WAIT: begin
         map_write = code_decode_done
                  && (code_decode_symbol == 5'd0 || code_decode_symbol > run_max);
-        map_value = (code_decode_symbol == 5'd0) ? 3'd0 : map_symbol_value[2:0];
+        map_value = (code_decode_symbol == 5'd0) ? 3'd0 : map_symbol_value;
       end
       STATE_MAP_RUN: begin
         map_write = 1'b1;
@@ -807,7 +838,14 @@ module table_builder (
 
   assign length_field  = 24'(window) & ~(24'hFFFFFF << {nibble_count, 2'b00});
   assign simple_symbol = 10'(window) & ~(10'h3FF << alphabet_bits);
-  assign padding_bits  = 3'd0 - bit_offset;
+  // The padding comes from a registered bit offset, so the alignment step
+  // waits for a cycle with no consumption before it.
+  logic consumed_last;
+
+  always_ff @(posedge clk) begin
+    padding_bits  <= 3'd0 - bit_offset;
+    consumed_last <= consume != 7'd0;
+  end
 
   always_comb begin
     simple_repeated = 1'b0;
@@ -871,7 +909,7 @@ module table_builder (
         end
       end
       STATE_ALIGN: begin
-        if (window_ready) begin
+        if (window_ready && !consumed_last) begin
           take = {4'd0, padding_bits};
         end
       end
@@ -890,7 +928,7 @@ module table_builder (
       end
       STATE_BLOCK_COUNT_EXTRA: begin
         if (window_ready) begin
-          take = {2'd0, block_count_bits(code_decode_symbol)};
+          take = {2'd0, extra_bits};
         end
       end
       STATE_DISTANCE_PARAMETERS: begin
@@ -910,9 +948,12 @@ module table_builder (
       end
       STATE_MAP_SYMBOL_WAIT: begin
         if (code_decode_done) begin
-          take = {3'd0, code_decode_length}
-               + ((code_decode_symbol != 5'd0 && code_decode_symbol <= run_max)
-                  ? {2'd0, code_decode_symbol} : 7'd0);
+          take = {3'd0, code_decode_length};
+        end
+      end
+      STATE_MAP_RUN_BITS: begin
+        if (window_ready) begin
+          take = {2'd0, extra_bits};
         end
       end
       STATE_MAP_TRANSFORM: begin
@@ -987,6 +1028,8 @@ module table_builder (
       map_size           <= 9'd0;
       map_index          <= 9'd0;
       run_remaining      <= 9'd0;
+      extra_bits         <= 5'd0;
+      extra_base         <= 25'd0;
       rotate_count       <= 9'd0;
       move_to_front      <= '0;
       simple_count       <= 3'd0;
@@ -1018,7 +1061,14 @@ module table_builder (
       pending_run        <= 10'd0;
       pending_value      <= 4'd0;
       lengths_stop       <= 1'b0;
+      chain_pending      <= 1'b0;
+      chain_delta        <= 12'd0;
+      chain_length       <= 4'd0;
       row_lengths        <= '0;
+      row_flushed        <= 1'b0;
+      row_write          <= 1'b0;
+      row_write_row      <= 6'd0;
+      row_write_data     <= 64'd0;
       scan_active        <= 1'b0;
       scan_length        <= 4'd0;
       scan_row           <= 6'd0;
@@ -1064,7 +1114,11 @@ module table_builder (
             block_types       <= '0;
             literal_map_used  <= 1'b0;
             distance_map_used <= 1'b0;
-            state             <= stream_start ? STATE_WINDOW_BITS : STATE_HEADER_LAST;
+            if (stream_start) begin
+              state <= STATE_WINDOW_BITS;
+            end else begin
+              state <= STATE_HEADER_LAST;
+            end
           end
         end
 
@@ -1134,7 +1188,11 @@ module table_builder (
             end else begin
               skip_bytes     <= window[2:1];
               skip_remaining <= 25'd0;
-              state          <= (window[2:1] == 2'd0) ? STATE_ALIGN : STATE_META_LENGTH;
+              if (window[2:1] == 2'd0) begin
+                state <= STATE_ALIGN;
+              end else begin
+                state <= STATE_META_LENGTH;
+              end
             end
           end
         end
@@ -1153,7 +1211,7 @@ module table_builder (
         end
 
         STATE_ALIGN: begin
-          if (window_ready) begin
+          if (window_ready && !consumed_last) begin
             if ((8'(window) & ~(8'hFF << padding_bits)) != 8'd0) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PADDING);
             end else if (kind == KIND_METADATA) begin
@@ -1204,16 +1262,19 @@ module table_builder (
           end
         end
 
+        // Extra bits of a symbol are read in the next cycle, from registered
+        // fields, to keep the decoded symbol off the consume path.
         STATE_BLOCK_COUNT_WAIT: begin
           if (code_decode_done) begin
-            state <= STATE_BLOCK_COUNT_EXTRA;
+            extra_bits <= block_count_bits(code_decode_symbol);
+            extra_base <= block_count_base(code_decode_symbol);
+            state      <= STATE_BLOCK_COUNT_EXTRA;
           end
         end
 
         STATE_BLOCK_COUNT_EXTRA: begin
           if (window_ready) begin
-            block_count[category] <= block_count_base(code_decode_symbol)
-                                   + (25'(window) & low_mask(block_count_bits(code_decode_symbol)));
+            block_count[category] <= extra_base + (25'(window) & low_mask(extra_bits));
             if (category == 2'd2) begin
               state <= STATE_DISTANCE_PARAMETERS;
             end else begin
@@ -1294,15 +1355,26 @@ module table_builder (
         STATE_MAP_SYMBOL_WAIT: begin
           if (code_decode_done) begin
             if (code_decode_symbol != 5'd0 && code_decode_symbol <= run_max) begin
-              if ({16'd0, map_index} + map_run > {16'd0, map_size}) begin
-                raise_fault(OUTCOME_MALFORMED, REASON_CONTEXT_MAP);
-              end else begin
-                run_remaining <= map_run[8:0];
-                state         <= STATE_MAP_RUN;
-              end
+              extra_bits <= code_decode_symbol;
+              state      <= STATE_MAP_RUN_BITS;
             end else begin
               map_index <= map_index + 9'd1;
-              state     <= (map_index + 9'd1 == map_size) ? STATE_MAP_TRANSFORM : STATE_MAP_SYMBOL;
+              if (map_index + 9'd1 == map_size) begin
+                state <= STATE_MAP_TRANSFORM;
+              end else begin
+                state <= STATE_MAP_SYMBOL;
+              end
+            end
+          end
+        end
+
+        STATE_MAP_RUN_BITS: begin
+          if (window_ready) begin
+            if ({16'd0, map_index} + map_run > {16'd0, map_size}) begin
+              raise_fault(OUTCOME_MALFORMED, REASON_CONTEXT_MAP);
+            end else begin
+              run_remaining <= map_run[8:0];
+              state         <= STATE_MAP_RUN;
             end
           end
         end
@@ -1311,7 +1383,11 @@ module table_builder (
           map_index     <= map_index + 9'd1;
           run_remaining <= run_remaining - 9'd1;
           if (run_remaining == 9'd1) begin
-            state <= (map_index + 9'd1 == map_size) ? STATE_MAP_TRANSFORM : STATE_MAP_SYMBOL;
+            if (map_index + 9'd1 == map_size) begin
+              state <= STATE_MAP_TRANSFORM;
+            end else begin
+              state <= STATE_MAP_SYMBOL;
+            end
           end
         end
 
@@ -1412,7 +1488,11 @@ module table_builder (
               simple_symbols[simple_index] <= simple_symbol;
               simple_index                 <= simple_index + 2'd1;
               if ({1'b0, simple_index} + 3'd1 == simple_count) begin
-                state <= (simple_count == 3'd4) ? STATE_SIMPLE_SELECT : STATE_SIMPLE_SETUP;
+                if (simple_count == 3'd4) begin
+                  state <= STATE_SIMPLE_SELECT;
+                end else begin
+                  state <= STATE_SIMPLE_SETUP;
+                end
               end
             end
           end
@@ -1514,7 +1594,9 @@ module table_builder (
             repeat_length   <= 4'd0;
             pending_run     <= 10'd0;
             lengths_stop    <= 1'b0;
+            chain_pending   <= 1'b0;
             row_lengths     <= '0;
+            row_flushed     <= 1'b0;
             state           <= STATE_LENGTHS;
           end else begin
             length_code_codes[setup_symbol]     <= reverse5(length_code_next[setup_length - 3'd1], setup_length);
@@ -1525,21 +1607,26 @@ module table_builder (
 
         // Symbol code lengths
         STATE_LENGTHS: begin
+          chain_pending <= held_accept && chained;
+          chain_delta   <= repeat_delta;
+          chain_length  <= new_length;
           if (held_accept) begin
+            if (held_symbol < 5'd16) begin
+              repeat_total <= 12'd0;
+              if (held_symbol != 5'd0) begin
+                previous_length <= held_symbol[3:0];
+              end
+            end else begin
+              repeat_total  <= next_repeat;
+              repeat_length <= new_length;
+            end
+          end
+          if (apply) begin
             if (repeat_past) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PREFIX_CODE);
             end else begin
               symbol_count <= symbol_total[9:0];
               space        <= space_after;
-              if (held_symbol < 5'd16) begin
-                repeat_total <= 12'd0;
-                if (held_symbol != 5'd0) begin
-                  previous_length <= held_symbol[3:0];
-                end
-              end else begin
-                repeat_total  <= next_repeat;
-                repeat_length <= new_length;
-              end
               if (histogram_length != 4'd0) begin
                 histogram[histogram_length - 4'd1] <= histogram[histogram_length - 4'd1] + histogram_increment;
               end
@@ -1561,7 +1648,7 @@ module table_builder (
 
         STATE_LENGTHS_END: begin
           held_valid <= 1'b0;
-          if (pending_run == 10'd0) begin
+          if (pending_run == 10'd0 && !row_write && !row_flush) begin
             if (space != 26'd0) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PREFIX_CODE);
             end else begin
@@ -1652,13 +1739,14 @@ module table_builder (
             end
           end
 
+          if (fill_big && emit_valid && emit_length != fill_length && rewrite_idle) begin
+            fill_length <= emit_length;
+            length_end  <= length_end_now;
+          end
+
           // Next symbol
           if (emit_take && fill_big) begin
             code_position <= code_position + code_step;
-            if (emit_length != fill_length) begin
-              fill_length <= emit_length;
-              length_end  <= length_end_now;
-            end
             if (emit_length <= 4'd8) begin
               rewrite_count <= 9'd256 >> emit_length;
               rewrite_code  <= code_position[14:7];
@@ -1681,14 +1769,11 @@ module table_builder (
             end
           end
 
-          if (scan_finished && found_take || (scan_active && code_simple && {1'b0, simple_index} >= simple_count)) begin
+          if (scan_finished) begin
             scan_active <= 1'b0;
           end
           if (!scan_active && !emit_valid && rewrite_count == 9'd0) begin
             state <= STATE_FILL_END;
-          end
-          if (!code_simple && scan_active && current_valid && length_done && next_length == 4'd0 && !found_valid) begin
-            scan_active <= 1'b0;
           end
         end
 
@@ -1742,6 +1827,15 @@ module table_builder (
           end
         end
         row_lengths <= row_complete ? '0 : row_merged;
+
+        // A finished row is written in the next cycle from a register, and the
+        // last part row once the final run is written.
+        row_write      <= row_complete || row_flush;
+        row_write_row  <= write_index[9:4];
+        row_write_data <= row_complete ? row_merged : row_lengths;
+        if (row_flush) begin
+          row_flushed <= 1'b1;
+        end
       end
     end
   end

@@ -48,7 +48,6 @@ module verifier_lane #(
   } lane_state;
 
   lane_state   state;
-  logic       literal_shift;
   logic        meta_block_start;
   logic        meta_block_stop;
   logic [5:0]  tag;
@@ -67,6 +66,7 @@ module verifier_lane #(
   logic builder_enable;
   logic comparator_enable;
   logic map_enable;
+  logic literal_shift;
 
   // Unit signals
   logic         unpacker_idle;
@@ -86,7 +86,6 @@ module verifier_lane #(
   logic [7:0]   start_p2;
   logic [4:0]   start_window_bits;
   logic [3:0][31:0] start_distance;
-  logic         start_record_ok;
   logic         command_valid;
   logic [7:0]   command_p1;
   logic [7:0]   command_p2;
@@ -99,7 +98,6 @@ module verifier_lane #(
   logic         builder_fault;
   logic [6:0]   builder_consume;
   logic [6:0]   decoder_consume;
-  logic         decoder_finished;
 
   assign start_ready = state == LANE_IDLE && !reset;
   assign busy        = state != LANE_IDLE;
@@ -324,7 +322,6 @@ module verifier_lane #(
   logic             code_decode_start;
   logic [2:0]       code_decode_slot;
   logic [14:0]      code_decode_bits;
-  logic             code_decode_busy;
   logic             code_decode_done;
   logic [4:0]       code_decode_symbol;
   logic [3:0]       code_decode_length;
@@ -351,7 +348,7 @@ module verifier_lane #(
     .decode_start      (code_decode_start),
     .decode_slot       (code_decode_slot),
     .decode_bits       (code_decode_bits),
-    .decode_busy       (code_decode_busy),
+    .decode_busy       (),
     .decode_done       (code_decode_done),
     .decode_symbol     (code_decode_symbol),
     .decode_length     (code_decode_length)
@@ -497,7 +494,6 @@ module verifier_lane #(
     .start                  (decoder_start),
     .cancel                 (meta_block_stop),
     .mismatch               (mismatch),
-    .finished               (decoder_finished),
     .kind                   (meta_kind),
     .is_last                (is_last),
     .meta_block_length      (meta_block_length),
@@ -595,7 +591,7 @@ module verifier_lane #(
     .start_p2                  (start_p2),
     .start_window_bits         (start_window_bits),
     .start_distance            (start_distance),
-    .start_record_ok           (start_record_ok),
+    .start_record_ok           (),
     .decoded_window_bits_valid (window_bits_valid),
     .decoded_window_bits       (header_window_bits),
     .command_valid             (command_valid),

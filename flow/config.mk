@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# config.mk : flow settings of brotli_verifier, by stage
+# -----------------------------------------------------------------------------
+# Read by the ORFS makefile for synthesis and by the project's own stages,
+# which take these values from the environment.
+
+export PROJECT_DIR      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# =============================================================================
+# Design
+# =============================================================================
+export PLATFORM         = asap7
+export DESIGN_NAME      = brotli_verifier
+export DESIGN_NICKNAME  = brotli_verifier
+export VERILOG_FILES    = $(RTL_FILES)
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SDC_FILE         = $(PROJECT_DIR)/constraints/func.sdc
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+# LVT is the base flavour. SLVT is left to timing repair, which keeps it
+# under the specification's share of cells.
+export ASAP7_USE_VT          = LVT
+export CORNER                = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1149
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_ARGS            = -noabc
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.
+export ADDER_MAP_FILE        =
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+export CORE_UTILIZATION      = 54
+export CORE_ASPECT_RATIO     = 1.6
+export CORE_MARGIN           = 2.16
+export WEST_STRIP_WIDTH      = 20.0
+
+# =============================================================================
+# Macros
+# =============================================================================
+export MACRO_HALO            = 1.08
+export HOLD_ROOM_WIDTH       = 4.32
+export HOLD_ROOM_DENSITY     = 0.40
+
+# =============================================================================
+# Power grid and taps
+# =============================================================================
+export TAP_DISTANCE          = 25
+
+# =============================================================================
+# Placement
+# =============================================================================
+export PLACE_DENSITY         = 0.62
+# Timing-driven placement rebuffers every net at each reweighting, and its
+# run time grows with the square of the cell count. Above this count the
+# block is placed by wire length and routability alone.
+export PLACE_TIMING_DRIVEN_MAX_CELLS = 80000
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7

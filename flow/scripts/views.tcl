@@ -1,0 +1,30 @@
+# -----------------------------------------------------------------------------
+# views.tcl : ASAP7 views that the flow stages read
+# -----------------------------------------------------------------------------
+
+set platform  $::env(FLOW_HOME)/platforms/asap7
+set build     $::env(BUILD_DIR)
+set lib_dir   $platform/lib/NLDM
+
+set tech_lef  $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform/lef/fakeram_256x128.lef \
+  $platform/lef/fakeram_256x64.lef]
+
+# Slow corner, LVT and SLVT, with the macros' only (typical) view
+set slow_libs {}
+foreach flavour {LVT SLVT} {
+  lappend slow_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
+# Cells that no stage may add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

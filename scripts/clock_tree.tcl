@@ -1,0 +1,203 @@
+# -----------------------------------------------------------------------------
+# clock_tree.tcl : clock arrivals and slews at one corner and mode
+# -----------------------------------------------------------------------------
+# Run as: CLOCK_ODB=<database> CLOCK_CORNER=slow|typical|fast CLOCK_MODE=func|shift
+#         CLOCK_OUT=<folder> [CLOCK_SPEF=<file>] openroad -no_init -exit scripts/clock_tree.tcl
+
+foreach name {CLOCK_ODB CLOCK_CORNER CLOCK_MODE CLOCK_OUT} {
+  if {![info exists ::env($name)]} {
+    error "clock_tree: $name is not set"
+  }
+}
+set corner $::env(CLOCK_CORNER)
+set mode   $::env(CLOCK_MODE)
+set out    $::env(CLOCK_OUT)
+set sdc    $::env(PROJECT_DIR)/constraints/$mode.sdc
+foreach path [list $::env(CLOCK_ODB) $sdc] {
+  if {![file exists $path]} {
+    error "clock_tree: $path not found"
+  }
+}
+file mkdir $out
+
+# =============================================================================
+# Views
+# =============================================================================
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set process  [dict get {slow SS typical TT fast FF} $corner]
+
+read_db $::env(CLOCK_ODB)
+set block [ord::get_db_block]
+foreach flavour {LVT RVT SLVT} {
+  foreach file [list AO_${flavour}_${process}_nldm_211120.lib.gz INVBUF_${flavour}_${process}_nldm_220122.lib.gz \
+                     OA_${flavour}_${process}_nldm_211120.lib.gz SIMPLE_${flavour}_${process}_nldm_211120.lib.gz \
+                     SEQ_${flavour}_${process}_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_$file
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+
+# =============================================================================
+# Constraints
+# =============================================================================
+# Clock-path transition limits are taken as the constraints set them, so the
+# check follows whatever expression the SDC uses.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global clock_slew_limits
+  if {"-clock_path" in $args} {
+    set value [lindex [lsearch -inline -all -not -regexp $args {^-}] 0]
+    foreach clock [lindex $args end] {
+      foreach name [get_property $clock name] {
+        dict set clock_slew_limits $name $value
+      }
+    }
+  }
+  return [sdc_set_max_transition {*}$args]
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  puts "parasitics spef $::env(CLOCK_SPEF)"
+} elseif {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  puts "parasitics extracted"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  puts "parasitics placement"
+}
+
+# Arrivals are taken without the on-chip variation derates, which belong to
+# the timing checks and not to the tree's insertion delay.
+unset_timing_derate
+
+# =============================================================================
+# Tree of each clock
+# =============================================================================
+proc output_pins {cell} {
+  return [get_pins -of_objects $cell -filter "direction==output"]
+}
+
+foreach clock {core_clk csr_clk} {
+  set port [$block findBTerm $clock]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "clock_tree: no net on port $clock"
+  }
+  set queue [list [get_nets [[$port getNet] getName]]]
+  set sinks {}
+  set tree_pins {}
+  set buffers 0
+  set gates 0
+  set strays {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell [get_cells -of_objects $pin]
+      set library_cell [get_lib_cells -quiet -of_objects $cell]
+      if {![llength $library_cell]} {
+        error "clock_tree: [get_full_name $cell] has no Liberty view"
+      }
+      set buffer [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
+      set gate [expr {[get_property $pin is_clock] && [string match ICG* [get_property $cell ref_name]]}]
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+      } elseif {$buffer || $gate} {
+        incr buffers $buffer
+        incr gates $gate
+        lappend tree_pins $pin
+        foreach output [output_pins $cell] {
+          lappend tree_pins $output
+          set next [get_nets -quiet -of_objects $output]
+          if {[llength $next]} {
+            lappend queue $next
+          }
+        }
+      } elseif {[get_property $pin is_clock]} {
+        lappend sinks $pin
+      } else {
+        lappend strays $pin
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "clock_tree: $clock reaches no register"
+  }
+
+  # Early and late arrival at every register and macro clock pin. The skew is
+  # the latest late arrival less the earliest early one. Shift mode holds the
+  # clock gates' test enable by case analysis, which stops the timer's clock
+  # at the gates, so arrivals are taken in the functional mode only.
+  if {$mode eq "func"} {
+    set handle [open $out/${clock}_${corner}_sinks.txt w]
+    set latest ""
+    set earliest ""
+    foreach pin $sinks {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      foreach arrival [list $late $early] {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e12} {
+          error "clock_tree: [get_full_name $pin] has no clock arrival"
+        }
+      }
+      puts $handle [format "%10.1f %10.1f %s" $early $late [get_full_name $pin]]
+      if {$latest eq "" || $late > [lindex $latest 0]} {
+        set latest [list $late [get_full_name $pin]]
+      }
+      if {$earliest eq "" || $early < [lindex $earliest 0]} {
+        set earliest [list $early [get_full_name $pin]]
+      }
+    }
+    close $handle
+    puts [format "clock %s sinks %d buffers %d gates %d latest %.1f earliest %.1f strays %d last %s first %s" \
+      $clock [llength $sinks] $buffers $gates [lindex $latest 0] [lindex $earliest 0] [llength $strays] \
+      [lindex $latest 1] [lindex $earliest 1]]
+  }
+  foreach pin [lrange $strays 0 9] {
+    puts "stray $clock [get_full_name $pin]"
+  }
+
+  # Slew at every pin of the tree against the constraints' clock-path limit
+  if {![dict exists $clock_slew_limits $clock]} {
+    puts "slew $clock no_limit"
+    continue
+  }
+  set limit [dict get $clock_slew_limits $clock]
+  set worst ""
+  set over 0
+  set handle [open $out/${clock}_${corner}_${mode}_slew.txt w]
+  foreach pin [concat $tree_pins $sinks] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || abs($slew) > 1e12} {
+      error "clock_tree: [get_full_name $pin] has no slew"
+    }
+    if {$slew > $limit} {
+      incr over
+      puts $handle [format "%10.1f %s" $slew [get_full_name $pin]]
+    }
+    if {$worst eq "" || $slew > [lindex $worst 0]} {
+      set worst [list $slew [get_full_name $pin]]
+    }
+  }
+  close $handle
+  puts [format "slew %s limit %.1f pins %d worst %.1f over %d at %s" \
+    $clock $limit [llength [concat $tree_pins $sinks]] [lindex $worst 0] $over [lindex $worst 1]]
+}
+puts "clock_tree: done"
