@@ -1,0 +1,91 @@
+# brotli_verifier
+
+`brotli_verifier` is the compress-verify decoder of one compression engine of a
+web-content compression accelerator. It takes 64-bit meta-block descriptors
+from the encoder, decodes each RFC 7932 meta-block in one of four lanes,
+compares every decoded command and literal with the encoder's command log read
+from the job buffer, and returns a 32-bit verdict per meta-block. A register
+port on its own clock holds the lane enables, verdict counters and the first
+mismatch. The block is hardened flat in ASAP7 with 12 SRAM macros, at 870 MHz
+in the base revision and 900 MHz after a timing ECO.
+
+![Placement of the trial netlist](runs/placement.png)
+
+The block is **not signed off**. The RTL decodes and checks every test case
+of the testbench, but it is four times the planned size and its placed timing
+is far from the period (see below and `runs/`).
+
+## Targets and results
+
+The table below compares the specification's targets with the latest
+measurements. Each figure names the run that gave it.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, base revision | 1.149 ns | WNS -532.9 ps after placement (ideal clocks) | `make ci-flow`, commit f8d4ce2, runs/trial_placement.rst |
+| placement target of the trial netlist | WNS no worse than -57 ps | -532.9 ps, open | same |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.397 | `signoff --only bench`, run workload, commit f8d4ce2 |
+| cells | about 50,000 (ceiling 100,000) | 205,926 (3 lanes: 155,454) | `make ci-flow`, commit f8d4ce2 |
+| starting utilization | 54% | 53.96% | same |
+| outline | 1.6:1, long side east-west | core 346.0 x 216.5 um | same |
+| SLVT share | at most 32% of cells | 0% (all LVT before repair) | `make check-vt` on a placed database of 205,594 cells |
+| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,638 and 4,635 on core_clk, 388 on csr_clk | `make check-scan` on the same database |
+| four-state reset | no unknown control output | none in 500 cycles | `make check-xstate` |
+| insertion delay, skew | 350 ps, 80 ps | not built yet | |
+| setup and hold at SS and FF, IR drop, DRC, LVS | specification | not run yet | |
+| ECO revision at 900 MHz | 1.111 ns, at most 3% of instances touched | not run yet | |
+
+## Status
+
+Closed: the interface and specification (`doc/`), the reference model and the
+project's own encoder with generated test streams (`model/`, `tests/cases/`),
+the RTL of every unit, the self-checking testbench (`tb/`), constraints for
+the `func` and `shift` modes, the flow through global placement, and the
+project's own checks.
+
+Open, with the rows of `signoff/pending`:
+- The design is about 206,000 cells against the planned 50,000, and placed
+  WNS is -533 ps against the -57 ps target of the trial netlist.
+- The bench fails on the RTL as yosys reads it (a distance mismatch in run
+  smoke), so mutants are not judged and synthesis may not match simulation.
+- The resets run, from a random start, trips a lane assertion before the
+  reset has acted.
+- Long codes beyond the long-code list get the not-verifiable verdict,
+  which the requirements allow only beyond the tree and block-type counts
+  (`doc/design_review.rst`, finding 12).
+- Clock tree, routing, GDS, the full sign-off, the ECO revision and the
+  hand-off views are not built yet.
+
+## Tools
+
+The flow needs OpenROAD-flow-scripts with its ASAP7 platform
+(`FLOW_HOME`, default `/opt/orfs/flow`), yosys with `read_slang`, OpenROAD,
+Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff` command, which
+is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+Python packages for the model tests are in `model/requirements.txt`.
+
+## Test command
+
+`.ci/run` installs what it needs and runs
+
+    make ci
+
+which runs the model tests, `signoff run signoff/brotli_verifier.toml --only
+lock,design,bench,mutants`, the flow from synthesis through placement with
+its floorplan, constraint, macro and supply checks, `signoff run --early` on
+the placed database, and the four-state reset simulation.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | top-level testbench, its macro models, scan and reset benches |
+| `model/` | reference model of a lane and the project's encoder |
+| `tests/cases/` | generated streams and logs, with their generator |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | ORFS synthesis settings and the project's Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and pending rows |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and the layout picture |
