@@ -86,7 +86,7 @@ that covers it. Run names are those of the top-level testbench.
      - The domain's reset forces every ``clock_gate`` open, and the minimum
        reset length counts the synchronizer, the reset stage and the gate.
      - four-state reset simulation, ``resets`` from a random start state, and
-       gate-level simulation
+       gate-level simulation (open)
    * - 8
      - An ``ICGx1`` takes 68 ps at SS, so a gated lane branch reaches 150 to
        180 ps while the ungated west-strip branch takes about 75 ps. The
@@ -149,4 +149,6 @@ that covers it. Run names are those of the top-level testbench.
        through a core reset. The minimum core reset covers the handshake's
        return, and the core side waits for the acknowledge to be low before a
        new request.
-     - ``resets``, at every cycle offset of a crossing
+     - ``resets``, at eight offsets of a crossing for each reset (the run is
+       pending while a lane assertion fires from a random start), and a unit
+       sweep of 48 offsets of the top level
