@@ -37,12 +37,13 @@ module bit_unpacker #(
   input  logic [255:0] response_data
 );
 
-  // Slots 0 to 2 hold stream lines and slots 3 to 9 log lines. Slots 10 to
+  // Slots 0 to 2 hold stream lines and slots 3 to 8 log lines. Slots 9 to
   // 15 are not used. The log gets more slots because a workload meta-block
-  // reads about four log lines for every stream line. Seven log lines keep
-  // the symbol loop's pace with responses up to about 70 cycles late.
+  // reads about four log lines for every stream line. Six log lines and the
+  // entry register keep the symbol loop's pace with responses up to about 70
+  // cycles late, and five do not.
   localparam int STREAM_SLOTS = 3;
-  localparam int LOG_SLOTS    = 7;
+  localparam int LOG_SLOTS    = 6;
   localparam int SLOTS        = STREAM_SLOTS + LOG_SLOTS;
   localparam int CHUNKS       = 4 * STREAM_SLOTS;
   localparam int LOG_ENTRIES  = 2 * LOG_SLOTS;
@@ -52,11 +53,7 @@ module bit_unpacker #(
   // ---------------------------------------------------------------------------
   logic                   fetching;
   logic                   position_known;
-  logic [27:0]            stream_base_held;
-  logic [28:0]            log_next_line;
-  logic [28:0]            stream_next_line;
-  logic [3:0]             log_request_index;
-  logic [3:0]             stream_request_index;
+  logic                   position_load;
   logic [LOG_ENTRIES-1:0] log_select;
   logic [CHUNKS-1:0]      chunk_select;
   logic                   prefer_stream;
@@ -66,11 +63,70 @@ module bit_unpacker #(
   logic [SLOTS-1:0]       held_mask;
   logic [255:0]           line_data [SLOTS];
 
+  logic [3:0]             log_request_index;
+  logic [3:0]             stream_request_index;
   logic [3:0]             log_request_slot;
   logic [3:0]             stream_request_slot;
 
   assign log_request_slot    = 4'(STREAM_SLOTS) + log_request_index;
   assign stream_request_slot = stream_request_index;
+
+  // ---------------------------------------------------------------------------
+  // Line pointers
+  // ---------------------------------------------------------------------------
+  // Each pointer is kept in three parts of at most ten bits with registered
+  // carries between them, so no carry runs further than one part in a cycle.
+  // A pointer advances in the cycle after its request is granted and is used
+  // again only once its carries have settled.
+  logic [28:0] log_line;
+  logic [2:1]  log_carry;
+  logic        log_advance;
+  logic        log_settled;
+  logic [10:0] log_sum_low;
+  logic [10:0] log_sum_middle;
+  logic [8:0]  log_sum_high;
+
+  assign log_sum_low    = {1'b0, log_line[9:0]} + 11'(log_advance);
+  assign log_sum_middle = {1'b0, log_line[19:10]} + 11'(log_carry[1]);
+  assign log_sum_high   = log_line[28:20] + 9'(log_carry[2]);
+  assign log_settled    = !log_advance && log_carry == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      log_line  <= {1'b0, log_base};
+      log_carry <= 2'b00;
+    end else begin
+      log_line  <= {log_sum_high, log_sum_middle[9:0], log_sum_low[9:0]};
+      log_carry <= {log_sum_middle[10], log_sum_low[10]};
+    end
+  end
+
+  // The stream pointer starts at stream_base and takes the start record's
+  // line offset through the same parts.
+  logic [28:0] stream_line;
+  logic [2:1]  stream_carry;
+  logic        stream_advance;
+  logic        stream_settled;
+  logic [28:0] stream_addend;
+  logic [10:0] stream_sum_low;
+  logic [10:0] stream_sum_middle;
+  logic [8:0]  stream_sum_high;
+
+  assign stream_addend     = position_load ? {5'd0, log_entry[31:8]} : 29'(stream_advance);
+  assign stream_sum_low    = {1'b0, stream_line[9:0]} + {1'b0, stream_addend[9:0]};
+  assign stream_sum_middle = {1'b0, stream_line[19:10]} + {1'b0, stream_addend[19:10]} + 11'(stream_carry[1]);
+  assign stream_sum_high   = stream_line[28:20] + stream_addend[28:20] + 9'(stream_carry[2]);
+  assign stream_settled    = !stream_advance && stream_carry == 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      stream_line  <= {1'b0, stream_base};
+      stream_carry <= 2'b00;
+    end else begin
+      stream_line  <= {stream_sum_high, stream_sum_middle[9:0], stream_sum_low[9:0]};
+      stream_carry <= {stream_sum_middle[10], stream_sum_low[10]};
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Request selection
@@ -83,12 +139,14 @@ module bit_unpacker #(
 
   assign log_wanted    = fetching
                        && !stop
+                       && log_settled
                        && !held_mask[log_request_slot]
                        && !slot_outstanding[log_request_slot]
                        && !slot_full[log_request_slot];
   assign stream_wanted = fetching
                        && !stop
                        && position_known
+                       && stream_settled
                        && !held_mask[stream_request_slot]
                        && !slot_outstanding[stream_request_slot]
                        && !slot_full[stream_request_slot];
@@ -101,21 +159,46 @@ module bit_unpacker #(
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
-      request_slot  <= 4'd0;
-      request_line  <= 34'd0;
       prefer_stream <= 1'b0;
     end else if (grant_stream) begin
       request_valid <= 1'b1;
-      request_slot  <= stream_request_slot;
-      request_line  <= {5'd0, stream_next_line};
       prefer_stream <= 1'b0;
     end else if (grant_log) begin
       request_valid <= 1'b1;
-      request_slot  <= log_request_slot;
-      request_line  <= {5'd0, log_next_line};
       prefer_stream <= 1'b1;
     end else if (request_ready) begin
       request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_stream) begin
+      request_slot <= stream_request_slot;
+      request_line <= {5'd0, stream_line};
+    end else if (grant_log) begin
+      request_slot <= log_request_slot;
+      request_line <= {5'd0, log_line};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      log_advance    <= 1'b0;
+      stream_advance <= 1'b0;
+    end else begin
+      log_advance    <= grant_log;
+      stream_advance <= grant_stream;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      log_request_index    <= 4'd0;
+      stream_request_index <= 4'd0;
+    end else if (grant_log) begin
+      log_request_index    <= (log_request_index == 4'(LOG_SLOTS - 1)) ? 4'd0 : log_request_index + 4'd1;
+    end else if (grant_stream) begin
+      stream_request_index <= (stream_request_index == 4'(STREAM_SLOTS - 1)) ? 4'd0 : stream_request_index + 4'd1;
     end
   end
 
@@ -192,11 +275,9 @@ module bit_unpacker #(
   // ---------------------------------------------------------------------------
   // Meta-block sequencing
   // ---------------------------------------------------------------------------
-  logic first_log_arrival;
-
-  // The first log request of a meta-block always uses the first log slot, so
-  // its response is the start record. Bits 31:0 give the stream position.
-  assign first_log_arrival = arrival_mask[STREAM_SLOTS] && fetching && !position_known;
+  // The first log entry of a meta-block is the start record, whose bits 31:0
+  // give the stream position.
+  assign position_load = fetching && !position_known && log_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -207,73 +288,60 @@ module bit_unpacker #(
       position_known <= 1'b0;
     end else if (stop) begin
       fetching       <= 1'b0;
-    end else if (first_log_arrival) begin
+    end else if (position_load) begin
       position_known <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stream_base_held <= 28'd0;
-    end else if (start) begin
-      stream_base_held <= stream_base;
-    end
-  end
-
-  // Log line and slot pointers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      log_next_line     <= 29'd0;
-      log_request_index <= 4'd0;
-    end else if (start) begin
-      log_next_line     <= {1'b0, log_base};
-      log_request_index <= 4'd0;
-    end else if (grant_log) begin
-      log_next_line     <= log_next_line + 29'd1;
-      log_request_index <= (log_request_index == 4'(LOG_SLOTS - 1)) ? 4'd0 : log_request_index + 4'd1;
-    end
-  end
-
-  // Stream line and slot pointers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stream_next_line     <= 29'd0;
-      stream_request_index <= 4'd0;
-    end else if (start) begin
-      stream_request_index <= 4'd0;
-    end else if (first_log_arrival) begin
-      stream_next_line     <= {1'b0, stream_base_held} + {5'd0, response_data[31:8]};
-    end else if (grant_stream) begin
-      stream_next_line     <= stream_next_line + 29'd1;
-      stream_request_index <= (stream_request_index == 4'(STREAM_SLOTS - 1)) ? 4'd0 : stream_request_index + 4'd1;
     end
   end
 
   // ---------------------------------------------------------------------------
   // Log entries
   // ---------------------------------------------------------------------------
-  // A one-hot select over the 16-byte entries of the log lines picks the
-  // current entry and rotates by one on each pop.
+  // A one-hot select over the 16-byte entries of the log lines picks the next
+  // entry, which moves into the entry register as the current one is popped.
+  // A line is free again once its second entry has moved.
+  logic [127:0] next_entry;
+  logic         next_entry_full;
+  logic         next_entry_odd;
+  logic         entry_load;
+
   always_comb begin
-    log_entry     = 128'd0;
-    log_valid     = 1'b0;
-    log_entry_odd = 1'b0;
+    next_entry      = 128'd0;
+    next_entry_full = 1'b0;
+    next_entry_odd  = 1'b0;
     for (int slot = 0; slot < LOG_SLOTS; slot++) begin
-      log_entry     = log_entry
-                    | ({128{log_select[2 * slot]}} & line_data[STREAM_SLOTS + slot][127:0])
-                    | ({128{log_select[2 * slot + 1]}} & line_data[STREAM_SLOTS + slot][255:128]);
-      log_valid     = log_valid
-                    | ((log_select[2 * slot] | log_select[2 * slot + 1]) & slot_full[STREAM_SLOTS + slot]);
-      log_entry_odd = log_entry_odd | log_select[2 * slot + 1];
+      next_entry      = next_entry
+                      | ({128{log_select[2 * slot]}} & line_data[STREAM_SLOTS + slot][127:0])
+                      | ({128{log_select[2 * slot + 1]}} & line_data[STREAM_SLOTS + slot][255:128]);
+      next_entry_full = next_entry_full
+                      | ((log_select[2 * slot] | log_select[2 * slot + 1]) & slot_full[STREAM_SLOTS + slot]);
+      next_entry_odd  = next_entry_odd | log_select[2 * slot + 1];
     end
   end
 
-  assign log_release = log_pop && log_entry_odd;
+  assign entry_load  = fetching && !stop && next_entry_full && (!log_valid || log_pop);
+  assign log_release = entry_load && next_entry_odd;
+
+  always_ff @(posedge clk) begin
+    if (reset || start || stop) begin
+      log_valid <= 1'b0;
+    end else if (entry_load) begin
+      log_valid <= 1'b1;
+    end else if (log_pop) begin
+      log_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_load) begin
+      log_entry     <= next_entry;
+      log_entry_odd <= next_entry_odd;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
       log_select <= LOG_ENTRIES'(1);
-    end else if (log_pop) begin
+    end else if (entry_load) begin
       log_select <= {log_select[LOG_ENTRIES-2:0], log_select[LOG_ENTRIES-1]};
     end
   end
@@ -289,60 +357,64 @@ module bit_unpacker #(
   logic        aligned_low_valid;
   logic        aligned_high_valid;
   logic [63:0] head_chunk;
-  logic        head_full;
+  logic        head_ready;
   logic        push;
+  logic        push_if_pop;
+  logic        push_if_hold;
   logic        pop;
 
   always_comb begin
     head_chunk = 64'd0;
-    head_full  = 1'b0;
+    head_ready = 1'b0;
     for (int slot = 0; slot < STREAM_SLOTS; slot++) begin
       for (int chunk = 0; chunk < 4; chunk++) begin
         head_chunk = head_chunk | ({64{chunk_select[4 * slot + chunk]}} & line_data[slot][64 * chunk +: 64]);
-        head_full  = head_full | (chunk_select[4 * slot + chunk] & slot_full[slot]);
+        head_ready = head_ready | (chunk_select[4 * slot + chunk] & slot_full[slot]);
       end
     end
   end
 
-  // A chunk moves in whenever a word place is free after this cycle's pop.
-  assign push           = fetching
-                        && !stop
-                        && head_full
-                        && (!aligned_low_valid || !aligned_high_valid || pop);
+  // Both outcomes of the late pop are formed ahead of it, so that pop only
+  // selects between them.
+  assign push_if_pop    = fetching && !stop && head_ready;
+  assign push_if_hold   = push_if_pop && !(aligned_low_valid && aligned_high_valid);
+  assign push           = pop ? push_if_pop : push_if_hold;
   assign stream_release = push;
 
   // The first line is entered at the chunk that holds the start bit.
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_select <= CHUNKS'(1);
-    end else if (first_log_arrival) begin
-      chunk_select <= CHUNKS'(1) << response_data[7:6];
+    end else if (position_load) begin
+      chunk_select <= CHUNKS'(1) << log_entry[7:6];
     end else if (push) begin
       chunk_select <= {chunk_select[CHUNKS-2:0], chunk_select[CHUNKS-1]};
     end
   end
 
+  logic next_low_valid;
+  logic next_high_valid;
+
+  assign next_low_valid  = pop ? (aligned_high_valid || push_if_pop)
+                               : (aligned_low_valid || push_if_hold);
+  assign next_high_valid = pop ? (aligned_high_valid && push_if_pop)
+                               : (aligned_low_valid && (aligned_high_valid || push_if_hold));
+
   always_ff @(posedge clk) begin
     if (reset || start || stop) begin
       aligned_low_valid  <= 1'b0;
       aligned_high_valid <= 1'b0;
-    end else if (pop) begin
-      aligned_low_valid  <= aligned_high_valid || push;
-      aligned_high_valid <= aligned_high_valid && push;
-    end else if (push) begin
-      aligned_low_valid  <= 1'b1;
-      aligned_high_valid <= aligned_low_valid;
+    end else begin
+      aligned_low_valid  <= next_low_valid;
+      aligned_high_valid <= next_high_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      aligned_low  <= 64'd0;
-      aligned_high <= 64'd0;
-    end else if (pop) begin
+    if (pop) begin
       aligned_low  <= aligned_high_valid ? aligned_high : head_chunk;
       aligned_high <= head_chunk;
-    end else if (push) begin
+    end else if (push_if_hold) begin
       if (aligned_low_valid) begin
         aligned_high <= head_chunk;
       end else begin
@@ -363,22 +435,17 @@ module bit_unpacker #(
   // full, so the funnel never takes an invalid bit.
   logic         window_full;
   logic [5:0]   offset;
+  logic [6:0]   remaining;
   logic [63:0]  following;
   logic [6:0]   following_count;
   logic [63:0]  window_source;
   logic         window_load;
   logic [127:0] funnel;
-  logic [6:0]   offset_sum;
-  logic [5:0]   next_offset;
-  logic         next_low_valid;
-  logic         next_high_valid;
-  logic [6:0]   next_following_count;
 
-  assign offset          = bit_position[5:0];
   assign following       = 64'({aligned_high, aligned_low} >> offset);
-  assign following_count = !aligned_low_valid  ? 7'd0
-                         : aligned_high_valid  ? 7'd64
-                         : 7'd64 - {1'b0, offset};
+  assign following_count = !aligned_low_valid ? 7'd0
+                         : aligned_high_valid ? 7'd64
+                         : remaining;
 
   // An empty window loads the 64 bits at the position while nothing can be
   // consumed.
@@ -387,11 +454,7 @@ module bit_unpacker #(
   assign funnel        = {following, window_source};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      window <= 64'd0;
-    end else begin
-      window <= 64'(funnel >> consume);
-    end
+    window <= 64'(funnel >> consume);
   end
 
   always_ff @(posedge clk) begin
@@ -402,40 +465,61 @@ module bit_unpacker #(
     end
   end
 
-  // The lower word is used up when the position crosses its end.
-  assign offset_sum = {1'b0, offset} + consume;
-  assign pop        = window_load || (window_full && offset_sum[6]);
+  // The offset and the bits left in the lower word (remaining, 1 to 64) are
+  // both advanced from consume by parallel 7-bit adds. The lower word is used
+  // up when the position crosses its end.
+  logic [6:0] offset_sum;
+  logic [7:0] remaining_difference;
+  logic       crossing;
+  logic [6:0] next_remaining;
 
-  // Bits offered in the next cycle
-  assign next_offset          = offset_sum[5:0];
-  assign next_low_valid       = pop ? (aligned_high_valid || push) : (aligned_low_valid || push);
-  assign next_high_valid      = pop ? (aligned_high_valid && push) : (aligned_low_valid && (aligned_high_valid || push));
-  assign next_following_count = !next_low_valid  ? 7'd0
-                              : next_high_valid  ? 7'd64
-                              : 7'd64 - {1'b0, next_offset};
+  assign offset_sum           = {1'b0, offset} + consume;
+  assign remaining_difference = {1'b0, remaining} - {1'b0, consume};
+  assign crossing             = offset_sum[6];
+  assign next_remaining       = {remaining_difference[6] ^ crossing, remaining_difference[5:0]};
+  assign pop                  = window_load || (window_full && crossing);
 
   always_ff @(posedge clk) begin
     if (reset || start || stop) begin
       window_count <= 7'd0;
     end else if (window_full || window_load) begin
-      window_count <= next_following_count;
+      window_count <= !next_low_valid  ? 7'd0
+                    : next_high_valid  ? 7'd64
+                    : next_remaining;
     end
   end
 
-  // Bit position, with the upper part incremented ahead of the late carry
-  logic [8:0]  position_low_sum;
-  logic [23:0] position_high_next;
+  // Bit position. The part above the offset takes the crossing one cycle
+  // late through a registered carry, and the output adds that carry back,
+  // so consume reaches only the 7-bit adds.
+  logic [25:0] position_upper;
+  logic        position_carry;
+  logic [25:0] position_upper_current;
 
-  assign position_low_sum   = {1'b0, bit_position[7:0]} + {2'b00, consume};
-  assign position_high_next = bit_position[31:8] + 24'd1;
+  assign position_upper_current = position_upper + 26'(position_carry);
+  assign bit_position           = {position_upper_current, offset};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      bit_position <= 32'd0;
-    end else if (first_log_arrival) begin
-      bit_position <= response_data[31:0];
+      offset         <= 6'd0;
+      remaining      <= 7'd64;
+      position_carry <= 1'b0;
+    end else if (position_load) begin
+      offset         <= log_entry[5:0];
+      remaining      <= 7'd64 - {1'b0, log_entry[5:0]};
+      position_carry <= 1'b0;
     end else begin
-      bit_position <= {position_low_sum[8] ? position_high_next : bit_position[31:8], position_low_sum[7:0]};
+      offset         <= offset_sum[5:0];
+      remaining      <= next_remaining;
+      position_carry <= crossing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (position_load) begin
+      position_upper <= log_entry[31:6];
+    end else begin
+      position_upper <= position_upper_current;
     end
   end
 
@@ -465,6 +549,7 @@ module bit_unpacker #(
       assert (!log_pop || log_valid);
       assert (!start || idle);
       assert (!(start && stop));
+      assert (!position_load || stream_settled);
     end
   end
 

@@ -109,8 +109,10 @@ module log_comparator #(
   logic [5:0]  tag_held;
   logic        stream_start_held;
   logic [15:0] command_count;
-  logic [31:0] output_position;
+  logic        command_done;
+  logic        first_command;
   logic        copy_pending;
+  logic        literal_pending;
   logic [1:0]  outcome;
   logic [5:0]  reason;
 
@@ -197,7 +199,9 @@ module log_comparator #(
   assign literal_taken  = decoded_literal_valid && decoded_literal_ready;
   assign distance_taken = decoded_distance_valid && decoded_distance_ready;
   assign fault_taken    = decoded_fault_valid && decoded_fault_ready;
-  assign last_literal   = literals_left == 25'd1;
+  // The count of literals left takes each literal one cycle late, so a
+  // literal still pending is subtracted here.
+  assign last_literal   = literal_pending ? literals_left == 25'd2 : literals_left == 25'd1;
 
   // The next record is offered while the current command's distance is still
   // awaited, so that the decoder can take its context bytes without a stall.
@@ -225,23 +229,24 @@ module log_comparator #(
   // and the comparator takes no further event.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state             <= STATE_IDLE;
-      tag_held          <= 6'd0;
-      stream_start_held <= 1'b0;
-      start_state_valid <= 1'b0;
-      start_record_ok   <= 1'b0;
-      start_low_initial <= 1'b0;
-      mismatch          <= 1'b0;
-      outcome           <= OUTCOME_PASS;
-      reason            <= REASON_NONE;
-      command_count     <= 16'd0;
-      record_loaded     <= 1'b0;
-      record_is_command <= 1'b0;
-      literals_left     <= 25'd0;
-      literal_index     <= 4'd0;
+      state                <= STATE_IDLE;
+      tag_held             <= 6'd0;
+      stream_start_held    <= 1'b0;
+      start_state_valid    <= 1'b0;
+      start_record_ok      <= 1'b0;
+      start_low_initial    <= 1'b0;
+      mismatch             <= 1'b0;
+      outcome              <= OUTCOME_PASS;
+      reason               <= REASON_NONE;
+      command_done         <= 1'b0;
+      first_command        <= 1'b0;
+      record_loaded        <= 1'b0;
+      record_is_command    <= 1'b0;
+      literal_index        <= 4'd0;
       end_state_differs    <= 1'b0;
       end_position_differs <= 1'b0;
     end else begin
+      command_done <= 1'b0;
       case (state)
 
         STATE_IDLE: begin
@@ -254,8 +259,8 @@ module log_comparator #(
             mismatch          <= 1'b0;
             outcome           <= OUTCOME_PASS;
             reason            <= REASON_NONE;
-            command_count     <= 16'd0;
             record_loaded     <= 1'b0;
+            first_command     <= 1'b1;
           end
         end
 
@@ -316,14 +321,14 @@ module log_comparator #(
             state   <= STATE_END_LOW;
           end else if (lengths_taken) begin
             record_loaded <= 1'b0;
-            literals_left <= decoded_insert_length;
+            first_command <= 1'b0;
             literal_index <= 4'd0;
             if (!record_is_command) begin
               state    <= STATE_VERDICT;
               outcome  <= OUTCOME_MISMATCH;
               reason   <= REASON_RECORD_TYPE;
               mismatch <= 1'b1;
-            end else if (command_count == 16'd0 && (command_p1 != start_p1 || command_p2 != start_p2)) begin
+            end else if (first_command && (command_p1 != start_p1 || command_p2 != start_p2)) begin
               state    <= STATE_VERDICT;
               outcome  <= OUTCOME_MISMATCH;
               reason   <= REASON_CONTEXT;
@@ -348,7 +353,7 @@ module log_comparator #(
             end else if (decoded_copy_length != 25'd0) begin
               state    <= STATE_DISTANCE;
             end else begin
-              command_count <= command_count + 16'd1;
+              command_done <= 1'b1;
             end
           end
         end
@@ -366,14 +371,13 @@ module log_comparator #(
               reason   <= REASON_LITERAL;
               mismatch <= 1'b1;
             end else begin
-              literals_left   <= literals_left - 25'd1;
-              literal_index   <= literal_index + 4'd1;
+              literal_index <= literal_index + 4'd1;
               if (last_literal) begin
                 if (command_copy_length != 25'd0) begin
-                  state         <= STATE_DISTANCE;
+                  state        <= STATE_DISTANCE;
                 end else begin
-                  state         <= STATE_BETWEEN;
-                  command_count <= command_count + 16'd1;
+                  state        <= STATE_BETWEEN;
+                  command_done <= 1'b1;
                 end
               end
             end
@@ -402,8 +406,8 @@ module log_comparator #(
               reason   <= REASON_OVERRUN;
               mismatch <= 1'b1;
             end else begin
-              state           <= STATE_BETWEEN;
-              command_count   <= command_count + 16'd1;
+              state        <= STATE_BETWEEN;
+              command_done <= 1'b1;
             end
           end
         end
@@ -453,14 +457,10 @@ module log_comparator #(
   // ---------------------------------------------------------------------------
   // Start record and command record fields
   // ---------------------------------------------------------------------------
+  // These are read only while start_state_valid, command_valid or the
+  // current command qualify them, so they have no reset.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      start_output_position <= 32'd0;
-      start_p1              <= 8'd0;
-      start_p2              <= 8'd0;
-      start_window_bits     <= 5'd0;
-      start_distance        <= '0;
-    end else if (state == STATE_START_LOW && log_valid) begin
+    if (state == STATE_START_LOW && log_valid) begin
       start_output_position <= log_entry[63:32];
       start_p1              <= log_entry[71:64];
       start_p2              <= log_entry[79:72];
@@ -474,62 +474,92 @@ module log_comparator #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      command_p1 <= 8'd0;
-      command_p2 <= 8'd0;
-    end else if ((state == STATE_BETWEEN || state == STATE_DISTANCE) && !record_loaded && log_valid) begin
+    if ((state == STATE_BETWEEN || state == STATE_DISTANCE) && !record_loaded && log_valid) begin
       command_p1 <= entry_p1;
       command_p2 <= entry_p2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      command_copy_length <= 25'd0;
-      command_distance    <= 32'd0;
-    end else if (lengths_taken) begin
+    if (lengths_taken) begin
       command_copy_length <= entry_copy_length;
       command_distance    <= entry_distance;
     end
   end
 
-  // Output position. A literal adds one, and a copy adds its length in the
-  // cycle after its distance, so that the adder's operands come from flops.
-  // The end takes the decoder's final position, which counts the output of
-  // dictionary transforms exactly.
-  // The sum is split at bit 16 with both upper results formed ahead of the
-  // lower carry, to keep the adder within one cycle.
-  logic        position_literal;
-  logic [24:0] position_addend;
-  logic [16:0] position_low_sum;
-  logic [15:0] position_high_sum;
-  logic [15:0] position_high_carried;
-  logic [31:0] position_sum;
-
-  assign position_literal      = literal_taken && decoded_literal == entry_literal;
-  assign position_addend       = copy_pending ? command_copy_length : 25'd1;
-  assign position_low_sum      = {1'b0, output_position[15:0]} + {1'b0, position_addend[15:0]};
-  assign position_high_sum     = output_position[31:16] + {7'd0, position_addend[24:16]};
-  assign position_high_carried = output_position[31:16] + {7'd0, position_addend[24:16]} + 16'd1;
-  assign position_sum          = {position_low_sum[16] ? position_high_carried : position_high_sum, position_low_sum[15:0]};
-
+  // ---------------------------------------------------------------------------
+  // Counts
+  // ---------------------------------------------------------------------------
+  // A completed command and a matched literal are counted in the cycle after
+  // their comparison, so that no compare result reaches a carry chain. A
+  // verdict follows its last event by at least one cycle and sees the count.
   always_ff @(posedge clk) begin
     if (reset) begin
-      copy_pending <= 1'b0;
+      literal_pending <= 1'b0;
+      copy_pending    <= 1'b0;
     end else begin
-      copy_pending <= distance_taken && decoded_distance == command_distance && !decoded_overrun;
+      literal_pending <= literal_taken && decoded_literal == entry_literal;
+      copy_pending    <= distance_taken && decoded_distance == command_distance && !decoded_overrun;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (start && state == STATE_IDLE) begin
+      command_count <= 16'd0;
+    end else if (command_done) begin
+      command_count <= command_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lengths_taken) begin
+      literals_left <= decoded_insert_length;
+    end else if (literal_pending) begin
+      literals_left <= literals_left - 25'd1;
+    end
+  end
+
+  // Output position. A literal adds one, and a copy adds its length in the
+  // cycle after its distance. The end takes the decoder's final position,
+  // which counts the output of dictionary transforms exactly.
+  //
+  // The position is kept in four bytes with registered carries between them,
+  // so a carry may take up to three more cycles to settle. The verdict waits
+  // for it.
+  logic [3:0][7:0] position_part;
+  logic [3:1]      position_carry;
+  logic [31:0]     position_addend;
+  logic [3:0][8:0] position_sum;
+  logic            position_settled;
+
+  assign position_addend = copy_pending ? {7'd0, command_copy_length} : 32'(literal_pending);
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      position_sum[part] = {1'b0, position_part[part]} + {1'b0, position_addend[8 * part +: 8]}
+                         + ((part == 0) ? 9'd0 : 9'(position_carry[part]));
+    end
+  end
+
+  assign position_settled = position_carry == 3'b000 && !literal_pending && !copy_pending;
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      output_position <= 32'd0;
-    end else if (state == STATE_START_LOW && log_valid) begin
-      output_position <= log_entry[63:32];
+      position_carry <= 3'b000;
+    end else if ((state == STATE_START_LOW || state == STATE_END_HIGH) && log_valid) begin
+      position_carry <= 3'b000;
+    end else begin
+      position_carry <= {position_sum[2][8], position_sum[1][8], position_sum[0][8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_START_LOW && log_valid) begin
+      position_part <= log_entry[63:32];
     end else if (state == STATE_END_HIGH && log_valid) begin
-      output_position <= final_output_position;
-    end else if (copy_pending || position_literal) begin
-      output_position <= position_sum;
+      position_part <= final_output_position;
+    end else begin
+      position_part <= {position_sum[3][7:0], position_sum[2][7:0], position_sum[1][7:0], position_sum[0][7:0]};
     end
   end
 
@@ -548,9 +578,9 @@ module log_comparator #(
   // ---------------------------------------------------------------------------
   // Verdict
   // ---------------------------------------------------------------------------
-  assign verdict_valid    = state == STATE_VERDICT;
+  assign verdict_valid    = state == STATE_VERDICT && position_settled;
   assign verdict_data     = {tag_held, 2'(LANE), outcome, reason, command_count};
-  assign verdict_position = output_position;
+  assign verdict_position = position_part;
 
   // ---------------------------------------------------------------------------
   // Protocol checks
