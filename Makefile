@@ -80,7 +80,7 @@ taps: pins
 pdn: taps
 	@$(STAGE) --name 2_5_pdn --outputs $(BUILD_DIR)/2_5_pdn.odb \
 	  --inputs flow/scripts/pdn.tcl $(VIEWS) $(BUILD_DIR)/2_4_taps.odb \
-	  --settings $(FLOW_SETTINGS) -- \
+	  --settings MACRO_HALO $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/pdn.tcl
 
 scan: pdn

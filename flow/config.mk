@@ -24,12 +24,14 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # =============================================================================
 # Synthesis
 # =============================================================================
-# LVT is the base flavour. SLVT is left to timing repair, which keeps it
+# LVT is the base flavor. SLVT is left to timing repair, which keeps it
 # under the specification's share of cells.
 export ASAP7_USE_VT          = LVT
 export CORNER                = WC
 export ABC_CLOCK_PERIOD_IN_PS = 1149
 export SYNTH_HDL_FRONTEND    = slang
+# The flow's own ABC run maps for delay afterwards, so the quick ABC pass
+# inside Yosys' synth is skipped.
 export SYNTH_ARGS            = -noabc
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at this period.

@@ -19,16 +19,20 @@ foreach lib $slow_libs {
 # =============================================================================
 # Constraints
 # =============================================================================
-# Every object query of the SDC must find something, so the queries are
-# wrapped to stop on an empty result.
+# Every name in an object query of the SDC must match something, so the
+# queries are wrapped to stop on a name that matches nothing.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $command strict_$command
   proc $command {args} [string map [list COMMAND $command] {
-    set found [strict_COMMAND {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      error "COMMAND $args matches nothing"
+    if {[llength $args] && "-of_objects" ni $args && "-quiet" ni $args} {
+      set options [lrange $args 0 end-1]
+      foreach name [lindex $args end] {
+        if {![llength [strict_COMMAND -quiet {*}$options $name]]} {
+          error "COMMAND $name matches nothing"
+        }
+      }
     }
-    return $found
+    return [strict_COMMAND {*}$args]
   }]
 }
 if {[catch {read_sdc $::env(PROJECT_DIR)/constraints/func.sdc} message]} {

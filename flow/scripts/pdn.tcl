@@ -45,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # =============================================================================
 # The macros' supply pins are M4 bars; the core's M5 straps cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram_256x64} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram_256x128 fakeram_256x64} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
