@@ -441,7 +441,7 @@ module log_comparator #(
         end
 
         STATE_VERDICT: begin
-          if (verdict_ready) begin
+          if (verdict_valid && verdict_ready) begin
             state <= STATE_IDLE;
           end
         end
