@@ -179,8 +179,18 @@ module small_code_table (
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (!(decode_start && decode_busy));
       assert (!(decode_busy && length == 4'd0));
     end

@@ -496,6 +496,7 @@ module symbol_decoder (
   logic [4:0]   symbol_first_bits;
   logic [4:0]   symbol_copy_bits;
   logic [6:0]   symbol_total;
+  logic [6:0]   symbol_need;
   logic [9:0]   distance_relative;
   logic [9:0]   list_symbol;
 
@@ -541,6 +542,10 @@ module symbol_decoder (
       end
     endcase
     symbol_total = {3'd0, source_length} + {2'd0, symbol_first_bits} + {2'd0, symbol_copy_bits};
+    symbol_need  = {3'd0, source_length} + {2'd0, symbol_first_bits} + {2'd0, symbol_copy_bits} + 7'd8;
+    if (symbol_total > 7'd56) begin
+      symbol_need = symbol_total;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -577,48 +582,42 @@ module symbol_decoder (
 
   assign literal_room = literal_count != 2'd2;
 
+  // Cycle B decodes the kind from two registered flags, set on the way into
+  // the shift state, to keep the wide kind and state decodes off its paths.
+  logic shift_literal;
+  logic shift_command;
+
   always_comb begin
-    shift_go = 1'b0;
-    case (current_kind)
-      SYMBOL_LITERAL: begin
-        shift_go = literal_room
-                && !(last_literal && command_implicit && !command_ends && !distance_ready);
-      end
-      SYMBOL_COMMAND: begin
-        shift_go = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
-      end
-      default: begin
-        shift_go = resolve == DISTANCE_IDLE && !lengths_stage;
-      end
-    endcase
+    if (shift_literal) begin
+      shift_go = literal_room
+              && !(last_literal && command_implicit && !command_ends && !distance_ready);
+    end else if (shift_command) begin
+      shift_go = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
+    end else begin
+      shift_go = resolve == DISTANCE_IDLE && !lengths_stage;
+    end
     shift_go = shift_go && shift_room && !mismatch;
   end
 
   always_comb begin
     following_kind = SYMBOL_COMMAND;
-    case (current_kind)
-      SYMBOL_LITERAL: begin
-        if (!last_literal) begin
-          following_kind = SYMBOL_LITERAL;
-        end else if (command_implicit) begin
-          following_kind = SYMBOL_COMMAND;
-        end else begin
-          following_kind = SYMBOL_DISTANCE;
-        end
-      end
-      SYMBOL_COMMAND: begin
-        if (entry_insert_code != 5'd0) begin
-          following_kind = SYMBOL_LITERAL;
-        end else if (entry_implicit) begin
-          following_kind = SYMBOL_COMMAND;
-        end else begin
-          following_kind = SYMBOL_DISTANCE;
-        end
-      end
-      default: begin
+    if (shift_literal) begin
+      if (!last_literal) begin
+        following_kind = SYMBOL_LITERAL;
+      end else if (command_implicit) begin
         following_kind = SYMBOL_COMMAND;
+      end else begin
+        following_kind = SYMBOL_DISTANCE;
       end
-    endcase
+    end else if (shift_command) begin
+      if (entry_insert_code != 5'd0) begin
+        following_kind = SYMBOL_LITERAL;
+      end else if (entry_implicit) begin
+        following_kind = SYMBOL_COMMAND;
+      end else begin
+        following_kind = SYMBOL_DISTANCE;
+      end
+    end
     following_left   = block_left[following_kind];
     following_switch = following_left == ((following_kind == current_kind) ? 25'd1 : 25'd0);
   end
@@ -631,10 +630,10 @@ module symbol_decoder (
   logic [1:0] context_mode;
 
   always_comb begin
-    if (state == STATE_SHIFT && current_kind == SYMBOL_LITERAL) begin
+    if (shift_literal) begin
       context_last   = entry_symbol[7:0];
       context_second = last_byte;
-    end else if (state == STATE_SHIFT && current_kind == SYMBOL_COMMAND) begin
+    end else if (shift_command) begin
       context_last   = command_p1;
       context_second = command_p2;
     end else begin
@@ -731,7 +730,7 @@ module symbol_decoder (
     from_window   = {9'd0, max_backward} - reach_offset;
     reach_direct  = (output_position < {7'd0, max_backward}) ? from_position : from_window;
     reach_offset  <= {27'd0, direct} + 34'd1 - (34'd4 << postfix);
-    reach_base    <= 34'($signed(reach_direct) >>> postfix);
+    reach_base    <= 34'(signed'(reach_direct) >>> postfix);
     reach_low     <= 3'(reach_direct) & ~(3'h7 << postfix);
   end
 
@@ -817,7 +816,7 @@ module symbol_decoder (
   assign decoded_literal        = literal_queue[0];
 
   assign literal_pop        = decoded_literal_valid && decoded_literal_ready;
-  assign literal_push       = (state == STATE_SHIFT && shift_go && current_kind == SYMBOL_LITERAL)
+  assign literal_push       = (state == STATE_SHIFT && shift_go && shift_literal)
                            || (state == STATE_UNCOMPRESSED && uncompressed_go);
   assign literal_push_value = (state == STATE_UNCOMPRESSED) ? window[7:0] : entry_symbol[7:0];
   assign event_pop   = (decoded_lengths_valid && decoded_lengths_ready)
@@ -997,8 +996,8 @@ module symbol_decoder (
   logic table_read;
 
   assign table_read     = (state == STATE_SHIFT && shift_go && !shift_long && !following_switch
-                           && !(current_kind == SYMBOL_COMMAND && !command_valid)
-                           && !(current_kind == SYMBOL_LITERAL && last_literal && command_ends))
+                           && !(shift_command && !command_valid)
+                           && !(shift_literal && last_literal && command_ends))
                        || (state == STATE_ADDRESS && window_count >= 7'd16);
   assign table_address  = (state == STATE_SHIFT) ? shifted_address : window[7:0];
   assign literal_enable = table_read
@@ -1118,6 +1117,8 @@ module symbol_decoder (
       window_size_bits       <= 5'd0;
       max_backward           <= 25'd0;
       current_kind           <= SYMBOL_COMMAND;
+      shift_literal          <= 1'b0;
+      shift_command          <= 1'b0;
       next_kind              <= SYMBOL_COMMAND;
       entry_symbol           <= 10'd0;
       entry_length           <= 4'd0;
@@ -1207,6 +1208,9 @@ module symbol_decoder (
         state <= STATE_DONE;
       end
 
+      shift_literal <= 1'b0;
+      shift_command <= 1'b0;
+
       // -----------------------------------------------------------------------
       // Lengths of the command decoded in the last cycle B
       // -----------------------------------------------------------------------
@@ -1258,7 +1262,7 @@ module symbol_decoder (
           end else begin
             resolve_distance   <= ((32'(resolve_offset) + {8'd0, resolve_extra}) << postfix) + {24'd0, resolve_low};
             resolve_invalid    <= 1'b0;
-            resolve_dictionary <= $signed({10'd0, resolve_extra}) > $signed(resolve_threshold);
+            resolve_dictionary <= signed'({10'd0, resolve_extra}) > signed'(resolve_threshold);
           end
           resolve_reach <= max_distance;
           resolve       <= DISTANCE_CHECK;
@@ -1415,7 +1419,7 @@ module symbol_decoder (
             entry_symbol      <= source_symbol;
             entry_length      <= source_length;
             entry_total       <= symbol_total;
-            entry_need        <= (symbol_total > 7'd56) ? symbol_total : symbol_total + 7'd8;
+            entry_need        <= symbol_need;
             entry_insert_code <= symbol_insert_code;
             entry_copy_code   <= symbol_copy_code;
             entry_implicit    <= symbol_implicit;
@@ -1423,6 +1427,8 @@ module symbol_decoder (
             entry_copy_bits   <= symbol_copy_bits;
             entry_high        <= distance_relative[{2'd0, postfix}];
             entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
+            shift_literal     <= current_kind == SYMBOL_LITERAL;
+            shift_command     <= current_kind == SYMBOL_COMMAND;
             state             <= STATE_SHIFT;
           end
         end
@@ -1491,7 +1497,7 @@ module symbol_decoder (
           entry_symbol      <= source_symbol;
           entry_length      <= source_length;
           entry_total       <= symbol_total;
-          entry_need        <= (symbol_total > 7'd56) ? symbol_total : symbol_total + 7'd8;
+          entry_need        <= symbol_need;
           entry_insert_code <= symbol_insert_code;
           entry_copy_code   <= symbol_copy_code;
           entry_implicit    <= symbol_implicit;
@@ -1499,12 +1505,20 @@ module symbol_decoder (
           entry_copy_bits   <= symbol_copy_bits;
           entry_high        <= distance_relative[{2'd0, postfix}];
           entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
+          shift_literal     <= current_kind == SYMBOL_LITERAL;
+          shift_command     <= current_kind == SYMBOL_COMMAND;
           state             <= STATE_SHIFT;
         end
 
         STATE_SHIFT: begin
+          if (!shift_go) begin
+            shift_literal <= shift_literal;
+            shift_command <= shift_command;
+          end
           if (current_kind == SYMBOL_COMMAND && command_stops && distance_ready && !lengths_stage) begin
-            state <= STATE_END_WAIT;
+            shift_literal <= 1'b0;
+            shift_command <= 1'b0;
+            state         <= STATE_END_WAIT;
           end else if (shift_go) begin
             first_extra  <= extra_one;
             second_extra <= extra_two;
@@ -1710,8 +1724,18 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (consume <= window_count);
       assert (!(literal_push && literal_count == 2'd2 && !literal_pop));
       assert (int'(literal_push) + int'(lengths_new) + int'(distance_new) + int'(end_new) + int'(fault_new) <= 1);

@@ -330,6 +330,9 @@ module table_builder (
     return width;
   endfunction
 
+  // Width of a simple code's symbols, from the registered alphabet
+  assign alphabet_bits = bit_width(alphabet - 10'd1);
+
   // ---------------------------------------------------------------------------
   // Code-length code decode
   // ---------------------------------------------------------------------------
@@ -876,7 +879,6 @@ module table_builder (
     state         <= STATE_CODE_KIND;
     purpose       <= code_purpose;
     alphabet      <= code_alphabet;
-    alphabet_bits <= bit_width(code_alphabet - 10'd1);
     small_slot    <= code_slot;
   endtask
 
@@ -1021,7 +1023,6 @@ module table_builder (
       tree_kind          <= TREE_LITERAL;
       tree_index         <= 4'd0;
       alphabet           <= 10'd0;
-      alphabet_bits      <= 4'd0;
       small_slot         <= 3'd0;
       map_distance       <= 1'b0;
       run_max            <= 5'd0;
@@ -1480,7 +1481,7 @@ module table_builder (
 
         STATE_SIMPLE_SYMBOL: begin
           if (window_ready) begin
-            if ({6'd0, alphabet_bits} > 10'd0 && simple_symbol >= alphabet) begin
+            if (simple_symbol >= alphabet) begin
               raise_fault(OUTCOME_MALFORMED, REASON_SIMPLE_CODE);
             end else if (simple_repeated) begin
               raise_fault(OUTCOME_MALFORMED, REASON_SIMPLE_CODE);
@@ -1843,8 +1844,18 @@ module table_builder (
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (consume <= window_count);
       assert (!(emit_take && fill_big && rewrite_count > 9'd1));
       assert (state != STATE_FILL || !scan_active || code_simple || scan_length != 4'd0);

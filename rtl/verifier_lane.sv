@@ -571,7 +571,7 @@ module verifier_lane #(
   logic comparator_verdict_ready;
 
   assign verdict_valid            = comparator_verdict_valid && comparator_enable;
-  assign comparator_verdict_ready = verdict_ready && comparator_enable;
+  assign comparator_verdict_ready = verdict_ready && verdict_valid;
 
   log_comparator #(
     .LANE (LANE)
@@ -631,9 +631,18 @@ module verifier_lane #(
   // ---------------------------------------------------------------------------
   // Protocol checks
   // ---------------------------------------------------------------------------
+  // Checks are judged only once the reset has been seen, because the
+  // registers start from any state.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(start_valid && start_ready && reset));
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset) begin
       assert (consume <= window_count);
       assert (!(meta_block_start && !unpacker_idle));
     end
