@@ -149,6 +149,5 @@ that covers it. Run names are those of the top-level testbench.
        through a core reset. The minimum core reset covers the handshake's
        return, and the core side waits for the acknowledge to be low before a
        new request.
-     - ``resets``, at eight offsets of a crossing for each reset (the run is
-       pending while a lane assertion fires from a random start), and a unit
+     - ``resets``, at eight offsets of a crossing for each reset, and a unit
        sweep of 48 offsets of the top level

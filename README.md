@@ -11,8 +11,8 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Placement of the trial netlist](runs/placement.png)
 
-The block is **not signed off**. The RTL decodes and checks every test case
-of the testbench, but it is four times the planned size and its placed timing
+The block is **not signed off**. The RTL passes all ten runs of the
+testbench (commit cba3fb8), but it is four times the planned size and its placed timing
 is far from the period (see below and `runs/`).
 
 ## Targets and results
@@ -24,7 +24,7 @@ measurements. Each figure names the run that gave it.
 |---|---|---|---|
 | core clock, base revision | 1.149 ns | WNS -532.9 ps after placement (ideal clocks) | `make ci-flow`, commit f8d4ce2, runs/trial_placement.rst |
 | placement target of the trial netlist | WNS no worse than -57 ps | -532.9 ps, open | same |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.397 | `signoff --only bench`, run workload, commit f8d4ce2 |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3956 | `signoff --only bench`, run workload, commit cba3fb8 |
 | cells | about 50,000 (ceiling 100,000) | 205,926 (3 lanes: 155,454) | `make ci-flow`, commit f8d4ce2 |
 | starting utilization | 54% | 53.96% | same |
 | outline | 1.6:1, long side east-west | core 346.0 x 216.5 um | same |
@@ -48,8 +48,6 @@ Open, with the rows of `signoff/pending`:
   WNS is -533 ps against the -57 ps target of the trial netlist.
 - The bench fails on the RTL as yosys reads it (a distance mismatch in run
   smoke), so mutants are not judged and synthesis may not match simulation.
-- The resets run, from a random start, trips a lane assertion before the
-  reset has acted.
 - Long codes beyond the long-code list get the not-verifiable verdict,
   which the requirements allow only beyond the tree and block-type counts
   (`doc/design_review.rst`, finding 12).
