@@ -666,9 +666,16 @@ module table_builder (
   assign rewrite_address = reverse8(rewrite_code);
   assign rewrite_read    = fill_table_command ? command_read_data : literal_read_data;
 
+  // The slot is merged with constant selects. A variable part-select on the
+  // left side becomes a shift by a negative offset in the Yosys netlist, and
+  // that shift is simulated as no shift at all.
   always_comb begin
     rewrite_data = rewrite_read;
-    rewrite_data[16 * fill_slot +: 16] = rewrite_entry;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (3'(slot) == fill_slot) begin
+        rewrite_data[16 * slot +: 16] = rewrite_entry;
+      end
+    end
   end
 
   assign literal_enable     = rewrite_count != 9'd0 && !fill_table_command;
