@@ -152,7 +152,7 @@ model-test:
 	$(PYTHON_TEST) -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(CI_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/function
 
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/3_3_resize.odb -j $(CI_CORES) --out build/signoff/early

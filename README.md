@@ -46,10 +46,10 @@ project's own checks.
 Open, with the rows of `signoff/pending`:
 - The design is about 206,000 cells against the planned 50,000, and placed
   WNS is -533 ps against the -57 ps target of the trial netlist.
-- Mutants are not judged yet. Until commit 7daf873 the bench failed on the
-  RTL as yosys reads it, because Verilator evaluates yosys' negative-offset
-  part-select as no shift; the first mutant run after that fix had not ended
-  at this landing, so `make ci` leaves mutants out.
+- Mutants: 25 of 30 caught over all modules (83.3%, bar 85%), run of
+  7daf873; the control-logic bar is met. Survivors need better tests. Until
+  that commit the bench failed on the RTL as yosys reads it, because
+  Verilator evaluates yosys' negative-offset part-select as no shift.
 - Long codes beyond the long-code list get the not-verifiable verdict,
   which the requirements allow only beyond the tree and block-type counts
   (`doc/design_review.rst`, finding 12).
@@ -71,7 +71,7 @@ Python packages for the model tests are in `model/requirements.txt`.
     make ci
 
 which runs the model tests, `signoff run signoff/brotli_verifier.toml --only
-lock,design,bench`, the flow from synthesis through placement with
+lock,design,bench,mutants`, the flow from synthesis through placement with
 its floorplan, constraint, macro and supply checks, `signoff run --early` on
 the placed database, and the four-state reset simulation.
 
