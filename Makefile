@@ -92,7 +92,7 @@ scan: pdn
 # =============================================================================
 # Global placement and its timing report
 # =============================================================================
-.PHONY: global-place scan-chains place
+.PHONY: global-place scan-chains resize place
 global-place: scan
 	@$(STAGE) --name 3_1_place --outputs $(BUILD_DIR)/3_1_place.odb \
 	  --inputs flow/scripts/place.tcl $(VIEWS) $(BUILD_DIR)/2_6_scan.odb \
@@ -106,12 +106,19 @@ scan-chains: global-place
 	  --settings $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/scan_chains.tcl
 
-place: scan-chains
-	@$(STAGE) --name 3_3_resize --outputs $(BUILD_DIR)/3_3_resize.odb $(BUILD_DIR)/3_3_resize_timing.rpt \
-	  --inputs flow/scripts/resize.tcl flow/scripts/timing.tcl $(VIEWS) $(BUILD_DIR)/3_2_scan_chains.odb \
+resize: scan-chains
+	@$(STAGE) --name 3_3_resize --outputs $(BUILD_DIR)/3_3_resize.odb \
+	  --inputs flow/scripts/resize.tcl $(VIEWS) $(BUILD_DIR)/3_2_scan_chains.odb \
 	    constraints/func.sdc constraints/common.sdc \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/resize.tcl
+
+place: resize
+	@$(STAGE) --name 3_4_timing --outputs $(BUILD_DIR)/3_3_resize_timing.rpt \
+	  --inputs flow/scripts/timing.tcl $(VIEWS) $(BUILD_DIR)/3_3_resize.odb \
+	    constraints/func.sdc constraints/common.sdc \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
+	  $(OPENROAD) flow/scripts/timing.tcl
 	@head -3 $(BUILD_DIR)/3_3_resize_timing.rpt
 
 # KLayout's Python package draws the picture inside OpenROAD's Python.
@@ -121,6 +128,7 @@ KLAYOUT_PACKAGES = $(shell $${PYTHON_EXE:-python3} -c 'import klayout, os; print
 image: place
 	openroad -python -no_splash -exit flow/scripts/image.py \
 	  $(BUILD_DIR)/3_3_resize.odb $(BUILD_DIR)/3_3_resize.png $(KLAYOUT_PACKAGES)
+	convert $(BUILD_DIR)/3_3_resize.png -resize 640x416 -colors 64 runs/placement.png
 
 # =============================================================================
 # Checks
@@ -152,10 +160,13 @@ model-test:
 	$(PYTHON_TEST) -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_CORES) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/function
 
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_BUILD)/3_3_resize.odb -j $(CI_CORES) --out build/signoff/early
 
-ci: model-test function early check-xstate
-	@echo "ci: 5 passed, 0 failed"
+# The function checks and the flow run side by side, each on 8 threads.
+ci: model-test
+	$(MAKE) --no-print-directory -j 2 --output-sync=target function early
+	$(MAKE) --no-print-directory check-xstate
+	@echo "ci: model tests, function checks, flow with early sign-off and four-state reset passed"

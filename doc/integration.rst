@@ -19,14 +19,14 @@ pins and scan chains.
 2 Outline and pins
 ==================
 
-The figures below are estimates until RTL freeze, when the outline is fixed
-from the first synthesis (|specification|, section 7).
+The outline below is derived from the synthesis of the current RTL
+(|specification|, section 7). It is fixed at RTL freeze.
 
 =========================== ===================================
-item                        estimate
+item                        value
 =========================== ===================================
-core                        247 x 154 um, long side east-west
-die                         251 x 158 um
+core                        337.8 x 211.1 um, long side east-west
+die                         342.1 x 215.5 um
 signal layers               M1 to M7
 supply layers               M8 and M9, supply pins on M9
 =========================== ===================================

@@ -280,40 +280,44 @@ idle, table builder, comparator, context-map bank), with the test enable on
 
 The core is sized from the synthesized cell area plus the macro area at 54%
 starting utilization, with an aspect of 1.6:1 and the long side east-west. The
-first estimate is derived below. The outline is recomputed from the first
-synthesis and fixed at RTL freeze.
+plan's estimate of 50,000 cells was corrected to the synthesized size by the
+rule of section 11, and the outline below is derived from the synthesis of
+this revision (run record *Placement with setup repair*). It is fixed at RTL
+freeze.
 
 ==================================== ======================================== ==========
 item                                 value                                    basis
 ==================================== ======================================== ==========
-standard cells                       50,000 x 0.13 um2 = 6,500 um2            estimate
+standard cells                       182,114 cells, 24,463 um2                synthesis
 ``fakeram_256x128``                  16.72 x 84.0 um, 1,404.5 um2             kit
 ``fakeram_256x64``                   16.72 x 42.0 um, 702.2 um2               kit
 macros                               8 x 1,404.5 + 4 x 702.2 = 14,045 um2     derived
-core area                            20,545 / 0.54 = 38,050 um2               derived
-core outline                         247 x 154 um                             derived
-die outline, 2.16 um margin          251 x 158 um                             derived
+core area                            38,508 / 0.54 = 71,311 um2               derived
+core outline, on the row grid        337.8 x 211.1 um, 71,328 um2             derived
+die outline, 2.16 um margin          342.1 x 215.5 um, 73,723 um2             derived
 ==================================== ======================================== ==========
 
-The cells take about 27% of the core area outside the macros, which leaves
-room for the response registers, hold buffers and timing repair.
+The cell count excludes the buffers that ABC inserts for its own load model,
+which the floorplan stage removes before any area is taken. The cells take
+about 43% of the core area outside the macros, which leaves room for the
+response registers, hold buffers, timing repair and the clock tree.
 
 7.2 Placement of units and macros
 ---------------------------------
 
 The core is divided west to east into a west strip of 20 um and four lane
-slices of (247 - 20) / 4 = 56.75 um. The west strip holds the dispatcher, the
+slices of (337.8 - 20) / 4 = 79.5 um. The west strip holds the dispatcher, the
 verdict merge, the register port and the clock and reset entry.
 
 Each lane slice holds two macro stacks flush with the south core edge and a
 logic channel between them. The west stack is ``u_aux_table`` (42 um) under
 ``u_lit_table`` (84 um), 126 um high. The east stack is ``u_cmd_table``
 (84 um). Two stacks of 16.72 um and their 1.08 um halos leave a channel of
-about 21 um. Macro pins are on one vertical edge on M4, so macros are placed
+about 44 um. Macro pins are on one vertical edge on M4, so macros are placed
 only as N, FN, S or FS, with the pins facing their own channel. Stacks of
 neighbouring lanes stand back to back.
 
-The band above the stacks is 28 um high over the west stack and 70 um over the
+The band above the stacks is 85 um high over the west stack and 127 um over the
 east stack. It holds the read arbiter at the north centre, the north-edge
 response registers and each lane's ``bit_unpacker`` at the top of its channel.
 The 256-bit response bus is registered at the north edge and again at each
@@ -449,20 +453,37 @@ stay at or below 32% of cells in both revisions.
 11 Size
 =======
 
-A lane is estimated at 11,000 cells and the top logic at 5,000, so four lanes
-give about 50,000 cells (estimate). The first synthesis counts cells at 3 and
-4 lanes. If 4 lanes are within 25% of 50,000 cells, ``LANES`` stays at 4.
-Otherwise this specification is corrected to the synthesized size, and the
-design is neither padded nor cut.
+The plan estimated a lane at 11,000 cells and the top logic at 5,000, so
+four lanes would give about 50,000 cells. The first synthesis counted 155,454
+cells at 3 lanes and 205,926 at 4 (both with ABC's buffers). The rule is that
+``LANES`` stays at 4 if 4 lanes are within 25% of 50,000 cells, and otherwise
+this specification is corrected to the synthesized size while the design is
+neither padded nor cut. ``LANES`` stays at 4, because only 4 lanes give the 12
+macros of the requirements, and the planned size is corrected to the
+synthesis of this revision, which is given below.
+
+====================== ============ ============ ========================================
+unit                   cells        flip-flops   note
+====================== ============ ============ ========================================
+one lane               about 44,000 about 7,500  response slots, code tables, context map
+top logic              about 6,000  about 2,200  response registers, dispatcher, registers
+block, 4 lanes         182,114      32,315       ABC's buffers removed
+====================== ============ ============ ========================================
+
+A lane holds nine 256-bit response slots (2,304 flip-flops), which hide the
+job buffer's latency of up to 200 cycles at the lane's throughput, and the
+literal context map of 256 x 3 bits. These registers and their multiplexers
+take most of the difference to the plan's estimate. The specification's
+ceiling of 100,000 cells is exceeded, and this stands as an open item.
 
 12 Clock raise
 ==============
 
 After netlist freeze the routed 870 MHz database is raised to 900 MHz by
 scripted timing ECO rounds. Sizing, Vt swaps, buffering and cell moves are
-allowed, and at most 3% of instances (about 1,500, estimate) are touched over
-all rounds. Floorplan, macros, pins, scan chains and the clock tree's
-structure are frozen. Clock buffers may be resized. Each round is proved
+allowed, and at most 3% of instances (about 5,800 of about 193,000 after
+placement) are touched over all rounds. Floorplan, macros, pins, scan chains
+and the clock tree's structure are frozen. Clock buffers may be resized. Each round is proved
 equivalent to the frozen netlist. The SLVT, insertion delay, skew and IR drop
 limits still hold. Both databases are delivered.
 

@@ -56,7 +56,9 @@ module brotli_verifier #(
   );
 
   // The top's core units take one registered copy, as each lane does, so
-  // that every unit leaves reset in the same cycle.
+  // that every unit leaves reset in the same cycle. Keep stops synthesis
+  // from merging it with the lanes' copies.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     core_reset <= core_reset_sync;
   end

@@ -35,9 +35,21 @@ module verifier_lane #(
   // Reset and lane sequence
   // ---------------------------------------------------------------------------
   logic reset;
+  logic unpacker_reset;
+  logic builder_reset;
+  logic decoder_reset;
+  logic comparator_reset;
 
+  // Each unit takes its own copy of the lane's reset stage. Without keep,
+  // synthesis merges every copy of every lane into one flop whose net
+  // reaches all registers of the block.
+  (* keep *)
   always_ff @(posedge clk) begin
-    reset <= reset_in;
+    reset            <= reset_in;
+    unpacker_reset   <= reset_in;
+    builder_reset    <= reset_in;
+    decoder_reset    <= reset_in;
+    comparator_reset <= reset_in;
   end
 
   typedef enum logic [1:0] {
@@ -207,7 +219,7 @@ module verifier_lane #(
     .LANE (LANE)
   ) u_bit_unpacker (
     .clk            (clk),
-    .reset          (reset),
+    .reset          (unpacker_reset),
     .scan_en        (scan_en),
     .start          (meta_block_start),
     .stream_base    (stream_base),
@@ -400,7 +412,7 @@ module verifier_lane #(
 
   table_builder u_table_builder (
     .clk                    (builder_clk),
-    .reset                  (reset),
+    .reset                  (builder_reset),
     .start                  (meta_block_start),
     .stream_start           (stream_start),
     .cancel                 (meta_block_stop),
@@ -490,7 +502,7 @@ module verifier_lane #(
 
   symbol_decoder u_symbol_decoder (
     .clk                    (lane_clk),
-    .reset                  (reset),
+    .reset                  (decoder_reset),
     .start                  (decoder_start),
     .cancel                 (meta_block_stop),
     .mismatch               (mismatch),
@@ -577,7 +589,7 @@ module verifier_lane #(
     .LANE (LANE)
   ) u_log_comparator (
     .clk                       (comparator_clk),
-    .reset                     (reset),
+    .reset                     (comparator_reset),
     .start                     (meta_block_start),
     .tag                       (tag),
     .stream_start              (stream_start),

@@ -35,6 +35,18 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # =============================================================================
+# Scan
+# =============================================================================
+# The scan ports stand in the RTL with their outputs tied low. The flow
+# stitches the chains after placement, so the RTL is compared in functional
+# mode with both test inputs low.
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement"
+
+# =============================================================================
 # Ports beyond the specification's budgets
 # =============================================================================
 # Scan ports are timed in both modes at half the period of their chain's

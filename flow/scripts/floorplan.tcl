@@ -7,8 +7,15 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
+foreach lib $slow_libs {
+  read_liberty $lib
+}
 read_verilog $build/1_synth.v
 link_design brotli_verifier
+
+# The buffers that ABC adds for its own load model are removed. Placement
+# and repair buffer the nets again from real distances.
+remove_buffers
 
 # =============================================================================
 # Area

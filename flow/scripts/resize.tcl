@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# resize.tcl : electrical repair after placement, timing report
+# resize.tcl : electrical repair after placement
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] views.tcl]
 
@@ -17,9 +17,20 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 estimate_parasitics -placement
 repair_design
+
+# =============================================================================
+# Setup repair
+# =============================================================================
+# SLVT is allowed from here on. The share that repair takes is measured
+# against the specification's limit by the Vt check.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+repair_timing -setup -repair_tns 100 -verbose
+
+# =============================================================================
+# Legalization
+# =============================================================================
+detailed_placement
 global_connect
 
 write_db $build/3_3_resize.odb
-
-set timing_report $build/3_3_resize_timing.rpt
-source [file join [file dirname [info script]] timing.tcl]

@@ -177,26 +177,22 @@ foreach members $chains {
     [$to findITerm SI] connect $net
   }
 
-  # The last flop through an output buffer to scan_out
+  # The last flop through an output buffer to scan_out. The tied-low port
+  # leaves its net on a net of its own, because the tie net can also hold
+  # other constant outputs once synthesis buffers are removed.
   set tail [lindex $members end]
   set port [$block findBTerm "scan_out\[$chain\]"]
-  set port_net [$port getNet]
-  set driver [driver_of $port_net]
-  if {$driver ne ""} {
-    set old [$driver getInst]
-    foreach iterm [$old getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal]} {
-        set tie_net [$iterm getNet]
-        $iterm disconnect
-        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && ![llength [$tie_net getBTerms]]} {
-          set tie [[lindex [$tie_net getITerms] 0] getInst]
-          odb::dbInst_destroy $tie
-          odb::dbNet_destroy $tie_net
-        }
-      }
+  set tie_net [$port getNet]
+  if {$tie_net ne "NULL"} {
+    $port disconnect
+    set driver [driver_of $tie_net]
+    if {$driver ne "" && ![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $tie_net
     }
-    odb::dbInst_destroy $old
   }
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $port connect $port_net
   set buffer [new_buffer scan_out_buffer_$chain $tail]
   [$buffer findITerm A] connect [[$tail findITerm QN] getNet]
   [$buffer findITerm Y] connect $port_net

@@ -1,10 +1,20 @@
 # -----------------------------------------------------------------------------
 # timing.tcl : slow-corner timing report of a placed database
 # -----------------------------------------------------------------------------
-# The caller has read the database, the slow libraries and the functional
-# constraints, and names the report file in timing_report.
+source [file join [file dirname [info script]] views.tcl]
 
+# The report is taken in a session of its own, since slacks read in the
+# session that repaired the design were stale.
+read_db $build/3_3_resize.odb
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
+
+set timing_report $build/3_3_resize_timing.rpt
 
 # Summary
 puts "timing report: $timing_report"

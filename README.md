@@ -12,8 +12,10 @@ in the base revision and 900 MHz after a timing ECO.
 ![Placement of the trial netlist](runs/placement.png)
 
 The block is **not signed off**. The RTL passes all ten runs of the
-testbench (commit cba3fb8), but it is four times the planned size and its placed timing
-is far from the period (see below and `runs/`).
+testbench, and the full four-lane design places at 1.149 ns within the trial
+target (WNS -46.7 ps). It is about 3.6 times the planned 50,000 cells, and
+the clock tree, routing and the full sign-off are not built yet (see below
+and `runs/`).
 
 ## Targets and results
 
@@ -22,14 +24,14 @@ measurements. Each figure names the run that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, base revision | 1.149 ns | WNS -532.9 ps after placement (ideal clocks) | `make ci-flow`, commit f8d4ce2, runs/trial_placement.rst |
-| placement target of the trial netlist | WNS no worse than -57 ps | -532.9 ps, open | same |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3956 | `signoff --only bench`, run workload, commit cba3fb8 |
-| cells | about 50,000 (ceiling 100,000) | 205,926 (3 lanes: 155,454) | `make ci-flow`, commit f8d4ce2 |
-| starting utilization | 54% | 53.96% | same |
-| outline | 1.6:1, long side east-west | core 346.0 x 216.5 um | same |
-| SLVT share | at most 32% of cells | 0% (all LVT before repair) | `make check-vt` on a placed database of 205,594 cells |
-| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,638 and 4,635 on core_clk, 388 on csr_clk | `make check-scan` on the same database |
+| core clock, base revision | 1.149 ns | WNS -46.7 ps, TNS -25.3 ns after placement and setup repair (ideal clocks) | run 4, runs/placement_repair.rst |
+| placement target of the trial netlist | WNS no worse than -57 ps | -46.7 ps, met | same |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3956 | `signoff --only bench`, run workload |
+| cells | about 50,000 (ceiling 100,000) | 182,114 after synthesis without ABC's buffers, 194,056 placed | run 4 |
+| starting utilization | 54% | 53.99% | run 4 |
+| outline | 1.6:1, long side east-west | core 337.8 x 211.1 um (1.60:1) | run 4 |
+| SLVT share | at most 32% of cells | 2.14% after setup repair | `make check-vt` on run 4 |
+| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,561 and 4,557 on core_clk, 388 on csr_clk | `make check-scan` on run 4 |
 | four-state reset | no unknown control output | none in 500 cycles | `make check-xstate` |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | |
 | setup and hold at SS and FF, IR drop, DRC, LVS | specification | not run yet | |
@@ -44,8 +46,10 @@ the `func` and `shift` modes, the flow through global placement, and the
 project's own checks.
 
 Open, with the rows of `signoff/pending`:
-- The design is about 206,000 cells against the planned 50,000, and placed
-  WNS is -533 ps against the -57 ps target of the trial netlist.
+- The design is 182,114 cells after synthesis against the planned 50,000
+  and the specification's ceiling of 100,000. By the plan's rule the
+  specification was corrected to the synthesized size with `LANES` at 4
+  (`doc/specification.rst`, section 11).
 - Mutants: 25 of 30 caught over all modules (83.3%, bar 85%), run of
   7daf873; the control-logic bar is met. Survivors need better tests. Until
   that commit the bench failed on the RTL as yosys reads it, because
@@ -71,9 +75,10 @@ Python packages for the model tests are in `model/requirements.txt`.
     make ci
 
 which runs the model tests, `signoff run signoff/brotli_verifier.toml --only
-lock,design,bench,mutants`, the flow from synthesis through placement with
-its floorplan, constraint, macro and supply checks, `signoff run --early` on
-the placed database, and the four-state reset simulation.
+lock,design,bench,coverage,mutants`, the flow from synthesis through
+placement and setup repair with its floorplan, constraint, macro and supply
+checks, `signoff run --early` on the placed database, and the four-state
+reset simulation. The function checks and the flow run side by side.
 
 ## Layout of the repository
 
