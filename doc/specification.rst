@@ -194,8 +194,10 @@ event is given in |interface|, section 7.3.
 ``core_rst_n`` and ``csr_rst_n`` are active low. Each is asserted
 asynchronously into its own ``reset_sync`` and released synchronously.
 Functional registers use a synchronous reset from that synchronizer,
-distributed through one register stage per lane, because no ASAP7 scan flop
-has an asynchronous reset. Every ``clock_gate`` is forced open while its
+distributed through one register stage, because no ASAP7 scan flop has an
+asynchronous reset. The stage has one register for each unit of each lane
+and one for the top's core units, all loaded in the same cycle, and
+synthesis is told to keep them apart. Every ``clock_gate`` is forced open while its
 domain is in reset, so that the registers behind it see the reset.
 
 What each reset does at the ports is given in |interface|, section 9.
