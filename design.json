@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 10,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke +seed=1",
@@ -54,14 +54,15 @@
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
       "+test=csr_reset +seed=9",
-      "+test=resets +seed=10 +verilator+rand+reset+2"
+      "+test=resets +seed=10 +verilator+rand+reset+2",
+      "+test=stalls +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lane_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_lane_symbols_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -107,7 +107,9 @@ The reason codes are listed below. A lane reports the first fault in the
 order of the decode and stops decoding that meta-block. A command record is
 examined when its command begins, after the meta-block header and every table.
 Within one decoded value, a fault of the stream comes before its comparison
-with the log. Each limit of section 8.2 is checked when its count is read.
+with the log. A copy that runs past the meta-block length is found once its
+distance is resolved, after that distance is compared with the log, so a
+differing distance is reported first (outcome 1, reason 3). Each limit of section 8.2 is checked when its count is read.
 
 ======= ====== ======================================================================
 outcome reason cause
@@ -164,7 +166,11 @@ A lane requests a line only when the slot for its response is free, so the
 block always takes a response and ``buf_rsp_valid`` has no ready. Responses may
 arrive in any order and in any cycle after their request, up to 200 core_clk
 cycles after it. Requests of the four lanes are merged round-robin, and the
-job buffer may hold ``buf_req_ready`` low for any number of cycles. A response
+job buffer may hold ``buf_req_ready`` low for any number of cycles. While a
+lane's request waits, no other lane is granted twice, apart from at most two
+requests that were merged before it arrived. A lane presents its first
+request of a meta-block within 32 core_clk cycles after its descriptor is
+taken. A response
 whose tag names no outstanding request is discarded.
 
 6 Command log

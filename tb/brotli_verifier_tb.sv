@@ -307,6 +307,21 @@ module brotli_verifier_tb;
     end
   endtask
 
+  // Each lane in turn decodes alone the case's meta-blocks of at most
+  // symbol_limit symbols, so that every directed stream reaches every lane.
+  task automatic run_each_lane(input int unsigned symbol_limit);
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_host.write(ADDR_CONTROL, 32'(1 << lane));
+      repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+      for (int index = 0; index < desc_count; index++)
+        if (desc_symbols[index] <= symbol_limit)
+          queue_descriptor(index, 0);
+      driver_enabled = 1;
+      wait_done();
+    end
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
+  endtask
+
   task automatic run_with_register_traffic(input int passes, input bit change_enables);
     traffic_done = 0;
     fork
@@ -398,6 +413,18 @@ module brotli_verifier_tb;
     u_host.check_all();
   endtask
 
+  task automatic run_review();
+    initial_reset(0);
+    load_case("review");
+    u_host.check_all();
+    run_passes(1);
+
+    // The single-lane passes leave out the 22,600-literal meta-block, for run time.
+    run_each_lane(10000);
+    wait_settled();
+    u_host.check_all();
+  endtask
+
   task automatic run_workload();
     initial_reset(0);
     load_case("workload");
@@ -420,6 +447,7 @@ module brotli_verifier_tb;
     initial_reset(0);
     load_case("faults");
     run_with_register_traffic(1, 0);
+    run_each_lane(max_symbols);
     wait_settled();
     u_host.check_all();
   endtask
@@ -606,6 +634,11 @@ module brotli_verifier_tb;
         latency_max       = MAX_LATENCY;
         verdict_ready_pct = 80;
       end
+      "stalls": begin
+        latency_max      = 60;
+        request_hold_max = 12;
+        verdict_hold_max = 1000;
+      end
       default: begin
         latency_max        = 40;
         descriptor_gap_max = 4;
@@ -618,6 +651,8 @@ module brotli_verifier_tb;
     void'($value$plusargs("request_ready_pct=%d", request_ready_pct));
     void'($value$plusargs("verdict_ready_pct=%d", verdict_ready_pct));
     void'($value$plusargs("spurious_pct=%d", spurious_pct));
+    void'($value$plusargs("request_hold_max=%d", request_hold_max));
+    void'($value$plusargs("verdict_hold_max=%d", verdict_hold_max));
     if (latency_min < 1 || latency_max > MAX_LATENCY || latency_min > latency_max)
       fatal($sformatf("latency %0d to %0d is outside 1 to %0d cycles", latency_min, latency_max, MAX_LATENCY));
 
@@ -635,8 +670,9 @@ module brotli_verifier_tb;
       "workload":   run_workload();
       "stress":     run_normal("smoke", 2);
       "faults":     run_faults();
-      "review":     run_normal("review", 1);
+      "review":     run_review();
       "tags":       run_normal("tags", 1);
+      "stalls":     run_normal("faults", 1);
       "registers":  run_registers();
       "core_reset": run_core_reset();
       "csr_reset":  run_csr_reset();

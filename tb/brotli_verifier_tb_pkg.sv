@@ -55,6 +55,13 @@ package brotli_verifier_tb_pkg;
   localparam int COUNT_LEAD_CYCLES  = 4;
   localparam int COUNT_TRAIL_CYCLES = 8;
 
+  // A lane has no data before its first job-buffer request, so it is known
+  // to be waiting from shortly after its descriptor is taken until that
+  // request leaves. Up to two requests merged before the wait began may
+  // still be ahead of it at the port.
+  localparam int REQUEST_LEAD_CYCLES = 32;
+  localparam int REQUESTS_AHEAD      = 2;
+
   localparam int ACK_TIMEOUT_CYCLES = 64;
   localparam int MAX_ERRORS         = 10;
 
@@ -68,6 +75,8 @@ package brotli_verifier_tb_pkg;
   int unsigned request_ready_pct  = 100;
   int unsigned verdict_ready_pct  = 100;
   int unsigned spurious_pct       = 0;
+  int unsigned request_hold_max   = 0;
+  int unsigned verdict_hold_max   = 0;
   int unsigned descriptor_gap_max = 0;
   bit          driver_enabled     = 0;
   longint      stall_limit_cycles = 100000;
@@ -144,6 +153,14 @@ package brotli_verifier_tb_pkg;
   longint          clear_to_ps   [KEYS];
   longint          position_clear_ps;
 
+  // Job-buffer requests taken at the port, in order
+  typedef struct {
+    longint at_ps;
+    int     lane;
+  } grant_t;
+
+  grant_t grants[$];
+
   // Throughput, per lane
   longint      lane_symbols  [LANES];
   longint      lane_first_ps [LANES];
@@ -186,6 +203,7 @@ package brotli_verifier_tb_pkg;
     presentations.delete();
     pending.delete();
     events.delete();
+    grants.delete();
     control_changes.delete();
     core_resets.delete();
     csr_resets.delete();
@@ -364,6 +382,8 @@ package brotli_verifier_tb_pkg;
       fail($sformatf("descriptor %0d (tag %0d) went to lane %0d with every lane idle, expected lane %0d",
                      desc, tag, lane, presentations[id].lowest_lane));
 
+    check_rotation(lane, presentations[id].accept_ps);
+
     tag_owner[tag] = -1;
     outstanding_count--;
     if (outstanding_count == 0)
@@ -374,6 +394,49 @@ package brotli_verifier_tb_pkg;
     if (presentations[id].accept_ps < lane_first_ps[lane])
       lane_first_ps[lane] = presentations[id].accept_ps;
     lane_last_ps[lane] = now;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request merge
+  // ---------------------------------------------------------------------------
+  function automatic void note_grant(input int lane);
+    grants.push_back('{at_ps: now_ps(), lane: lane});
+  endfunction
+
+  // Requests are merged round-robin, so no other lane is granted twice while
+  // a lane waits for its first request of a meta-block.
+  function automatic void check_rotation(input int lane, input longint accept_ps);
+    longint wait_ps;
+    int     low;
+    int     high;
+    int     middle;
+    int     ahead;
+    int     count [LANES];
+
+    wait_ps = accept_ps + REQUEST_LEAD_CYCLES * core_period_ps;
+    low     = 0;
+    high    = grants.size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (grants[middle].at_ps <= accept_ps)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+
+    ahead = 0;
+    foreach (count[other])
+      count[other] = 0;
+    for (int index = low; index < grants.size() && grants[index].lane != lane; index++) begin
+      if (grants[index].at_ps > wait_ps) begin
+        ahead++;
+        if (ahead > REQUESTS_AHEAD)
+          count[grants[index].lane]++;
+        if (ahead > REQUESTS_AHEAD && count[grants[index].lane] == 2)
+          fail($sformatf("lane %0d granted a second job-buffer request at %0d ps while lane %0d has waited for its first since %0d ps",
+                         grants[index].lane, grants[index].at_ps, lane, wait_ps));
+      end
+    end
   endfunction
 
   // A verdict withdrawn by a core reset before it was taken.

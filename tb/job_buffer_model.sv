@@ -27,6 +27,7 @@ module job_buffer_model
   longint      edge_count;
   longint      request_count;
   longint      spurious_count;
+  int          ready_hold;
 
   initial begin
     buf_req_ready  = 1'b0;
@@ -36,6 +37,7 @@ module job_buffer_model
     edge_count     = 0;
     request_count  = 0;
     spurious_count = 0;
+    ready_hold     = 0;
     foreach (open_request[tag])
       open_request[tag] = 0;
     foreach (slot_used[slot])
@@ -78,6 +80,7 @@ module job_buffer_model
       tag  = buf_req_data[39:34];
       line = buf_req_data[33:0];
       request_count++;
+      note_grant(tag >> 4);
       if (open_request[tag])
         fail($sformatf("job-buffer request for line %0h reuses tag %0d while its request is outstanding", line, tag));
       if (line >= BUFFER_LINES)
@@ -121,7 +124,16 @@ module job_buffer_model
     int next_slot;
     int tag;
 
-    buf_req_ready = core_active && ($urandom_range(99) < request_ready_pct);
+    // With a hold set, ready is low for a random stretch, then high for one cycle.
+    if (request_hold_max == 0) begin
+      buf_req_ready = core_active && ($urandom_range(99) < request_ready_pct);
+    end else if (ready_hold > 0) begin
+      buf_req_ready = 1'b0;
+      ready_hold--;
+    end else begin
+      buf_req_ready = core_active;
+      ready_hold    = $urandom_range(1, request_hold_max);
+    end
 
     next_slot = (edge_count + 1) % SCHEDULE_DEPTH;
     if (slot_used[next_slot]) begin

@@ -17,10 +17,12 @@ module verdict_checker
   logic [31:0] shown_word;
   longint      shown_first_ps;
   longint      shown_last_ps;
+  int          ready_hold;
 
   initial begin
     verdict_ready = 1'b0;
     shown         = 0;
+    ready_hold    = 0;
   end
 
   // ---------------------------------------------------------------------------
@@ -67,7 +69,17 @@ module verdict_checker
   // ---------------------------------------------------------------------------
   // Back-pressure, driven on the falling edge
   // ---------------------------------------------------------------------------
-  always @(negedge core_clk)
-    verdict_ready = core_started && ($urandom_range(99) < verdict_ready_pct);
+  // With a hold set, ready is low for a random stretch, then high for one cycle.
+  always @(negedge core_clk) begin
+    if (verdict_hold_max == 0) begin
+      verdict_ready = core_started && ($urandom_range(99) < verdict_ready_pct);
+    end else if (ready_hold > 0) begin
+      verdict_ready = 1'b0;
+      ready_hold--;
+    end else begin
+      verdict_ready = core_started;
+      ready_hold    = $urandom_range(1, verdict_hold_max);
+    end
+  end
 
 endmodule

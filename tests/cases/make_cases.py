@@ -22,7 +22,7 @@ from encoder import Command, MetaBlockOptions, StreamEncoder, command_entry_line
 from job_buffer import (  # noqa: E402
     ENTRY_BYTES, FULL_MASK, LINE_BYTES, OUTCOME_PASS, CaseEntry, JobBuffer, pack_descriptor, unpack_verdict,
 )
-from stream_check import check_stream  # noqa: E402
+from stream_check import check_stream, decompress  # noqa: E402
 from web_text import web_text  # noqa: E402
 
 PASS = (OUTCOME_PASS, 0)
@@ -197,6 +197,59 @@ def used_commands(commands):
     return used
 
 
+def dictionary_distance(reach, length, transform, index):
+    """Distance of a static dictionary reference at the given reach."""
+    return reach + 1 + (transform << rfc7932.DICTIONARY_INDEX_BITS[length]) + index
+
+
+def command_data(text, commands, window_bits, words=None):
+    """Output of explicit commands whose literals are taken from text in
+    order, and the output ranges of dictionary references. These are zeros
+    unless words gives their bytes by position. A reference without an
+    output length is invalid, and its copy length in zeros stands for it."""
+    data = bytearray()
+    used = 0
+    ranges = []
+    for command in commands:
+        data += text[used:used + command.insert_length]
+        used += command.insert_length
+        if command.copy_length and command.distance > min(len(data), rfc7932.window_size(window_bits)):
+            length = command.copy_length if command.output_length is None else command.output_length
+            if command.output_length is not None:
+                ranges.append((len(data), len(data) + length))
+            data += (words or {}).get(len(data), bytes(length))
+        elif command.copy_length:
+            source = data[len(data) - command.distance:]
+            data += (source * (command.copy_length // command.distance + 1))[:command.copy_length]
+    if used > len(text):
+        raise ValueError(f"commands take {used} literals from {len(text)}")
+    return bytes(data), ranges
+
+
+def directed_stream(seed, commands, window_bits=18, length_override=None, close=True):
+    """A stream of one meta-block of explicit commands and its output. The
+    encoder holds no dictionary, so the words are taken from the brotli
+    package's output of a first encoding, because later copies may repeat
+    them."""
+    text, _ = web_text(seed, sum(command.insert_length for command in commands))
+
+    def encode(data):
+        stream = StreamEncoder(window_bits=window_bits)
+        stream.compressed(data, MetaBlockOptions(commands=commands, length_override=length_override,
+                                                 last=not close))
+        if close:
+            stream.empty_last()
+        return stream
+
+    data, ranges = command_data(text, commands, window_bits)
+    stream = encode(data)
+    if ranges:
+        output = decompress(stream.stream())
+        data, _ = command_data(text, commands, window_bits, {start: output[start:end] for start, end in ranges})
+        stream = encode(data)
+    return stream, data
+
+
 def make_review():
     case = Case("review")
 
@@ -290,6 +343,35 @@ def make_review():
     placed = case.add_stream(stream, expect="differs")
     case.present(placed, 0)
     case.present(placed, 1, expect=lane_model.MISMATCH_DISTANCE, command=0)
+
+    # commands without literals, several in a row, with implicit and coded distances
+    commands = [Command(40, 6, 7), Command(0, 5, 7), Command(0, 8, 7), Command(0, 4, 19), Command(0, 9, 19),
+                Command(0, 4, 33), Command(0, 12, 7), Command(0, 4, 7), Command(0, 6, 40), Command(20, 0, 0)]
+    stream, _ = directed_stream(16, commands, close=False)
+    case.present(case.add_stream(stream), 0)
+
+    # distances after 2^12 to 2^23 bytes of output in a 16 MiB window, each
+    # just above the output position less that power of two, and a dictionary
+    # reference at a position beyond its code's offset
+    word_length = rfc7932.transformed_length(9, 1)
+    commands = [Command(100, 4890, 100), Command(10, 9, dictionary_distance(5000, 9, 1, 5), word_length)]
+    position = 5000 + word_length
+    targets = [(1 << bits) + 5000 for bits in range(12, 24)]
+    distances = [4000] + [5004 + 90 * step for step in range(len(targets))]
+    for target, distance in zip(targets + [targets[-1] + 200], distances):
+        commands.append(Command(10, target - position - 20, distance))
+        position = target - 10
+    commands.append(Command(10, 0, 0))
+    stream, _ = directed_stream(17, commands, window_bits=24, close=False)
+    case.present(case.add_stream(stream), 0)
+
+    # distances once the output exceeds a 64 KiB window: the window itself,
+    # just inside it and a dictionary reference just beyond it
+    window = rfc7932.window_size(16)
+    commands = [Command(100, 69900, 100), Command(10, 20, window - 500), Command(10, 30, window),
+                Command(10, 9, dictionary_distance(window, 9, 1, 7), word_length), Command(10, 0, 0)]
+    stream, _ = directed_stream(18, commands, window_bits=16, close=False)
+    case.present(case.add_stream(stream), 0)
     return case
 
 
@@ -298,8 +380,8 @@ def make_review():
 # ---------------------------------------------------------------------------
 
 COMMAND_FIELDS = {"insert": (0, 4), "copy": (4, 4), "distance": (8, 4), "p1": (12, 1), "type": (15, 1)}
-BOUNDARY_FIELDS = {"bit_position": (0, 4), "window_bits": (10, 1), "distance_0": (12, 4), "distance_3": (24, 4),
-                   "type": (31, 1)}
+BOUNDARY_FIELDS = {"bit_position": (0, 4), "p1": (8, 1), "window_bits": (10, 1), "distance_0": (12, 4),
+                   "distance_3": (24, 4), "type": (31, 1)}
 
 
 def add_to_field(case, line, offset, width, delta):
@@ -462,6 +544,58 @@ def make_faults():
     stream.empty_last()
     placed = case.add_stream(stream, expect="rejected")
     case.present(placed, 1, expect=lane_model.BAD_PADDING, command=0)
+
+    # a copy, not an insert, that runs past the meta-block length
+    commands = [Command(100, 50, 30), Command(20, 40, 77), Command(30, 0, 0)]
+    stream, _ = directed_stream(62, commands, length_override=190)
+    case.present(case.add_stream(stream, expect="rejected"), 0, expect=lane_model.BAD_LENGTH, command=1)
+
+    # a stream fault and a log mismatch in one decoded value, reported as the fault
+    commands = [Command(50, 20, 30), Command(40, 0, 0)]
+    stream, _ = directed_stream(63, commands, length_override=100)
+    placed = case.add_stream(stream, expect="rejected")
+    command_field(case, placed, 0, 1, "insert", 1)
+    case.present(placed, 0, expect=lane_model.BAD_LENGTH, command=1)
+
+    commands = [Command(30, 30, 30 + 6), Command(6, 0, 0)]
+    stream, _ = directed_stream(64, commands)
+    placed = case.add_stream(stream, expect="rejected")
+    command_field(case, placed, 0, 0, "distance", 1)
+    case.present(placed, 0, expect=lane_model.BAD_DISTANCE, command=0)
+
+    # a log mismatch before a stream fault, and a stream fault before a log mismatch
+    commands = [Command(30, 10, 20), Command(20, 4, dictionary_distance(60, 4, rfc7932.TRANSFORM_COUNT, 0)),
+                Command(6, 0, 0)]
+    stream, _ = directed_stream(65, commands)
+    placed = case.add_stream(stream, expect="rejected")
+    literal_field(case, placed, 0, 0, 5)
+    case.present(placed, 0, expect=lane_model.MISMATCH_LITERAL, command=0)
+
+    commands = [Command(30, 4, dictionary_distance(30, 4, rfc7932.TRANSFORM_COUNT, 3)), Command(20, 10, 7),
+                Command(6, 0, 0)]
+    stream, _ = directed_stream(66, commands)
+    placed = case.add_stream(stream, expect="rejected")
+    command_field(case, placed, 0, 1, "insert", 1)
+    case.present(placed, 0, expect=lane_model.BAD_DISTANCE, command=0)
+
+    # beyond a 64 KiB window once the output exceeds it, with no word of that length
+    window = rfc7932.window_size(16)
+    commands = [Command(100, 69900, 100), Command(10, 30, window + 7), Command(10, 0, 0)]
+    stream, _ = directed_stream(67, commands, window_bits=16)
+    case.present(case.add_stream(stream, expect="rejected"), 0, expect=lane_model.BAD_DISTANCE, command=1)
+
+    # end records with a field of their second half changed, or their context
+    # bytes, which are compared only when the meta-block ends after literals
+    placed = case.add_stream(plain_stream(68, 700))
+    boundary_field(case, placed, 1, "distance_3", 1)
+    case.present(placed, 0, expect=lane_model.MISMATCH_END_STATE, command=len(placed.stream.meta_blocks[0].commands))
+
+    for seed, commands, expect in ((69, [Command(50, 20, 30), Command(12, 0, 0)], lane_model.MISMATCH_END_STATE),
+                                   (70, [Command(40, 10, 20), Command(30, 20, 30)], PASS)):
+        stream, _ = directed_stream(seed, commands)
+        placed = case.add_stream(stream)
+        boundary_field(case, placed, 1, "p1", 1)
+        case.present(placed, 0, expect=expect, command=len(commands))
     return case
 
 

@@ -11,7 +11,7 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Placement of the trial netlist](runs/placement.png)
 
-The block is **not signed off**. The RTL passes all ten runs of the
+The block is **not signed off**. The RTL passes all eleven runs of the
 testbench, and the full four-lane design places at 1.149 ns within the trial
 target (WNS -46.7 ps). It is about 3.6 times the planned 50,000 cells, and
 the clock tree, routing and the full sign-off are not built yet (see below
