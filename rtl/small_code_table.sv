@@ -131,25 +131,16 @@ module small_code_table (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      decode_busy   <= 1'b0;
-      decode_done   <= 1'b0;
-      decode_length <= 4'd0;
-      slot          <= 3'd0;
-      length        <= 4'd0;
-      code          <= 15'd0;
-      first         <= 16'd0;
-      index         <= 5'd0;
-      count           <= 5'd0;
-      slot_select     <= 7'd0;
-      position_select <= '0;
+      decode_busy <= 1'b0;
+      decode_done <= 1'b0;
     end else begin
       decode_done <= 1'b0;
       if (decode_start) begin
-        slot     <= decode_slot;
-        length   <= 4'd1;
-        code     <= {14'd0, decode_bits[0]};
-        first    <= 16'd0;
-        index    <= 5'd0;
+        slot            <= decode_slot;
+        length          <= 4'd1;
+        code            <= {14'd0, decode_bits[0]};
+        first           <= 16'd0;
+        index           <= 5'd0;
         count           <= stored_count(decode_slot, 4'd1);
         slot_select     <= 7'd1 << decode_slot;
         position_select <= WIDE_SYMBOLS'(1);
@@ -161,8 +152,8 @@ module small_code_table (
         end
       end else if (decode_busy) begin
         if (hit) begin
-          decode_busy   <= 1'b0;
-          decode_done   <= 1'b1;
+          decode_busy     <= 1'b0;
+          decode_done     <= 1'b1;
           decode_length   <= length;
           position_select <= WIDE_SYMBOLS'(1) << position;
         end else begin

@@ -410,14 +410,13 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   logic [1:0]       meta_kind;
   logic             meta_last;
-  logic [24:0]      length_limit;
   logic [2:0][2:0]  types;
   logic [3:0][1:0]  modes;
   logic             literal_maps;
   logic             distance_maps;
   logic [1:0]       postfix;
   logic [6:0]       direct;
-  logic [9:0]       distance_base;
+  logic [7:0]       distance_base_high;
   logic [4:0]       window_size_bits;
   logic [24:0]      max_backward;
 
@@ -445,6 +444,7 @@ module symbol_decoder (
   logic [2:0][1:0]  block_previous;
   logic [2:0][24:0] block_left;
   logic [1:0]       switch_category;
+  logic             record_switch;
 
   logic [7:0]       last_byte;
   logic [7:0]       second_byte;
@@ -455,10 +455,11 @@ module symbol_decoder (
   logic             command_ends;
   logic             command_stops;
   logic             lengths_stage;
-  logic [23:0]      first_extra;
-  logic [23:0]      second_extra;
+  logic [24:0]      command_insert;
+  logic [24:0]      command_copy;
+  logic             literal_last;
 
-  logic [24:0]      block_position;
+  logic [24:0]      block_remaining;
   logic [31:0]      output_position;
   logic [3:0][31:0] ring;
 
@@ -487,7 +488,15 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   // Table entry and symbol fields
   // ---------------------------------------------------------------------------
+  // Each kind sums its own code length and extra bits from its own entry, so
+  // that the read data passes through one tree select and one sum, and the
+  // kind select comes last.
+  logic [15:0]  literal_entry;
+  logic [15:0]  command_entry;
+  logic [15:0]  distance_entry;
   logic [15:0]  table_entry;
+  logic         long_data;
+  logic [9:0]   list_symbol;
   logic [9:0]   source_symbol;
   logic [3:0]   source_length;
   logic [4:0]   symbol_insert_code;
@@ -497,55 +506,84 @@ module symbol_decoder (
   logic [4:0]   symbol_copy_bits;
   logic [6:0]   symbol_total;
   logic [6:0]   symbol_need;
-  logic [9:0]   distance_relative;
-  logic [9:0]   list_symbol;
+  logic         symbol_high;
+  logic [2:0]   symbol_low;
+
+  assign literal_entry  = literal_read_data[16 * literal_tree_select +: 16];
+  assign command_entry  = command_read_data[16 * block_type[1] +: 16];
+  assign distance_entry = command_read_data[64 + 16 * distance_tree_select +: 16];
 
   always_comb begin
     case (current_kind)
-      SYMBOL_LITERAL:  table_entry = literal_read_data[16 * literal_tree_select +: 16];
-      SYMBOL_COMMAND:  table_entry = command_read_data[16 * block_type[1] +: 16];
-      default:         table_entry = command_read_data[16 * (5'd4 + {3'd0, distance_tree_select}) +: 16];
+      SYMBOL_LITERAL: table_entry = literal_entry;
+      SYMBOL_COMMAND: table_entry = command_entry;
+      default:        table_entry = distance_entry;
     endcase
   end
 
+  assign long_data     = state == STATE_LONG_DATA;
   assign list_symbol   = aux_read_data[10 * long_column +: 10];
-  assign source_symbol = (state == STATE_LONG_DATA) ? list_symbol : table_entry[9:0];
-  assign source_length = (state == STATE_LONG_DATA) ? long_length : table_entry[13:10];
+  assign source_symbol = long_data ? list_symbol : table_entry[9:0];
+  assign source_length = long_data ? long_length : table_entry[13:10];
+
+  // Insert-and-copy symbol
+  logic [9:0]  command_symbol;
+  logic [3:0]  command_length;
+  logic [4:0]  command_insert_bits;
+  logic [6:0]  command_total;
+
+  assign command_symbol = long_data ? list_symbol : command_entry[9:0];
+  assign command_length = long_data ? long_length : command_entry[13:10];
 
   always_comb begin
-    logic [3:0] group;
     logic [3:0] high_codes;
-    group      = 4'(source_symbol >> 6);
-    high_codes = command_cell(group);
-    if (source_symbol < 10'd128) begin
-      symbol_insert_code = {2'd0, source_symbol[5:3]};
-      symbol_copy_code   = {1'b0, source_symbol[6], source_symbol[2:0]};
+    high_codes = command_cell(command_symbol[9:6]);
+    if (command_symbol < 10'd128) begin
+      symbol_insert_code = {2'd0, command_symbol[5:3]};
+      symbol_copy_code   = {1'b0, command_symbol[6], command_symbol[2:0]};
       symbol_implicit    = 1'b1;
     end else begin
-      symbol_insert_code = {high_codes[3:2], source_symbol[5:3]};
-      symbol_copy_code   = {high_codes[1:0], source_symbol[2:0]};
+      symbol_insert_code = {high_codes[3:2], command_symbol[5:3]};
+      symbol_copy_code   = {high_codes[1:0], command_symbol[2:0]};
       symbol_implicit    = 1'b0;
     end
-    distance_relative = source_symbol - distance_base;
-    symbol_copy_bits  = 5'd0;
+    command_insert_bits = insert_bits(symbol_insert_code);
+    symbol_copy_bits    = copy_bits(symbol_copy_code);
+    command_total       = {3'd0, command_length} + {2'd0, command_insert_bits} + {2'd0, symbol_copy_bits};
+  end
+
+  // Distance symbol. NDIRECT is a multiple of 2^NPOSTFIX, so the symbol's
+  // offset from the first long code is taken above the postfix bits only.
+  logic [9:0]  distance_symbol;
+  logic [3:0]  distance_length;
+  logic [10:0] distance_step;
+  logic [4:0]  distance_bits;
+  logic [6:0]  distance_total;
+
+  assign distance_symbol = long_data ? list_symbol : distance_entry[9:0];
+  assign distance_length = long_data ? long_length : distance_entry[13:10];
+  assign distance_step   = {1'b0, distance_symbol >> postfix} - {3'd0, distance_base_high};
+  assign distance_bits   = distance_step[10] ? 5'd0 : 5'd1 + distance_step[5:1];
+  assign distance_total  = {3'd0, distance_length} + {2'd0, distance_bits};
+  assign symbol_high     = distance_step[0];
+  assign symbol_low      = distance_symbol[2:0] & ~(3'h7 << postfix);
+
+  always_comb begin
     case (current_kind)
-      SYMBOL_COMMAND: begin
-        symbol_first_bits = insert_bits(symbol_insert_code);
-        symbol_copy_bits  = copy_bits(symbol_copy_code);
-      end
-      SYMBOL_DISTANCE: begin
-        symbol_first_bits = (source_symbol < distance_base)
-                          ? 5'd0 : 5'd1 + 5'(distance_relative >> ({1'b0, postfix} + 3'd1));
-      end
-      default: begin
+      SYMBOL_LITERAL: begin
+        symbol_total      = {3'd0, long_data ? long_length : literal_entry[13:10]};
         symbol_first_bits = 5'd0;
       end
+      SYMBOL_COMMAND: begin
+        symbol_total      = command_total;
+        symbol_first_bits = command_insert_bits;
+      end
+      default: begin
+        symbol_total      = distance_total;
+        symbol_first_bits = distance_bits;
+      end
     endcase
-    symbol_total = {3'd0, source_length} + {2'd0, symbol_first_bits} + {2'd0, symbol_copy_bits};
-    symbol_need  = {3'd0, source_length} + {2'd0, symbol_first_bits} + {2'd0, symbol_copy_bits} + 7'd8;
-    if (symbol_total > 7'd56) begin
-      symbol_need = symbol_total;
-    end
+    symbol_need = (symbol_total > 7'd56) ? symbol_total : symbol_total + 7'd8;
   end
 
   // ---------------------------------------------------------------------------
@@ -556,20 +594,17 @@ module symbol_decoder (
   logic [23:0]  extra_two;
   logic         shift_room;
   logic         shift_long;
-  logic         last_literal;
   logic         distance_ready;
   logic         literal_room;
   logic         shift_go;
   logic [1:0]   following_kind;
   logic         following_switch;
-  logic [24:0]  following_left;
 
   assign shifted_address = 8'(window >> entry_total);
   assign extra_one  = 24'(window >> entry_length) & 24'(low_mask(entry_first_bits));
   assign extra_two  = 24'(window >> ({2'd0, entry_length} + {1'b0, entry_first_bits})) & 24'(low_mask(entry_copy_bits));
   assign shift_long = entry_total > 7'd56;
   assign shift_room = window_count >= entry_need;
-  assign last_literal = insert_left == 25'd1;
 
   // The distance unit may still be writing the ring or the positions, but a
   // new command waits only when its start depends on the result: a reference
@@ -590,7 +625,7 @@ module symbol_decoder (
   always_comb begin
     if (shift_literal) begin
       shift_go = literal_room
-              && !(last_literal && command_implicit && !command_ends && !distance_ready);
+              && !(literal_last && command_implicit && !command_ends && !distance_ready);
     end else if (shift_command) begin
       shift_go = !lengths_pending && !lengths_stage && distance_ready && !command_stops;
     end else begin
@@ -599,10 +634,37 @@ module symbol_decoder (
     shift_go = shift_go && shift_room && !mismatch;
   end
 
+  // Block counts at zero and one, registered from the counts. A count
+  // changes only in states that never lead straight into the shift state, so
+  // the flags are current wherever they are read.
+  logic [2:0] left_zero;
+  logic [2:0] left_one;
+
+  always_ff @(posedge clk) begin
+    for (int category = 0; category < 3; category++) begin
+      left_zero[category] <= block_left[category] == 25'd0;
+      left_one[category]  <= block_left[category] == 25'd1;
+    end
+  end
+
+  // The last literal of a command, registered the same way. The lengths
+  // stage loads the count, so there the flag comes from the insert code.
+  always_ff @(posedge clk) begin
+    if (lengths_stage) begin
+      literal_last <= entry_insert_code == 5'd1;
+    end else begin
+      literal_last <= insert_left == 25'd1;
+    end
+  end
+
+  logic [24:0] current_left;
+
+  assign current_left = shift_literal ? block_left[0] : shift_command ? block_left[1] : block_left[2];
+
   always_comb begin
     following_kind = SYMBOL_COMMAND;
     if (shift_literal) begin
-      if (!last_literal) begin
+      if (!literal_last) begin
         following_kind = SYMBOL_LITERAL;
       end else if (command_implicit) begin
         following_kind = SYMBOL_COMMAND;
@@ -618,8 +680,7 @@ module symbol_decoder (
         following_kind = SYMBOL_DISTANCE;
       end
     end
-    following_left   = block_left[following_kind];
-    following_switch = following_left == ((following_kind == current_kind) ? 25'd1 : 25'd0);
+    following_switch = (following_kind == current_kind) ? left_one[following_kind] : left_zero[following_kind];
   end
 
   // ---------------------------------------------------------------------------
@@ -658,7 +719,6 @@ module symbol_decoder (
   logic [7:0]  pure_position;
   logic [4:0]  pure_rows;
   logic [2:0]  pure_column;
-  logic [10:0] mixed_sum;
   logic [6:0]  mixed_rows;
   logic [2:0]  mixed_column;
   logic [8:0]  reversed_window;
@@ -672,13 +732,13 @@ module symbol_decoder (
   // A pure prefix gives the list position of its first code, and the next
   // length - 8 window bits are added to it. A mixed prefix is searched length
   // by length with the tree's counts of lengths 9 to 15, which head its part
-  // of the list, and its position is divided by six by multiplication.
+  // of the list, and its position is divided by six by multiplication. The
+  // position starts at 7, past the counts.
   assign pure_offset  = reverse7(window[14:8], 3'(long_length - 4'd8));
   assign pure_sum     = {5'd0, long_column} + {1'b0, pure_offset};
   assign {pure_rows, pure_column} = divide_by_six(pure_position);
-  assign mixed_sum    = mixed_index + 11'd7;
-  assign mixed_rows   = 7'((23'(mixed_sum) * 23'd2731) >> 14);
-  assign mixed_column = 3'(mixed_sum - 11'(mixed_rows) * 11'd6);
+  assign mixed_rows   = 7'((23'(mixed_index) * 23'd2731) >> 14);
+  assign mixed_column = 3'(mixed_index - 11'(mixed_rows) * 11'd6);
 
   logic [15:0] mixed_start;
 
@@ -701,59 +761,55 @@ module symbol_decoder (
   // Distance unit
   // ---------------------------------------------------------------------------
   logic [9:0]   resolve_symbol;
-  logic [23:0]  resolve_extra;
   logic         resolve_implicit;
-  logic [25:0]  resolve_offset;
-  logic [7:0]   resolve_low;
-  logic [33:0]  resolve_threshold;
+  logic [25:0]  resolve_value;
+  logic [8:0]   resolve_adjust;
+  logic [2:0]   resolve_low;
   logic [32:0]  resolve_short;
   logic [31:0]  resolve_distance;
   logic [24:0]  resolve_output;
-  logic [31:0]  resolve_reach;
+  logic [31:0]  resolve_word;
 
-  // A long distance is a dictionary reference when its extra bits exceed
-  // floor((reach - NDIRECT - 1 - low) / 2^NPOSTFIX) - offset. The symbol-free
-  // part is registered every cycle from the output position, which no literal
-  // or copy changes in the two cycles before a distance symbol's cycle B.
-  logic [33:0]  reach_base;
-  logic [2:0]   reach_low;
-
-  // Both reach candidates are offset before the minimum is taken, to keep
-  // one subtraction on the path.
+  // A long distance is value << NPOSTFIX, less 4 << NPOSTFIX, plus
+  // NDIRECT + 1 + lcode, where value holds the extra bits under a leading 2
+  // or 3. It is a dictionary reference when value exceeds the reach base less
+  // a borrow of the low bits. The position part of the base is registered
+  // every cycle, because the output position does not change from a distance
+  // symbol's cycle B to the cycle that compares.
+  logic        reach_below;
+  logic [33:0] reach_position;
+  logic [2:0]  reach_position_low;
   logic [33:0] reach_offset;
+  logic [33:0] reach_window;
+  logic [33:0] reach_base;
+  logic [2:0]  reach_low;
+
+  assign reach_offset = {27'd0, direct} + 34'd1 - (34'd4 << postfix);
+  assign reach_window = {9'd0, max_backward} - reach_offset;
 
   always_ff @(posedge clk) begin
     logic [33:0] from_position;
-    logic [33:0] from_window;
-    logic [33:0] reach_direct;
     from_position = {2'b00, output_position} - reach_offset;
-    from_window   = {9'd0, max_backward} - reach_offset;
-    reach_direct  = (output_position < {7'd0, max_backward}) ? from_position : from_window;
-    reach_offset  <= {27'd0, direct} + 34'd1 - (34'd4 << postfix);
-    reach_base    <= 34'(signed'(reach_direct) >>> postfix);
-    reach_low     <= 3'(reach_direct) & ~(3'h7 << postfix);
+    reach_below        <= output_position < {7'd0, max_backward};
+    reach_position     <= 34'(signed'(from_position) >>> postfix);
+    reach_position_low <= 3'(from_position) & ~(3'h7 << postfix);
   end
 
+  assign reach_base = reach_below ? reach_position : 34'(signed'(reach_window) >>> postfix);
+  assign reach_low  = reach_below ? reach_position_low : 3'(reach_window) & ~(3'h7 << postfix);
+
   // Parameters of a distance symbol, formed in cycle B from the symbol alone
-  logic         shift_high;
-  logic [2:0]   shift_low;
-  logic [25:0]  shift_offset;
-  logic [7:0]   shift_low_sum;
-  logic [33:0]  shift_threshold;
+  logic [25:0]  shift_value;
+  logic [8:0]   shift_adjust;
   logic [32:0]  shift_short;
+
+  assign shift_value  = ((26'd2 + {25'd0, entry_high}) << entry_first_bits) | {2'd0, extra_one};
+  assign shift_adjust = {6'd0, entry_low} + {2'd0, direct} + 9'd1 - (9'd4 << postfix);
 
   always_comb begin
     logic [1:0]  short_slot;
     logic [2:0]  short_delta;
     logic        short_negative;
-
-    shift_high     = entry_high;
-    shift_low      = entry_low;
-    shift_offset   = ((26'd2 + {25'd0, shift_high}) << entry_first_bits) - 26'd4;
-    shift_low_sum  = {5'd0, shift_low} + {1'b0, direct} + 8'd1;
-    shift_threshold = reach_base
-                    - {33'd0, shift_low > reach_low}
-                    - ({8'd0, 26'd2 + {25'd0, shift_high}} << entry_first_bits);
 
     case (entry_symbol[3:0])
       4'd0, 4'd1, 4'd2, 4'd3: short_slot = entry_symbol[1:0];
@@ -997,7 +1053,7 @@ module symbol_decoder (
 
   assign table_read     = (state == STATE_SHIFT && shift_go && !shift_long && !following_switch
                            && !(shift_command && !command_valid)
-                           && !(shift_literal && last_literal && command_ends))
+                           && !(shift_literal && literal_last && command_ends))
                        || (state == STATE_ADDRESS && window_count >= 7'd16);
   assign table_address  = (state == STATE_SHIFT) ? shifted_address : window[7:0];
   assign literal_enable = table_read
@@ -1054,21 +1110,15 @@ module symbol_decoder (
   logic [7:0]  resolve_change;
   logic        resolve_bad;
   logic [24:0] transform_output;
-  logic [24:0] lengths_insert;
-  logic [24:0] lengths_remaining;
 
   always_comb begin
-    logic [31:0] word;
     logic [24:0] kept;
-    word              = resolve_distance - resolve_reach - 32'd1;
-    transform_index   = word >> word_index_bits(copy_length[4:0]);
+    transform_index   = resolve_word >> word_index_bits(copy_length[4:0]);
     kept              = (copy_length > {21'd0, resolve_change[3:0]})
                       ? copy_length - {21'd0, resolve_change[3:0]} : 25'd0;
     transform_valid   = transform_index < 32'd121;
     transform_output  = kept + {21'd0, resolve_change[7:4]};
     word_length_valid = copy_length >= 25'd4 && copy_length <= 25'd24;
-    lengths_insert    = insert_base(entry_insert_code) + {1'b0, first_extra};
-    lengths_remaining = length_limit - block_position;
 
     fault_now        = 1'b1;
     fault_now_reason = REASON_DISTANCE;
@@ -1086,11 +1136,8 @@ module symbol_decoder (
   logic distance_output;
   logic overrun_now;
 
-  assign overrun_now = (lengths_stage && lengths_insert > lengths_remaining)
-                    || (distance_output
-                        && {1'b0, block_position}
-                           + {1'b0, (resolve == DISTANCE_OUTPUT) ? resolve_output : copy_length}
-                           > {1'b0, length_limit});
+  assign overrun_now = (lengths_stage && command_insert > block_remaining)
+                    || (distance_output && resolve_output > block_remaining);
 
   assign distance_output = (resolve == DISTANCE_CHECK && !resolve_invalid && !resolve_dictionary
                             || resolve == DISTANCE_OUTPUT)
@@ -1106,90 +1153,41 @@ module symbol_decoder (
       state                  <= STATE_IDLE;
       meta_kind              <= KIND_COMPRESSED;
       meta_last              <= 1'b0;
-      length_limit           <= 25'd0;
       types                  <= '0;
       modes                  <= '0;
       literal_maps           <= 1'b0;
       distance_maps          <= 1'b0;
       postfix                <= 2'd0;
       direct                 <= 7'd0;
-      distance_base          <= 10'd16;
+      distance_base_high     <= 8'd16;
       window_size_bits       <= 5'd0;
-      max_backward           <= 25'd0;
       current_kind           <= SYMBOL_COMMAND;
       shift_literal          <= 1'b0;
       shift_command          <= 1'b0;
       next_kind              <= SYMBOL_COMMAND;
-      entry_symbol           <= 10'd0;
-      entry_length           <= 4'd0;
-      entry_total            <= 7'd0;
-      entry_need             <= 7'd0;
-      entry_insert_code      <= 5'd0;
-      entry_copy_code        <= 5'd0;
-      entry_implicit         <= 1'b0;
-      entry_first_bits       <= 5'd0;
-      entry_copy_bits        <= 5'd0;
-      entry_high             <= 1'b0;
-      entry_low              <= 3'd0;
       literal_tree_select    <= 3'd0;
       distance_tree_select   <= 2'd0;
       block_type             <= '0;
       block_previous         <= {3{2'd1}};
-      block_left             <= '0;
       switch_category        <= 2'd0;
-      switch_bits            <= 5'd0;
-      switch_base            <= 25'd0;
-      last_byte              <= 8'd0;
-      second_byte            <= 8'd0;
+      record_switch          <= 1'b0;
       insert_left            <= 25'd0;
-      copy_length            <= 25'd0;
       copy_code              <= 5'd0;
       command_implicit       <= 1'b0;
       command_ends           <= 1'b0;
       command_stops          <= 1'b0;
       lengths_stage          <= 1'b0;
-      first_extra            <= 24'd0;
-      second_extra           <= 24'd0;
-      block_position         <= 25'd0;
-      output_position        <= 32'd0;
-      ring                   <= '0;
-      long_column            <= 3'd0;
-      long_length            <= 4'd0;
-      long_row               <= 8'd0;
-      pure_position          <= 8'd0;
-      mixed_counts           <= '0;
-      mixed_first            <= 16'd0;
-      mixed_code             <= 16'd0;
-      mixed_index            <= 11'd0;
-      mixed_length           <= 4'd9;
-      mixed_count            <= 10'd0;
       resolve                <= DISTANCE_IDLE;
-      resolve_symbol         <= 10'd0;
-      resolve_extra          <= 24'd0;
       resolve_implicit       <= 1'b0;
-      resolve_offset         <= 26'd0;
-      resolve_low            <= 8'd0;
-      resolve_threshold      <= 34'd0;
-      resolve_short          <= 33'd0;
-      resolve_distance       <= 32'd0;
       resolve_dictionary     <= 1'b0;
       resolve_invalid        <= 1'b0;
-      resolve_output         <= 25'd0;
-      resolve_change         <= 8'd0;
       resolve_bad            <= 1'b0;
-      resolve_reach          <= 32'd0;
       lengths_pending        <= 1'b0;
       lengths_overrun        <= 1'b0;
       distance_pending       <= 1'b0;
       distance_overrun       <= 1'b0;
       end_pending            <= 1'b0;
-      decoded_insert_length  <= 25'd0;
-      decoded_copy_length    <= 25'd0;
-      decoded_distance       <= 32'd0;
-      final_bit_position     <= 32'd0;
       final_context_known    <= 1'b0;
-      decoded_fault_outcome  <= 2'd0;
-      decoded_fault_reason   <= 6'd0;
     end else begin
       if (decoded_lengths_valid && decoded_lengths_ready) begin
         lengths_pending <= 1'b0;
@@ -1214,31 +1212,22 @@ module symbol_decoder (
       // -----------------------------------------------------------------------
       // Lengths of the command decoded in the last cycle B
       // -----------------------------------------------------------------------
+      // The lengths are written even on an overrun, which ends the decode.
+      // Insert code 0 is the only one that gives no literal, and code 1 the
+      // only one that gives exactly one.
       if (lengths_stage) begin
-        logic [24:0] insert_length;
-        logic [24:0] copy_value;
-        logic [24:0] remaining;
-        logic [25:0] after_copy;
-        insert_length = insert_base(entry_insert_code) + {1'b0, first_extra};
-        copy_value    = copy_base(copy_code) + {1'b0, second_extra};
-        remaining     = length_limit - block_position;
-        after_copy    = {1'b0, insert_length} + {1'b0, copy_value};
         lengths_stage         <= 1'b0;
         lengths_pending       <= 1'b1;
-        lengths_overrun       <= insert_length > remaining;
-        decoded_insert_length <= insert_length;
-        decoded_copy_length   <= (insert_length == remaining) ? 25'd0 : copy_value;
-        if (insert_length > remaining) begin
-          state <= STATE_FAULT;
-        end else begin
-          insert_left           <= insert_length;
-          copy_length           <= copy_value;
-          command_ends          <= insert_length == remaining;
-          command_stops         <= after_copy >= {1'b0, remaining};
-          if (insert_length == 25'd0 && command_implicit) begin
-            resolve          <= DISTANCE_VALUE;
-            resolve_implicit <= 1'b1;
-          end
+        lengths_overrun       <= command_insert > block_remaining;
+        decoded_insert_length <= command_insert;
+        decoded_copy_length   <= (command_insert == block_remaining) ? 25'd0 : command_copy;
+        insert_left           <= command_insert;
+        copy_length           <= command_copy;
+        command_ends          <= command_insert == block_remaining;
+        command_stops         <= {1'b0, command_insert} + {1'b0, command_copy} >= {1'b0, block_remaining};
+        if (entry_insert_code == 5'd0 && command_implicit) begin
+          resolve          <= DISTANCE_VALUE;
+          resolve_implicit <= 1'b1;
         end
       end
 
@@ -1255,20 +1244,24 @@ module symbol_decoder (
             resolve_distance   <= resolve_short[31:0];
             resolve_invalid    <= resolve_short[32] || resolve_short == 33'd0;
             resolve_dictionary <= resolve_short[31:0] > max_distance;
-          end else if (resolve_symbol < distance_base) begin
+          end else if ((resolve_symbol >> postfix) < {2'd0, distance_base_high}) begin
             resolve_distance   <= {22'd0, resolve_symbol} - 32'd15;
             resolve_invalid    <= 1'b0;
             resolve_dictionary <= {22'd0, resolve_symbol} - 32'd15 > max_distance;
           end else begin
-            resolve_distance   <= ((32'(resolve_offset) + {8'd0, resolve_extra}) << postfix) + {24'd0, resolve_low};
+            resolve_distance   <= (32'(resolve_value) << postfix) + 32'(signed'(resolve_adjust));
             resolve_invalid    <= 1'b0;
-            resolve_dictionary <= signed'({10'd0, resolve_extra}) > signed'(resolve_threshold);
+            resolve_dictionary <= signed'({8'd0, resolve_value}) > signed'(reach_base)
+                               || (resolve_low > reach_low && {8'd0, resolve_value} == reach_base);
           end
-          resolve_reach <= max_distance;
-          resolve       <= DISTANCE_CHECK;
+          resolve_output <= copy_length;
+          resolve        <= DISTANCE_CHECK;
         end
 
+        // The word number of a dictionary reference is taken here, while the
+        // output position still holds.
         DISTANCE_CHECK: begin
+          resolve_word <= resolve_distance - max_distance - 32'd1;
           if (resolve_invalid || (resolve_dictionary && !word_length_valid)) begin
             resolve <= DISTANCE_IDLE;
           end else if (resolve_dictionary) begin
@@ -1298,21 +1291,17 @@ module symbol_decoder (
       // Backward references update the ring and the positions at once. A
       // copy past the meta-block length travels with its distance event.
       if (distance_output) begin
-        logic [24:0] output_length;
-        logic [25:0] block_end;
-        output_length = (resolve == DISTANCE_OUTPUT) ? resolve_output : copy_length;
-        block_end     = {1'b0, block_position} + {1'b0, output_length};
         distance_pending <= 1'b1;
-        distance_overrun <= block_end > {1'b0, length_limit};
+        distance_overrun <= resolve_output > block_remaining;
         decoded_distance <= resolve_distance;
         if (!resolve_dictionary && !(resolve_implicit || resolve_symbol == 10'd0)) begin
           ring <= {ring[2:0], resolve_distance};
         end
-        block_position  <= block_end[24:0];
-        output_position <= output_position + {7'd0, output_length};
-        command_stops   <= block_end >= {1'b0, length_limit};
+        block_remaining <= block_remaining - resolve_output;
+        output_position <= output_position + {7'd0, resolve_output};
+        command_stops   <= resolve_output >= block_remaining;
         resolve         <= DISTANCE_IDLE;
-        if (block_end > {1'b0, length_limit}) begin
+        if (resolve_output > block_remaining) begin
           state <= STATE_FAULT;
         end
       end
@@ -1324,30 +1313,29 @@ module symbol_decoder (
 
         STATE_IDLE: begin
           if (start) begin
-            meta_kind        <= kind;
-            meta_last        <= is_last;
-            length_limit     <= meta_block_length;
-            types            <= block_types;
-            modes            <= context_modes;
-            literal_maps     <= literal_map_used;
-            distance_maps    <= distance_map_used;
-            postfix          <= postfix_bits;
-            direct           <= direct_codes;
-            distance_base    <= 10'd16 + {3'd0, direct_codes};
-            window_size_bits <= window_bits;
-            max_backward     <= (25'd1 << window_bits) - 25'd16;
-            block_type       <= '0;
-            block_previous   <= {3{2'd1}};
-            block_left       <= block_count;
-            last_byte        <= start_p1;
-            second_byte      <= start_p2;
-            output_position  <= start_output_position;
-            ring             <= start_distance;
-            block_position   <= 25'd0;
-            command_stops    <= 1'b0;
-            command_ends     <= 1'b0;
-            insert_left      <= 25'd0;
-            resolve          <= DISTANCE_IDLE;
+            meta_kind          <= kind;
+            meta_last          <= is_last;
+            types              <= block_types;
+            modes              <= context_modes;
+            literal_maps       <= literal_map_used;
+            distance_maps      <= distance_map_used;
+            postfix            <= postfix_bits;
+            direct             <= direct_codes;
+            distance_base_high <= 8'((10'd16 + {3'd0, direct_codes}) >> postfix_bits);
+            window_size_bits   <= window_bits;
+            max_backward       <= (25'd1 << window_bits) - 25'd16;
+            block_type         <= '0;
+            block_previous     <= {3{2'd1}};
+            block_left         <= block_count;
+            last_byte          <= start_p1;
+            second_byte        <= start_p2;
+            output_position    <= start_output_position;
+            ring               <= start_distance;
+            block_remaining    <= meta_block_length;
+            command_stops      <= 1'b0;
+            command_ends       <= 1'b0;
+            insert_left        <= 25'd0;
+            resolve            <= DISTANCE_IDLE;
             if (builder_fault) begin
               state                 <= STATE_FAULT;
               decoded_fault_outcome <= builder_fault_outcome;
@@ -1373,9 +1361,9 @@ module symbol_decoder (
         STATE_UNCOMPRESSED_LENGTHS: begin
           lengths_pending       <= 1'b1;
           lengths_overrun       <= 1'b0;
-          decoded_insert_length <= length_limit;
+          decoded_insert_length <= block_remaining;
           decoded_copy_length   <= 25'd0;
-          insert_left           <= length_limit;
+          insert_left           <= block_remaining;
           command_ends          <= 1'b1;
           state                 <= STATE_UNCOMPRESSED;
         end
@@ -1386,7 +1374,7 @@ module symbol_decoder (
             last_byte          <= window[7:0];
             insert_left        <= insert_left - 25'd1;
             output_position    <= output_position + 32'd1;
-            block_position     <= block_position + 25'd1;
+            block_remaining    <= block_remaining - 25'd1;
           end
           if (insert_left == 25'd0) begin
             state <= STATE_END_WAIT;
@@ -1425,8 +1413,8 @@ module symbol_decoder (
             entry_implicit    <= symbol_implicit;
             entry_first_bits  <= symbol_first_bits;
             entry_copy_bits   <= symbol_copy_bits;
-            entry_high        <= distance_relative[{2'd0, postfix}];
-            entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
+            entry_high        <= symbol_high;
+            entry_low         <= symbol_low;
             shift_literal     <= current_kind == SYMBOL_LITERAL;
             shift_command     <= current_kind == SYMBOL_COMMAND;
             state             <= STATE_SHIFT;
@@ -1462,7 +1450,7 @@ module symbol_decoder (
           if (window_count >= 7'd15) begin
             mixed_first  <= mixed_start >> 6;
             mixed_code   <= {7'd0, reversed_window};
-            mixed_index  <= 11'd0;
+            mixed_index  <= 11'd7;
             mixed_length <= 4'd9;
             mixed_count  <= mixed_counts[0];
             state        <= STATE_MIXED_SEARCH;
@@ -1503,8 +1491,8 @@ module symbol_decoder (
           entry_implicit    <= symbol_implicit;
           entry_first_bits  <= symbol_first_bits;
           entry_copy_bits   <= symbol_copy_bits;
-          entry_high        <= distance_relative[{2'd0, postfix}];
-          entry_low         <= 3'(distance_relative) & ~(3'h7 << postfix);
+          entry_high        <= symbol_high;
+          entry_low         <= symbol_low;
           shift_literal     <= current_kind == SYMBOL_LITERAL;
           shift_command     <= current_kind == SYMBOL_COMMAND;
           state             <= STATE_SHIFT;
@@ -1520,17 +1508,15 @@ module symbol_decoder (
             shift_command <= 1'b0;
             state         <= STATE_END_WAIT;
           end else if (shift_go) begin
-            first_extra  <= extra_one;
-            second_extra <= extra_two;
-            block_left[current_kind] <= block_left[current_kind] - 25'd1;
+            block_left[current_kind] <= current_left - 25'd1;
             case (current_kind)
               SYMBOL_LITERAL: begin
                 second_byte        <= last_byte;
                 last_byte          <= entry_symbol[7:0];
                 insert_left        <= insert_left - 25'd1;
                 output_position    <= output_position + 32'd1;
-                block_position     <= block_position + 25'd1;
-                if (last_literal && !command_ends && command_implicit) begin
+                block_remaining    <= block_remaining - 25'd1;
+                if (literal_last && !command_ends && command_implicit) begin
                   resolve          <= DISTANCE_VALUE;
                   resolve_implicit <= 1'b1;
                 end
@@ -1542,17 +1528,18 @@ module symbol_decoder (
                 end
                 copy_code        <= entry_copy_code;
                 command_implicit <= entry_implicit;
+                command_insert   <= insert_base(entry_insert_code) + {1'b0, extra_one};
+                command_copy     <= copy_base(entry_copy_code) + {1'b0, extra_two};
                 lengths_stage    <= 1'b1;
               end
               default: begin
-                resolve           <= DISTANCE_VALUE;
-                resolve_implicit  <= 1'b0;
-                resolve_symbol    <= entry_symbol;
-                resolve_extra     <= extra_one;
-                resolve_offset    <= shift_offset;
-                resolve_low       <= shift_low_sum;
-                resolve_threshold <= shift_threshold;
-                resolve_short     <= shift_short;
+                resolve          <= DISTANCE_VALUE;
+                resolve_implicit <= 1'b0;
+                resolve_symbol   <= entry_symbol;
+                resolve_value    <= shift_value;
+                resolve_adjust   <= shift_adjust;
+                resolve_low      <= entry_low;
+                resolve_short    <= shift_short;
               end
             endcase
 
@@ -1561,13 +1548,14 @@ module symbol_decoder (
               distance_tree_select <= distance_maps ? distance_tree : 2'd0;
             end
 
-            if (current_kind == SYMBOL_LITERAL && last_literal && command_ends) begin
+            if (current_kind == SYMBOL_LITERAL && literal_last && command_ends) begin
               state <= STATE_END_WAIT;
             end else begin
               next_kind    <= following_kind;
               current_kind <= following_kind;
               if (current_kind == SYMBOL_COMMAND && !command_valid) begin
-                state <= STATE_RECORD;
+                record_switch <= following_switch;
+                state         <= STATE_RECORD;
               end else if (following_switch) begin
                 switch_category <= following_kind;
                 state           <= STATE_SWITCH_TYPE;
@@ -1590,7 +1578,7 @@ module symbol_decoder (
             second_byte     <= command_p2;
             last_byte       <= command_p1;
             switch_category <= next_kind;
-            if (block_left[next_kind] == 25'd0) begin
+            if (record_switch) begin
               state <= STATE_SWITCH_TYPE;
             end else begin
               state <= STATE_ADDRESS;
@@ -1658,9 +1646,9 @@ module symbol_decoder (
         // ---------------------------------------------------------------------
         STATE_END_WAIT: begin
           if (resolve == DISTANCE_IDLE && !lengths_stage && event_count == 4'd0 && !fault_now) begin
-            if (meta_kind == KIND_COMPRESSED && block_position != length_limit) begin
+            if (meta_kind == KIND_COMPRESSED && block_remaining != 25'd0) begin
               next_kind <= SYMBOL_COMMAND;
-              if (block_left[1] == 25'd0) begin
+              if (left_zero[1]) begin
                 state <= STATE_SWITCH_TYPE;
               end else begin
                 state <= STATE_ADDRESS;
@@ -1728,6 +1716,11 @@ module symbol_decoder (
   // registers start from any state.
   logic checks_armed = 1'b0;
 
+  // Registered flags against the values they stand for
+  logic [33:0] reach_reference;
+
+  assign reach_reference = 34'(signed'({2'b00, max_distance} - reach_offset) >>> postfix);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       checks_armed <= 1'b1;
@@ -1741,6 +1734,14 @@ module symbol_decoder (
       assert (int'(literal_push) + int'(lengths_new) + int'(distance_new) + int'(end_new) + int'(fault_new) <= 1);
       assert (!(event_push && event_count == 4'd8));
       assert (!(state == STATE_SHIFT && shift_go && current_kind == SYMBOL_DISTANCE && resolve != DISTANCE_IDLE));
+      assert (!(state == STATE_SHIFT && shift_literal) || literal_last == (insert_left == 25'd1));
+      assert (state != STATE_SHIFT
+              || following_switch == (block_left[following_kind] == ((following_kind == current_kind) ? 25'd1 : 25'd0)));
+      assert (state != STATE_RECORD || record_switch == (block_left[next_kind] == 25'd0));
+      assert (state != STATE_END_WAIT || left_zero[1] == (block_left[1] == 25'd0));
+      assert (!(resolve == DISTANCE_VALUE && !resolve_implicit) || reach_base == reach_reference);
+      assert (!($past(resolve == DISTANCE_VALUE) && resolve == DISTANCE_CHECK) || $stable(output_position));
+      assert (resolve != DISTANCE_WORD || $stable(output_position));
     end
   end
 
