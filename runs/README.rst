@@ -21,3 +21,40 @@ in run 4, 33 tiles or 0.01%). Hold is not judged before the clock tree.
 
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst
+
+Function checks
+===============
+
+The table below gives the sign-off's mutant check on the RTL and bench of
+commit 572aa9c (``signoff run --only mutants``, 11 minutes on 6 cores).
+
+================= ========== ========== ========
+draw              caught     bar        result
+================= ========== ========== ========
+all modules       28 of 30   26         pass
+control logic     16 of 20   14         pass
+================= ========== ========== ========
+
+The survivors are listed below with the reason each was left.
+
+======== =================================================== ==================================================
+mutant   change                                              why it survived
+======== =================================================== ==================================================
+3        constant bit in the ``end_pending`` compare of      extra end events fill the decoder's event queue,
+         ``symbol_decoder``                                  but nothing reads them and the final state is
+                                                             unchanged (an RTL assertion catches it, which the
+                                                             mutant runs leave out)
+27       ``resolve_value[7]`` stuck at 1 in the compare      no bench stream has a distance one past the
+         with the dictionary's reach base                    window whose bit 7 is 0; a test is still owed
+93       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
+                                                             and no shift follows a shift directly
+96       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
+                                                             ``log_valid`` alone
+100      ``fault_taken`` stuck at 1 in ``log_comparator``    only extra line reads after a mismatch follow,
+                                                             which the interface does not limit
+102      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
+                                                             which ends before the decode phase
+======== =================================================== ==================================================
+
+These reasons come from simulating each mutant against every run, not from
+a proof.

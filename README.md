@@ -45,15 +45,14 @@ the RTL of every unit, the self-checking testbench (`tb/`), constraints for
 the `func` and `shift` modes, the flow through global placement, and the
 project's own checks.
 
-Open, with the rows of `signoff/pending`:
+Open:
 - The design is 182,114 cells after synthesis against the planned 50,000
   and the specification's ceiling of 100,000. By the plan's rule the
   specification was corrected to the synthesized size with `LANES` at 4
   (`doc/specification.rst`, section 11).
-- Mutants: 25 of 30 caught over all modules (83.3%, bar 85%), run of
-  7daf873; the control-logic bar is met. Survivors need better tests. Until
-  that commit the bench failed on the RTL as yosys reads it, because
-  Verilator evaluates yosys' negative-offset part-select as no shift.
+- Mutants meet both bars (see `runs/README.rst`). The survivors left are
+  listed there with the reason each is thought to change nothing at the
+  ports; that reasoning rests on simulation, not on a proof.
 - Long codes beyond the long-code list get the not-verifiable verdict,
   which the requirements allow only beyond the tree and block-type counts
   (`doc/design_review.rst`, finding 12).
