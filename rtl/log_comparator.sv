@@ -127,7 +127,7 @@ module log_comparator #(
 
   // Current command
   logic [24:0] literals_left;
-  logic [3:0]  literal_index;
+  logic [15:0] literal_select;
   logic [24:0] command_copy_length;
   logic [31:0] command_distance;
 
@@ -156,7 +156,15 @@ module log_comparator #(
   assign entry_distance      = log_entry[95:64];
   assign entry_p1            = log_entry[103:96];
   assign entry_p2            = log_entry[111:104];
-  assign entry_literal       = log_entry[literal_index * 8 +: 8];
+
+  // The literal's byte is selected by a one-hot index, which keeps the
+  // select fanout of the 128-bit entry low.
+  always_comb begin
+    entry_literal = 8'd0;
+    for (int position = 0; position < 16; position++) begin
+      entry_literal = entry_literal | ({8{literal_select[position]}} & log_entry[8 * position +: 8]);
+    end
+  end
 
   // Initial state: positions and context bytes 0, ring 4, 11, 15, 16
   assign entry_is_initial_low  = log_entry[79:0] == 80'd0
@@ -216,7 +224,7 @@ module log_comparator #(
       STATE_START_LOW,
       STATE_START_HIGH: log_pop = log_valid;
       STATE_BETWEEN:    log_pop = lengths_taken && record_is_command;
-      STATE_LITERALS:   log_pop = literal_taken && (literal_index == 4'd15 || last_literal);
+      STATE_LITERALS:   log_pop = literal_taken && (literal_select[15] || last_literal);
       STATE_END_LOW:    log_pop = log_valid;
       default:          log_pop = 1'b0;
     endcase
@@ -242,7 +250,7 @@ module log_comparator #(
       first_command        <= 1'b0;
       record_loaded        <= 1'b0;
       record_is_command    <= 1'b0;
-      literal_index        <= 4'd0;
+      literal_select       <= 16'd1;
       end_state_differs    <= 1'b0;
       end_position_differs <= 1'b0;
     end else begin
@@ -320,9 +328,9 @@ module log_comparator #(
           end else if (decoded_end_valid) begin
             state   <= STATE_END_LOW;
           end else if (lengths_taken) begin
-            record_loaded <= 1'b0;
-            first_command <= 1'b0;
-            literal_index <= 4'd0;
+            record_loaded  <= 1'b0;
+            first_command  <= 1'b0;
+            literal_select <= 16'd1;
             if (!record_is_command) begin
               state    <= STATE_VERDICT;
               outcome  <= OUTCOME_MISMATCH;
@@ -371,7 +379,7 @@ module log_comparator #(
               reason   <= REASON_LITERAL;
               mismatch <= 1'b1;
             end else begin
-              literal_index <= literal_index + 4'd1;
+              literal_select <= {literal_select[14:0], literal_select[15]};
               if (last_literal) begin
                 if (command_copy_length != 25'd0) begin
                   state        <= STATE_DISTANCE;

@@ -236,6 +236,13 @@ module table_builder (
     endcase
   endfunction
 
+  // One-hot histogram entry of a code length, none for length 0
+  function automatic logic [14:0] length_select(input logic [3:0] length);
+    for (int entry = 0; entry < 15; entry++) begin
+      length_select[entry] = length == 4'(entry + 1);
+    end
+  endfunction
+
   function automatic logic [24:0] low_mask(input logic [4:0] count);
     return ~(25'h1FFFFFF << count);
   endfunction
@@ -295,18 +302,24 @@ module table_builder (
   logic        length_code_single;
   logic [4:0]  length_code_single_symbol;
 
-  // Next symbol of the code-length code to be given its code
-  logic [4:0]  setup_symbol;
+  // Next symbol of the code-length code to be given its code, one-hot
+  logic [17:0] setup_select;
   logic [2:0]  setup_length;
+  logic [4:0]  setup_length_select;
+  logic [4:0]  setup_next;
+
+  assign setup_select = length_code_pending & ~(length_code_pending - 18'd1);
 
   always_comb begin
-    setup_symbol = 5'd0;
-    for (int symbol = 17; symbol >= 0; symbol--) begin
-      if (length_code_pending[symbol]) begin
-        setup_symbol = 5'(symbol);
-      end
+    setup_length = 3'd0;
+    for (int symbol = 0; symbol < 18; symbol++) begin
+      setup_length = setup_length | ({3{setup_select[symbol]}} & length_code_lengths[symbol]);
     end
-    setup_length = length_code_lengths[setup_symbol];
+    setup_next = 5'd0;
+    for (int length = 0; length < 5; length++) begin
+      setup_length_select[length] = setup_length == 3'(length + 1);
+      setup_next = setup_next | ({5{setup_length_select[length]}} & length_code_next[length]);
+    end
   end
 
   // Histogram of code lengths 1 to 15
@@ -330,8 +343,11 @@ module table_builder (
     return width;
   endfunction
 
-  // Width of a simple code's symbols, from the registered alphabet
-  assign alphabet_bits = bit_width(alphabet - 10'd1);
+  // Width of a simple code's symbols. It follows the alphabet by one cycle,
+  // which the code kind state always takes before the symbols are read.
+  always_ff @(posedge clk) begin
+    alphabet_bits <= bit_width(alphabet - 10'd1);
+  end
 
   // ---------------------------------------------------------------------------
   // Code-length code decode
@@ -351,8 +367,12 @@ module table_builder (
   logic [2:0]  decoded_extra;
   logic [3:0]  decoded_bits;
   logic [2:0]  decoded_extra_count;
+  logic        decoded_repeat;
+  logic        decoded_zeros;
 
-  assign peek = 16'(window >> (held_accept ? held_bits : 4'd0));
+  // Stage one loads only while it is empty or stage two takes its symbol, so
+  // the shift can follow the valid bit rather than the later accept.
+  assign peek = 16'(window >> (held_valid ? held_bits : 4'd0));
 
   always_comb begin
     decoded_symbol = 5'd0;
@@ -366,11 +386,15 @@ module table_builder (
         decoded_length = decoded_length | length_code_lengths[symbol];
       end
     end
+    decoded_repeat = length_code_match[16];
+    decoded_zeros  = length_code_match[17];
     if (length_code_single) begin
       decoded_symbol = length_code_single_symbol;
       decoded_length = 3'd0;
+      decoded_repeat = length_code_single_symbol == 5'd16;
+      decoded_zeros  = length_code_single_symbol == 5'd17;
     end
-    decoded_extra_count = (decoded_symbol == 5'd16) ? 3'd2 : (decoded_symbol == 5'd17) ? 3'd3 : 3'd0;
+    decoded_extra_count = decoded_repeat ? 3'd2 : (decoded_zeros ? 3'd3 : 3'd0);
     decoded_extra       = 3'(peek >> decoded_length) & ~(3'h7 << decoded_extra_count);
     decoded_bits        = {1'b0, decoded_length} + {1'b0, decoded_extra_count};
   end
@@ -378,28 +402,29 @@ module table_builder (
   // ---------------------------------------------------------------------------
   // Code lengths, stage two
   // ---------------------------------------------------------------------------
-  logic [9:0]  symbol_count;
+  // The code space left is counted in units of 2^-15 and the symbols left
+  // down from the alphabet size, so that the stop test is a comparison of
+  // registers with the current step.
+  logic [9:0]  symbols_left;
   logic [9:0]  write_index;
-  logic [25:0] space;
+  logic [15:0] space;
   logic [3:0]  previous_length;
-  logic [11:0] repeat_total;
-  logic [3:0]  repeat_length;
+  logic [10:0] repeat_total;
+  logic        last_repeat;
+  logic        last_zeros;
   logic [9:0]  pending_run;
   logic [3:0]  pending_value;
   logic        lengths_stop;
   logic [15:0][3:0] row_lengths;
 
-  logic [3:0]  new_length;
-  logic [11:0] base_repeat;
-  logic [11:0] next_repeat;
-  logic [11:0] repeat_delta;
-  logic [10:0] symbol_total;
-  logic [25:0] space_after;
-  logic        repeat_past;
+  logic        held_literal;
+  logic        held_repeat;
+  logic        held_zeros;
+  logic [10:0] chain_total;
+  logic [12:0] chain_step;
+  logic [10:0] next_repeat;
   logic [9:0]  run_length;
   logic [3:0]  run_value;
-  logic [9:0]  run_now;
-  logic [4:0]  run_end;
   logic [15:0][3:0] row_merged;
   logic        row_complete;
   logic        row_flush;
@@ -407,80 +432,114 @@ module table_builder (
   logic        row_write;
   logic [5:0]  row_write_row;
   logic [63:0] row_write_data;
-  logic [3:0]  histogram_length;
-  logic [9:0]  histogram_increment;
 
   // A repeat that continues the last one has a longer run arithmetic, so it
   // is applied in the cycle after it is taken.
   logic        chained;
   logic        chain_pending;
-  logic [11:0] chain_delta;
+  logic [9:0]  chain_delta;
+  logic        chain_over;
   logic [3:0]  chain_length;
   logic        apply;
-  logic [11:0] apply_delta;
+  logic [9:0]  apply_delta;
+  logic        apply_over;
   logic [3:0]  apply_length;
+  logic [14:0] apply_select;
+  logic [9:0]  apply_count;
+  logic [23:0] apply_cost;
+  logic        apply_fault;
+  logic        apply_stop;
+
+  assign held_literal = !held_symbol[4];
+  assign held_repeat  = held_symbol[4] && !held_symbol[0];
+  assign held_zeros   = held_symbol[4] && held_symbol[0];
+
+  // A 16 continues only a 16 and a 17 only a 17, with no length between
+  // them, which is exactly when RFC 7932 extends the last repeat.
+  assign chained = (held_repeat && last_repeat) || (held_zeros && last_zeros);
 
   always_comb begin
-    new_length   = (held_symbol == 5'd16) ? previous_length : 4'd0;
-    base_repeat  = (repeat_length == new_length) ? repeat_total : 12'd0;
-    if (held_symbol == 5'd16) begin
-      next_repeat = ((base_repeat != 12'd0) ? ((base_repeat - 12'd2) << 2) : 12'd0)
-                  + {9'd0, held_extra} + 12'd3;
+    if (held_repeat) begin
+      chain_total = 11'({repeat_total, 2'b00} + 13'(held_extra) - 13'd5);
+      chain_step  = {repeat_total, 1'b0} + 13'(repeat_total) + 13'(held_extra) - 13'd5;
     end else begin
-      next_repeat = ((base_repeat != 12'd0) ? ((base_repeat - 12'd2) << 3) : 12'd0)
-                  + {9'd0, held_extra} + 12'd3;
+      chain_total = 11'({repeat_total[9:0], 3'b000} + 13'(held_extra) - 13'd13);
+      chain_step  = {repeat_total[9:0], 3'b000} - 13'(repeat_total) + 13'(held_extra) - 13'd13;
     end
-    repeat_delta = next_repeat - base_repeat;
-    chained      = held_symbol >= 5'd16 && base_repeat != 12'd0;
+    next_repeat = chained ? chain_total : {8'd0, held_extra} + 11'd3;
 
     if (chain_pending) begin
       apply_delta  = chain_delta;
+      apply_over   = chain_over;
       apply_length = chain_length;
-    end else if (held_symbol < 5'd16) begin
-      apply_delta  = 12'd1;
+    end else if (held_literal) begin
+      apply_delta  = 10'd1;
+      apply_over   = 1'b0;
       apply_length = held_symbol[3:0];
     end else begin
-      apply_delta  = {9'd0, held_extra} + 12'd3;
-      apply_length = new_length;
+      apply_delta  = {7'd0, held_extra} + 10'd3;
+      apply_over   = 1'b0;
+      apply_length = held_repeat ? previous_length : 4'd0;
     end
 
-    // A length of L takes 2^(15 - L) of the code space for each symbol.
-    run_length          = apply_delta[9:0];
-    run_value           = apply_length;
-    histogram_length    = apply_length;
-    histogram_increment = apply_delta[9:0];
-    space_after         = space - ((apply_length != 4'd0)
-                                   ? ({14'd0, apply_delta} << (4'd15 - apply_length)) : 26'd0);
-    symbol_total        = {1'b0, symbol_count} + {1'b0, apply_delta[9:0]};
-    repeat_past         = apply_delta[11:10] != 2'd0 || symbol_total > {1'b0, alphabet};
+    // A length of L takes 2^(15 - L) of the code space for each symbol. The
+    // cost and the histogram entry of each kind of step are formed from its
+    // own registers and selected last.
+    if (chain_pending) begin
+      apply_cost   = (chain_length != 4'd0) ? ({14'd0, chain_delta} << (4'd15 - chain_length)) : 24'd0;
+      apply_select = length_select(chain_length);
+    end else if (held_literal) begin
+      apply_cost   = (held_symbol[3:0] != 4'd0) ? 24'(16'h8000 >> held_symbol[3:0]) : 24'd0;
+      apply_select = length_select(held_symbol[3:0]);
+    end else if (held_repeat) begin
+      apply_cost   = ({21'd0, held_extra} + 24'd3) << (4'd15 - previous_length);
+      apply_select = length_select(previous_length);
+    end else begin
+      apply_cost   = 24'd0;
+      apply_select = 15'd0;
+    end
+    apply_count = 10'd0;
+    for (int length = 1; length <= 15; length++) begin
+      apply_count = apply_count | ({10{apply_select[length - 1]}} & histogram[length - 1]);
+    end
+    apply_fault = apply_over || apply_delta > symbols_left || apply_cost > {8'd0, space};
+    apply_stop  = apply_delta == symbols_left || apply_cost == {8'd0, space};
+    run_length  = apply_delta;
+    run_value   = apply_length;
   end
 
   // Entries written into the row this cycle: the rest of a run, or the first
   // part of the run that stage two takes now.
+  logic       pending_empty;
   logic [9:0] write_run;
   logic [3:0] write_value;
+  logic [4:0] write_reach;
+  logic [9:0] write_next;
+  logic [9:0] write_rest;
+  logic [4:0] write_end;
 
-  assign apply       = (held_accept && !chained) || chain_pending;
-  assign write_run   = (pending_run != 10'd0) ? pending_run : (apply ? run_length : 10'd0);
-  assign write_value = (pending_run != 10'd0) ? pending_value : run_value;
+  assign pending_empty = pending_run == 10'd0;
+  assign apply         = (held_accept && !chained) || chain_pending;
+  assign write_run     = pending_empty ? (apply ? run_length : 10'd0) : pending_run;
+  assign write_value   = pending_empty ? run_value : pending_value;
 
   always_comb begin
-    logic [4:0] room;
-    room    = 5'd16 - {1'b0, write_index[3:0]};
-    run_now = (write_run > {5'd0, room}) ? {5'd0, room} : write_run;
-    run_end = {1'b0, write_index[3:0]} + run_now[4:0];
+    write_reach  = {1'b0, write_index[3:0]} + write_run[4:0];
+    row_complete = write_run[9:4] != 6'd0 || write_reach[4];
+    write_end    = row_complete ? 5'd16 : write_reach;
+    write_next   = row_complete ? {write_index[9:4] + 6'd1, 4'd0} : write_index + write_run;
+    write_rest   = row_complete ? write_run + {6'd0, write_index[3:0]} - 10'd16 : 10'd0;
     for (int entry = 0; entry < 16; entry++) begin
-      row_merged[entry] = (5'(entry) >= {1'b0, write_index[3:0]} && 5'(entry) < run_end)
+      row_merged[entry] = (4'(entry) >= write_index[3:0] && 5'(entry) < write_end)
                         ? write_value : row_lengths[entry];
     end
-    row_complete = run_now != 10'd0 && run_end == 5'd16;
-    row_flush    = state == STATE_LENGTHS_END && pending_run == 10'd0 && write_index[3:0] != 4'd0
-                && !row_flushed;
+    row_flush = state == STATE_LENGTHS_END && pending_empty && write_index[3:0] != 4'd0
+             && !row_flushed;
   end
 
   assign held_accept = state == STATE_LENGTHS
                     && held_valid
-                    && pending_run == 10'd0
+                    && pending_empty
                     && !lengths_stop
                     && !chain_pending;
 
@@ -511,15 +570,22 @@ module table_builder (
   logic        current_valid;
   logic [15:0] current_mask;
   logic [5:0]  current_row;
+  logic        current_last_row;
   logic [15:0] row_match;
   logic [15:0] lowest;
   logic [3:0]  lowest_index;
+  logic        mask_any;
+  logic        mask_many;
   logic [15:0] mask_after;
-  logic [9:0]  left_after;
+  logic        mask_after_empty;
+  logic        left_after_zero;
+  logic        emit_free;
   logic        row_done;
   logic        length_done;
-  logic [14:0] lengths_above;
+  logic [14:0] next_select;
   logic [3:0]  next_length;
+  logic        next_none;
+  logic [9:0]  next_left;
   logic        scan_finished;
   logic        scan_read;
   logic [5:0]  scan_read_row;
@@ -531,17 +597,55 @@ module table_builder (
     end
   end
 
-  assign current_valid = scan_read_pending || scan_held_valid;
-  assign current_mask  = scan_read_pending ? row_match : (scan_held_valid ? scan_held_mask : 16'd0);
-  assign current_row   = scan_read_pending ? scan_row : scan_held_row;
-  assign lowest        = current_mask & (~current_mask + 16'd1);
+  assign current_valid    = scan_read_pending || scan_held_valid;
+  assign current_mask     = scan_read_pending ? row_match : (scan_held_valid ? scan_held_mask : 16'd0);
+  assign current_row      = scan_read_pending ? scan_row : scan_held_row;
+  assign current_last_row = scan_read_pending ? scan_row == scan_last_row : scan_held_row == scan_last_row;
 
+  // Lowest match, and whether more than one is left, by short trees, because
+  // the row arrives late from the macro.
   always_comb begin
+    logic [15:0] below;
+    logic [7:0]  pair_any;
+    logic [7:0]  pair_many;
+    logic [3:0]  quad_any;
+    logic [3:0]  quad_many;
+    below = 16'd0;
+    for (int entry = 1; entry < 16; entry++) begin
+      below[entry] = below[entry - 1] | current_mask[entry - 1];
+    end
+    lowest = current_mask & ~below;
+
     lowest_index = 4'd0;
     for (int entry = 0; entry < 16; entry++) begin
-      if (lowest[entry]) begin
-        lowest_index = 4'(entry);
-      end
+      lowest_index = lowest_index | ({4{lowest[entry]}} & 4'(entry));
+    end
+
+    for (int pair = 0; pair < 8; pair++) begin
+      pair_any[pair]  = current_mask[2 * pair] | current_mask[2 * pair + 1];
+      pair_many[pair] = current_mask[2 * pair] & current_mask[2 * pair + 1];
+    end
+    for (int quad = 0; quad < 4; quad++) begin
+      quad_any[quad]  = pair_any[2 * quad] | pair_any[2 * quad + 1];
+      quad_many[quad] = pair_many[2 * quad] | pair_many[2 * quad + 1]
+                      | (pair_any[2 * quad] & pair_any[2 * quad + 1]);
+    end
+    mask_any  = |quad_any;
+    mask_many = |quad_many
+              | (quad_any[0] & (quad_any[1] | quad_any[2] | quad_any[3]))
+              | (quad_any[1] & (quad_any[2] | quad_any[3]))
+              | (quad_any[2] & quad_any[3]);
+  end
+
+  // Lengths still to scan are kept above the current one, lowest first.
+  always_comb begin
+    next_select = scan_lengths & ~(scan_lengths - 15'd1);
+    next_none   = scan_lengths == 15'd0;
+    next_length = 4'd0;
+    next_left   = 10'd0;
+    for (int length = 1; length <= 15; length++) begin
+      next_length = next_length | ({4{next_select[length - 1]}} & 4'(length));
+      next_left   = next_left | ({10{next_select[length - 1]}} & histogram[length - 1]);
     end
   end
 
@@ -566,40 +670,31 @@ module table_builder (
       found_symbol = simple_symbols[simple_index];
       found_length = simple_length(simple_index);
     end else begin
-      found_valid  = scan_active && current_mask != 16'd0;
+      found_valid  = scan_active && mask_any;
       found_symbol = {current_row, lowest_index};
       found_length = scan_length;
     end
   end
 
   // One register between the scanner and the fill
-  assign found_take  = found_valid && (!emit_valid || emit_take);
-  assign emit_take   = emit_valid && emit_ready;
-  assign mask_after  = found_take ? (current_mask & ~lowest) : current_mask;
-  assign left_after  = scan_left - {9'd0, found_take};
-  assign length_done = left_after == 10'd0 || (current_valid && current_row == scan_last_row && mask_after == 16'd0);
-  assign row_done    = !current_valid || mask_after == 16'd0 || left_after == 10'd0;
-
-  always_comb begin
-    lengths_above = scan_lengths & ~((15'd1 << scan_length) - 15'd1);
-    next_length   = 4'd0;
-    for (int length = 15; length >= 1; length--) begin
-      if (lengths_above[length - 1]) begin
-        next_length = 4'(length);
-      end
-    end
-  end
+  assign emit_take        = emit_valid && emit_ready;
+  assign emit_free        = !emit_valid || emit_take;
+  assign found_take       = found_valid && emit_free;
+  assign mask_after       = found_take ? (current_mask & ~lowest) : current_mask;
+  assign mask_after_empty = found_take ? !mask_many : !mask_any;
+  assign left_after_zero  = scan_left == 10'd0 || (scan_left == 10'd1 && found_take);
+  assign length_done      = left_after_zero || (current_valid && current_last_row && mask_after_empty);
+  assign row_done         = !current_valid || mask_after_empty || left_after_zero;
 
   // The scanner reads the next row unless the fill writes the list this cycle.
   assign scan_read_row = (!current_valid) ? scan_row
                        : (length_done ? 6'd0 : current_row + 6'd1);
   assign scan_read     = scan_active && !code_simple && row_done
-                      && !(length_done && current_valid && next_length == 4'd0)
-                      && !(length_done && !current_valid)
+                      && !(length_done && (!current_valid || next_none))
                       && !fill_aux_write;
   assign scan_finished = code_simple
                        ? ({1'b0, simple_index} + 3'(found_take) >= simple_count)
-                       : (current_valid && length_done && next_length == 4'd0);
+                       : (current_valid && length_done && next_none);
 
   // ---------------------------------------------------------------------------
   // Fill of the first-level tables and the long-code list
@@ -615,7 +710,7 @@ module table_builder (
   logic [2:0]  fill_slot;
   logic [15:0] code_position;
   logic [3:0]  fill_length;
-  logic [15:0] length_end;
+  logic [9:0]  emit_left;
   logic [8:0]  rewrite_count;
   logic [7:0]  rewrite_code;
   logic [15:0] rewrite_entry;
@@ -626,31 +721,57 @@ module table_builder (
   logic [2:0]  list_column;
   logic [4:0][9:0] list_buffer;
   logic [8:0]  list_next;
-  logic [9:0]  long_symbols;
 
-  logic [15:0] length_end_now;
+  logic [9:0]  emit_count;
   logic        prefix_first;
   logic        prefix_pure;
   logic [15:0] long_entry;
   logic [15:0] code_step;
 
+  // Lengths present in the histogram, lowest first
+  logic [14:0] present;
+  logic [14:0] present_select;
+  logic [3:0]  first_length;
+  logic [9:0]  first_left;
+  logic        long_present;
+
   always_comb begin
-    long_symbols = 10'd0;
-    for (int length = 9; length <= 15; length++) begin
-      long_symbols = long_symbols + histogram[length - 1];
+    for (int length = 0; length < 15; length++) begin
+      present[length] = histogram[length] != 10'd0;
+    end
+    present_select = present & ~(present - 15'd1);
+    first_length   = 4'd0;
+    first_left     = 10'd0;
+    for (int length = 1; length <= 15; length++) begin
+      first_length = first_length | ({4{present_select[length - 1]}} & 4'(length));
+      first_left   = first_left | ({10{present_select[length - 1]}} & histogram[length - 1]);
+    end
+    long_present = present[14:8] != 7'd0;
+  end
+
+  // Symbols of the emitted length. The AND-OR select keeps Yosys from sharing
+  // one histogram read port, and its state select, with the other reads.
+  always_comb begin
+    emit_count = 10'd0;
+    for (int length = 1; length <= 15; length++) begin
+      emit_count = emit_count | ({10{emit_length == 4'(length)}} & histogram[length - 1]);
     end
   end
 
+  // The tree's list runs past the macro when its next free row is beyond it.
+  logic list_overflow;
+
+  assign list_overflow  = list_row > LIST_END || (list_row == LIST_END && list_column != 3'd0);
   assign rewrite_idle   = rewrite_count == 9'd0 || (rewrite_phase && rewrite_count == 9'd1);
-  // The first symbol of a new length waits one cycle while the end of that
-  // length's code range is formed.
+  // The first symbol of a new length waits for that length's count, which is
+  // loaded while the last rewrite of the length before runs.
   assign emit_ready     = fill_big ? (state == STATE_FILL && rewrite_idle && emit_length == fill_length)
                                    : (state == STATE_FILL);
   assign code_step      = 16'h8000 >> emit_length;
-  assign length_end_now = code_position + ({6'd0, histogram[(emit_length == 4'd0) ? 4'd0 : emit_length - 4'd1]}
-                                           << (4'd15 - emit_length));
   assign prefix_first   = code_position[6:0] == 7'd0;
-  assign prefix_pure    = {1'b0, code_position} + 17'd128 <= {1'b0, length_end};
+  // All codes under an 8-bit prefix share the emitted length when at least
+  // 2^(length - 8) symbols of that length are left, this one included.
+  assign prefix_pure    = (emit_left >> (emit_length - 4'd8)) != 10'd0;
   assign long_entry     = prefix_pure
                         ? {1'b1, 1'b0, 3'(emit_length - 4'd8), list_row[7:0], list_column}
                         : {1'b1, 1'b1, 3'd0, tree_row, 3'd0};
@@ -698,7 +819,7 @@ module table_builder (
       aux_address    = {2'b00, row_write_row};
       aux_write_data = row_write_data;
     end else if (state == STATE_FILL_SETUP) begin
-      aux_enable     = purpose == PURPOSE_TREE && long_symbols != 10'd0 && list_next < LIST_END;
+      aux_enable     = purpose == PURPOSE_TREE && long_present && list_next < LIST_END;
       aux_write      = aux_enable;
       aux_address    = list_next[7:0];
       aux_write_data = {4'd0, histogram[13], histogram[12], histogram[11], histogram[10],
@@ -715,7 +836,7 @@ module table_builder (
         aux_address = {2'b00, scan_read_row};
       end
     end else if (state == STATE_FILL_END) begin
-      aux_enable     = fill_big && long_symbols != 10'd0 && list_column != 3'd0 && list_row < LIST_END;
+      aux_enable     = fill_big && long_present && list_column != 3'd0 && list_row < LIST_END;
       aux_write      = aux_enable;
       aux_address    = list_row[7:0];
       aux_write_data = {4'd0, 10'd0, list_buffer[4], list_buffer[3], list_buffer[2],
@@ -762,7 +883,13 @@ module table_builder (
   logic [2:0]  rotate_input;
   logic [2:0]  rotate_output;
   logic [2:0]  map_symbol_value;
-  logic [24:0] map_run;
+  logic [24:0] count_extra;
+  logic [13:0] count_low;
+  logic        count_carry;
+  logic [1:0]  count_category;
+  logic [24:0] count_carried;
+  logic [16:0] map_run;
+  logic [8:0]  map_left;
   logic [4:0]  extra_bits;
   logic [24:0] extra_base;
 
@@ -772,7 +899,13 @@ module table_builder (
   assign rotate_input     = map_distance ? {1'b0, distance_bottom} : literal_bottom;
   assign rotate_output    = rotate_transform ? move_to_front[rotate_input] : rotate_input;
   assign map_symbol_value = 3'(code_decode_symbol - run_max);
-  assign map_run          = (25'd1 << extra_bits) + (25'(window) & low_mask(extra_bits));
+  // A run of up to 16 extra bits has its leading one above them, so the sum
+  // is an OR.
+  assign map_run          = (17'd1 << extra_bits) | (17'(window) & 17'(low_mask(extra_bits)));
+  assign map_left         = map_size - map_index;
+  assign count_extra      = 25'(window) & low_mask(extra_bits);
+  assign count_low        = {1'b0, extra_base[12:0]} + {1'b0, count_extra[12:0]};
+  assign count_carried    = block_count[count_category];
 
   always_comb begin
     map_write = 1'b0;
@@ -1002,111 +1135,26 @@ module table_builder (
   assign consume = take;
 
   always_ff @(posedge clk) begin
+    // Only the sequence, the results' qualifiers and the memory enables are
+    // reset. Every other register is written in the meta-block before it is
+    // read, and the decoder samples the header fields only after done.
     if (reset || cancel) begin
-      state              <= STATE_IDLE;
-      done               <= 1'b0;
-      fault              <= 1'b0;
-      fault_outcome      <= 2'd0;
-      fault_reason       <= 6'd0;
-      window_bits_valid  <= 1'b0;
-      window_bits        <= 5'd0;
-      kind               <= KIND_COMPRESSED;
-      is_last            <= 1'b0;
-      meta_block_length  <= 25'd0;
-      nibble_count       <= 3'd0;
-      skip_bytes         <= 2'd0;
-      skip_remaining     <= 25'd0;
-      category           <= 2'd0;
-      block_types        <= '0;
-      block_count        <= '0;
-      context_modes      <= '0;
-      literal_trees      <= 4'd1;
-      distance_trees     <= 3'd1;
-      literal_map_used   <= 1'b0;
-      distance_map_used  <= 1'b0;
-      postfix_bits       <= 2'd0;
-      direct_codes       <= 7'd0;
-      purpose            <= PURPOSE_TYPE;
-      tree_kind          <= TREE_LITERAL;
-      tree_index         <= 4'd0;
-      alphabet           <= 10'd0;
-      small_slot         <= 3'd0;
-      map_distance       <= 1'b0;
-      run_max            <= 5'd0;
-      map_size           <= 9'd0;
-      map_index          <= 9'd0;
-      run_remaining      <= 9'd0;
-      extra_bits         <= 5'd0;
-      extra_base         <= 25'd0;
-      rotate_count       <= 9'd0;
-      move_to_front      <= '0;
-      simple_count       <= 3'd0;
-      simple_index       <= 2'd0;
-      simple_symbols     <= '0;
-      simple_select      <= 1'b0;
-      code_simple        <= 1'b0;
-      length_code_lengths <= '0;
-      length_code_codes  <= '0;
-      length_code_index  <= 5'd0;
-      length_code_space  <= 7'd0;
-      length_code_used   <= 5'd0;
-      length_code_counts <= '0;
-      length_code_next   <= '0;
-      length_code_pending <= 18'd0;
-      length_code_single <= 1'b0;
-      length_code_single_symbol <= 5'd0;
-      histogram          <= '0;
-      held_valid         <= 1'b0;
-      held_symbol        <= 5'd0;
-      held_extra         <= 3'd0;
-      held_bits          <= 4'd0;
-      symbol_count       <= 10'd0;
-      write_index        <= 10'd0;
-      space              <= 26'd0;
-      previous_length    <= 4'd8;
-      repeat_total       <= 12'd0;
-      repeat_length      <= 4'd0;
-      pending_run        <= 10'd0;
-      pending_value      <= 4'd0;
-      lengths_stop       <= 1'b0;
-      chain_pending      <= 1'b0;
-      chain_delta        <= 12'd0;
-      chain_length       <= 4'd0;
-      row_lengths        <= '0;
-      row_flushed        <= 1'b0;
-      row_write          <= 1'b0;
-      row_write_row      <= 6'd0;
-      row_write_data     <= 64'd0;
-      scan_active        <= 1'b0;
-      scan_length        <= 4'd0;
-      scan_row           <= 6'd0;
-      scan_last_row      <= 6'd0;
-      scan_left          <= 10'd0;
-      scan_read_pending  <= 1'b0;
-      scan_held_valid    <= 1'b0;
-      scan_held_mask     <= 16'd0;
-      scan_held_row      <= 6'd0;
-      scan_lengths       <= 15'd0;
-      emit_valid         <= 1'b0;
-      emit_symbol        <= 10'd0;
-      emit_length        <= 4'd0;
-      simple_pass        <= 2'd0;
-      fill_big           <= 1'b0;
-      fill_table_command <= 1'b0;
-      fill_slot          <= 3'd0;
-      code_position      <= 16'd0;
-      fill_length        <= 4'd0;
-      length_end         <= 16'd0;
-      rewrite_count      <= 9'd0;
-      rewrite_code       <= 8'd0;
-      rewrite_entry      <= 16'd0;
-      rewrite_phase      <= 1'b0;
-      tree_row           <= 8'd0;
-      list_row           <= 9'd0;
-      list_column        <= 3'd0;
-      list_buffer        <= '0;
-      list_next          <= LIST_BASE;
+      state             <= STATE_IDLE;
+      done              <= 1'b0;
+      fault             <= 1'b0;
+      window_bits_valid <= 1'b0;
+      row_write         <= 1'b0;
+      rewrite_count     <= 9'd0;
+      rewrite_phase     <= 1'b0;
+      count_carry       <= 1'b0;
     end else begin
+      // The carry of a block count's low half is added a cycle late, when the
+      // builder has moved on to the next category or the distance parameters.
+      if (count_carry) begin
+        block_count[count_category] <= {count_carried[24:13] + 12'd1, count_carried[12:0]};
+        count_carry                 <= 1'b0;
+      end
+
       case (state)
 
         // ---------------------------------------------------------------------
@@ -1282,7 +1330,9 @@ module table_builder (
 
         STATE_BLOCK_COUNT_EXTRA: begin
           if (window_ready) begin
-            block_count[category] <= extra_base + (25'(window) & low_mask(extra_bits));
+            block_count[category] <= {extra_base[24:13] + count_extra[24:13], count_low[12:0]};
+            count_carry           <= count_low[13];
+            count_category        <= category;
             if (category == 2'd2) begin
               state <= STATE_DISTANCE_PARAMETERS;
             end else begin
@@ -1378,7 +1428,7 @@ module table_builder (
 
         STATE_MAP_RUN_BITS: begin
           if (window_ready) begin
-            if ({16'd0, map_index} + map_run > {16'd0, map_size}) begin
+            if (map_run > {8'd0, map_left}) begin
               raise_fault(OUTCOME_MALFORMED, REASON_CONTEXT_MAP);
             end else begin
               run_remaining <= map_run[8:0];
@@ -1473,6 +1523,7 @@ module table_builder (
               simple_count  <= {1'b0, window[3:2]} + 3'd1;
               simple_index  <= 2'd0;
               simple_select <= 1'b0;
+              simple_pass   <= 2'd0;
               state         <= STATE_SIMPLE_SYMBOL;
             end else begin
               code_simple         <= 1'b0;
@@ -1594,12 +1645,12 @@ module table_builder (
         STATE_LENGTH_CODE_SETUP: begin
           if (length_code_pending == 18'd0) begin
             held_valid      <= 1'b0;
-            symbol_count    <= 10'd0;
+            symbols_left    <= alphabet;
             write_index     <= 10'd0;
-            space           <= 26'd32768;
+            space           <= 16'h8000;
             previous_length <= 4'd8;
-            repeat_total    <= 12'd0;
-            repeat_length   <= 4'd0;
+            last_repeat     <= 1'b0;
+            last_zeros      <= 1'b0;
             pending_run     <= 10'd0;
             lengths_stop    <= 1'b0;
             chain_pending   <= 1'b0;
@@ -1607,41 +1658,52 @@ module table_builder (
             row_flushed     <= 1'b0;
             state           <= STATE_LENGTHS;
           end else begin
-            length_code_codes[setup_symbol]     <= reverse5(length_code_next[setup_length - 3'd1], setup_length);
-            length_code_next[setup_length - 3'd1] <= length_code_next[setup_length - 3'd1] + 5'd1;
-            length_code_pending[setup_symbol]   <= 1'b0;
+            for (int symbol = 0; symbol < 18; symbol++) begin
+              if (setup_select[symbol]) begin
+                length_code_codes[symbol] <= reverse5(setup_next, setup_length);
+              end
+            end
+            for (int length = 0; length < 5; length++) begin
+              if (setup_length_select[length]) begin
+                length_code_next[length] <= setup_next + 5'd1;
+              end
+            end
+            length_code_pending <= length_code_pending & ~setup_select;
           end
         end
 
         // Symbol code lengths
         STATE_LENGTHS: begin
           chain_pending <= held_accept && chained;
-          chain_delta   <= repeat_delta;
-          chain_length  <= new_length;
+          chain_delta   <= chain_step[9:0];
+          chain_over    <= chain_step[12:10] != 3'd0;
+          chain_length  <= held_repeat ? previous_length : 4'd0;
           if (held_accept) begin
-            if (held_symbol < 5'd16) begin
-              repeat_total <= 12'd0;
-              if (held_symbol != 5'd0) begin
-                previous_length <= held_symbol[3:0];
-              end
-            end else begin
-              repeat_total  <= next_repeat;
-              repeat_length <= new_length;
+            last_repeat <= held_repeat;
+            last_zeros  <= held_zeros;
+            if (held_literal && held_symbol[3:0] != 4'd0) begin
+              previous_length <= held_symbol[3:0];
+            end
+            if (!held_literal) begin
+              repeat_total <= next_repeat;
             end
           end
+
+          // A faulty step leaves the counts behind, because the fault ends
+          // the meta-block.
           if (apply) begin
-            if (repeat_past) begin
+            symbols_left <= symbols_left - apply_delta;
+            space        <= space - apply_cost[15:0];
+            for (int length = 1; length <= 15; length++) begin
+              if (apply_select[length - 1]) begin
+                histogram[length - 1] <= apply_count + apply_delta;
+              end
+            end
+            if (apply_fault) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PREFIX_CODE);
-            end else begin
-              symbol_count <= symbol_total[9:0];
-              space        <= space_after;
-              if (histogram_length != 4'd0) begin
-                histogram[histogram_length - 4'd1] <= histogram[histogram_length - 4'd1] + histogram_increment;
-              end
-              if (symbol_total >= {1'b0, alphabet} || space_after[25] || space_after == 26'd0) begin
-                lengths_stop <= 1'b1;
-                state        <= STATE_LENGTHS_END;
-              end
+            end else if (apply_stop) begin
+              lengths_stop <= 1'b1;
+              state        <= STATE_LENGTHS_END;
             end
           end
 
@@ -1656,8 +1718,8 @@ module table_builder (
 
         STATE_LENGTHS_END: begin
           held_valid <= 1'b0;
-          if (pending_run == 10'd0 && !row_write && !row_flush) begin
-            if (space != 26'd0) begin
+          if (pending_empty && !row_write && !row_flush) begin
+            if (space != 16'd0) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PREFIX_CODE);
             end else begin
               state <= STATE_FILL_SETUP;
@@ -1669,16 +1731,11 @@ module table_builder (
         // Fill
         // ---------------------------------------------------------------------
         STATE_FILL_SETUP: begin
-          logic [14:0] present;
-          for (int length = 0; length < 15; length++) begin
-            present[length] = histogram[length] != 10'd0;
-          end
           fill_big           <= purpose == PURPOSE_TREE;
           fill_table_command <= tree_kind != TREE_LITERAL;
           fill_slot          <= (tree_kind == TREE_DISTANCE) ? 3'd4 + tree_index[2:0] : tree_index[2:0];
           code_position      <= 16'd0;
           fill_length        <= 4'd0;
-          length_end         <= 16'd0;
           rewrite_count      <= 9'd0;
           rewrite_phase      <= 1'b0;
           scan_active        <= 1'b1;
@@ -1687,14 +1744,9 @@ module table_builder (
           scan_held_valid    <= 1'b0;
           scan_row           <= 6'd0;
           scan_last_row      <= 6'((write_index - 10'd1) >> 4);
-          scan_lengths       <= present;
-          scan_length        <= 4'd0;
-          for (int length = 15; length >= 1; length--) begin
-            if (present[length - 1]) begin
-              scan_length <= 4'(length);
-              scan_left   <= histogram[length - 1];
-            end
-          end
+          scan_lengths       <= present & ~present_select;
+          scan_length        <= first_length;
+          scan_left          <= first_left;
           tree_row    <= list_next[7:0];
           list_row    <= list_next + 9'd1;
           list_column <= 3'd1;
@@ -1718,15 +1770,15 @@ module table_builder (
               simple_index <= simple_index + 2'd1;
             end
           end else begin
-            scan_left <= left_after;
+            scan_left <= scan_left - 10'(found_take);
             if (row_done) begin
               scan_held_valid   <= 1'b0;
               scan_read_pending <= scan_read;
               if (length_done && current_valid) begin
                 scan_length  <= next_length;
-                scan_left    <= histogram[next_length - 4'd1];
+                scan_left    <= next_left;
                 scan_row     <= 6'd0;
-                scan_lengths <= lengths_above;
+                scan_lengths <= scan_lengths & ~next_select;
               end else begin
                 scan_row <= scan_read_row;
               end
@@ -1747,14 +1799,15 @@ module table_builder (
             end
           end
 
-          if (fill_big && emit_valid && emit_length != fill_length && rewrite_idle) begin
+          if (fill_big && emit_valid && emit_length != fill_length) begin
             fill_length <= emit_length;
-            length_end  <= length_end_now;
+            emit_left   <= emit_count;
           end
 
           // Next symbol
           if (emit_take && fill_big) begin
             code_position <= code_position + code_step;
+            emit_left     <= emit_left - 10'd1;
             if (emit_length <= 4'd8) begin
               rewrite_count <= 9'd256 >> emit_length;
               rewrite_code  <= code_position[14:7];
@@ -1786,15 +1839,13 @@ module table_builder (
         end
 
         STATE_FILL_END: begin
-          if (fill_big && long_symbols != 10'd0) begin
-            logic [8:0] used;
-            used = list_row + {8'd0, list_column != 3'd0};
-            list_next <= used;
-            if (used > LIST_END) begin
+          if (fill_big && long_present) begin
+            list_next <= list_row + {8'd0, list_column != 3'd0};
+            if (list_overflow) begin
               raise_fault(OUTCOME_NOT_VERIFIABLE, REASON_LONG_CODES);
             end
           end
-          if (!(fill_big && long_symbols != 10'd0 && list_row + {8'd0, list_column != 3'd0} > LIST_END)) begin
+          if (!(fill_big && long_present && list_overflow)) begin
             case (purpose)
               PURPOSE_TYPE: begin
                 begin_code(PURPOSE_COUNT, 10'd26, 3'd3 + {1'b0, category});
@@ -1825,15 +1876,9 @@ module table_builder (
 
       // Code-length rows
       if (state == STATE_LENGTHS || state == STATE_LENGTHS_END) begin
-        if (run_now != 10'd0) begin
-          write_index <= write_index + run_now;
-          if (pending_run != 10'd0) begin
-            pending_run <= pending_run - run_now;
-          end else begin
-            pending_run   <= run_length - run_now;
-            pending_value <= run_value;
-          end
-        end
+        write_index   <= write_next;
+        pending_run   <= write_rest;
+        pending_value <= write_value;
         row_lengths <= row_complete ? '0 : row_merged;
 
         // A finished row is written in the next cycle from a register, and the

@@ -11,6 +11,7 @@ the lane model. Every stream is decoded once with the brotli package as well.
 """
 import argparse
 import os
+import random
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -372,6 +373,17 @@ def make_review():
                 Command(10, 9, dictionary_distance(window, 9, 1, 7), word_length), Command(10, 0, 0)]
     stream, _ = directed_stream(18, commands, window_bits=16, close=False)
     case.present(case.add_stream(stream), 0)
+
+    # first literal block counts whose low 13 bits carry into the high part
+    generator = random.Random(5)
+    stream = StreamEncoder(window_bits=22)
+    for first, total, last in ((24700, 26000, False), (16500, 18000, True)):
+        data = bytes(generator.randrange(256) for _ in range(total))
+        classes = [0] * first + [1] * (total - first)
+        stream.compressed(data, MetaBlockOptions(block_types=(2, 1, 1), classes=classes, last=last))
+    placed = case.add_stream(stream)
+    case.present(placed, 0)
+    case.present(placed, 1)
     return case
 
 
