@@ -25,8 +25,8 @@ The outline below is derived from the synthesis of the current RTL
 =========================== ===================================
 item                        value
 =========================== ===================================
-core                        337.8 x 211.1 um, long side east-west
-die                         342.1 x 215.5 um
+core                        332.2 x 207.9 um, long side east-west
+die                         336.5 x 212.2 um
 signal layers               M1 to M7
 supply layers               M8 and M9, supply pins on M9
 =========================== ===================================

@@ -290,36 +290,36 @@ freeze.
 ==================================== ======================================== ==========
 item                                 value                                    basis
 ==================================== ======================================== ==========
-standard cells                       182,114 cells, 24,463 um2                synthesis
+standard cells                       169,749 cells, 23,213 um2                synthesis
 ``fakeram_256x128``                  16.72 x 84.0 um, 1,404.5 um2             kit
 ``fakeram_256x64``                   16.72 x 42.0 um, 702.2 um2               kit
 macros                               8 x 1,404.5 + 4 x 702.2 = 14,045 um2     derived
-core area                            38,508 / 0.54 = 71,311 um2               derived
-core outline, on the row grid        337.8 x 211.1 um, 71,328 um2             derived
-die outline, 2.16 um margin          342.1 x 215.5 um, 73,723 um2             derived
+core area                            37,258 / 0.54 = 68,997 um2               derived
+core outline, on the row grid        332.2 x 207.9 um, 69,066 um2             derived
+die outline, 2.16 um margin          336.5 x 212.2 um, 71,418 um2             derived
 ==================================== ======================================== ==========
 
 The cell count excludes the buffers that ABC inserts for its own load model,
 which the floorplan stage removes before any area is taken. The cells take
-about 43% of the core area outside the macros, which leaves room for the
+about 42% of the core area outside the macros, which leaves room for the
 response registers, hold buffers, timing repair and the clock tree.
 
 7.2 Placement of units and macros
 ---------------------------------
 
 The core is divided west to east into a west strip of 20 um and four lane
-slices of (337.8 - 20) / 4 = 79.5 um. The west strip holds the dispatcher, the
+slices of (332.2 - 20) / 4 = 78.1 um. The west strip holds the dispatcher, the
 verdict merge, the register port and the clock and reset entry.
 
 Each lane slice holds two macro stacks flush with the south core edge and a
 logic channel between them. The west stack is ``u_aux_table`` (42 um) under
 ``u_lit_table`` (84 um), 126 um high. The east stack is ``u_cmd_table``
 (84 um). Two stacks of 16.72 um and their 1.08 um halos leave a channel of
-about 44 um. Macro pins are on one vertical edge on M4, so macros are placed
+about 42 um. Macro pins are on one vertical edge on M4, so macros are placed
 only as N, FN, S or FS, with the pins facing their own channel. Stacks of
 neighbouring lanes stand back to back.
 
-The band above the stacks is 85 um high over the west stack and 127 um over the
+The band above the stacks is 82 um high over the west stack and 124 um over the
 east stack. It holds the read arbiter at the north centre, the north-edge
 response registers and each lane's ``bit_unpacker`` at the top of its channel.
 The 256-bit response bus is registered at the north edge and again at each
@@ -467,9 +467,9 @@ synthesis of this revision, which is given below.
 ====================== ============ ============ ========================================
 unit                   cells        flip-flops   note
 ====================== ============ ============ ========================================
-one lane               about 44,000 about 7,500  response slots, code tables, context map
+one lane               about 41,000 about 7,450  response slots, code tables, context map
 top logic              about 6,000  about 2,200  response registers, dispatcher, registers
-block, 4 lanes         182,114      32,315       ABC's buffers removed
+block, 4 lanes         169,749      31,995       ABC's buffers removed
 ====================== ============ ============ ========================================
 
 A lane holds nine 256-bit response slots (2,304 flip-flops), which hide the
@@ -483,7 +483,7 @@ ceiling of 100,000 cells is exceeded, and this stands as an open item.
 
 After netlist freeze the routed 870 MHz database is raised to 900 MHz by
 scripted timing ECO rounds. Sizing, Vt swaps, buffering and cell moves are
-allowed, and at most 3% of instances (about 5,800 of about 193,000 after
+allowed, and at most 3% of instances (about 5,400 of about 180,000 after
 placement) are touched over all rounds. Floorplan, macros, pins, scan chains
 and the clock tree's structure are frozen. Clock buffers may be resized. Each round is proved
 equivalent to the frozen netlist. The SLVT, insertion delay, skew and IR drop

@@ -14,10 +14,11 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 2   `trial_placement.rst`_       placement    -532.9     -406.7     \-       0.53      \-    74,930
 3   `placement_repair.rst`_      placement    -74.0      -45.2      \-       0.10      \-    71,237
 4   `placement_repair.rst`_      placement    -46.7      -25.3      \-       0.87      \-    71,328
+5   `placement_repair.rst`_      placement    -17.8      -0.7       \-       1.42      \-    69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
-in run 4, 33 tiles or 0.01%). Hold is not judged before the clock tree.
+in run 4, 33 tiles or 0.01%, in run 5, 23 tiles). Hold is not judged before the clock tree.
 
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst
@@ -26,12 +27,12 @@ Function checks
 ===============
 
 The table below gives the sign-off's mutant check on the RTL and bench of
-commit 572aa9c (``signoff run --only mutants``, 11 minutes on 6 cores).
+commit cfb35ad (``signoff run --only mutants``, 15 minutes on 4 cores).
 
 ================= ========== ========== ========
 draw              caught     bar        result
 ================= ========== ========== ========
-all modules       28 of 30   26         pass
+all modules       27 of 30   26         pass
 control logic     16 of 20   14         pass
 ================= ========== ========== ========
 
@@ -40,21 +41,24 @@ The survivors are listed below with the reason each was left.
 ======== =================================================== ==================================================
 mutant   change                                              why it survived
 ======== =================================================== ==================================================
+0        bit 9 of ``next_left`` stuck at 0 in the table      not found yet; no run makes the count of codes
+         builder's fill                                      left at one length reach 512 there, and a test
+                                                             is owed
 3        constant bit in the ``end_pending`` compare of      extra end events fill the decoder's event queue,
          ``symbol_decoder``                                  but nothing reads them and the final state is
                                                              unchanged (an RTL assertion catches it, which the
                                                              mutant runs leave out)
-27       ``resolve_value[7]`` stuck at 1 in the compare      no bench stream has a distance one past the
-         with the dictionary's reach base                    window whose bit 7 is 0; a test is still owed
+32       ``resolve_value[7]`` stuck at 1 in the compare      no bench stream has a distance that meets the
+         with the dictionary's reach base                    reach base with bit 7 at 0; a test is owed
 93       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
                                                              and no shift follows a shift directly
-96       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
+97       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
                                                              ``log_valid`` alone
-100      ``fault_taken`` stuck at 1 in ``log_comparator``    only extra line reads after a mismatch follow,
+102      ``fault_taken`` stuck at 1 in ``log_comparator``    only extra line reads after a mismatch follow,
                                                              which the interface does not limit
-102      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
+105      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
                                                              which ends before the decode phase
 ======== =================================================== ==================================================
 
-These reasons come from simulating each mutant against every run, not from
-a proof.
+The reasons for 3 and 93 to 105 come from simulating each mutant against
+every run, not from a proof.

@@ -13,7 +13,7 @@ in the base revision and 900 MHz after a timing ECO.
 
 The block is **not signed off**. The RTL passes all eleven runs of the
 testbench, and the full four-lane design places at 1.149 ns within the trial
-target (WNS -46.7 ps). It is about 3.6 times the planned 50,000 cells, and
+target (WNS -17.8 ps). It is about 3.4 times the planned 50,000 cells, and
 the clock tree, routing and the full sign-off are not built yet (see below
 and `runs/`).
 
@@ -24,14 +24,14 @@ measurements. Each figure names the run that gave it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, base revision | 1.149 ns | WNS -46.7 ps, TNS -25.3 ns after placement and setup repair (ideal clocks) | run 4, runs/placement_repair.rst |
-| placement target of the trial netlist | WNS no worse than -57 ps | -46.7 ps, met | same |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3956 | `signoff --only bench`, run workload |
-| cells | about 50,000 (ceiling 100,000) | 182,114 after synthesis without ABC's buffers, 194,056 placed | run 4 |
-| starting utilization | 54% | 53.99% | run 4 |
-| outline | 1.6:1, long side east-west | core 337.8 x 211.1 um (1.60:1) | run 4 |
-| SLVT share | at most 32% of cells | 2.14% after setup repair | `make check-vt` on run 4 |
-| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,561 and 4,557 on core_clk, 388 on csr_clk | `make check-scan` on run 4 |
+| core clock, base revision | 1.149 ns | WNS -17.8 ps, TNS -0.7 ns after placement and setup repair (ideal clocks) | run 5, runs/placement_repair.rst |
+| placement target of the trial netlist | WNS no worse than -57 ps | -17.8 ps, met | same |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954 | `signoff --only bench`, run workload, commit cfb35ad |
+| cells | about 50,000 (ceiling 100,000) | 169,749 after synthesis without ABC's buffers, 179,750 placed | run 5 |
+| starting utilization | 54% | 53.95% | run 5 |
+| outline | 1.6:1, long side east-west | core 332.2 x 207.9 um (1.60:1) | run 5 |
+| SLVT share | at most 32% of cells | 0.32% after setup repair | `make check-vt` on run 5 |
+| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,515 and 4,513 on core_clk, 388 on csr_clk | `make check-scan` on run 5 |
 | four-state reset | no unknown control output | none in 500 cycles | `make check-xstate` |
 | insertion delay, skew | 350 ps, 80 ps | not built yet | |
 | setup and hold at SS and FF, IR drop, DRC, LVS | specification | not run yet | |
@@ -46,7 +46,7 @@ the `func` and `shift` modes, the flow through global placement, and the
 project's own checks.
 
 Open:
-- The design is 182,114 cells after synthesis against the planned 50,000
+- The design is 169,749 cells after synthesis against the planned 50,000
   and the specification's ceiling of 100,000. By the plan's rule the
   specification was corrected to the synthesized size with `LANES` at 4
   (`doc/specification.rst`, section 11).
