@@ -26,13 +26,14 @@ in run 4, 33 tiles or 0.01%, in run 5, 23 tiles). Hold is not judged before the 
 Function checks
 ===============
 
-The table below gives the sign-off's mutant check on the RTL and bench of
-commit cfb35ad (``signoff run --only mutants``, 15 minutes on 4 cores).
+The table below gives the sign-off's mutant check on the RTL of commit
+cfb35ad with the bench and cases of the commit that adds the long-code and
+reach-edge streams (``signoff run --only mutants``, 15 minutes on 4 cores).
 
 ================= ========== ========== ========
 draw              caught     bar        result
 ================= ========== ========== ========
-all modules       27 of 30   26         pass
+all modules       28 of 30   26         pass
 control logic     16 of 20   14         pass
 ================= ========== ========== ========
 
@@ -41,15 +42,13 @@ The survivors are listed below with the reason each was left.
 ======== =================================================== ==================================================
 mutant   change                                              why it survived
 ======== =================================================== ==================================================
-0        bit 9 of ``next_left`` stuck at 0 in the table      not found yet; no run makes the count of codes
-         builder's fill                                      left at one length reach 512 there, and a test
-                                                             is owed
+0        bit 9 of ``next_left`` stuck at 0 at the table      changes no output: 512 codes at 9 bits or less
+         builder's length-9 step                             make 9 the first and only length, whose count
+                                                             comes from ``first_left``; the proof timed out
 3        constant bit in the ``end_pending`` compare of      extra end events fill the decoder's event queue,
          ``symbol_decoder``                                  but nothing reads them and the final state is
                                                              unchanged (an RTL assertion catches it, which the
                                                              mutant runs leave out)
-32       ``resolve_value[7]`` stuck at 1 in the compare      no bench stream has a distance that meets the
-         with the dictionary's reach base                    reach base with bit 7 at 0; a test is owed
 93       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
                                                              and no shift follows a shift directly
 97       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
@@ -60,5 +59,7 @@ mutant   change                                              why it survived
                                                              which ends before the decode phase
 ======== =================================================== ==================================================
 
-The reasons for 3 and 93 to 105 come from simulating each mutant against
-every run, not from a proof.
+The reasons come from reading the logic and simulating each mutant against
+every run, not from a proof. The same streams catch a hand-made variant of
+mutant 0 at the length-10 step, and mutant 32 (``resolve_value[7]`` stuck at
+1 in the compare with the dictionary's reach base).

@@ -251,6 +251,95 @@ def directed_stream(seed, commands, window_bits=18, length_override=None, close=
     return stream, data
 
 
+def directed_blocks(seed, blocks, window_bits):
+    """A stream of meta-blocks of explicit commands, each given with its
+    NPOSTFIX and NDIRECT, with the words taken as in directed_stream."""
+    commands = [command for block_commands, _, _ in blocks for command in block_commands]
+    text, _ = web_text(seed, sum(command.insert_length for command in commands))
+
+    def encode(data):
+        stream = StreamEncoder(window_bits=window_bits)
+        start = 0
+        for number, (block_commands, npostfix, ndirect) in enumerate(blocks):
+            size = sum(command.insert_length + (command.copy_length if command.output_length is None
+                                                else command.output_length) for command in block_commands)
+            stream.compressed(data[start:start + size], MetaBlockOptions(
+                commands=block_commands, npostfix=npostfix, ndirect=ndirect, last=number == len(blocks) - 1))
+            start += size
+        return stream
+
+    data, ranges = command_data(text, commands, window_bits)
+    stream = encode(data)
+    if ranges:
+        output = decompress(stream.stream())
+        data, _ = command_data(text, commands, window_bits, {start: output[start:end] for start, end in ranges})
+        stream = encode(data)
+    return stream
+
+
+def reach_edge_commands(npostfix, ndirect, start, values):
+    """Commands from output position start that place dictionary references
+    exactly one past the output position (word 0, transform 0), each
+    followed by a backward reference exactly at it. The references take the
+    postfix values of the distance code in turn, and the value field above
+    them (distance less NDIRECT + 1, plus 4 << NPOSTFIX, over 2^NPOSTFIX)
+    is at least the next of values, with bit 7 clear."""
+    mask = (1 << npostfix) - 1
+    offset = (4 << npostfix) - ndirect
+    commands = []
+    position = start
+    for number, value in enumerate(values):
+        low = (number + 1) & mask
+        reference = max(position + 8, (value << npostfix) - offset)
+        while (reference + offset) & mask != low or ((reference + offset) >> npostfix) & 0x80:
+            reference += 1
+        if reference - position > 40:
+            commands.append(Command(2, reference - position - 4, 2))
+            position = reference - 2
+        length = 4 + (reference % 21)
+        commands.append(Command(reference - position, length, reference + 1, length))
+        position = reference + length
+        commands.append(Command(3, 6, position + 3))
+        position += 9
+    return commands, position
+
+
+def spread_long_lengths(used, alphabet, short_count, short_length):
+    """Code lengths with short_count codes of short_length bits and 512 of
+    10 bits, every fourth used symbol among the short ones and the other
+    used symbols among the long ones."""
+    used = sorted(used)
+    short = used[::4][:short_count]
+    long = [symbol for symbol in used if symbol not in short]
+    free = [symbol for symbol in range(alphabet) if symbol not in used]
+    short += free[:short_count - len(short)]
+    long += [symbol for symbol in free if symbol not in short][:512 - len(long)]
+    lengths = [0] * alphabet
+    for symbol in short:
+        lengths[symbol] = short_length
+    for symbol in long:
+        lengths[symbol] = 10
+    if len(short) != short_count or len(long) != 512 or not set(long) & set(used):
+        raise ValueError(f"{len(used)} used symbols give {len(short)} short and {len(long)} long codes, "
+                         f"{len(set(long) & set(used))} of them used")
+    return lengths
+
+
+def long_length_blocks(forced):
+    """Two meta-blocks with 512 codes of 10 bits in one tree. The first has
+    two insert-and-copy trees, one of 128 8-bit codes and one of a single
+    1-bit code beside the 10-bit ones. The second has one distance tree of
+    that second shape, in a 520-symbol alphabet (NPOSTFIX 3, NDIRECT 120)."""
+    text, classes = web_text(19, 3600)
+    stream = StreamEncoder(window_bits=18)
+    stream.compressed(text[:1800], MetaBlockOptions(
+        block_types=(1, 2, 1), classes=[value & 1 for value in classes[:1800]], max_code_length=8,
+        forced_lengths=forced.get(0, {})))
+    stream.compressed(text[1800:], MetaBlockOptions(
+        npostfix=3, ndirect=15 << 3, max_code_length=8, forced_lengths=forced.get(1, {}), last=True))
+    return stream
+
+
 def make_review():
     case = Case("review")
 
@@ -300,6 +389,20 @@ def make_review():
         forced_lengths={("command", 0): lengths, ("command", 1): lengths}, last=True))
     result = case.present(case.add_stream(stream), 0)
     assert result.statistics.long_code_rows == 2 * 87
+
+    # trees of 512 codes of 10 bits after a shorter length, used by the commands
+    plain = long_length_blocks({}).meta_blocks
+    used = [{symbol for symbol, length in enumerate(lengths) if length}
+            for lengths in plain[0].figures["lengths"][1] + plain[1].figures["lengths"][2]]
+    distance_alphabet = rfc7932.distance_alphabet(3, 15 << 3)
+    stream = long_length_blocks({
+        0: {("command", 0): spread_long_lengths(used[0], rfc7932.COMMAND_ALPHABET, 128, 8),
+            ("command", 1): spread_long_lengths(used[1], rfc7932.COMMAND_ALPHABET, 1, 1)},
+        1: {("distance", 0): spread_long_lengths(used[2], distance_alphabet, 1, 1)}})
+    placed = case.add_stream(stream)
+    for index, rows in enumerate((2 * 87, 87)):
+        result = case.present(placed, index)
+        assert result.statistics.long_code_rows == rows
 
     # the 63-bit command: a 15-bit insert-and-copy code with 24 + 24 extra bits
     text, _ = web_text(13, 22600)
@@ -373,6 +476,28 @@ def make_review():
                 Command(10, 9, dictionary_distance(window, 9, 1, 7), word_length), Command(10, 0, 0)]
     stream, _ = directed_stream(18, commands, window_bits=16, close=False)
     case.present(case.add_stream(stream), 0)
+
+    # the first dictionary distance and the reach itself under NPOSTFIX 1 to
+    # 3, while the output is shorter than the window and once it is longer
+    blocks = []
+    position = 0
+    for npostfix, ndirect, values in ((3, 1 << 3, [0] * 8 + [256] * 8), (2, 3 << 2, [0] * 8), (1, 0, [0] * 4)):
+        commands, position = reach_edge_commands(npostfix, ndirect, position, values)
+        blocks.append((commands, npostfix, ndirect))
+    blocks[-1][0].append(Command(8, 0, 0))
+    placed = case.add_stream(directed_blocks(20, blocks, 18))
+    for index in range(len(blocks)):
+        case.present(placed, index)
+
+    window = rfc7932.window_size(10)
+    blocks = [([Command(60, window, 60)], 0, 0)]
+    for number, (npostfix, ndirect) in enumerate(((1, 2 << 1), (2, 0), (3, 15 << 3))):
+        blocks.append(([Command(2, 5 + number, window + 1, 5 + number), Command(2, 6, window - 5 * number)],
+                       npostfix, ndirect))
+    blocks[-1][0].append(Command(8, 0, 0))
+    placed = case.add_stream(directed_blocks(21, blocks, 10))
+    for index in range(len(blocks)):
+        case.present(placed, index)
 
     # first literal block counts whose low 13 bits carry into the high part
     generator = random.Random(5)
