@@ -145,6 +145,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan ci-checks BUILD=$(CI_BUILD)
 
 include scripts/checks.mk
+include flow/backend.mk
 
 # =============================================================================
 # Continuous integration

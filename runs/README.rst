@@ -15,13 +15,18 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 3   `placement_repair.rst`_      placement    -74.0      -45.2      \-       0.10      \-    71,237
 4   `placement_repair.rst`_      placement    -46.7      -25.3      \-       0.87      \-    71,328
 5   `placement_repair.rst`_      placement    -17.8      -0.7       \-       1.42      \-    69,066
+6   `first_clock_tree.rst`_      global route -54.5      -2.6       -94.1    not met   \-    71,237
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
-in run 4, 33 tiles or 0.01%, in run 5, 23 tiles). Hold is not judged before the clock tree.
+in run 4, 33 tiles or 0.01%, in run 5, 23 tiles), and for run 6 the global
+router's, which it did not remove. Hold is not judged before the clock tree.
+Run 6's slacks are after the clock tree with placement parasitics, on run
+3's database.
 
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst
+.. _first_clock_tree.rst: first_clock_tree.rst
 
 Function checks
 ===============

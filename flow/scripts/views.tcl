@@ -26,5 +26,29 @@ foreach flavour {LVT SLVT} {
 }
 lappend slow_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
 
+# Fast corner, for hold, with the same macro views
+set fast_libs {}
+foreach flavour {LVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_FF_nldm_220123.lib
+}
+lappend fast_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
+# Typical corner, for the hand-off timing model
+set typical_libs {}
+foreach flavour {LVT SLVT} {
+  lappend typical_libs \
+    $lib_dir/asap7sc7p5t_AO_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_TT_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_TT_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${flavour}_TT_nldm_220123.lib
+}
+lappend typical_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
+
 # Cells that no stage may add
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

@@ -1,0 +1,706 @@
+# -----------------------------------------------------------------------------
+# cts.tcl : core_clk trunk, gated trees and repair after the tree
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] views.tcl]
+
+read_db $build/3_3_resize.odb
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set sdc $::env(PROJECT_DIR)/constraints/func.sdc
+read_sdc $sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+# Every clock net that feeds other clock cells is routed on M6 and M7 under
+# a wide rule (below), so clock wires are estimated at that wire's values
+# rather than the platform's 51 ohm/um. Leaf nets run lower, but every
+# register sits below exactly one of them.
+set_wire_rc -clock -resistance $::env(CTS_WIDE_RESISTANCE) -capacitance $::env(CTS_WIDE_CAPACITANCE)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set core_left   [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right  [ord::dbu_to_microns [$core xMax]]
+set core_top    [ord::dbu_to_microns [$core yMax]]
+set mid_height  [expr {($core_bottom + $core_top) / 2.0}]
+
+foreach name {CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_TWIN_CELL CTS_DELAY_CELL} {
+  set master [$db findMaster $::env($name)]
+  if {$master eq "NULL"} {
+    error "$name names no cell: $::env($name)"
+  }
+  set cell_of($name) $master
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+                    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer at (x, y) driven from input_net, with an output net of its own name
+proc add_buffer {name master x y input_net} {
+  global block
+  set inst [odb::dbInst_create $block $master $name]
+  place_at $inst $x $y
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block $name]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+# Sinks are halved across the longer side of their box until no part holds
+# more than the limit or spans more than the extent.
+proc split_sinks {iterms limit extent} {
+  if {![llength $iterms]} {
+    return {}
+  }
+  set xs [lmap iterm $iterms {lindex [pin_centre $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && max($width, $height) <= $extent} {
+    return [list $iterms]
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms {list [lindex [pin_centre $iterm] $axis] $iterm}]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $extent] \
+                 [split_sinks [lrange $sorted $half end] $limit $extent]]
+}
+
+# =============================================================================
+# Channels and taps
+# =============================================================================
+# The macro stacks stand in columns. A gap of at least a stack's width
+# between two columns is a lane channel, and the gap at the west edge is the
+# west strip. Each holds one tap at mid-height.
+set macros {}
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set box [$inst getBBox]
+    lappend spans [list [microns [$box xMin]] [microns [$box xMax]] [$inst getName]]
+  }
+}
+if {![llength $macros]} {
+  error "no macros in the block"
+}
+
+set columns {}
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span left right name
+  if {[llength $columns] && $left - [lindex $columns end 1] < 1.0} {
+    lset columns end 1 [expr {max([lindex $columns end 1], $right)}]
+    lset columns end 2 [concat [lindex $columns end 2] [list $name]]
+  } else {
+    lappend columns [list $left $right [list $name]]
+  }
+}
+
+proc lanes_of {names} {
+  set lanes {}
+  foreach name $names {
+    if {[regexp {g_lane\\\[(\d+)\\\]} $name -> index]} {
+      lappend lanes $index
+    }
+  }
+  return [lsort -unique $lanes]
+}
+
+set minimum_channel [expr {[lindex $columns 0 1] - [lindex $columns 0 0]}]
+set taps {}
+set previous_right $core_left
+set previous_names {}
+foreach column [concat $columns [list [list $core_right $core_right {}]]] {
+  lassign $column left right names
+  if {$left - $previous_right >= $minimum_channel} {
+    if {![llength $previous_names]} {
+      set lane west
+    } else {
+      set east_lanes [lanes_of $names]
+      set common [lmap index [lanes_of $previous_names] {expr {$index in $east_lanes ? $index : [continue]}}]
+      if {[llength $common] != 1} {
+        error "channel from $previous_right to $left um is bounded by no single lane"
+      }
+      set lane lane[lindex $common 0]
+    }
+    lappend taps [list $lane [expr {($previous_right + $left) / 2.0}] $mid_height]
+    puts [format "channel %-6s %8.2f to %8.2f um" $lane $previous_right $left]
+  }
+  set previous_right $right
+  set previous_names $names
+}
+if {[lindex $taps 0 0] ne "west" || [llength $taps] < 2} {
+  error "expected the west strip and at least one lane channel"
+}
+
+proc nearest_tap {x y} {
+  global taps
+  set best ""
+  foreach tap $taps {
+    lassign $tap name tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $name $distance]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# =============================================================================
+# SRAM clock pins
+# =============================================================================
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers. They come off their nets here and are hung on the
+# register tree of the same gated clock once it is built.
+set macro_clock {}
+foreach inst $macros {
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "[$inst getName] has no clock net"
+  }
+  dict set macro_clock [$inst getName] [[$iterm getNet] getName]
+  $iterm disconnect
+}
+
+# =============================================================================
+# Clock gates
+# =============================================================================
+# A gate with more registers than one tree of three levels serves is split
+# into copies on the same enable, each over one part of its registers. Every
+# gate sits at the centre of its registers.
+set clock_port [$block findBTerm core_clk]
+set clock_net  [$clock_port getNet]
+set gate_limit  $::env(CTS_GATE_SINKS)
+set gate_extent $::env(CTS_GATE_EXTENT)
+set gates {}
+set gate_family {}
+foreach iterm [loads_of $clock_net] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set parts [split_sinks [loads_of $gated] $gate_limit $gate_extent]
+  if {![llength $parts]} {
+    error "clock gate [$inst getName] drives nothing"
+  }
+  dict lappend gate_family [$gated getName] $gated
+  place_at $inst {*}[centre_of [lindex $parts 0]]
+  lappend gates $inst
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part$index]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$gated getName]_part$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach load $part {
+      $load disconnect
+      $load connect $copy_net
+    }
+    place_at $copy {*}[centre_of $part]
+    [$copy findITerm CLK] connect $clock_net
+    dict lappend gate_family [$gated getName] $copy_net
+    lappend gates $copy
+  }
+}
+puts "clock gates: [llength $gates] after splitting"
+
+# =============================================================================
+# Sinks by tap
+# =============================================================================
+# Registers without a gate are split like the gates' registers, and each
+# part gets a buffer in the gates' place, so that free and gated branches
+# have the same stages.
+set tap_gates {}
+set free_registers {}
+foreach tap $taps {
+  dict set tap_gates [lindex $tap 0] {}
+  dict set free_registers [lindex $tap 0] {}
+}
+foreach iterm [loads_of $clock_net] {
+  lassign [pin_centre $iterm] x y
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend tap_gates [nearest_tap $x $y] $iterm
+  } else {
+    dict lappend free_registers [nearest_tap $x $y] $iterm
+  }
+  $iterm disconnect
+}
+
+foreach tap $taps {
+  set lane [lindex $tap 0]
+  set index 0
+  foreach part [split_sinks [dict get $free_registers $lane] $gate_limit $gate_extent] {
+    if {![llength $part]} continue
+    set name clock_free_${lane}_$index
+    set inst [odb::dbInst_create $block $cell_of(CTS_TWIN_CELL) $name]
+    place_at $inst {*}[centre_of $part]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $part {
+      $iterm connect $net
+    }
+    dict lappend tap_gates $lane [$inst findITerm A]
+    incr index
+  }
+  puts [format "tap %-6s gates %3d free registers %5d in %d parts" $lane \
+    [expr {[llength [dict get $tap_gates $lane]] - $index}] [llength [dict get $free_registers $lane]] $index]
+}
+
+# =============================================================================
+# Trunk, taps and branches
+# =============================================================================
+# Every stage above the gates is a clock inverter, which is about twice as
+# fast as a buffer of the same drive. The stages are counted so that each
+# path from the port has the same, even number of them.
+foreach name {CTS_TRUNK_CELL CTS_BRANCH_CELL} {
+  if {![get_property [lindex [get_lib_cells */$::env($name)] 0] is_inverter]} {
+    error "$name must be an inverter: $::env($name)"
+  }
+}
+
+proc tree_depth {count} {
+  if {$count == 1} {
+    return 1
+  }
+  set west [tree_depth [expr {$count / 2}]]
+  set east [tree_depth [expr {$count - $count / 2}]]
+  if {$west != $east} {
+    error "$count lane taps give branches of unequal depth"
+  }
+  return [expr {$west + 1}]
+}
+set lane_depth [tree_depth [expr {[llength $taps] - 1}]]
+if {($lane_depth + 3) % 2} {
+  error "the trunk would invert the clock: $lane_depth stages from the west node to the taps"
+}
+
+set trunk_nets {}
+set port_x [microns [[$clock_port getBBox] xMin]]
+set root_net [add_buffer clock_trunk_root $cell_of(CTS_TRUNK_CELL) \
+  [expr {max($port_x, $core_left + 1.0)}] [expr {$core_bottom + 1.0}] $clock_net]
+lappend trunk_nets $root_net
+
+set west_x [lindex $taps 0 1]
+set west_net [add_buffer clock_trunk_west $cell_of(CTS_TRUNK_CELL) $west_x $mid_height $root_net]
+lappend trunk_nets $west_net
+
+# Lane taps hang on a binary tree whose nodes sit halfway between the taps
+# that they feed, so every lane tap is as far from the west node as every
+# other.
+proc branch {name lane_taps input_net} {
+  global cell_of mid_height trunk_nets tap_nets
+  if {[llength $lane_taps] == 1} {
+    lassign [lindex $lane_taps 0] lane x y
+    dict set tap_nets $lane [add_buffer clock_tap_$lane $cell_of(CTS_TRUNK_CELL) $x $y $input_net]
+    return
+  }
+  set half [expr {[llength $lane_taps] / 2}]
+  set west_part [lrange $lane_taps 0 [expr {$half - 1}]]
+  set east_part [lrange $lane_taps $half end]
+  set west_centre [expr {([lindex $west_part 0 1] + [lindex $west_part end 1]) / 2.0}]
+  set east_centre [expr {([lindex $east_part 0 1] + [lindex $east_part end 1]) / 2.0}]
+  set net [add_buffer clock_trunk_$name $cell_of(CTS_TRUNK_CELL) \
+    [expr {($west_centre + $east_centre) / 2.0}] $mid_height $input_net]
+  lappend trunk_nets $net
+  branch ${name}0 $west_part $net
+  branch ${name}1 $east_part $net
+}
+set tap_nets {}
+branch node [lrange $taps 1 end] $west_net
+
+# The west tap gets as many stages after the west node as the lane taps.
+set net $west_net
+for {set stage 1} {$stage < $lane_depth} {incr stage} {
+  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) \
+    $west_x [expr {$mid_height - 2.0 * $stage}] $net]
+  lappend trunk_nets $net
+}
+dict set tap_nets west [add_buffer clock_tap_west $cell_of(CTS_TRUNK_CELL) \
+  $west_x [expr {$mid_height - 2.0 * $lane_depth}] $net]
+
+# Each tap feeds its gates through a few branch inverters, one at the centre
+# of each group of nearby gates, which keeps every gate's wire short.
+set branch_nets {}
+set gate_nets {}
+foreach tap $taps {
+  set lane [lindex $tap 0]
+  set index 0
+  foreach group [split_sinks [dict get $tap_gates $lane] $::env(CTS_BRANCH_GATES) $gate_extent] {
+    set net [add_buffer clock_branch_${lane}_$index $cell_of(CTS_BRANCH_CELL) {*}[centre_of $group] \
+      [dict get $tap_nets $lane]]
+    lappend branch_nets $net
+    foreach iterm $group {
+      $iterm connect $net
+      set output [expr {[[$iterm getMTerm] getName] eq "CLK" ? "GCLK" : "Y"}]
+      lappend gate_nets [[[$iterm getInst] findITerm $output] getNet]
+    }
+    incr index
+  }
+  puts [format "tap %-6s branches %d" $lane $index]
+}
+
+detailed_placement
+foreach net [concat $trunk_nets [dict values $tap_nets] $branch_nets] {
+  [[driver_of $net] getInst] setPlacementStatus FIRM
+}
+
+# =============================================================================
+# Trees below the gates
+# =============================================================================
+set tree_nets [concat $gate_nets [list [$block findNet csr_clk]]]
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none -dont_use_dummy_load {*}$::env(CTS_ARGS)
+
+# The tree builder may copy a gate whose registers lie apart, and it leaves
+# the copy's clock input open when the gate's own input is no tree root. The
+# copy goes on its original's net.
+set gate_inputs [lmap net $gate_nets {[driver_of $net] getInst}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+  set enable [[$inst findITerm ENA] getNet]
+  set original ""
+  foreach iterm [$enable getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && [string match ICG* [[$other getMaster] getName]] && [[$other findITerm CLK] getNet] ne "NULL"} {
+      set original $other
+      break
+    }
+  }
+  if {$original eq ""} {
+    error "clock gate [$inst getName] has no clock and no sibling on its enable"
+  }
+  [$inst findITerm CLK] connect [[$original findITerm CLK] getNet]
+  lappend gate_nets [[$inst findITerm GCLK] getNet]
+  dict for {name family} $gate_family {
+    if {[[$original findITerm GCLK] getNet] in $family} {
+      dict lappend gate_family $name [[$inst findITerm GCLK] getNet]
+    }
+  }
+  puts "clock gate [$inst getName] from the tree builder joins [$original getName]"
+}
+
+detailed_placement
+
+# =============================================================================
+# SRAM clock pins on the register tree
+# =============================================================================
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach inst $macros {
+  set original [dict get $macro_clock [$inst getName]]
+  if {![dict exists $gate_family $original]} {
+    error "[$inst getName] was clocked by $original, which is no gated clock"
+  }
+  lassign [pin_centre [$inst findITerm clk]] pin_x pin_y
+  set best ""
+  foreach root [dict get $gate_family $original] {
+    foreach leaf [leaf_nets $root] {
+      lassign [pin_centre [driver_of $leaf]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $leaf $distance]
+      }
+    }
+  }
+  [$inst findITerm clk] connect [lindex $best 0]
+  puts [format "%s on %s, %.1f um from its driver" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+}
+
+# =============================================================================
+# Wide rule
+# =============================================================================
+# Three times the width and twice the spacing on M6 and M7. An even multiple
+# of the minimum width would break the deck's M6.W.3 and M7.W.3.
+create_ndr -name clock_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
+set wide_nets 0
+set queue [list $clock_net [$block findNet csr_clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set feeds_tree 1
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[is_tree_cell $inst]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    } else {
+      set feeds_tree 0
+    }
+  }
+  $net setSigType CLOCK
+  if {$feeds_tree} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide_nets
+  }
+}
+puts "wide clock nets: $wide_nets"
+
+# =============================================================================
+# Balance
+# =============================================================================
+# The tree builder balances each gate's tree alone. Each gate's registers
+# are brought up to a common mid-range by delay buffers ahead of its clock
+# input.
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_timing_derate
+
+proc sink_range {net} {
+  set earliest ""
+  set latest ""
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+        continue
+      }
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+        continue
+      }
+      set arrival [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        error "[$inst getName] has no clock arrival"
+      }
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  return [list $earliest $latest]
+}
+
+proc gate_input {net} {
+  set inst [[driver_of $net] getInst]
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+set delay_count 0
+proc add_delay {iterm} {
+  global block cell_of delay_count
+  set input_net [$iterm getNet]
+  set name clock_delay_$delay_count
+  incr delay_count
+  set inst [odb::dbInst_create $block $cell_of(CTS_DELAY_CELL) $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  place_at $inst {*}[pin_centre $iterm]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc remove_delay {iterm} {
+  set net [$iterm getNet]
+  set inst [[driver_of $net] getInst]
+  if {![string match clock_delay_* [$inst getName]]} {
+    return 0
+  }
+  set input_net [[$inst findITerm A] getNet]
+  $iterm disconnect
+  $iterm connect $input_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  return 1
+}
+
+# The target is set once, a fixed margin below the latest gate's centre, so
+# that the gates above it keep their insertion delay and the skew stays
+# within twice the margin. After each round the step is taken from the
+# delays that the added buffers gave.
+set stage_delay $::env(CTS_DELAY_STEP)
+set target ""
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set ranges {}
+  foreach net $gate_nets {
+    dict set ranges $net [sink_range $net]
+  }
+  set centres [dict map {net range} $ranges {expr {([lindex $range 0] + [lindex $range 1]) / 2.0}}]
+  if {$target eq ""} {
+    set target [expr {[tcl::mathfunc::max {*}[dict values $centres]] - $::env(CTS_BALANCE_MARGIN)}]
+  } else {
+    set moved 0.0
+    set stages 0
+    dict for {net count} $added_to {
+      set moved [expr {$moved + [dict get $centres $net] - [dict get $previous $net]}]
+      incr stages $count
+    }
+    if {$stages > 0 && $moved > 0} {
+      set stage_delay [expr {$moved / $stages}]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap range [dict values $ranges] {lindex $range 0}]]
+  set latest [tcl::mathfunc::max {*}[lmap range [dict values $ranges] {lindex $range 1}]]
+  puts [format "balance round %d: registers %.1f to %.1f ps, target centre %.1f ps, step %.1f ps" \
+    $round $earliest $latest $target $stage_delay]
+  if {$round == 4} break
+
+  set previous $centres
+  set added_to {}
+  set added 0
+  set removed 0
+  dict for {net centre} $centres {
+    set stages [expr {int(round(($target - $centre) / $stage_delay))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_delay [gate_input $net]
+      dict incr added_to $net
+      incr added
+    }
+    for {set stage 0} {$stage > $stages && [remove_delay [gate_input $net]]} {incr stage -1} {
+      incr removed
+    }
+  }
+  puts "balance round $round: $added delay buffers added, $removed removed"
+  if {!$added && !$removed} break
+  detailed_placement
+}
+
+# =============================================================================
+# Insertion delay by tap
+# =============================================================================
+# Slow-corner late arrivals without derates. The project's clock check gives
+# both corners on the final database.
+foreach tap $taps {
+  set lane [lindex $tap 0]
+  set earliest ""
+  set latest ""
+  foreach iterm [loads_of [dict get $tap_nets $lane]] {
+    lassign [sink_range [[[$iterm getInst] findITerm Y] getNet]] low high
+    set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
+  }
+  puts [format "tap %-6s registers %6.1f to %6.1f ps, skew %5.1f ps" $lane $earliest $latest [expr {$latest - $earliest}]]
+}
+lassign [sink_range [$block findNet csr_clk]] earliest latest
+puts [format "csr_clk     registers %6.1f to %6.1f ps, skew %5.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+# Port budgets follow the tree, so the constraints are read again. Setup is
+# repaired with SLVT allowed, hold at both corners with LVT only.
+read_sdc $sdc
+estimate_parasitics -placement
+
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# check_placement is left out, since it counts the end caps inside the
+# hold-room blockages as outside the rows.
+detailed_placement
+global_connect
+
+# =============================================================================
+# Report
+# =============================================================================
+estimate_parasitics -placement
+puts "timing after the tree, placement parasitics"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner {slow fast} {
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 1
+}
+
+write_db $build/4_1_cts.odb

@@ -14,8 +14,7 @@ in the base revision and 900 MHz after a timing ECO.
 The block is **not signed off**. The RTL passes all eleven runs of the
 testbench, and the full four-lane design places at 1.149 ns within the trial
 target (WNS -17.8 ps). It is about 3.4 times the planned 50,000 cells, and
-the clock tree, routing and the full sign-off are not built yet (see below
-and `runs/`).
+routing and the full sign-off are not done yet (see below and `runs/`).
 
 ## Targets and results
 
@@ -33,8 +32,9 @@ measurements. Each figure names the run that gave it.
 | SLVT share | at most 32% of cells | 0.32% after setup repair | `make check-vt` on run 5 |
 | scan chains | 8, chains 0 to 6 within 10% | 6 x 4,515 and 4,513 on core_clk, 388 on csr_clk | `make check-scan` on run 5 |
 | four-state reset | no unknown control output | none in 500 cycles | `make check-xstate` |
-| insertion delay, skew | 350 ps, 80 ps | not built yet | |
-| setup and hold at SS and FF, IR drop, DRC, LVS | specification | not run yet | |
+| insertion delay, skew | 350 ps, 80 ps | 331.8 to 386.3 ps, 54.5 ps at SS, placement parasitics, on run 3's database: insertion not met | run 6, runs/first_clock_tree.rst |
+| setup and hold at SS and FF | specification | after the tree, setup -54.5 ps at SS, hold -94.1 ps (worse of SS and FF) with 17,375 hold buffers, on run 3's database | run 6 |
+| routing, IR drop, DRC, LVS | specification | global route did not converge in run 6; not run further | run 6 |
 | ECO revision at 900 MHz | 1.111 ns, at most 3% of instances touched | not run yet | |
 
 ## Status
@@ -56,8 +56,13 @@ Open:
 - Long codes beyond the long-code list get the not-verifiable verdict,
   which the requirements allow only beyond the tree and block-type counts
   (`doc/design_review.rst`, finding 12).
-- Clock tree, routing, GDS, the full sign-off, the ECO revision and the
-  hand-off views are not built yet.
+- The back-end stages (`make cts grt route finish gds views`, and
+  `make signoff` over all of them) are written, but only the clock tree
+  and a global route have run, on run 3's older database. The insertion
+  delay missed 350 ps by up to 36 ps, hold repair needed 17,375 buffers and
+  left -94 ps, and global routing did not converge (runs/first_clock_tree.rst).
+  Detailed routing, GDS, the hand-off views, the full sign-off and the ECO
+  revision are not built yet, and the RTL is not frozen.
 
 ## Tools
 
