@@ -26,8 +26,9 @@ export CTS_BRANCH_GATES      ?= 8
 export CTS_DELAY_STEP        ?= 15
 export CTS_BALANCE_MARGIN    ?= 20
 
-# A wire three times M6's width at twice its spacing: a third of M6's
-# 11.9 ohm/um, and about 0.2 fF/um.
+# A wire three times M6's width at twice its spacing, the rule of the clock
+# nets that feed other clock cells: a third of M6's 11.9 ohm/um, and about
+# 0.2 fF/um.
 export CTS_WIDE_RESISTANCE   ?= 0.00395
 export CTS_WIDE_CAPACITANCE  ?= 0.20
 
@@ -43,7 +44,7 @@ CTS_SETTINGS := CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_TWIN_CELL CTS_DELAY_CELL CTS_
 .PHONY: cts
 cts: place
 	@$(STAGE) --name 4_1_cts --outputs $(BUILD_DIR)/4_1_cts.odb \
-	  --inputs flow/scripts/cts.tcl $(VIEWS) $(BUILD_DIR)/3_3_resize.odb $(SDC_FILES) \
+	  --inputs flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(VIEWS) $(BUILD_DIR)/3_3_resize.odb $(SDC_FILES) \
 	  --settings $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
 	@grep -E '^(balance|tap|csr_clk|wns|tns|worst)' $(BUILD_DIR)/logs/4_1_cts.log | tail -16
@@ -53,7 +54,7 @@ cts: place
 # =============================================================================
 # Adjustments by layer, chosen from the congestion of the first global route
 export MIN_CLOCK_ROUTING_LAYER ?= M6
-export GRT_LAYER_ADJUSTMENTS   ?= M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.2 M7 0.2
+export GRT_LAYER_ADJUSTMENTS   ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 .PHONY: grt
 grt: cts
@@ -77,7 +78,8 @@ export DETAILED_ROUTE_END_ITERATION ?= 64
 route: grt
 	@$(STAGE) --name 5_2_route --outputs $(BUILD_DIR)/5_2_route.odb \
 	  --inputs flow/scripts/route.tcl $(VIEWS) $(BUILD_DIR)/5_1_grt.odb \
-	  --settings MAX_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION $(FLOW_SETTINGS) -- \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
+	    $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/route.tcl
 	@grep -E 'violations left' $(BUILD_DIR)/logs/5_2_route.log
 
@@ -137,6 +139,6 @@ SIGNOFF_OUT := build/signoff/full
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD_DIR)/6_final.odb || status=1; \
 	exit $$status

@@ -5,10 +5,14 @@ include = "signoff/brotli_verifier.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The flow's build folder; make passes its own with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # =============================================================================
 # Modes

@@ -18,11 +18,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
-# Every clock net that feeds other clock cells is routed on M6 and M7 under
-# a wide rule (below), so clock wires are estimated at that wire's values
-# rather than the platform's 51 ohm/um. Leaf nets run lower, but every
-# register sits below exactly one of them.
+# Every clock net that feeds other clock cells is routed on M6 and M7 at
+# three times the width (a rule that the routing stage gives), so clock
+# wires are estimated at that wire's values rather than the platform's
+# 51 ohm/um. Leaf nets run lower, but every register sits below exactly one
+# of them.
 set_wire_rc -clock -resistance $::env(CTS_WIDE_RESISTANCE) -capacitance $::env(CTS_WIDE_CAPACITANCE)
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+# Both modes hold scan_en by case analysis, so the timer takes it for a
+# constant, and the placement repair left it one net of 32,000 pins, which
+# slowed each repair iteration of the global router to minutes. It is
+# buffered here with the case analysis lifted, and the constraints are read
+# again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc $sdc
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -89,7 +103,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer at (x, y) driven from input_net, with an output net of its own name
+# A buffer or inverter at (x, y) on input_net, driving a net of its own name
 proc add_buffer {name master x y input_net} {
   global block
   set inst [odb::dbInst_create $block $master $name]
@@ -221,9 +235,9 @@ foreach inst $macros {
 # =============================================================================
 # Clock gates
 # =============================================================================
-# A gate with more registers than one tree of three levels serves is split
-# into copies on the same enable, each over one part of its registers. Every
-# gate sits at the centre of its registers.
+# A gate whose registers are too many or too far apart for a tree of three
+# levels is split into copies on the same enable, each over one part of its
+# registers. Every gate sits at the centre of its registers.
 set clock_port [$block findBTerm core_clk]
 set clock_net  [$clock_port getNet]
 set gate_limit  $::env(CTS_GATE_SINKS)
@@ -345,7 +359,7 @@ set west_net [add_buffer clock_trunk_west $cell_of(CTS_TRUNK_CELL) $west_x $mid_
 lappend trunk_nets $west_net
 
 # Lane taps hang on a binary tree whose nodes sit halfway between the taps
-# that they feed, so every lane tap is as far from the west node as every
+# that they feed, so every lane tap is as far from the centre node as every
 # other.
 proc branch {name lane_taps input_net} {
   global cell_of mid_height trunk_nets tap_nets
@@ -368,15 +382,24 @@ proc branch {name lane_taps input_net} {
 set tap_nets {}
 branch node [lrange $taps 1 end] $west_net
 
-# The west tap gets as many stages after the west node as the lane taps.
-set net $west_net
-for {set stage 1} {$stage < $lane_depth} {incr stage} {
-  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) \
-    $west_x [expr {$mid_height - 2.0 * $stage}] $net]
+# The west tap hangs on the centre node too, through as many stages as the
+# lane taps, placed evenly back along the trunk. Every tap then shares the
+# trunk up to the centre and has a path of about the same length below it,
+# so that a wire model that is off changes every tap alike.
+if {$lane_depth < 2} {
+  error "the west tap needs a centre node, which one lane tap does not give"
+}
+set centre_net [$block findNet clock_trunk_node]
+set centre_x [lindex [pin_centre [driver_of $centre_net]] 0]
+set stages [expr {$lane_depth - 2}]
+set net $centre_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set x [expr {$centre_x + ($west_x - $centre_x) * $stage / ($stages + 1.0)}]
+  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) $x $mid_height $net]
   lappend trunk_nets $net
 }
 dict set tap_nets west [add_buffer clock_tap_west $cell_of(CTS_TRUNK_CELL) \
-  $west_x [expr {$mid_height - 2.0 * $lane_depth}] $net]
+  $west_x [expr {$mid_height - 3.0}] $net]
 
 # Each tap feeds its gates through a few branch inverters, one at the centre
 # of each group of nearby gates, which keeps every gate's wire short.
@@ -417,7 +440,6 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
 # The tree builder may copy a gate whose registers lie apart, and it leaves
 # the copy's clock input open when the gate's own input is no tree root. The
 # copy goes on its original's net.
-set gate_inputs [lmap net $gate_nets {[driver_of $net] getInst}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
   set enable [[$inst findITerm ENA] getNet]
@@ -492,36 +514,6 @@ foreach inst $macros {
   [$inst findITerm clk] connect [lindex $best 0]
   puts [format "%s on %s, %.1f um from its driver" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
 }
-
-# =============================================================================
-# Wide rule
-# =============================================================================
-# Three times the width and twice the spacing on M6 and M7. An even multiple
-# of the minimum width would break the deck's M6.W.3 and M7.W.3.
-create_ndr -name clock_wide -width {M6:M7 *3} -spacing {M6:M7 *2}
-set wide_nets 0
-set queue [list $clock_net [$block findNet csr_clk]]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set feeds_tree 1
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[is_tree_cell $inst]} {
-      lappend queue [[$inst findITerm Y] getNet]
-    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend queue [[$inst findITerm GCLK] getNet]
-    } else {
-      set feeds_tree 0
-    }
-  }
-  $net setSigType CLOCK
-  if {$feeds_tree} {
-    assign_ndr -ndr clock_wide -net [$net getName]
-    incr wide_nets
-  }
-}
-puts "wide clock nets: $wide_nets"
 
 # =============================================================================
 # Balance
@@ -600,10 +592,10 @@ proc remove_delay {iterm} {
   return 1
 }
 
-# The target is set once, a fixed margin below the latest gate's centre, so
-# that the gates above it keep their insertion delay and the skew stays
-# within twice the margin. After each round the step is taken from the
-# delays that the added buffers gave.
+# The target is set once, a fixed margin below the latest gate's centre.
+# The gates above it keep their insertion delay, and every gate's mid-range
+# ends within the margin of the latest. After each round the step is taken
+# from the delays that the added buffers gave.
 set stage_delay $::env(CTS_DELAY_STEP)
 set target ""
 for {set round 1} {$round <= 4} {incr round} {
@@ -672,6 +664,11 @@ lassign [sink_range [$block findNet csr_clk]] earliest latest
 puts [format "csr_clk     registers %6.1f to %6.1f ps, skew %5.1f ps" $earliest $latest [expr {$latest - $earliest}]]
 
 # =============================================================================
+# Scan order
+# =============================================================================
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# =============================================================================
 # Timing repair
 # =============================================================================
 # Port budgets follow the tree, so the constraints are read again. Setup is
@@ -679,14 +676,32 @@ puts [format "csr_clk     registers %6.1f to %6.1f ps, skew %5.1f ps" $earliest 
 read_sdc $sdc
 estimate_parasitics -placement
 
+# Hold misses by kind of endpoint, before repair
+foreach corner {slow fast} {
+  set kinds {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 \
+      -group_path_count 200000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      set kind port
+    } else {
+      set kind "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+      regsub {_ASAP7_75t_[A-Z]+} $kind {} kind
+      regsub {\[[0-9]+\]} $kind {} kind
+    }
+    dict incr kinds $kind
+  }
+  dict for {kind count} $kinds {
+    puts [format "hold misses %-5s %-24s %6d" $corner $kind $count]
+  }
+}
+
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# check_placement is left out, since it counts the end caps inside the
-# hold-room blockages as outside the rows.
 detailed_placement
 global_connect
 
