@@ -140,5 +140,7 @@ SIGNOFF_OUT := build/signoff/full
 signoff: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD_DIR)/6_final.odb \
+	  CHECK_SPEF=$(BUILD_DIR)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
