@@ -267,7 +267,10 @@ shift     1            1             both at 10 ns                ``constraints/
 Every functional flop is a scan flop (``SDFHx1``). Its only output is QN, so
 the chains invert. There are eight chains. Chains 0 to 6 hold ``core_clk``
 flops, balanced within 10% and stitched in placement order. Chain 7 holds
-``csr_clk`` flops. The flops of ``reset_sync`` have an asynchronous clear and
+``csr_clk`` flops. Once the clock tree is built, each chain keeps its flops
+and its ends, and the flops between are regrouped so that the chain passes
+through all its flops on one clock leaf before it moves to the next leaf.
+Only the shifts between leaves then see clock skew and need hold buffers. The flops of ``reset_sync`` have an asynchronous clear and
 are not scanned. No chain ends on the first stage of a synchronizer.
 
 Clock gates are placed only through ``clock_gate``, one level per lane (lane
@@ -381,7 +384,9 @@ M1 and M2 rails and via stacks               40%
 
 The ``core_clk`` pin is at the southwest corner. A pre-placed trunk runs north
 in the west strip to mid-height, then east at mid-height on M6 and M7 with a
-double-width rule, about 300 um in all (estimate). It has one tap in the west
+rule of three times the width and twice the spacing, about 300 um in all
+(estimate). An even multiple of the width would break the M6 and M7 width
+rules of the kit's deck. It has one tap in the west
 strip and one in each lane channel. The trunk is balanced by construction, and
 the tree builder builds only below the taps. The north band is fed from the
 lane taps and the west-strip tap.

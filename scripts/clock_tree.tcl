@@ -141,10 +141,12 @@ foreach clock {core_clk csr_clk} {
     error "clock_tree: $clock reaches no register"
   }
 
-  # Early and late arrival at every register and macro clock pin. The skew is
-  # the latest late arrival less the earliest early one. Shift mode holds the
-  # clock gates' test enable by case analysis, which stops the timer's clock
-  # at the gates, so arrivals are taken in the functional mode only.
+  # Early and late arrival at every register and macro clock pin. Insertion
+  # and skew are taken from the late arrivals. The early analysis reads the
+  # Liberty's smaller pin capacitances, so a skew across the two analyses
+  # would count that difference as skew. Shift mode holds the clock gates'
+  # test enable by case analysis, which stops the timer's clock at the
+  # gates, so arrivals are taken in the functional mode only.
   if {$mode eq "func"} {
     set handle [open $out/${clock}_${corner}_sinks.txt w]
     set latest ""
@@ -161,8 +163,8 @@ foreach clock {core_clk csr_clk} {
       if {$latest eq "" || $late > [lindex $latest 0]} {
         set latest [list $late [get_full_name $pin]]
       }
-      if {$earliest eq "" || $early < [lindex $earliest 0]} {
-        set earliest [list $early [get_full_name $pin]]
+      if {$earliest eq "" || $late < [lindex $earliest 0]} {
+        set earliest [list $late [get_full_name $pin]]
       }
     }
     close $handle
