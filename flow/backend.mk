@@ -134,12 +134,14 @@ views: gds
 # Builds every stage whose inputs changed, from a clean checkout all of
 # them, then runs the signoff command and the project's own checks on the
 # final database. Both run to the end, so one run lists every miss.
-SIGNOFF_OUT := build/signoff/full
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT   := build/signoff/full
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD_DIR)/6_final.odb \
 	  CHECK_SPEF=$(BUILD_DIR)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
