@@ -103,7 +103,7 @@ finish: route
 .PHONY: gds
 gds: finish
 	@$(STAGE) --name 6_gds --outputs $(BUILD_DIR)/6_final.gds \
-	  --inputs flow/scripts/gds.py $(BUILD_DIR)/6_final.def $(FLOW_SETTINGS) -- \
+	  --inputs flow/scripts/gds.py $(BUILD_DIR)/6_final.def --settings $(FLOW_SETTINGS) -- \
 	  $${PYTHON_EXE:-python3} flow/scripts/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds
 
 # =============================================================================
