@@ -84,15 +84,29 @@ route: grt
 	@grep -E 'violations left' $(BUILD_DIR)/logs/5_2_route.log
 
 # =============================================================================
+# Repair on the routed database
+# =============================================================================
+# Setup and hold are repaired with parasitics extracted from the routed
+# wires, and the nets of new, resized or moved cells are routed again.
+.PHONY: repair
+repair: route
+	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair.odb \
+	  --inputs flow/scripts/repair.tcl $(VIEWS) $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
+	    TNS_END_PERCENT HOLD_SLACK_MARGIN $(FLOW_SETTINGS) -- \
+	  $(OPENROAD) flow/scripts/repair.tcl
+	@grep -E '^(repair:|detailed route:)' $(BUILD_DIR)/logs/5_3_repair.log
+
+# =============================================================================
 # Fill, final checks, netlist and parasitics
 # =============================================================================
 export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 .PHONY: finish
-finish: route
+finish: repair
 	@$(STAGE) --name 6_final --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def \
 	    $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-	  --inputs flow/scripts/finish.tcl $(VIEWS) $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
+	  --inputs flow/scripts/finish.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
 	  --settings FILL_CELLS $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/finish.tcl
 	@head -4 $(BUILD_DIR)/6_final_timing.rpt

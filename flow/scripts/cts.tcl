@@ -103,13 +103,15 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# A buffer or inverter at (x, y) on input_net, driving a net of its own name
+# A buffer or inverter at (x, y) on input_net. Its output net takes the
+# buffer's name with a suffix, since a SPEF reader takes a net named like an
+# instance for that instance's pins.
 proc add_buffer {name master x y input_net} {
   global block
   set inst [odb::dbInst_create $block $master $name]
   place_at $inst $x $y
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -307,7 +309,7 @@ foreach tap $taps {
     set name clock_free_${lane}_$index
     set inst [odb::dbInst_create $block $cell_of(CTS_TWIN_CELL) $name]
     place_at $inst {*}[centre_of $part]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     foreach iterm $part {
@@ -389,7 +391,7 @@ branch node [lrange $taps 1 end] $west_net
 if {$lane_depth < 2} {
   error "the west tap needs a centre node, which one lane tap does not give"
 }
-set centre_net [$block findNet clock_trunk_node]
+set centre_net [$block findNet clock_trunk_node_net]
 set centre_x [lindex [pin_centre [driver_of $centre_net]] 0]
 set stages [expr {$lane_depth - 2}]
 set net $centre_net
@@ -569,7 +571,7 @@ proc add_delay {iterm} {
   set name clock_delay_$delay_count
   incr delay_count
   set inst [odb::dbInst_create $block $cell_of(CTS_DELAY_CELL) $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   place_at $inst {*}[pin_centre $iterm]
   [$inst findITerm A] connect $input_net

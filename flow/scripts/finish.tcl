@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] views.tcl]
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_repair.odb
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib

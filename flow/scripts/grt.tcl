@@ -82,7 +82,9 @@ while {[llength $queue]} {
       set feeds_tree 0
     }
   }
-  if {$feeds_tree} {
+  # The port nets keep the default rule: on the M7 pin of core_clk the wide
+  # wire left a shape that was not a rectangle (Rect Only, run 7).
+  if {$feeds_tree && ![llength [$net getBTerms]]} {
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide_nets
   }
