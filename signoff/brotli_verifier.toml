@@ -51,6 +51,40 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
 # =============================================================================
+# Clock-domain crossings
+# =============================================================================
+# Lane enables and the four-phase handshake of each verdict event cross
+# through two-flop synchronizers (sync_cell).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_bridge[*].u_event_bridge.busy_held", "g_bridge[*].u_event_bridge.event_ack",
+          "g_bridge[*].u_event_bridge.event_request", "u_register_file.lane_enable"]
+reason = "handshake levels and static lane enables, each into a sync_cell"
+
+# The verdict and position of an event are held until acknowledged and taken
+# by the register file only on the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["g_bridge[*].u_event_bridge.held_verdict", "g_bridge[*].u_event_bridge.held_position"]
+to     = ["u_register_file.intake_verdict", "u_register_file.intake_position"]
+reason = "event data held stable from request to acknowledge"
+
+# Each reset is asserted asynchronously into its own reset_sync.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["csr_rst_n"]
+to     = ["u_csr_reset_sync.stage1_n", "u_csr_reset_sync.stage2_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two stages"
+
+# =============================================================================
 # Ports beyond the specification's budgets
 # =============================================================================
 # Scan ports are timed in both modes at half the period of their chain's
