@@ -85,6 +85,41 @@ modes  = ["func"]
 reason = "asynchronous assertion, release through two stages"
 
 # =============================================================================
+# Constant outputs and unread inputs
+# =============================================================================
+# Request line addresses are 28-bit bases plus offsets within a meta-block,
+# so they never reach bit 29 of the 34-bit line field.
+[[allow]]
+what   = "constant_output"
+names  = ["buf_req_data[29]", "buf_req_data[30]", "buf_req_data[31]", "buf_req_data[32]", "buf_req_data[33]"]
+reason = "line addresses fit in 29 bits; the upper bits of the field are 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["verdict_data[20]", "verdict_data[21]"]
+reason = "every reason code is below 16, so the top two bits of the six-bit field are 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "word registers; address bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "no register has a writable bit above bit 3, and a counter clears on any write"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[56]"]
+reason = "reserved descriptor bit, which must be 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "read only by the constraints' case analysis; the clock gates take their test enable from scan_en"
+
+# =============================================================================
 # Ports beyond the specification's budgets
 # =============================================================================
 # Scan ports are timed in both modes at half the period of their chain's
