@@ -25,19 +25,6 @@ set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # of them.
 set_wire_rc -clock -resistance $::env(CTS_WIDE_RESISTANCE) -capacitance $::env(CTS_WIDE_CAPACITANCE)
 
-# =============================================================================
-# Scan enable
-# =============================================================================
-# Both modes hold scan_en by case analysis, so the timer takes it for a
-# constant, and the placement repair left it one net of 32,000 pins, which
-# slowed each repair iteration of the global router to minutes. It is
-# buffered here with the case analysis lifted, and the constraints are read
-# again.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-read_sdc $sdc
-
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -669,6 +656,20 @@ puts [format "csr_clk     registers %6.1f to %6.1f ps, skew %5.1f ps" $earliest 
 # Scan order
 # =============================================================================
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+# Both modes hold scan_en by case analysis, so the timer takes it for a
+# constant, and the placement repair left it one net of 32,000 pins, which
+# slowed each repair iteration of the global router to minutes. It is
+# buffered here with the case analysis lifted, after the clock gates are
+# split: buffered before, the copies of a gate shared the test-enable net of
+# the original across a lane (1.77 ns of slew in run 7).
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc $sdc
 
 # =============================================================================
 # Timing repair
