@@ -287,8 +287,9 @@ The core is sized from the synthesized cell area plus the macro area at 54%
 starting utilization, with an aspect of 1.6:1 and the long side east-west. The
 plan's estimate of 50,000 cells was corrected to the synthesized size by the
 rule of section 11, and the outline below is derived from the synthesis of
-this revision (run record *Placement with setup repair*). It is fixed at RTL
-freeze.
+this revision (run record *Placement with setup repair*). The RTL is frozen
+at the revision that the run record *First full pass to GDS* names, so the
+outline below is fixed.
 
 ==================================== ======================================== ==========
 item                                 value                                    basis

@@ -121,6 +121,17 @@ gds: finish
 	  $${PYTHON_EXE:-python3} flow/scripts/gds.py $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.gds
 
 # =============================================================================
+# Layout picture
+# =============================================================================
+# Cells, flops and macros of the final database, fillers left out. It reads
+# the database as it stands and builds nothing.
+.PHONY: layout-image
+layout-image:
+	openroad -python -no_splash -exit flow/scripts/image.py \
+	  $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.png $(KLAYOUT_PACKAGES)
+	convert $(BUILD_DIR)/6_final.png -resize 640x416 -colors 64 runs/layout.png
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 # Netlist, SPEF and GDS come from the stages above. The constraints of each

@@ -16,17 +16,21 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 4   `placement_repair.rst`_      placement    -46.7      -25.3      \-       0.87      \-    71,328
 5   `placement_repair.rst`_      placement    -17.8      -0.7       \-       1.42      \-    69,066
 6   `first_clock_tree.rst`_      global route -54.5      -2.6       -94.1    not met   \-    71,237
+7   `first_full_pass.rst`_       GDS          -89.1      -15.4      -73.4    0         7     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
-in run 4, 33 tiles or 0.01%, in run 5, 23 tiles), and for run 6 the global
-router's, which it did not remove. Hold is not judged before the clock tree.
-Run 6's slacks are after the clock tree with placement parasitics, on run
-3's database.
+in run 4, 33 tiles or 0.01%, in run 5, 23 tiles), and for runs 6 and 7 the
+global router's. Hold is not judged before the clock tree. Run 6's slacks
+are after the clock tree with placement parasitics, on run 3's database.
+Run 7's are after detailed routing with extracted parasitics, setup at SS
+and hold at FF, and equal the sign-off's. Its DRC column counts the
+detailed router's markers; the sign-off's DRC deck passed.
 
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst
 .. _first_clock_tree.rst: first_clock_tree.rst
+.. _first_full_pass.rst: first_full_pass.rst
 
 Function checks
 ===============

@@ -40,7 +40,7 @@ def box(rect):
 top.shapes(layers["core"]).insert(box(block.getCoreArea()))
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.isEndCap():
+    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP") or master.isEndCap():
         continue
     if master.isBlock():
         layer = "macros"
