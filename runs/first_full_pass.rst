@@ -205,3 +205,42 @@ splits the clock gates, and the copies of a gate join the test-enable net of
 the original. In lane 3 one ``BUFx24`` then drives 21 gate copies and 30
 flops spread over the lane, and the far SE pins see 1.77 ns. Buffering
 ``scan_en`` after the split answers it.
+
+The project's own checks ran on the final database with its SPEF. The scan
+shift simulation passes through every chain, the SLVT share is 0.46% (873
+of 191,217 cells) and the four-state reset simulation shows no unknown
+output. The clock check fails. The table below gives its ``core_clk``
+figures from the late arrivals at every register and macro clock pin.
+
+======== ================ ========== ==========================
+corner   insertion delay  skew       latest register
+======== ================ ========== ==========================
+SS       475.7 ps         106.3 ps   lane 0 response line 4
+TT       411.8 ps         106.6 ps   same
+FF       383.6 ps         112.5 ps   same
+======== ================ ========== ==========================
+
+The tree stage estimated 330.3 to 368.5 ps for the same tree. The routed
+tree is over 100 ps slower at the far branches of the lane taps, which the
+stage's wire model of the wide rule does not show. ``csr_clk`` reads
+160.5 ps and 27.0 ps at SS.
+
+6 Not run and next
+==================
+
+The repair stage on the routed database (``repair.tcl``) was written after
+this run and has run only up to its incremental global route, on this run's
+global-route database. The sign-off checks of the clocks, the constraints
+and exceptions, routing, goals and the record are in the full run's report
+where it finished. The following are open, each with a fix that has not
+run yet:
+
+- the lane taps: split the tap net so that no branch inverter sees a slow
+  input, and estimate the clock nets in the tree stage from the layers that
+  the router gives them;
+- the seven router markers: a gap of a few rows between ``u_aux_table``
+  and ``u_lit_table`` (the floorplan check holds the stack to under 0.1 um
+  today), and the default rule on the clock port nets (in the scripts);
+- ``scan_en`` buffered after the clock gates are split (in the scripts);
+- the end caps that the placement check counts outside the rows;
+- the registers that the RTL match reports.

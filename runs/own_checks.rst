@@ -157,9 +157,10 @@ The RTL fault is applied to an exported copy, never to the checkout:
 5 What was not run
 ==================
 
-The clock check was not run on a routed database or with SPEF, because
-the routed database of run 7 did not exist yet, so no pass of that check
-on this build has been seen. The constraints set no clock-path transition
+The clock check was run later on run 7's final database with its SPEF,
+and failed there too (475.7 ps insertion and 106.3 ps skew at SS, run
+record *First full pass to GDS*), so no pass of that check has been seen
+yet and its fault shows only as a change of figures. The constraints set no clock-path transition
 limit, so the check ran in functional mode only and checked no slew.
 ``make check-own`` and ``make check-floorplan`` were not run as wholes.
 The floorplan script was called directly, since the make target rebuilds

@@ -9,32 +9,36 @@ port on its own clock holds the lane enables, verdict counters and the first
 mismatch. The block is hardened flat in ASAP7 with 12 SRAM macros, at 870 MHz
 in the base revision and 900 MHz after a timing ECO.
 
-![Placement of the trial netlist](runs/placement.png)
+![Layout of run 7, fillers left out](runs/layout.png)
 
-The block is **not signed off**. The RTL passes all eleven runs of the
-testbench, and the full four-lane design places at 1.149 ns within the trial
-target (WNS -17.8 ps). It is about 3.4 times the planned 50,000 cells, and
-routing and the full sign-off are not done yet (see below and `runs/`).
+The block is **not signed off**. Run 7 took the four-lane design from RTL to
+GDS, views and a whole sign-off run at 870 MHz (runs/first_full_pass.rst).
+The function, equivalence, gate-level, DRC, LVS, power and grid checks pass.
+Timing, routing and the clock insertion limit are not met yet, and the design
+is 3.4 times the planned 50,000 cells. Each miss stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements. Each figure names the run that gave it.
+measurements. Each figure names the run that gave it. Run 7 is the RTL of
+commit cfb35ad with the back-end scripts of commit 18b69be.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, base revision | 1.149 ns | WNS -17.8 ps, TNS -0.7 ns after placement and setup repair (ideal clocks) | run 5, runs/placement_repair.rst |
-| placement target of the trial netlist | WNS no worse than -57 ps | -17.8 ps, met | same |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954 | `signoff --only bench`, run workload, commit cfb35ad |
-| cells | about 50,000 (ceiling 100,000) | 169,749 after synthesis without ABC's buffers, 179,750 placed | run 5 |
+| core clock, base revision | 1.149 ns | setup -89.1 ps at SS (679 endpoints), hold -73.4 ps at FF (3,875 endpoints), not met | run 7, `make signoff` |
+| flow's own slack after detailed route | | setup -89.1 ps at SS, hold -73.4 ps at FF (extracted) | run 7, finish stage |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954 | run 7, sign-off bench |
+| cells | about 50,000 (ceiling 100,000, sign-off bar 150,000) | 169,740 after synthesis without buffers and ties | run 7, sign-off size |
 | starting utilization | 54% | 53.95% | run 5 |
-| outline | 1.6:1, long side east-west | core 332.2 x 207.9 um (1.60:1) | run 5 |
-| SLVT share | at most 32% of cells | 0.32% after setup repair | `make check-vt` on run 5 |
-| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,515 and 4,513 on core_clk, 388 on csr_clk | `make check-scan` on run 5 |
+| outline | 1.6:1, long side east-west | core 332.2 x 207.9 um (1.60:1), die 336.5 x 212.2 um | run 7 |
+| SLVT share | at most 32% of cells | 0.46% (873 of 191,217 cells) | run 7, `make check-vt` |
+| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,515 and 4,513 on core_clk, 388 on csr_clk; shift simulation passes through every chain of the final netlist | run 7, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | `make check-xstate` |
-| insertion delay, skew | 350 ps, 80 ps | 331.8 to 386.3 ps, 54.5 ps at SS, placement parasitics, on run 3's database: insertion not met | run 6, runs/first_clock_tree.rst |
-| setup and hold at SS and FF | specification | after the tree, setup -54.5 ps at SS, hold -94.1 ps (worse of SS and FF) with 17,375 hold buffers, on run 3's database | run 6 |
-| routing, IR drop, DRC, LVS | specification | global route did not converge in run 6; not run further | run 6 |
+| insertion delay, skew | 350 ps, 80 ps | insertion 475.7 ps and skew 106.3 ps at SS (411.8 and 106.6 at TT, 383.6 and 112.5 at FF), not met; `csr_clk` 160.5 ps and 27.0 ps | run 7, `make check-clock-tree` with the final SPEF |
+| routing | no violation | 7 router markers (4 M4 spacing at the macro stacks, 3 on the `core_clk` pin) | run 7 |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows; LVS traced to the cells' pins) | run 7, sign-off |
+| static IR drop | 3% per rail | 0.83% on VDD and on VSS, fed at the block's M9 pins (macro power from the specification's figures, an estimate) | run 7, sign-off |
 | ECO revision at 900 MHz | 1.111 ns, at most 3% of instances touched | not run yet | |
 
 ## Status
@@ -42,27 +46,28 @@ measurements. Each figure names the run that gave it.
 Closed: the interface and specification (`doc/`), the reference model and the
 project's own encoder with generated test streams (`model/`, `tests/cases/`),
 the RTL of every unit, the self-checking testbench (`tb/`), constraints for
-the `func` and `shift` modes, the flow through global placement, and the
-project's own checks.
+the `func` and `shift` modes, every stage of the flow from synthesis to GDS
+and the hand-off views, and the project's own checks, each seen to fail on a
+bad input (`runs/own_checks.rst`).
 
-Open:
-- The design is 169,749 cells after synthesis against the planned 50,000
-  and the specification's ceiling of 100,000. By the plan's rule the
-  specification was corrected to the synthesized size with `LANES` at 4
-  (`doc/specification.rst`, section 11).
-- Mutants meet both bars (see `runs/README.rst`). The survivors left are
-  listed there with the reason each is thought to change nothing at the
-  ports; that reasoning rests on simulation, not on a proof.
+The RTL is frozen at the RTL of commit cfb35ad, with the outline above
+(`doc/specification.rst`, section 7.1).
+
+Open (details in `signoff/pending` and `runs/first_full_pass.rst`):
+- Setup and hold after routing. The repair stage on the routed database
+  (`flow/scripts/repair.tcl`) is in the flow but has not run through its
+  detailed route yet.
+- Clock insertion delay. The lane branches of the trunk are slow at their
+  far end, and every branch is balanced to the latest.
+- The seven router markers, the end caps that the placement check counts
+  outside the rows, and the sign-off's structure, crossing and RTL-match
+  items listed in `signoff/pending`.
+- The design is 169,740 cells against the planned 50,000 and the
+  specification's ceiling of 100,000 (`doc/specification.rst`, section 11).
 - Long codes beyond the long-code list get the not-verifiable verdict,
   which the requirements allow only beyond the tree and block-type counts
   (`doc/design_review.rst`, finding 12).
-- The back-end stages (`make cts grt route finish gds views`, and
-  `make signoff` over all of them) are written, but only the clock tree
-  and a global route have run, on run 3's older database. The insertion
-  delay missed 350 ps by up to 36 ps, hold repair needed 17,375 buffers and
-  left -94 ps, and global routing did not converge (runs/first_clock_tree.rst).
-  Detailed routing, GDS, the hand-off views, the full sign-off and the ECO
-  revision are not built yet, and the RTL is not frozen.
+- The ECO revision at 900 MHz is not built.
 
 ## Tools
 
