@@ -184,6 +184,14 @@ parasitics      pass
 electrical      fail     ``scan_en`` slew 1.77 ns at clock-gate SE pins, 3 outputs
                          over their capacitance limit
 slack           fail     setup -89.1 ps at SS, hold -73.4 ps at FF, both modes
+clocks          fail     clock-pin slew 76.6 ps at TT (43 pins over 60 ps), one
+                         port register 59.8 ps from the mean at FF (limit 57.45)
+sdc             pass
+constrained     pass     the two resets are bounded by set_max_delay alone
+exceptions      pass
+routing         open     not finished when the run was stopped; the router's 7
+                         markers and corner-spacing markers in the first tiles
+goals, record   open     not reached
 =============== ======== =========================================================
 
 After the run, the crossings (synchronizers, the held event data and the
@@ -230,9 +238,10 @@ stage's wire model of the wide rule does not show. ``csr_clk`` reads
 
 The repair stage on the routed database (``repair.tcl``) was written after
 this run and has run only up to its incremental global route, on this run's
-global-route database. The sign-off checks of the clocks, the constraints
-and exceptions, routing, goals and the record are in the full run's report
-where it finished. The following are open, each with a fix that has not
+global-route database. The sign-off run was stopped
+after two and a quarter hours, while its routing check was still reading
+tiles, so routing, goals and the record have no verdict, and no
+``runs/signoff.csv`` was written. The following are open, each with a fix that has not
 run yet:
 
 - the lane taps: split the tap net so that no branch inverter sees a slow

@@ -14,8 +14,8 @@ in the base revision and 900 MHz after a timing ECO.
 The block is **not signed off**. Run 7 took the four-lane design from RTL to
 GDS, views and a whole sign-off run at 870 MHz (runs/first_full_pass.rst).
 The function, equivalence, gate-level, DRC, LVS, power and grid checks pass.
-Timing, routing and the clock insertion limit are not met yet, and the design
-is 3.4 times the planned 50,000 cells. Each miss stands in `signoff/pending`
+Timing, routing, the clock insertion and skew limits and clock-pin slew are
+not met yet, and the design is 3.4 times the planned 50,000 cells. Each miss stands in `signoff/pending`
 with its figure.
 
 ## Targets and results
@@ -59,9 +59,11 @@ Open (details in `signoff/pending` and `runs/first_full_pass.rst`):
   detailed route yet.
 - Clock insertion delay. The lane branches of the trunk are slow at their
   far end, and every branch is balanced to the latest.
-- The seven router markers, the end caps that the placement check counts
-  outside the rows, and the sign-off's structure, crossing and RTL-match
-  items listed in `signoff/pending`.
+- Clock-pin slew at TT, the `scan_en` slew at the split clock gates, the
+  seven router markers, the end caps that the placement check counts
+  outside the rows, and the registers that the RTL match reports, each in
+  `signoff/pending`. The sign-off run was stopped before its routing check
+  finished.
 - The design is 169,740 cells against the planned 50,000 and the
   specification's ceiling of 100,000 (`doc/specification.rst`, section 11).
 - Long codes beyond the long-code list get the not-verifiable verdict,
