@@ -15,8 +15,8 @@ The block is **not signed off**. Run 7 took the four-lane design from RTL to
 GDS, views and a whole sign-off run at 870 MHz (runs/first_full_pass.rst).
 The function, equivalence, gate-level, DRC, LVS, power and grid checks pass.
 Timing, routing, the clock insertion and skew limits and clock-pin slew are
-not met yet, and the design is 3.4 times the planned 50,000 cells. Each miss stands in `signoff/pending`
-with its figure.
+not met yet, and the design is 3.4 times the planned 50,000 cells. Each miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
