@@ -7,7 +7,8 @@ First full pass to GDS
 
 Run 7 takes the RTL of commit cfb35ad (unchanged since) through every stage
 of the flow in one build folder, with the scripts of commit 18b69be for the
-clock tree, global route and detailed route, on 8 threads (``make views``
+clock tree, global route and detailed route and of commit 91e2b50 for the
+finish stage, on 8 threads (``make views``
 and then ``make signoff``). Synthesis was run again, and the placed
 database is the one of run 5 to within the synthesis run (WNS -17.8 ps,
 TNS -0.7 ns at the placement timing report).

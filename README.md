@@ -22,7 +22,8 @@ stands in `signoff/pending` with its figure.
 
 The table below compares the specification's targets with the latest
 measurements. Each figure names the run that gave it. Run 7 is the RTL of
-commit cfb35ad with the back-end scripts of commit 18b69be.
+commit cfb35ad with the back-end scripts of commit 18b69be and the finish
+stage of commit 91e2b50.
 
 | target | limit | measured | run |
 |---|---|---|---|
