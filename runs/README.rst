@@ -27,6 +27,10 @@ Run 7's are after detailed routing with extracted parasitics, setup at SS
 and hold at FF, and equal the sign-off's. Its DRC column counts the
 detailed router's markers; the sign-off's DRC deck passed.
 
+``signoff.csv`` holds the main figures of run 7's sign-off, written by the
+signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full
+run's record check compares its figures with it.
+
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst
 .. _first_clock_tree.rst: first_clock_tree.rst

@@ -190,10 +190,15 @@ clocks          fail     clock-pin slew 76.6 ps at TT (43 pins over 60 ps), one
 sdc             pass
 constrained     pass     the two resets are bounded by set_max_delay alone
 exceptions      pass
-routing         open     not finished when the run was stopped; the router's 7
-                         markers and corner-spacing markers in the first tiles
-goals, record   open     not reached
+routing         fail     the router's 7 markers (4 M4 spacing, 3 Rect Only on M7);
+                         opens, shorts and layers pass
+goals           pass     lane rate 0.3954 against 0.375
 =============== ======== =========================================================
+
+The run took 2.5 hours on 8 cores and ended in ``SIGNOFF FAIL`` with 19
+checks passed. It wrote its main figures to ``runs/signoff.csv``: among them
+102.3 mW of workload power, 28,986 um2 of cell area and 1,351,200 um of
+signal wire.
 
 After the run, the crossings (synchronizers, the held event data and the
 two resets) and the constant outputs and unread inputs (each with its
@@ -239,10 +244,8 @@ stage's wire model of the wide rule does not show. ``csr_clk`` reads
 
 The repair stage on the routed database (``repair.tcl``) was written after
 this run and has run only up to its incremental global route, on this run's
-global-route database. The sign-off run was stopped
-after two and a quarter hours, while its routing check was still reading
-tiles, so routing, goals and the record have no verdict, and no
-``runs/signoff.csv`` was written. The following are open, each with a fix that has not
+global-route database. The sign-off run itself ran to
+its end. The following are open, each with a fix that has not
 run yet:
 
 - the lane taps: split the tap net so that no branch inverter sees a slow

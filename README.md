@@ -63,8 +63,7 @@ Open (details in `signoff/pending` and `runs/first_full_pass.rst`):
 - Clock-pin slew at TT, the `scan_en` slew at the split clock gates, the
   seven router markers, the end caps that the placement check counts
   outside the rows, and the registers that the RTL match reports, each in
-  `signoff/pending`. The sign-off run was stopped before its routing check
-  finished.
+  `signoff/pending`.
 - The design is 169,740 cells against the planned 50,000 and the
   specification's ceiling of 100,000 (`doc/specification.rst`, section 11).
 - Long codes beyond the long-code list get the not-verifiable verdict,
