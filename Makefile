@@ -62,7 +62,7 @@ floorplan: synth
 macros: floorplan
 	@$(STAGE) --name 2_2_macros --outputs $(BUILD_DIR)/2_2_macros.odb \
 	  --inputs flow/scripts/macros.tcl $(VIEWS) $(BUILD_DIR)/2_1_floorplan.odb \
-	  --settings WEST_STRIP_WIDTH MACRO_HALO HOLD_ROOM_WIDTH HOLD_ROOM_DENSITY $(FLOW_SETTINGS) -- \
+	  --settings WEST_STRIP_WIDTH MACRO_HALO MACRO_STACK_GAP HOLD_ROOM_WIDTH HOLD_ROOM_DENSITY $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/macros.tcl
 
 pins: macros
@@ -110,7 +110,7 @@ resize: scan-chains
 	@$(STAGE) --name 3_3_resize --outputs $(BUILD_DIR)/3_3_resize.odb \
 	  --inputs flow/scripts/resize.tcl $(VIEWS) $(BUILD_DIR)/3_2_scan_chains.odb \
 	    constraints/func.sdc constraints/common.sdc \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER_CELL $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/resize.tcl
 
 place: resize

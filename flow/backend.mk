@@ -25,12 +25,16 @@ export CTS_GATE_EXTENT       ?= 60
 export CTS_BRANCH_GATES      ?= 8
 export CTS_DELAY_STEP        ?= 15
 export CTS_BALANCE_MARGIN    ?= 20
+# Taps a lane channel holds, one for each band of its gates by height
+export CTS_TAP_PARTS         ?= 2
 
-# A wire three times M6's width at twice its spacing, the rule of the clock
-# nets that feed other clock cells: a third of M6's 11.9 ohm/um, and about
-# 0.2 fF/um.
-export CTS_WIDE_RESISTANCE   ?= 0.00395
-export CTS_WIDE_CAPACITANCE  ?= 0.20
+# Clock wires are estimated at M6's default width (the platform's 11.9 ohm/um
+# and 0.176 fF/um). Run 7 estimated them at the wide rule's third of that;
+# its extracted trunk wires took the delay of default-width wires (38.8 ps
+# over the 160 um from the west node to the centre at SS), and the tap and
+# gate nets ran in part on M4 and M5.
+export CTS_WIRE_RESISTANCE   ?= 0.0119
+export CTS_WIRE_CAPACITANCE  ?= 0.176
 
 # Repair after the tree
 export TNS_END_PERCENT       ?= 100
@@ -38,7 +42,7 @@ export HOLD_SLACK_MARGIN     ?= 15
 
 CTS_SETTINGS := CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_TWIN_CELL CTS_DELAY_CELL CTS_BUF_LIST CTS_ROOT_BUF \
                 CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_SINKS CTS_GATE_EXTENT \
-                CTS_BRANCH_GATES CTS_DELAY_STEP CTS_BALANCE_MARGIN CTS_WIDE_RESISTANCE CTS_WIDE_CAPACITANCE \
+                CTS_BRANCH_GATES CTS_DELAY_STEP CTS_BALANCE_MARGIN CTS_TAP_PARTS CTS_WIRE_RESISTANCE CTS_WIRE_CAPACITANCE \
                 TNS_END_PERCENT HOLD_SLACK_MARGIN
 
 .PHONY: cts

@@ -49,6 +49,9 @@ export WEST_STRIP_WIDTH      = 20.0
 # Macros
 # =============================================================================
 export MACRO_HALO            = 1.08
+# Two rows between the stacked u_aux_table and u_lit_table (M4 spacing at the
+# lowest read pin of u_lit_table, run 7)
+export MACRO_STACK_GAP       = 0.54
 export HOLD_ROOM_WIDTH       = 4.32
 export HOLD_ROOM_DENSITY     = 0.40
 
@@ -65,6 +68,9 @@ export PLACE_DENSITY         = 0.62
 # run time grows with the square of the cell count. Above this count the
 # block is placed by wire length and routability alone.
 export PLACE_TIMING_DRIVEN_MAX_CELLS = 80000
+
+# Buffer between an input port and the logic that it meets
+export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L
 
 # =============================================================================
 # Routing layers

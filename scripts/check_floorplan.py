@@ -108,6 +108,9 @@ if settings.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
 halo = number(settings, "MACRO_HALO")
 if halo <= 0:
     fail("MACRO_HALO is not positive")
+stack_gap = number(settings, "MACRO_STACK_GAP")
+if not 0 <= stack_gap < halo:
+    fail(f"MACRO_STACK_GAP {stack_gap} um is not within the halo of {halo} um")
 
 # =============================================================================
 # Outline and utilization
@@ -245,8 +248,8 @@ for lane, tables in sorted(lanes.items()):
     aux, lit, cmd = (box_um(tables[t].getBBox()) for t in ("aux", "lit", "cmd"))
     if abs(aux[1] - core_box[1]) > 1e-3 or abs(cmd[1] - core_box[1]) > 1e-3:
         fail(f"lane {lane} stacks are not flush with the south core edge")
-    if abs(lit[0] - aux[0]) > 1e-3 or not (0 <= lit[1] - aux[3] < 0.1):
-        fail(f"lane {lane} u_lit_table does not stand on u_aux_table")
+    if abs(lit[0] - aux[0]) > 1e-3 or abs(lit[1] - aux[3] - stack_gap) > 1e-3:
+        fail(f"lane {lane} u_lit_table does not stand {stack_gap} um above u_aux_table")
     if not cmd[0] > aux[2]:
         fail(f"lane {lane} u_cmd_table is not east of the west stack")
 

@@ -18,12 +18,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
-# Every clock net that feeds other clock cells is routed on M6 and M7 at
-# three times the width (a rule that the routing stage gives), so clock
-# wires are estimated at that wire's values rather than the platform's
-# 51 ohm/um. Leaf nets run lower, but every register sits below exactly one
-# of them.
-set_wire_rc -clock -resistance $::env(CTS_WIDE_RESISTANCE) -capacitance $::env(CTS_WIDE_CAPACITANCE)
+# Clock nets are estimated at M6's default width. The routing stage gives
+# the nets that feed other clock cells a wide rule on M6 and M7, but the
+# extraction of run 7 read its trunk at about the default width's delay, and
+# the global router put parts of the tap and gate nets on M4 and M5.
+set_wire_rc -clock -resistance $::env(CTS_WIRE_RESISTANCE) -capacitance $::env(CTS_WIRE_CAPACITANCE)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -310,6 +309,44 @@ foreach tap $taps {
 }
 
 # =============================================================================
+# Tap parts
+# =============================================================================
+# A lane tap drives its branch inverters over the lane's whole height. In
+# run 7 one tap net per lane, partly routed on M4 and M5, gave the far branch
+# inverters about 220 ps of input slew and 70 ps of wire delay at SS. Each
+# lane tap is therefore CTS_TAP_PARTS taps, one at the centre of each band of
+# its gates by height, all on the same trunk net.
+proc mean_y {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [lindex [pin_centre $iterm] 1]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+set tap_parts {}
+foreach tap $taps {
+  lassign $tap lane x y
+  set lane_gates [dict get $tap_gates $lane]
+  set count [expr {$lane eq "west" ? 1 : $::env(CTS_TAP_PARTS)}]
+  if {$count < 1 || $count > [llength $lane_gates]} {
+    error "tap $lane: $count parts for [llength $lane_gates] gates"
+  }
+  if {$count == 1} {
+    lappend tap_parts [list $lane $lane $x $y $lane_gates]
+    continue
+  }
+  set keyed [lmap iterm $lane_gates {list [lindex [pin_centre $iterm] 1] $iterm}]
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * [llength $sorted] / $count}]
+    set last [expr {($part + 1) * [llength $sorted] / $count - 1}]
+    set band [lrange $sorted $first $last]
+    lappend tap_parts [list ${lane}_$part $lane $x [mean_y $band] $band]
+    puts [format "tap %-8s %3d gates at %6.1f um" ${lane}_$part [llength $band] [mean_y $band]]
+  }
+}
+
+# =============================================================================
 # Trunk, taps and branches
 # =============================================================================
 # Every stage above the gates is a clock inverter, which is about twice as
@@ -351,10 +388,15 @@ lappend trunk_nets $west_net
 # that they feed, so every lane tap is as far from the centre node as every
 # other.
 proc branch {name lane_taps input_net} {
-  global cell_of mid_height trunk_nets tap_nets
+  global cell_of mid_height trunk_nets tap_nets tap_parts
   if {[llength $lane_taps] == 1} {
-    lassign [lindex $lane_taps 0] lane x y
-    dict set tap_nets $lane [add_buffer clock_tap_$lane $cell_of(CTS_TRUNK_CELL) $x $y $input_net]
+    set lane [lindex $lane_taps 0 0]
+    foreach part $tap_parts {
+      lassign $part name part_lane x y
+      if {$part_lane eq $lane} {
+        dict set tap_nets $name [add_buffer clock_tap_$name $cell_of(CTS_TRUNK_CELL) $x $y $input_net]
+      }
+    }
     return
   }
   set half [expr {[llength $lane_taps] / 2}]
@@ -394,10 +436,10 @@ dict set tap_nets west [add_buffer clock_tap_west $cell_of(CTS_TRUNK_CELL) \
 # of each group of nearby gates, which keeps every gate's wire short.
 set branch_nets {}
 set gate_nets {}
-foreach tap $taps {
-  set lane [lindex $tap 0]
+foreach part $tap_parts {
+  lassign $part lane
   set index 0
-  foreach group [split_sinks [dict get $tap_gates $lane] $::env(CTS_BRANCH_GATES) $gate_extent] {
+  foreach group [split_sinks [lindex $part 4] $::env(CTS_BRANCH_GATES) $gate_extent] {
     set net [add_buffer clock_branch_${lane}_$index $cell_of(CTS_BRANCH_CELL) {*}[centre_of $group] \
       [dict get $tap_nets $lane]]
     lappend branch_nets $net
@@ -638,8 +680,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # =============================================================================
 # Slow-corner late arrivals without derates. The project's clock check gives
 # both corners on the final database.
-foreach tap $taps {
-  set lane [lindex $tap 0]
+foreach part $tap_parts {
+  set lane [lindex $part 0]
   set earliest ""
   set latest ""
   foreach iterm [loads_of [dict get $tap_nets $lane]] {
@@ -647,7 +689,7 @@ foreach tap $taps {
     set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
     set latest [expr {$latest eq "" ? $high : max($latest, $high)}]
   }
-  puts [format "tap %-6s registers %6.1f to %6.1f ps, skew %5.1f ps" $lane $earliest $latest [expr {$latest - $earliest}]]
+  puts [format "tap %-8s registers %6.1f to %6.1f ps, skew %5.1f ps" $lane $earliest $latest [expr {$latest - $earliest}]]
 }
 lassign [sink_range [$block findNet csr_clk]] earliest latest
 puts [format "csr_clk     registers %6.1f to %6.1f ps, skew %5.1f ps" $earliest $latest [expr {$latest - $earliest}]]

@@ -86,7 +86,10 @@ proc place_facing {inst x y side} {
 # West to east: the west strip, then one slice per lane. A slice holds its
 # west stack (u_aux_table under u_lit_table, pins east), its logic channel
 # and its east stack (u_cmd_table, pins west). Stacks of neighbouring lanes
-# stand back to back.
+# stand back to back. u_lit_table stands MACRO_STACK_GAP above u_aux_table:
+# stacked flush, the router's wire into the lowest read pin of u_lit_table
+# broke the M4 spacing to the obstruction of u_aux_table below (4 markers in
+# run 7). The gap lies inside both halos, so no row enters it.
 set west_strip $::env(WEST_STRIP_WIDTH)
 set column     0.432
 set slice      [expr {($core_right - $core_left - $west_strip) / [llength $lane_names]}]
@@ -105,7 +108,7 @@ foreach lane $lane_names {
 
   place_facing $aux $west_x $core_bottom east
   set aux_top [ord::dbu_to_microns [[$aux getBBox] yMax]]
-  place_facing $lit $west_x $aux_top east
+  place_facing $lit $west_x [expr {$aux_top + $::env(MACRO_STACK_GAP)}] east
   place_facing $cmd $east_x $core_bottom west
   incr index
 }

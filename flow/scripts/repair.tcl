@@ -57,6 +57,9 @@ foreach inst [$block getInsts] {
 # Nets that repair adds or changes are estimated from placement until they
 # are routed.
 global_route -start_incremental
+# Slew and capacitance first (run 7 ended with three outputs over their
+# capacitance limit), then setup and hold.
+repair_design
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
@@ -102,10 +105,33 @@ global_connect
 # =============================================================================
 # Detailed route of the changed nets
 # =============================================================================
-detailed_route \
-  -output_drc $build/5_3_repair_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that repair did not touch, next to a moved cell. That net loses its wires
+# too and the route is run again, up to five times.
+set attempts 0
+while {[catch {
+  detailed_route \
+    -output_drc $build/5_3_repair_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+} message]} {
+  incr attempts
+  if {$attempts > 5 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
+    error "detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL" || [[$inst findITerm $pin_name] getNet] eq "NULL"} {
+    error "detailed route failed, and $inst_name/$pin_name names no connected pin: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  puts "detailed route stopped at $inst_name/$pin_name: net [$net getName] loses its wires, attempt $attempts"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "detailed route: [detailed_route_num_drvs] violations left"
 if {![design_is_routed]} {
   error "nets are left unrouted"

@@ -15,6 +15,26 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
+# =============================================================================
+# Input buffers
+# =============================================================================
+# Every input gets a buffer at its port, so that the integrator's driver
+# sees one pin and the port nets are short (run 7 left four inputs that met
+# logic directly: core_rst_n, csr_req, csr_rst_n, desc_valid). The clocks
+# are left to the tree, and scan_en to the tree stage, which buffers it
+# after the clock gates are split.
+set block [ord::get_db_block]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk csr_clk scan_en}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]_net
+  lappend buffered [$bterm getName]
+}
+puts "input buffers: [llength $buffered]"
+
 estimate_parasitics -placement
 repair_design
 
@@ -30,6 +50,23 @@ repair_timing -setup -repair_tns 100 -verbose
 # =============================================================================
 # Legalization
 # =============================================================================
+# The hold-buffer strips beside the macro pins were held to a low density
+# for global placement. The detailed placer takes any such blockage as a
+# full one: kept, it moved every cell out of the strips (run 7: only the end
+# caps stayed there, and the placement check counted those 3,116 as outside
+# the rows). They are removed before the first legalization, so that the
+# strips keep global placement's density and take hold buffers later.
+set strips 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr strips
+  }
+}
+if {!$strips} {
+  error "no hold-buffer strips found"
+}
+puts "hold-buffer strips released: $strips"
 detailed_placement
 global_connect
 
