@@ -317,9 +317,16 @@ verdict merge, the register port and the clock and reset entry.
 
 Each lane slice holds two macro stacks flush with the south core edge and a
 logic channel between them. The west stack is ``u_aux_table`` (42 um) under
-``u_lit_table`` (84 um), 126 um high. The east stack is ``u_cmd_table``
+``u_lit_table`` (84 um), 126.5 um high: the two stand 0.54 um (two rows)
+apart, inside both halos, because flush stacks left the router's wire into
+the lowest read pin of ``u_lit_table`` too close to the obstruction of
+``u_aux_table`` (four M4 spacing markers in run 7). The east stack is ``u_cmd_table``
 (84 um). Two stacks of 16.72 um and their 1.08 um halos leave a channel of
-about 42 um. Macro pins are on one vertical edge on M4, so macros are placed
+about 42 um. Beside each macro's pin edge a strip of 4.32 um is held to 40%
+density during global placement, as room for hold buffers. The detailed
+placer takes such a blockage as a full one, so the strips are released
+before the first legalization (run 7 kept them, and the strips stayed empty
+but for their end caps). Macro pins are on one vertical edge on M4, so macros are placed
 only as N, FN, S or FS, with the pins facing their own channel. Stacks of
 neighbouring lanes stand back to back.
 
@@ -387,8 +394,12 @@ The ``core_clk`` pin is at the southwest corner. A pre-placed trunk runs north
 in the west strip to mid-height, then east at mid-height on M6 and M7 with a
 rule of three times the width and twice the spacing, about 300 um in all
 (estimate). An even multiple of the width would break the M6 and M7 width
-rules of the kit's deck. It has one tap in the west
-strip and one in each lane channel. The trunk is balanced by construction, and
+rules of the kit's deck. It has one tap in the west strip and two in each
+lane channel, each at the centre of one half of the lane's clock gates by
+height: with one tap a lane, the far branch inverters saw about 220 ps of
+input slew at SS (run 7). The tree stage estimates clock wires at M6's
+default width, since run 7's extracted trunk and tap wires took about that
+wire's delay and the global router put parts of the tap nets on M4 and M5. The trunk is balanced by construction, and
 the tree builder builds only below the taps. The north band is fed from the
 lane taps and the west-strip tap.
 
@@ -442,7 +453,10 @@ pin edge.
 
 Every port is registered at the boundary, and every output comes straight
 from a flop. External delays are a share of the period, counted from the mean
-clock arrival at the registers. The internal budgets are given below.
+clock arrival at the registers. Every input but the clocks and ``scan_en``
+meets one ``BUFx4`` at its port before any other cell (run 7 left four inputs
+that met logic directly); ``scan_en`` is buffered as a tree after the clock
+gates are split. The internal budgets are given below.
 
 ============================== ============ ============ ============
 ports                          external     870 MHz      900 MHz

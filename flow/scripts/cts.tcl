@@ -17,6 +17,13 @@ source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+# The clock cells that the settings name are used whatever their flavour.
+regexp -- {-sink_clustering_buffer\s+(\S+)} $::env(CTS_ARGS) -> cluster_buffer
+foreach cell [lsort -unique [concat $::env(CTS_TRUNK_CELL) $::env(CTS_BRANCH_CELL) $::env(CTS_TWIN_CELL) \
+    $::env(CTS_DELAY_CELL) $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) \
+    [expr {[info exists cluster_buffer] ? $cluster_buffer : ""}]]] {
+  unset_dont_use [get_lib_cells */$cell]
+}
 
 # Clock nets are estimated at M6's default width. The routing stage gives
 # the nets that feed other clock cells a wide rule on M6 and M7, but the
