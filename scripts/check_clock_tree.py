@@ -70,6 +70,7 @@ else:
 # One timing session a corner and mode
 # =============================================================================
 results = {}
+taps = {}
 for corner in arguments.corners:
     for mode in modes:
         environment = dict(os.environ, CLOCK_ODB=arguments.odb, CLOCK_CORNER=corner, CLOCK_MODE=mode,
@@ -97,7 +98,7 @@ for corner in arguments.corners:
 
         for line in lines:
             fields = line.split()
-            if not fields or fields[0] not in ("clock", "slew", "stray", "parasitics"):
+            if not fields or fields[0] not in ("clock", "slew", "stray", "parasitics", "tap"):
                 continue
             if fields[0] == "parasitics":
                 results[(corner, mode, "parasitics")] = " ".join(fields[1:])
@@ -109,6 +110,12 @@ for corner in arguments.corners:
             elif fields[0] == "slew" and len(fields) == 12:
                 values = dict(zip(fields[2::2], fields[3::2]))
                 results[(corner, mode, fields[1], "slew")] = values
+            elif fields[0] == "tap" and len(fields) == 9:
+                try:
+                    taps.setdefault((corner, fields[1]), []).append(
+                        (fields[2], int(fields[4]), float(fields[6]), float(fields[8])))
+                except ValueError:
+                    stop(f"cannot read line of {log}: {line}")
             elif fields[0] == "stray" and len(fields) == 3:
                 fail(f"{fields[1]} reaches {fields[2]}, which is no clock pin ({corner} {mode})")
             else:
@@ -141,6 +148,16 @@ for corner in arguments.corners:
         if skew > SKEW_LIMIT:
             fail(f"{clock} skew {skew:.1f} ps at {corner} is over {SKEW_LIMIT:.0f} ps "
                  f"({values['first']} to {values['last']})")
+
+# Per tap, for the record: the limits above apply to the whole tree.
+print(f"     {'corner':8} {'clock':9} {'tap':10} {'sinks':>6} {'earliest':>10} {'latest':>10} {'skew':>7}")
+for corner in arguments.corners:
+    for clock in CLOCKS:
+        if (corner, clock) not in taps:
+            stop(f"no arrivals by tap of {clock} at the {corner} corner")
+        for tap, count, earliest, latest in sorted(taps[(corner, clock)]):
+            print(f"     {corner:8} {clock:9} {tap:10} {count:6d} {earliest:8.1f}ps {latest:8.1f}ps "
+                  f"{latest - earliest:5.1f}ps")
 
 # =============================================================================
 # Clock-pin slew

@@ -99,7 +99,12 @@ foreach clock {core_clk csr_clk} {
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     error "clock_tree: no net on port $clock"
   }
-  set queue [list [get_nets [[$port getNet] getName]]]
+  # Each net carries the tap above it: the last cell on the way from the
+  # port whose name starts with clock_tap_, or the clock's name above them.
+  set start [get_nets [[$port getNet] getName]]
+  set queue [list $start]
+  set tap_of [dict create [get_full_name $start] $clock]
+  set sink_tap {}
   set sinks {}
   set tree_pins {}
   set buffers 0
@@ -108,6 +113,7 @@ foreach clock {core_clk csr_clk} {
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    set tap [dict get $tap_of [get_full_name $net]]
     foreach pin [get_pins -of_objects $net] {
       if {[get_property $pin direction] ne "input"} continue
       set cell [get_cells -of_objects $pin]
@@ -119,19 +125,24 @@ foreach clock {core_clk csr_clk} {
       set gate [expr {[get_property $pin is_clock] && [string match ICG* [get_property $cell ref_name]]}]
       if {[get_property $pin is_register_clock]} {
         lappend sinks $pin
+        dict set sink_tap [get_full_name $pin] $tap
       } elseif {$buffer || $gate} {
         incr buffers $buffer
         incr gates $gate
         lappend tree_pins $pin
+        set next_tap [expr {[string match clock_tap_* [get_full_name $cell]] ? \
+          [string range [get_full_name $cell] 10 end] : $tap}]
         foreach output [output_pins $cell] {
           lappend tree_pins $output
           set next [get_nets -quiet -of_objects $output]
           if {[llength $next]} {
             lappend queue $next
+            dict set tap_of [get_full_name $next] $next_tap
           }
         }
       } elseif {[get_property $pin is_clock]} {
         lappend sinks $pin
+        dict set sink_tap [get_full_name $pin] $tap
       } else {
         lappend strays $pin
       }
@@ -151,6 +162,7 @@ foreach clock {core_clk csr_clk} {
     set handle [open $out/${clock}_${corner}_sinks.txt w]
     set latest ""
     set earliest ""
+    set tap_range {}
     foreach pin $sinks {
       set late [get_property $pin arrival_max_rise]
       set early [get_property $pin arrival_min_rise]
@@ -166,8 +178,18 @@ foreach clock {core_clk csr_clk} {
       if {$earliest eq "" || $late < [lindex $earliest 0]} {
         set earliest [list $late [get_full_name $pin]]
       }
+      set tap [dict get $sink_tap [get_full_name $pin]]
+      if {[dict exists $tap_range $tap]} {
+        lassign [dict get $tap_range $tap] count low high
+        dict set tap_range $tap [list [incr count] [expr {min($low, $late)}] [expr {max($high, $late)}]]
+      } else {
+        dict set tap_range $tap [list 1 $late $late]
+      }
     }
     close $handle
+    dict for {tap range} $tap_range {
+      puts [format "tap %s %s sinks %d earliest %.1f latest %.1f" $clock $tap {*}$range]
+    }
     puts [format "clock %s sinks %d buffers %d gates %d latest %.1f earliest %.1f strays %d last %s first %s" \
       $clock [llength $sinks] $buffers $gates [lindex $latest 0] [lindex $earliest 0] [llength $strays] \
       [lindex $latest 1] [lindex $earliest 1]]
