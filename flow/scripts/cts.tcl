@@ -381,6 +381,16 @@ if {($lane_depth + 3) % 2} {
   error "the trunk would invert the clock: $lane_depth stages from the west node to the taps"
 }
 
+# The trunk runs east at the mean height of the lane taps, so that the two
+# taps of a lane lie about equally far above and below it. Run at the core's
+# mid-height, the north taps were about 80 um of wire further from their node
+# than the south ones; balanced with delay cells at SS, the north registers
+# then arrived up to 100 ps after the mean at FF, where cells speed up more
+# than wires.
+set lane_parts [lsearch -all -inline -not -index 1 $tap_parts west]
+set trunk_y [expr {[tcl::mathop::+ {*}[lmap part $lane_parts {lindex $part 3}]] / [llength $lane_parts]}]
+puts [format "trunk at %.1f um, core mid-height %.1f um" $trunk_y $mid_height]
+
 set trunk_nets {}
 set port_x [microns [[$clock_port getBBox] xMin]]
 set root_net [add_buffer clock_trunk_root $cell_of(CTS_TRUNK_CELL) \
@@ -388,14 +398,14 @@ set root_net [add_buffer clock_trunk_root $cell_of(CTS_TRUNK_CELL) \
 lappend trunk_nets $root_net
 
 set west_x [lindex $taps 0 1]
-set west_net [add_buffer clock_trunk_west $cell_of(CTS_TRUNK_CELL) $west_x $mid_height $root_net]
+set west_net [add_buffer clock_trunk_west $cell_of(CTS_TRUNK_CELL) $west_x $trunk_y $root_net]
 lappend trunk_nets $west_net
 
 # Lane taps hang on a binary tree whose nodes sit halfway between the taps
 # that they feed, so every lane tap is as far from the centre node as every
 # other.
 proc branch {name lane_taps input_net} {
-  global cell_of mid_height trunk_nets tap_nets tap_parts
+  global cell_of trunk_y trunk_nets tap_nets tap_parts
   if {[llength $lane_taps] == 1} {
     set lane [lindex $lane_taps 0 0]
     foreach part $tap_parts {
@@ -412,7 +422,7 @@ proc branch {name lane_taps input_net} {
   set west_centre [expr {([lindex $west_part 0 1] + [lindex $west_part end 1]) / 2.0}]
   set east_centre [expr {([lindex $east_part 0 1] + [lindex $east_part end 1]) / 2.0}]
   set net [add_buffer clock_trunk_$name $cell_of(CTS_TRUNK_CELL) \
-    [expr {($west_centre + $east_centre) / 2.0}] $mid_height $input_net]
+    [expr {($west_centre + $east_centre) / 2.0}] $trunk_y $input_net]
   lappend trunk_nets $net
   branch ${name}0 $west_part $net
   branch ${name}1 $east_part $net
@@ -433,7 +443,7 @@ set stages [expr {$lane_depth - 2}]
 set net $centre_net
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set x [expr {$centre_x + ($west_x - $centre_x) * $stage / ($stages + 1.0)}]
-  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) $x $mid_height $net]
+  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) $x $trunk_y $net]
   lappend trunk_nets $net
 }
 dict set tap_nets west [add_buffer clock_tap_west $cell_of(CTS_TRUNK_CELL) \
