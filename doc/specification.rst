@@ -317,8 +317,8 @@ verdict merge, the register port and the clock and reset entry.
 
 Each lane slice holds two macro stacks flush with the south core edge and a
 logic channel between them. The west stack is ``u_aux_table`` (42 um) under
-``u_lit_table`` (84 um), 126.5 um high: the two stand 0.54 um (two rows)
-apart, inside both halos, because flush stacks left the router's wire into
+``u_lit_table`` (84 um), 126.6 um high: the two stand at least 0.54 um
+(two rows) apart, 0.576 um on the macro placer's grid, inside both halos, because flush stacks left the router's wire into
 the lowest read pin of ``u_lit_table`` too close to the obstruction of
 ``u_aux_table`` (four M4 spacing markers in run 7). The east stack is ``u_cmd_table``
 (84 um). Two stacks of 16.72 um and their 1.08 um halos leave a channel of
