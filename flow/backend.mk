@@ -95,7 +95,7 @@ route: grt
 .PHONY: repair
 repair: route
 	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair.odb \
-	  --inputs flow/scripts/repair.tcl $(VIEWS) $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
+	  --inputs flow/scripts/repair.tcl flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
 	    TNS_END_PERCENT HOLD_SLACK_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
@@ -110,7 +110,7 @@ export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_S
 finish: repair
 	@$(STAGE) --name 6_final --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def \
 	    $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-	  --inputs flow/scripts/finish.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
+	  --inputs flow/scripts/finish.tcl flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
 	  --settings FILL_CELLS $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/finish.tcl
 	@head -4 $(BUILD_DIR)/6_final_timing.rpt

@@ -46,21 +46,8 @@ check_power_grid -net VSS
 # =============================================================================
 # Net names
 # =============================================================================
-# A net named like an instance breaks the SPEF, whose readers take the net's
-# inner nodes (net:node) for that instance's pins. The clock tree stage
-# names some buffer outputs after their buffers, so those nets get a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    if {[$block findNet ${name}_net] ne "NULL"} {
-      error "cannot rename net $name: ${name}_net exists"
-    }
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "nets renamed apart from instances: $renamed"
+source [file join [file dirname [info script]] net_names.tcl]
+puts "nets renamed apart from instances: [rename_nets_like_instances $block]"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

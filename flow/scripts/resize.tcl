@@ -29,8 +29,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk csr_clk scan_en}} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  set name input_[string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-    -buffer_name input_[$bterm getName] -net_name input_[$bterm getName]_net
+    -buffer_name $name -net_name ${name}_net
   lappend buffered [$bterm getName]
 }
 puts "input buffers: [llength $buffered]"
