@@ -42,8 +42,6 @@ proc extract {name} {
 # =============================================================================
 # Parasitics of the routed wires
 # =============================================================================
-# Run 9 read its first SPEF here with about 350 input-buffer nets missing
-# (STA-1650), since they bore their buffers' names.
 source [file join [file dirname [info script]] net_names.tcl]
 puts "nets renamed apart from instances: [rename_nets_like_instances $block]"
 extract 5_3_repair_before

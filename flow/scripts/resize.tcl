@@ -29,6 +29,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk csr_clk scan_en}} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  # A flat name with brackets is lost between the SPEF writer and reader
+  # (run 9: about 350 input-buffer nets without parasitics, STA-1650).
   set name input_[string map {[ _ ] {}} [$bterm getName]]
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
     -buffer_name $name -net_name ${name}_net
