@@ -150,6 +150,9 @@ module symbol_decoder (
   } distance_state;
 
   decoder_state  state;
+  // The distance state stays binary, because a one-hot recoding by synthesis
+  // renames its bits and leaves them without a partner in the RTL.
+  (* fsm_encoding = "none" *)
   distance_state resolve;
 
   // Flags read by the loop ahead of their own sections
@@ -335,17 +338,18 @@ module symbol_decoder (
     endcase
   endfunction
 
-  // Index bits of the dictionary words of each length
+  // Index bits of the dictionary words of each length. The table is written
+  // as a select chain, not a case, because synthesis turns a constant case
+  // into a ROM, merges the copy length register into its read port and
+  // leaves an unnamed register in its place.
   function automatic logic [3:0] word_index_bits(input logic [4:0] length);
-    case (length)
-      5'd4, 5'd5, 5'd8, 5'd9, 5'd10, 5'd11, 5'd12: return 4'd10;
-      5'd6, 5'd7:          return 4'd11;
-      5'd13, 5'd14:        return 4'd9;
-      5'd15, 5'd18:        return 4'd8;
-      5'd16, 5'd17, 5'd19, 5'd20: return 4'd7;
-      5'd21, 5'd22:        return 4'd6;
-      default:             return 4'd5;
-    endcase
+    return (length == 5'd4 || length == 5'd5 || (length >= 5'd8 && length <= 5'd12)) ? 4'd10
+         : (length == 5'd6 || length == 5'd7)                                           ? 4'd11
+         : (length == 5'd13 || length == 5'd14)                                         ? 4'd9
+         : (length == 5'd15 || length == 5'd18)                                         ? 4'd8
+         : (length == 5'd16 || length == 5'd17 || length == 5'd19 || length == 5'd20)   ? 4'd7
+         : (length == 5'd21 || length == 5'd22)                                         ? 4'd6
+         :                                                                                4'd5;
   endfunction
 
   // Bytes that a transform adds (prefix and suffix) and omits from the word
@@ -816,12 +820,14 @@ module symbol_decoder (
       4'd4, 4'd5, 4'd6, 4'd7, 4'd8, 4'd9: short_slot = 2'd0;
       default: short_slot = 2'd1;
     endcase
-    case (entry_symbol[3:0])
-      4'd4, 4'd5, 4'd10, 4'd11: short_delta = 3'd1;
-      4'd6, 4'd7, 4'd12, 4'd13: short_delta = 3'd2;
-      4'd8, 4'd9, 4'd14, 4'd15: short_delta = 3'd3;
-      default:                  short_delta = 3'd0;
-    endcase
+    // A select chain, not a case, for the same reason as the word index bits
+    short_delta = (entry_symbol[3:0] == 4'd4 || entry_symbol[3:0] == 4'd5 ||
+                   entry_symbol[3:0] == 4'd10 || entry_symbol[3:0] == 4'd11) ? 3'd1
+                : (entry_symbol[3:0] == 4'd6 || entry_symbol[3:0] == 4'd7 ||
+                   entry_symbol[3:0] == 4'd12 || entry_symbol[3:0] == 4'd13) ? 3'd2
+                : (entry_symbol[3:0] == 4'd8 || entry_symbol[3:0] == 4'd9 ||
+                   entry_symbol[3:0] == 4'd14 || entry_symbol[3:0] == 4'd15) ? 3'd3
+                :                                                              3'd0;
     short_negative = entry_symbol[3:0] >= 4'd4 && !entry_symbol[0];
     shift_short    = short_negative
                    ? {1'b0, ring[short_slot]} - {30'd0, short_delta}
@@ -953,7 +959,9 @@ module symbol_decoder (
   logic [2:0] padding_bits;
   logic [24:0] switch_extra;
   logic [4:0]  switch_bits;
-  logic [24:0] switch_base;
+  // Bit 0 of every base is 1 and is not stored, because synthesis drops a
+  // flop that is constant once written.
+  logic [24:1] switch_base;
 
   logic padding_set;
 
@@ -1631,13 +1639,13 @@ module symbol_decoder (
         STATE_SWITCH_COUNT_WAIT: begin
           if (code_decode_done) begin
             switch_bits <= switch_count_bits(code_decode_symbol);
-            switch_base <= switch_count_base(code_decode_symbol);
+            switch_base <= 24'(switch_count_base(code_decode_symbol) >> 1);
             state       <= STATE_SWITCH_EXTRA;
           end
         end
 
         STATE_SWITCH_EXTRA: begin
-          block_left[switch_category] <= switch_base + switch_extra;
+          block_left[switch_category] <= {switch_base, 1'b1} + switch_extra;
           state                       <= STATE_ADDRESS;
         end
 

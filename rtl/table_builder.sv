@@ -258,6 +258,10 @@ module table_builder (
   // ---------------------------------------------------------------------------
   // Meta-block fields
   // ---------------------------------------------------------------------------
+  // Only the 2-bit field of the nibble count is stored. Synthesis drops a
+  // flop that is constant once written, and the RTL comparison would then find
+  // the RTL's flop without a partner.
+  logic [1:0]  nibble_code;
   logic [2:0]  nibble_count;
   logic [1:0]  skip_bytes;
   logic [24:0] skip_remaining;
@@ -265,7 +269,9 @@ module table_builder (
   logic [3:0]  literal_trees;
   logic [2:0]  distance_trees;
 
-  // Code being read
+  // Code being read. The purpose stays binary, because a one-hot recoding by
+  // synthesis renames its bits and leaves them without a partner in the RTL.
+  (* fsm_encoding = "none" *)
   logic [1:0]  purpose;
   logic [1:0]  tree_kind;
   logic [3:0]  tree_index;
@@ -891,7 +897,9 @@ module table_builder (
   logic [16:0] map_run;
   logic [8:0]  map_left;
   logic [4:0]  extra_bits;
-  logic [24:0] extra_base;
+  // Bit 0 of every base is 1 and is not stored, for the same reason as the
+  // nibble count.
+  logic [24:1] extra_base;
 
   assign rotate_total     = map_distance ? 9'd16 : 9'd256;
   assign rotate_skip      = rotate_total - map_size;
@@ -904,7 +912,7 @@ module table_builder (
   assign map_run          = (17'd1 << extra_bits) | (17'(window) & 17'(low_mask(extra_bits)));
   assign map_left         = map_size - map_index;
   assign count_extra      = 25'(window) & low_mask(extra_bits);
-  assign count_low        = {1'b0, extra_base[12:0]} + {1'b0, count_extra[12:0]};
+  assign count_low        = {1'b0, extra_base[12:1], 1'b1} + {1'b0, count_extra[12:0]};
   assign count_carried    = block_count[count_category];
 
   always_comb begin
@@ -979,6 +987,7 @@ module table_builder (
     endcase
   end
 
+  assign nibble_count  = 3'd4 + {1'b0, nibble_code};
   assign length_field  = 24'(window) & ~(24'hFFFFFF << {nibble_count, 2'b00});
   assign simple_symbol = 10'(window) & ~(10'h3FF << alphabet_bits);
   // The padding comes from a registered bit offset, so the alignment step
@@ -1147,6 +1156,9 @@ module table_builder (
       rewrite_count     <= 9'd0;
       rewrite_phase     <= 1'b0;
       count_carry       <= 1'b0;
+      // The outcome is reset only so that its high bit, constant once written,
+      // is kept by synthesis.
+      fault_outcome     <= 2'd0;
     end else begin
       // The carry of a block count's low half is added a cycle late, when the
       // builder has moved on to the next category or the distance parameters.
@@ -1211,7 +1223,7 @@ module table_builder (
               if (nibbles == 2'd3) begin
                 state <= STATE_META_HEADER;
               end else begin
-                nibble_count <= 3'd4 + {1'b0, nibbles};
+                nibble_code  <= nibbles;
                 state        <= STATE_HEADER_LENGTH;
               end
             end
@@ -1323,7 +1335,7 @@ module table_builder (
         STATE_BLOCK_COUNT_WAIT: begin
           if (code_decode_done) begin
             extra_bits <= block_count_bits(code_decode_symbol);
-            extra_base <= block_count_base(code_decode_symbol);
+            extra_base <= 24'(block_count_base(code_decode_symbol) >> 1);
             state      <= STATE_BLOCK_COUNT_EXTRA;
           end
         end
