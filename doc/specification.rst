@@ -289,7 +289,11 @@ plan's estimate of 50,000 cells was corrected to the synthesized size by the
 rule of section 11, and the outline below is derived from the synthesis of
 this revision (run record *Placement with setup repair*). The RTL is frozen
 at the revision that the run record *First full pass to GDS* names, so the
-outline below is fixed.
+outline below is fixed. One change came after the freeze, for the sign-off
+comparison of the layout with the RTL (run record *Second full pass*,
+section 5): two state registers stay binary, bits that are constant once
+written are not stored, and two constant tables are select chains. The
+function and the outline are unchanged.
 
 ==================================== ======================================== ==========
 item                                 value                                    basis

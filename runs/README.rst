@@ -17,6 +17,8 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 5   `placement_repair.rst`_      placement    -17.8      -0.7       \-       1.42      \-    69,066
 6   `first_clock_tree.rst`_      global route -54.5      -2.6       -94.1    not met   \-    71,237
 7   `first_full_pass.rst`_       GDS          -89.1      -15.4      -73.4    0         7     69,066
+8   `second_full_pass.rst`_      global route -76.0      -23.2      -4.8     0         \-    69,066
+9   `second_full_pass.rst`_      GDS          -76.6      -16.0      -21.8    0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -25,7 +27,10 @@ global router's. Hold is not judged before the clock tree. Run 6's slacks
 are after the clock tree with placement parasitics, on run 3's database.
 Run 7's are after detailed routing with extracted parasitics, setup at SS
 and hold at FF, and equal the sign-off's. Its DRC column counts the
-detailed router's markers; the sign-off's DRC deck passed.
+detailed router's markers; the sign-off's DRC deck passed. Run 8 was
+stopped after global route, with global-route parasitics. Run 9's are the
+flow's own after detailed routing, extracted, without the repair stage
+(stopped); its SPEF lacked about 350 input-buffer nets.
 
 ``signoff.csv`` holds the main figures of run 7's sign-off, written by the
 signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full
@@ -35,6 +40,7 @@ run's record check compares its figures with it.
 .. _placement_repair.rst: placement_repair.rst
 .. _first_clock_tree.rst: first_clock_tree.rst
 .. _first_full_pass.rst: first_full_pass.rst
+.. _second_full_pass.rst: second_full_pass.rst
 
 Function checks
 ===============
@@ -72,7 +78,9 @@ mutant   change                                              why it survived
                                                              which ends before the decode phase
 ======== =================================================== ==================================================
 
-The reasons come from reading the logic and simulating each mutant against
-every run, not from a proof. The same streams catch a hand-made variant of
+The RTL change of commit 560f0ce (``second_full_pass.rst``, section 5) left
+the same survivors in CI's mutant check on that commit. The reasons come from
+reading the logic and simulating each mutant against every run, not from a
+proof. The same streams catch a hand-made variant of
 mutant 0 at the length-10 step, and mutant 32 (``resolve_value[7]`` stuck at
 1 in the compare with the dictionary's reach base).

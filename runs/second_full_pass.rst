@@ -125,10 +125,11 @@ SS       csr_clk  160.2 ps         16.0 ps    pass
 
 By tap at SS the registers span 403.6 to 451.1 ps, and no tap has more than
 40.6 ps of skew of its own (run 7: lane 0 alone 93.2 ps). Skew now meets the
-specification's 80 ps at every corner. The insertion delay does not: the
-trunk to the tap inputs takes about 220 ps at SS, the taps, branches and
-gates about 110 ps, and the three levels that the tree builder puts below
-each gate about 100 ps.
+specification's 80 ps at every corner. The insertion delay does not. On the
+clock path of a lane 1 builder register (final SPEF, SS, no derates) the
+port to the tap outputs takes 279.9 ps in five inverters that each drive a
+long wire, the branch inverter, a balancing delay cell and the clock gate
+another 94.6 ps, and the two levels below the gate 52.1 ps.
 
 Detailed route and repair
 -------------------------
@@ -162,3 +163,75 @@ first iteration at 40 GB, against 29 GB for the full route. The stage was
 stopped there, and the finish stage took the detailed route's database
 unrepaired (copied to the repair stage's name), so the timing figures above
 are run 9's final ones.
+
+5 RTL change after run 9
+========================
+
+Run 7's sign-off reported 4,285 of 32,124 registers whose next states
+differed from the RTL, while the equivalence check from the synthesized
+netlist to the layout and the gate-level simulations passed. The same check
+on the synthesized netlist alone (the floorplan database as layout, 20
+minutes) failed the same way, with 3,181 of 32,175 registers, so the cause
+lay between the RTL and synthesis. Module-level yosys runs of the ORFS
+synthesis steps found three causes:
+
+- synthesis recoded ``table_builder.purpose`` and ``symbol_decoder.resolve``
+  one-hot, and the check paired the recoded bits with the RTL's binary bits
+  by name;
+- five register bits that are constant once written and have no reset
+  (``nibble_count`` bit 2, bit 0 of ``extra_base`` and ``switch_base``, bit 1
+  of ``fault_outcome`` and its copy in the decoder) were tied by synthesis,
+  so the RTL's flops had no partner and started at any value;
+- two constant case tables of ``symbol_decoder`` (index bits of a dictionary
+  word, short distance delta) became ROMs, whose read register took the
+  copy length's and entry symbol's place under an automatic name.
+
+The RTL of commit 560f0ce keeps both states binary (``fsm_encoding`` none),
+stores no constant bit, resets ``fault_outcome`` and writes both tables as
+select chains. Module equivalence proofs (yosys ``equiv_induct``) pass for
+both modules against the frozen RTL. On the resynthesized netlist of that
+change the check left no differing register. Its only unpaired registers
+are the four low bits of ``resolve_word`` in each lane, which nothing reads
+and synthesis drops, and 56 points rest on the random runs. The select chains were then rewritten
+without ``inside``, which Icarus cannot compile, and proved equal to the
+checked version. CI passed on that commit (bench 15 of 15, coverage,
+mutants 28 of 30 and 16 of 20 with the same survivors, flow through
+placement). Run 9's layout is of the frozen RTL, so the rtl check waits for
+the next run.
+
+4 Sign-off of run 9
+===================
+
+The checks that run 9's changes touch were run on its final database with
+the scripts of its commit (``signoff run --only placement,routing,slack,
+clocks,electrical,structure,crossings,size,parasitics,corners``, 7 jobs).
+The other checks keep run 7's results.
+
+=========== ======== ==========================================================
+check       result   figures
+=========== ======== ==========================================================
+placement   pass     the end caps are in the rows; the pending row is removed
+structure   pass
+crossings   pass
+corners     pass
+size        open     169,740 cells (bar 150,000), as in run 7
+slack       open     setup -76.6 ps at SS (774 endpoints, TNS -16.0 ns); hold
+                     -36.0 ps at FF (284 endpoints, TNS -5.4 ns), -24.1 ps at
+                     TT, -22.5 ps at SS
+electrical  open     slew at SS: 1,101 pins over 320 ps (worst 368 ps);
+                     capacitance at FF: one pin 23.7 fF against 23.0
+parasitics  fail     686 of 193,711 loaded nets without parasitics
+=========== ======== ==========================================================
+
+Sign-off's setup equals the flow's. Its hold at FF is 14 ps worse than the
+finish stage's report, and the worst paths are the ones that the tree stage
+could not mend: ``buf_rsp_data`` into ``u_read_arbiter.north_data``. Run 7's
+hold at FF was -73.4 ps over 3,875 endpoints. The ``scan_en`` slew at the
+split gates is gone; the slew and capacitance misses left are those that
+the repair stage would have taken.
+
+The parasitics check fails on the input-buffer nets: insert_buffer named
+them with brackets (``input_buf_rsp_data[135]41``), and the reader does not
+find those names in the SPEF again (STA-1650, also in the flow). Their
+paths were timed without wire. The buffers are named without brackets from
+commit 8ecdcf5 on.
