@@ -235,3 +235,25 @@ them with brackets (``input_buf_rsp_data[135]41``), and the reader does not
 find those names in the SPEF again (STA-1650, also in the flow). Their
 paths were timed without wire. The buffers are named without brackets from
 commit 8ecdcf5 on.
+
+6 Open and next
+===============
+
+- The next run starts from synthesis, with the RTL of commit 560f0ce, so
+  that the rtl check can judge a layout of it.
+- The repair stage's detailed route must stay incremental. In run 9 it read
+  guides for all 2.0 million net segments after the incremental global
+  route and treated every net as new. Repair at global route, before the
+  detailed route, is the other way, and is slow at this size.
+- Clock insertion delay: five inverters from the port to the tap outputs
+  each drive a long wire (279.9 ps at SS). In the tree stage, the same tree
+  in SLVT clock cells read 46 ps less (353.8 to 404.2 ps against 403.0 to
+  450.2 ps, run 8's database); the specification keeps SLVT to timing
+  repair, so it was not taken. Repeaters on the long trunk wires and fewer
+  trunk stages are the other ways.
+- The north port registers arrive late at FF: their branch hangs back from
+  the centre node on long wires, which speed up less than cells at FF, while
+  the tree stage balances at SS with delay cells.
+- The global router put parts of the lane tap nets on M4 and M5 despite
+  their clock layer range, and the wide rule did not lower the extracted
+  resistance of the trunk.
