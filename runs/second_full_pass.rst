@@ -221,6 +221,13 @@ slack       open     setup -76.6 ps at SS (774 endpoints, TNS -16.0 ns); hold
 electrical  open     slew at SS: 1,101 pins over 320 ps (worst 368 ps);
                      capacitance at FF: one pin 23.7 fF against 23.0
 parasitics  fail     686 of 193,711 loaded nets without parasitics
+clocks      open     clock-pin slew 68.1 ps at TT (28 pins over 60 ps; run 7:
+                     76.6 ps, 43 pins); port registers within the limit at
+                     every corner (run 7 missed it at FF)
+routing     running  not finished when this record was written; it was
+                     re-checking tiles 17 and 21, where it read M3 spacing
+                     and end-of-line markers (72 in tile 17), while the
+                     detailed router had ended with none
 =========== ======== ==========================================================
 
 Sign-off's setup equals the flow's. Its hold at FF is 14 ps worse than the
