@@ -224,10 +224,9 @@ parasitics  fail     686 of 193,711 loaded nets without parasitics
 clocks      open     clock-pin slew 68.1 ps at TT (28 pins over 60 ps; run 7:
                      76.6 ps, 43 pins); port registers within the limit at
                      every corner (run 7 missed it at FF)
-routing     running  not finished when this record was written; it was
-                     re-checking tiles 17 and 21, where it read M3 spacing
-                     and end-of-line markers (72 in tile 17), while the
-                     detailed router had ended with none
+routing     pass     no violation (run 7: 7 markers); the pending row is
+                     removed. The check took 86 minutes, most of it
+                     re-checking two tiles in finer parts
 =========== ======== ==========================================================
 
 Sign-off's setup equals the flow's. Its hold at FF is 14 ps worse than the
