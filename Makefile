@@ -56,7 +56,7 @@ synth:
 floorplan: synth
 	@$(STAGE) --name 2_1_floorplan --outputs $(BUILD_DIR)/2_1_floorplan.odb \
 	  --inputs flow/scripts/floorplan.tcl $(VIEWS) $(BUILD_DIR)/1_synth.v \
-	  --settings CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN $(FLOW_SETTINGS) -- \
+	  --settings CORE_WIDTH CORE_HEIGHT CORE_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/floorplan.tcl
 
 macros: floorplan

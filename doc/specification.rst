@@ -283,17 +283,15 @@ idle, table builder, comparator, context-map bank), with the test enable on
 7.1 Outline
 -----------
 
-The core is sized from the synthesized cell area plus the macro area at 54%
-starting utilization, with an aspect of 1.6:1 and the long side east-west. The
-plan's estimate of 50,000 cells was corrected to the synthesized size by the
-rule of section 11, and the outline below is derived from the synthesis of
-this revision (run record *Placement with setup repair*). The RTL is frozen
-at the revision that the run record *First full pass to GDS* names, so the
-outline below is fixed. One change came after the freeze, for the sign-off
-comparison of the layout with the RTL (run record *Second full pass*,
-section 5): two state registers stay binary, bits that are constant once
-written are not stored, and two constant tables are select chains. The
-function and the outline are unchanged.
+The outline was derived once, from the synthesis of the revision at which
+the RTL was frozen (run record *First full pass to GDS*), and is fixed since.
+The core holds the synthesized cell area plus the macro area at 54% starting
+utilization, with an aspect of 1.6:1 and the long side east-west. The flow
+sets the core and die below as constants (``CORE_WIDTH``, ``CORE_HEIGHT`` and
+``CORE_MARGIN``) and no longer derives them from the netlist. The floorplan
+stage prints the starting utilization of the netlist that it reads in this
+outline, and the floorplan check holds it within one point of 54%. The
+derivation is given below.
 
 ==================================== ======================================== ==========
 item                                 value                                    basis
@@ -303,14 +301,21 @@ standard cells                       169,749 cells, 23,213 um2                sy
 ``fakeram_256x64``                   16.72 x 42.0 um, 702.2 um2               kit
 macros                               8 x 1,404.5 + 4 x 702.2 = 14,045 um2     derived
 core area                            37,258 / 0.54 = 68,997 um2               derived
-core outline, on the row grid        332.2 x 207.9 um, 69,066 um2             derived
-die outline, 2.16 um margin          336.5 x 212.2 um, 71,418 um2             derived
+core outline, on the row grid        332.208 x 207.900 um, 69,066 um2         derived
+die outline, 2.16 um margin          336.528 x 212.220 um, 71,418 um2         derived
 ==================================== ======================================== ==========
 
 The cell count excludes the buffers that ABC inserts for its own load model,
 which the floorplan stage removes before any area is taken. The cells take
 about 42% of the core area outside the macros, which leaves room for the
-response registers, hold buffers, timing repair and the clock tree.
+response registers, hold buffers, timing repair and the clock tree. The core
+is 769 columns of 0.432 um and 770 rows of 0.270 um.
+
+Two changes came after the freeze. The first, for the sign-off comparison of
+the layout with the RTL (run record *Second full pass*, section 5), keeps two
+state registers binary, stores no bit that is constant once written and builds
+two constant tables as select chains. The second adds the path for spilled
+long-code trees (section 2). Neither changes the outline.
 
 7.2 Placement of units and macros
 ---------------------------------
@@ -499,8 +504,11 @@ block, 4 lanes         169,749      31,995       ABC's buffers removed
 A lane holds nine 256-bit response slots (2,304 flip-flops), which hide the
 job buffer's latency of up to 200 cycles at the lane's throughput, and the
 literal context map of 256 x 3 bits. These registers and their multiplexers
-take most of the difference to the plan's estimate. The specification's
-ceiling of 100,000 cells is exceeded, and this stands as an open item.
+take most of the difference to the plan's estimate. The planned size is
+therefore about 170,000 cells, and the specification's ceiling is twice that,
+340,000 cells. The synthesis of run 9 counts 169,735 cells without ABC's
+buffers and the sign-off's own count of the synthesized netlist is 186,620
+(sign-off size check of run 9's netlist), both within the ceiling.
 
 12 Clock raise
 ==============

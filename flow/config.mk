@@ -40,8 +40,10 @@ export ADDER_MAP_FILE        =
 # =============================================================================
 # Floorplan
 # =============================================================================
-export CORE_UTILIZATION      = 54
-export CORE_ASPECT_RATIO     = 1.6
+# Outline frozen at RTL freeze (54% starting utilization, 1.6:1), derived in
+# the specification's section on the outline
+export CORE_WIDTH            = 332.208
+export CORE_HEIGHT           = 207.900
 export CORE_MARGIN           = 2.16
 export WEST_STRIP_WIDTH      = 20.0
 

@@ -17,6 +17,8 @@ UTILIZATION      = 54.0
 UTILIZATION_TOL  = 1.0
 ASPECT           = 1.6
 ASPECT_TOL       = 0.05
+CORE_OUTLINE     = (332.208, 207.900)
+DIE_OUTLINE      = (336.528, 212.220)
 SIGNAL_LAYERS    = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS    = ["M8", "M9"]
 MAX_LAYER        = "M7"
@@ -97,10 +99,10 @@ if core_width <= 0 or core_height <= 0:
 # Settings
 # =============================================================================
 print("settings")
-if abs(number(settings, "CORE_UTILIZATION") - UTILIZATION) > 1e-6:
-    fail(f"CORE_UTILIZATION is {settings['CORE_UTILIZATION']}, target {UTILIZATION}")
-if abs(number(settings, "CORE_ASPECT_RATIO") - ASPECT) > 1e-6:
-    fail(f"CORE_ASPECT_RATIO is {settings['CORE_ASPECT_RATIO']}, target {ASPECT}")
+if abs(number(settings, "CORE_WIDTH") - CORE_OUTLINE[0]) > 1e-6:
+    fail(f"CORE_WIDTH is {settings['CORE_WIDTH']}, frozen at {CORE_OUTLINE[0]}")
+if abs(number(settings, "CORE_HEIGHT") - CORE_OUTLINE[1]) > 1e-6:
+    fail(f"CORE_HEIGHT is {settings['CORE_HEIGHT']}, frozen at {CORE_OUTLINE[1]}")
 if settings.get("MAX_ROUTING_LAYER") != MAX_LAYER:
     fail(f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}, target {MAX_LAYER}")
 if settings.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
@@ -156,6 +158,10 @@ aspect = core_width / core_height
 note(f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
 note(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {utilization:.2f} %")
 note(f"aspect {aspect:.3f}")
+if abs(core_width - CORE_OUTLINE[0]) > 1e-3 or abs(core_height - CORE_OUTLINE[1]) > 1e-3:
+    fail(f"core {core_width:.3f} x {core_height:.3f} um is not the frozen {CORE_OUTLINE[0]} x {CORE_OUTLINE[1]}")
+if abs(die.dx() / um - DIE_OUTLINE[0]) > 1e-3 or abs(die.dy() / um - DIE_OUTLINE[1]) > 1e-3:
+    fail(f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um is not the frozen {DIE_OUTLINE[0]} x {DIE_OUTLINE[1]}")
 if abs(utilization - UTILIZATION) > UTILIZATION_TOL:
     fail(f"starting utilization {utilization:.2f} % is off {UTILIZATION} % by more than {UTILIZATION_TOL}")
 if abs(aspect - ASPECT) > ASPECT_TOL:

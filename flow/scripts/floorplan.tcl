@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# floorplan.tcl : die and core from cell and macro area
+# floorplan.tcl : frozen die and core outline
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] views.tcl]
 
@@ -36,17 +36,12 @@ foreach inst [$block getInsts] {
 # =============================================================================
 # Outline
 # =============================================================================
-# The core is a multiple of the row height tall and of 8 sites wide, so the
-# columns that the later stages compute stay on the placement grid.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(CORE_ASPECT_RATIO)
+# The outline was fixed at RTL freeze. Its width is a multiple of 8 sites
+# and its height of the row height, so the columns that the later stages
+# compute stay on the placement grid.
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin      $::env(CORE_MARGIN)
-set row_height  0.270
-set column      0.432
-
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $column) * $column}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
 
@@ -58,7 +53,7 @@ source $platform/openRoad/make_tracks.tcl
 puts [format "cell area     %10.1f um2" $cell_area]
 puts [format "macro area    %10.1f um2" $macro_area]
 puts [format "core          %10.3f x %.3f um, %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts [format "die           %10.3f x %.3f um" $die_width $die_height]
+puts [format "die           %10.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 puts [format "utilization   %10.2f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 write_db $build/2_1_floorplan.odb
