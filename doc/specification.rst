@@ -270,8 +270,16 @@ flops, balanced within 10% and stitched in placement order. Chain 7 holds
 ``csr_clk`` flops. Once the clock tree is built, each chain keeps its flops
 and its ends, and the flops between are regrouped so that the chain passes
 through all its flops on one clock leaf before it moves to the next leaf.
-Only the shifts between leaves then see clock skew and need hold buffers. The flops of ``reset_sync`` have an asynchronous clear and
-are not scanned. No chain ends on the first stage of a synchronizer.
+Only the shifts between leaves then see clock skew and need hold buffers.
+
+Both stages of each ``reset_sync`` are left out of the chains, the second
+as well as the first. Both are cleared asynchronously by the reset input, and
+no ASAP7 scan flop has an asynchronous clear. A scan flop with the clear
+built from logic would put the reset input on a data path into the second
+stage and let shift data drive the reset tree of the whole domain. The four
+flops are therefore tested by the reset tests in functional mode and not by
+scan. The flops of ``sync_cell`` are scanned, and no chain ends on the first
+stage of a synchronizer.
 
 Clock gates are placed only through ``clock_gate``, one level per lane (lane
 idle, table builder, comparator, context-map bank), with the test enable on
