@@ -5,9 +5,12 @@ Brotli verify decoder: design review
 The architecture of ``brotli_verifier`` was reviewed against the requirements
 before design work began, by working concrete cases through it and
 recomputing its budgets. Findings 10 to 13 come from a second reading of the
-plan and the requirements, in which nothing was run. The table below records each failing case, its
-severity, the fix or the reason for none, and the testbench run or script
-that covers it. Run names are those of the top-level testbench.
+plan and the requirements, in which nothing was run. Findings 14 to 16 come
+from the review of the changed plan, in which the long-code list became a
+cache with spilled trees, the change that closes finding 12. The table below
+records each failing case, its severity, the fix or the reason for none, and
+the testbench run or script that covers it. Run names are those of the
+top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -56,10 +59,11 @@ that covers it. Run names are those of the top-level testbench.
        legal streams would be rejected.
      - serious
      - Codes longer than 8 bits are kept as a canonical list of 10-bit
-       symbols, six a row, 1,272 in all. A meta-block over the bound gets
-       the not-verifiable verdict with its own reason code.
-     - ``review`` (the trees above must pass), ``faults`` (list overflow),
-       and the reference model's need report over the workload
+       symbols, six a row, 1,272 in all. A tree that does not fit is spilled
+       (finding 12).
+     - ``review`` (the trees above must pass), ``faults`` (three such trees,
+       the third spilled, must pass), and the reference model's need report
+       over the workload
    * - 5
      - With the register file in the core domain, a core-only reset stalls a
        host read for the whole reset and then returns reset values, and a
@@ -136,11 +140,13 @@ that covers it. Run names are those of the top-level testbench.
        trees with long codes. They get the not-verifiable verdict, which the
        requirements allow only beyond the tree and block-type counts.
      - serious
-     - Open. The bound is stated in *Brotli verify decoder: interface*
-       (section 8.3) and in *Brotli verify decoder: integration notes*
-       (section 6). Re-reading the description of a tree that
-       does not fit from the job buffer is listed as open work.
-     - ``faults`` (the overflow verdict)
+     - The list is a cache. A tree that does not fit is spilled and keeps
+       the bit position of its description. Its long codes are decoded from
+       its code lengths, which are re-read from the job buffer into the
+       code-length rows when they are not held (*Brotli verify decoder:
+       interface*, section 8.3). Reason 5 of outcome 2 is reserved.
+     - ``spill``, with the three shapes above and a changed long code of a
+       spilled literal tree (a literal mismatch), and ``faults``
    * - 13
      - A core reset during a verdict event crossing could let the csr side
        capture a record that the reset is clearing.
@@ -151,3 +157,43 @@ that covers it. Run names are those of the top-level testbench.
        new request.
      - ``resets``, at eight offsets of a crossing for each reset, and a unit
        sweep of 48 offsets of the top level
+   * - 14
+     - Eight literal trees of 254 codes of 9 bits spill four trees. About half
+       of the literals of a spilled tree are long codes. If only one spilled
+       tree can be held and the tree alternates at word boundaries, each
+       reload costs 300 to 500 cycles and the lane falls to about 0.09
+       symbols per cycle.
+     - serious
+     - The code-length rows hold two spilled literal trees, and reloads go
+       ahead of log prefetch. A spilled meta-block is verified at a lower
+       rate, which is measured and stated in the integration notes. The
+       workload needs at most 85 list rows and spills no tree, so its budget
+       is unchanged.
+     - ``spill_rate`` (``FIGURE spill_symbols_per_cycle``), ``spill``, and
+       ``workload`` unchanged
+   * - 15
+     - The stream and the log hold or await all nine response slots. A
+       spilled long code stalls the loop, the log frees nothing while the
+       loop is stalled, and the stream keeps its forward lines, so the rewind
+       request is never issued and no verdict comes. Reissuing a slot whose
+       response is still in flight would take the old line for the
+       description.
+     - serious
+     - Slots 0 to 2 carry stream lines only and slots 3 to 8 log lines only.
+       During a reload, stream requests go ahead of log requests, and a slot
+       is requested again only after its response has arrived. A reload is
+       bounded at 6,000 cycles and 24 requests.
+     - ``spill_slots``, the ``spill`` case with every slot allocated,
+       responses at 200 cycles and a watchdog on the verdict from that bound
+   * - 16
+     - A lane ends meta-block A with spilled literal tree 5 loaded. The
+       header of meta-block B rewrites the code-length rows, last with
+       distance tree 3. Literal tree 5 spills again in B, the lane finds it
+       recorded as loaded, scans the lengths of distance tree 3 and reports
+       a mismatch on a correct stream.
+     - serious
+     - The record of loaded trees is cleared by reset and by every write of
+       a code-length row during the header, so no meta-block starts with a
+       tree loaded.
+     - ``spill_reload``, two meta-blocks in one lane that spill literal tree
+       5 with different code lengths

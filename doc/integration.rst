@@ -113,6 +113,10 @@ obligations.
   first.
 * Requests taken before a core reset are answered as usual. The block discards
   the responses that arrive while it is in reset.
+* Every line of a meta-block's stream and log stays unchanged until its
+  verdict has been taken. A lane reads stream lines again when it reloads a
+  spilled tree, and two of its outstanding requests may name the same line
+  (|interface|, section 5.1).
 
 6 Encoder and job controller
 ============================
@@ -121,13 +125,15 @@ The encoder and its job controller must meet the following obligations.
 
 * Every meta-block has at most eight literal trees, four insert-and-copy
   trees, four distance trees and four block types in each category.
-* Codes longer than 8 bits must fit the lane's long-code list of 1,272
-  symbols less the per-length values (|interface|, section 8.3). A
-  meta-block fits if at most two insert-and-copy trees have codes longer
-  than 8 bits, each at most 512 codes of 10 bits, and no other tree has a
-  code longer than 8 bits. Other meta-blocks can exceed the list and then
-  get the not-verifiable verdict (outcome 2, reason 5), even within the tree
-  and block-type limits above.
+* Codes longer than 8 bits have no bound of their own. A meta-block whose
+  long codes do not fit the lane's long-code list of 212 rows is still
+  verified, at a lower rate, because each long code of a spilled tree stalls
+  its lane (|interface|, section 8.3). Meta-blocks that keep their long codes
+  within the list, as the workload's do, are verified at the full rate. A
+  spilled meta-block of 16 KiB of output with four spilled literal trees is
+  verified at FIGURE spill_symbols_per_cycle symbols per cycle per lane (to
+  be measured by the testbench's spill_rate run), against 0.375 for the
+  workload.
 * The command log is written in the format of |interface|, section 6. The
   end record of meta-block N is also the start record of meta-block N+1 of
   the same stream, and a stream's first record holds the initial state.

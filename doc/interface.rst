@@ -129,7 +129,7 @@ outcome reason cause
 2       2      more than four insert-and-copy trees
 2       3      more than four distance trees
 2       4      more than four block types in a category
-2       5      long codes exceed the long-code list (section 8.3)
+2       5      reserved, not produced (section 8.3)
 3       1      invalid prefix code (over-subscribed or incomplete, or a bad
                code-length code)
 3       2      simple prefix code with a repeated or out-of-range symbol
@@ -170,8 +170,34 @@ job buffer may hold ``buf_req_ready`` low for any number of cycles. While a
 lane's request waits, no other lane is granted twice, apart from at most two
 requests that were merged before it arrived. A lane presents its first
 request of a meta-block within 32 core_clk cycles after its descriptor is
-taken. A response
-whose tag names no outstanding request is discarded.
+taken. A response whose tag names no outstanding request is discarded.
+
+5.1 Slots and re-reads
+----------------------
+
+Each lane has nine response slots. Slots 0 to 2 carry compressed-stream lines
+and slots 3 to 8 carry log lines, so the log can never hold the slots that the
+stream needs. A slot is requested again only after the response to its
+previous request has arrived, so no tag is ever outstanding twice.
+
+A lane reads the log once, in ascending line order. It reads the compressed
+stream in ascending line order too, except when it reloads a spilled tree
+(section 8.3). A reload starts with a rewind request for the line that holds
+the first bit of the tree's description, followed by the lines after it, all
+of which were read before. When the reload ends, the lane reads the stream
+again from the line that holds the position at which it stalled. Stream lines
+that the lane held or awaited when the reload began may be dropped and read
+again later.
+
+While a reload is in progress, the lane's stream requests go ahead of its log
+requests. The lane presents a log request only in a cycle in which it has no
+stream request to present, so log prefetch never delays a rewind request. At
+other times the order between the lane's stream and log requests is free.
+
+Two outstanding requests of one lane may name the same line, on different
+slots. The job buffer answers each of them, in any order. Every line of a
+meta-block's stream and log must stay unchanged in the job buffer until its
+verdict has been taken, because any of them may be read again before then.
 
 6 Command log
 =============
@@ -334,18 +360,89 @@ The output position advances by the length of the transformed word.
 
 A meta-block gets the not-verifiable verdict if it has more than eight literal
 trees, more than four insert-and-copy or distance trees, or more than four
-block types in any category.
+block types in any category. No other meta-block gets that verdict.
 
-8.3 Long-code list
-------------------
+8.3 Long-code list and spilled trees
+------------------------------------
 
-Codes longer than 8 bits are kept in one list of 10-bit entries per lane, 212
-rows of six entries. Every tree with such codes takes ceil((7 + n) / 6) rows,
-starting on a row of its own, for its seven per-length counts (lengths 9 to 15)
-and its n long symbols. A meta-block gets outcome 2, reason 5, as soon as the
-code lengths of one of its trees take the sum past 212 rows. A meta-block fits if at most two of its
-insert-and-copy trees have codes longer than 8 bits, each of them with up to
-128 8-bit and 512 10-bit codes, and no other tree has codes longer than 8 bits.
+Codes longer than 8 bits (long codes) are decoded through a list of 10-bit
+entries in each lane, 212 rows of six entries. The list is allocated while
+the header is decoded, one tree at a time in the order of the stream:
+literal trees, then insert-and-copy trees, then distance trees, each in
+ascending index. A tree with n long codes needs ceil((7 + n) / 6) rows,
+starting on a row of its own, for its seven per-length counts (lengths 9 to
+15) and its n long symbols. A tree without long codes needs no row.
+
+A tree is placed in the list when its rows fit in the rows that the trees
+before it have left free. Otherwise it is spilled and takes no row, and each
+later tree is still placed if it fits. The first-level entries of a spilled
+tree are filled like those of any other tree, so its codes of up to 8 bits
+decode at the normal rate. The table below gives the allocation of three
+meta-blocks within the tree limits.
+
+====================================================== ========= =========================
+trees with long codes, in stream order                 rows each spilled
+====================================================== ========= =========================
+eight literal trees of 254 codes of 9 bits             44        literal trees 4 to 7
+two literal trees of 254 codes of 9 bits, then two     44, 87    insert-and-copy tree 1
+insert-and-copy trees of 512 codes of 10 bits
+three insert-and-copy trees of 512 codes of 10 bits    87        insert-and-copy tree 2
+====================================================== ========= =========================
+
+A long code of a spilled tree is decoded from the tree's code lengths. The
+lane can hold the code lengths of two spilled literal trees, in places 0 and
+1, or of one spilled insert-and-copy or distance tree, which takes both
+places. A spilled tree whose code lengths are held is loaded.
+
+When the first 8 bits of the window select a long-code prefix of a spilled
+tree, the symbol loop stalls. If the tree is loaded, the symbol is found
+from the tree's per-length counts and a scan of its code lengths, and the
+loop goes on. If it is not loaded, the lane reloads it first. It re-reads
+the compressed stream from the first bit of the tree's description (its
+HSKIP field), decodes the code lengths again into a place, and returns to
+the bit at which it stalled. The log is not re-read.
+
+The place that a reload takes follows these rules.
+
+* An insert-and-copy or distance tree takes both places and removes every
+  tree that was loaded before.
+* A literal tree takes a place that holds no literal tree, place 0 first. A
+  literal tree removes an insert-and-copy or distance tree that is loaded.
+* When both places hold literal trees, a literal tree takes the place whose
+  tree was used less recently by a long code.
+* No tree is loaded at the first symbol of a meta-block. The record of
+  loaded trees is cleared by reset and by every write of the code lengths
+  of the header, so the first long code of each spilled tree in a meta-block
+  always causes a reload.
+
+A spill changes only the lane's timing and its job-buffer requests. Every
+verdict field and register value is the one that the meta-block would give
+with a list of unlimited size. A long code of a spilled tree that decodes to
+another value than the log holds therefore gives the mismatch of that value
+(reason 4 for a literal, 1 or 2 for an insert-and-copy code, 3 for a
+distance). Its command field counts the commands completed before it, and
+MISMATCH_POSITION holds the output position at which the lane stopped, as for
+the same fault in a placed tree. A legal meta-block never gets the
+not-verifiable verdict for its long codes, and reason 5 of outcome 2 is
+reserved.
+
+The cost of a spill is bounded as shown below, while ``buf_req_ready`` is
+high and every response arrives within 200 core_clk cycles. A description
+spans at most 16 lines (704 code lengths of at most 5 bits each, after the
+code-length code), and the 24 requests cover those lines, the lines fetched
+ahead of them and the lines read again on the return.
+
+=============================================== ================= ==========================
+event                                           added cycles      added requests
+=============================================== ================= ==========================
+long code of a loaded spilled tree              at most 64        none
+reload, with the long code that causes it       at most 6,000     at most 24 stream lines
+=============================================== ================= ==========================
+
+A meta-block with s long codes of spilled trees, r of which cause a reload,
+therefore gives its verdict at most 64 s + 6,000 r cycles later than it
+would with a list of unlimited size. The reference model reports s and r
+for each meta-block.
 
 9 Resets
 ========

@@ -88,7 +88,8 @@ because the next table address depends on the length of the current code.
 A shift of more than 56 bits stalls the loop for one refill cycle. Only an
 insert-and-copy code with long insert and copy extra bits can need it (at
 most 15 + 24 + 24 = 63 bits). A code longer than 8 bits takes two more cycles
-(section 2.3). The literal context map (256 x 3 bits), the distance context
+(section 2.3), or stalls the loop if its tree is spilled (section 2.5). The
+literal context map (256 x 3 bits), the distance context
 map (16 x 2 bits), the block-type and block-count codes and the code-length
 code are held in registers.
 
@@ -105,18 +106,29 @@ instance          macro               contents
                                       16-bit entry per tree, row = 8-bit peek
 ``u_cmd_table``   ``fakeram_256x128`` first-level entries of insert-and-copy trees 0 to 3
                                       and distance trees 0 to 3, row = 8-bit peek
-``u_aux_table``   ``fakeram_256x64``  44 rows of code lengths of the tree being built
-                                      (16 lengths of 4 bits a row, 704 symbols), and 212
-                                      rows of the long-code list (six 10-bit symbols a
+``u_aux_table``   ``fakeram_256x64``  rows 0 to 43 hold code lengths (16 lengths of 4 bits
+                                      a row, 704 symbols), of the tree being built during
+                                      the header and of spilled trees after it, and rows
+                                      44 to 255 the long-code list (six 10-bit symbols a
                                       row, 1,272 symbols)
 ================= =================== =====================================================
 
 A first-level entry holds a 10-bit symbol and its code length. For a peek that
 is the prefix of longer codes, it holds the tree's offset into the long-code
-list instead. A long code is decoded canonically from the tree's first code and
-list offset for each length from 9 to 15. Where these per-length values are
-kept in the macro, they take list space. The exact accounting of the list is
-given in |interface|, section 8.3.
+list instead, or marks the tree as spilled. A long code of a placed tree is
+decoded canonically from the per-length counts at the head of the tree's list
+rows and from its list offset, for each length from 9 to 15.
+
+The list is a cache. Trees are placed in the order of the stream while their
+rows fit, and a tree that does not fit is spilled (|interface|, section 8.3,
+gives the exact rule). Legal meta-blocks can need far more than the list.
+Eight literal trees of 254 codes of 9 bits need 352 rows, and the worst legal
+need is 1,180 rows (8 x 44 + 4 x 119 + 4 x 88), so no layout of one 256x64
+macro holds every tree. The code-length rows are idle once the header is
+built, and they then hold the code lengths of spilled trees in two places.
+Place 0 is rows 0 to 15 and place 1 is rows 16 to 31, each holding one literal
+tree. An insert-and-copy or distance tree takes rows 0 to 43 and with them
+both places.
 
 Read data of a macro is valid only in the cycle after the access, and a read of
 the row being written returns the old data.
@@ -133,6 +145,49 @@ size and bit position) is held in boundary records. The end record of
 meta-block N is the start record of meta-block N+1, so consecutive meta-blocks
 of one stream can decode in different lanes at once. The formats are given in
 |interface|, section 6.
+
+2.5 Spilled trees
+-----------------
+
+A long code of a spilled tree is decoded outside the two-cycle loop. The
+table below lists what each unit does.
+
+==================== ========================================================================
+unit                 part in a spill
+==================== ========================================================================
+``table_builder``    During the header, keeps the stream bit position of each data tree's
+                     description, and spills a tree whose list rows do not fit. On a reload,
+                     decodes the description into a place, counts the code lengths and
+                     records the tree as loaded. For every long code of a spilled tree,
+                     finds the code's length from the counts and its symbol by a scan of
+                     the place, 16 lengths a cycle.
+``symbol_decoder``   Stalls the loop on a first-level entry that marks a spilled tree, asks
+                     the table builder for the symbol and resumes with it.
+``bit_unpacker``     On a reload, keeps the bit position at which the loop stalled,
+                     re-reads the stream from the line that holds the description, then
+                     reads it again from the kept position. Stream requests go ahead of
+                     log requests until the window is refilled.
+``log_comparator``   Unchanged. Log prefetch continues in slots 3 to 8.
+==================== ========================================================================
+
+The stall runs in this order:
+
+#. The first-level entry marks a spilled tree, and the loop stops before the
+   window shift.
+#. If the record of loaded trees holds the tree, the table builder scans its
+   place and the loop resumes. This path costs at most 64 cycles.
+#. Otherwise the table builder picks the place by the rules of |interface|,
+   section 8.3, and clears its record. The bit unpacker re-reads the
+   description, and the table builder decodes it into the place as during the
+   header, but without a fill. The record then holds the tree, and the scan of
+   step 2 follows.
+#. The bit unpacker reads the stream again from the stall position, and the
+   loop resumes once the window is refilled.
+
+The record of loaded trees is cleared by reset and by every write of a
+code-length row during the header, because the next meta-block's header
+rewrites those rows. A meta-block therefore never starts with a tree loaded.
+The reload and its costs are bounded in |interface|, sections 5.1 and 8.3.
 
 3 Throughput
 ============
@@ -166,6 +221,15 @@ the one request per cycle of the request port.
 The figure is measured by the testbench's workload run as the lowest lane's
 decoded symbols over its cycles from the first descriptor to its last verdict,
 and printed as ``FIGURE lane_symbols_per_cycle``.
+
+Spilled trees are outside this budget. The workload meta-blocks need at most
+85 of the 212 list rows (reference model), so none of their trees spills and
+the budget above is unchanged. A meta-block with spilled trees is verified at
+a lower rate, which the testbench's spill_rate run measures on 16 KiB of
+output with four spilled literal trees and prints as ``FIGURE
+spill_symbols_per_cycle``. The reference model estimates that meta-block at
+about 0.07 symbols per cycle (estimate), with 2,045 long codes of spilled
+trees and 129 reloads among 7,920 symbols.
 
 4 Clocks
 ========
@@ -523,11 +587,80 @@ buffers and the sign-off's own count of the synthesized netlist is 186,620
 
 After netlist freeze the routed 870 MHz database is raised to 900 MHz by
 scripted timing ECO rounds. Sizing, Vt swaps, buffering and cell moves are
-allowed, and at most 3% of instances (about 5,400 of about 180,000 after
-placement) are touched over all rounds. Floorplan, macros, pins, scan chains
-and the clock tree's structure are frozen. Clock buffers may be resized. Each round is proved
-equivalent to the frozen netlist. The SLVT, insertion delay, skew and IR drop
-limits still hold. Both databases are delivered.
+allowed, and at most 3% of instances (about 5,800 of the 192,000 instances of
+the routed database, fillers and taps aside) are touched over all rounds.
+Floorplan, macros, pins, scan chains and the clock tree's structure are
+frozen. Clock buffers may be resized. Each round is proved equivalent to the
+frozen netlist. The SLVT, insertion delay, skew and IR drop limits still hold.
+Both databases are delivered.
+
+12.1 ECO rounds
+---------------
+
+The ECO works on copies of the base's final database and synthesized netlist
+in its own build folder, so the base's RTL, scripts and build stay as they
+are. Its functional constraints (``eco/func.sdc``) set the ``core_clk`` period
+to 1.111 ns and read the base's clocks, budgets and exceptions unchanged.
+Shift mode stays at 10 ns.
+
+Each round (``eco/eco.tcl``) extracts parasitics from the routed wires and
+then makes the following changes:
+
+* setup repair at SS, with SLVT cells allowed
+* hold repair at SS and FF, with LVT cells only
+* legalization of new and resized cells, while every other cell is locked
+* a new route of the nets whose pins were added, resized or moved, and fill
+
+Gate cloning, pin swaps and buffer removal are not used, because they change
+connections that the clock raise keeps. The rounds stop when setup and hold
+are met at both corners, or after three rounds. ``make eco`` runs them, and
+``make eco-signoff`` runs the sign-off of the ECO revision with the checks
+below.
+
+12.2 Touched instances and frozen objects
+-----------------------------------------
+
+``scripts/count_touched.py`` compares each round's database with the one
+before it, and the last one with the base. An instance is touched if it is
+new, removed, resized, Vt-swapped or moved, and it counts once however many
+of these apply. A cell whose pins only meet a new buffer's net is not
+counted. The share is taken of the base's instances without filler and tap
+cells, and the script fails above 3%.
+
+The frozen objects are checked as shown below. The sign-off's frozen check
+compares the ECO's final database with the copied base, and is run once more
+on each round's database. The clock tree may keep a resized or swapped cell,
+but not a cell of another function, a moved cell or a changed driver of any
+cell or clock pin. Scan connections are traced through buffers and
+inverters, from every scan input, scan enable and scan output back to its
+flip-flop or port.
+
+=================================== ========================================
+frozen object                       checked by
+=================================== ========================================
+netlist function (each round)       sign-off frozen check (logic)
+ports, pin shapes and order         sign-off frozen check
+outline                             sign-off frozen check and count script
+supply mesh from V7 to M9           sign-off frozen check
+clock tree structure                sign-off frozen check and count script
+macro places, tap cells and rows    count script
+scan connections                    count script
+touched share                       count script
+=================================== ========================================
+
+The final database is also proved equal to the base's synthesized netlist by
+the sign-off's equivalence check, and the SLVT share, insertion delay and
+skew are measured by the project's own checks on it.
+
+12.3 Trial on each routed base
+------------------------------
+
+From the first routed base on, the same rounds are run at 1.111 ns on a copy
+of each routed database (``make eco-trial ECO_TRIAL_BASE=DATABASE``). The
+trial prints the touched count with setup and hold at SS and FF before and
+after, and its figures are kept in the run record. The base is frozen only
+when the trial touches about 2% of instances or fewer, so that the ECO keeps
+room within the 3% after freeze.
 
 13 Sign-off
 ===========
@@ -555,11 +688,10 @@ four-state reset simulation.
 
 The design has the following known limits.
 
-* The long-code list holds 1,272 symbols less the per-length values. Some
-  meta-blocks within the tree and block-type limits need more and get the
-  not-verifiable verdict (|interface|, section 8.3). Re-reading a tree's
-  description from the job buffer when it does not fit is open work. No
-  layout of one 256x64 macro holds 16 full trees.
+* A meta-block whose long codes do not fit the list is verified at a lower
+  rate. In the worst case every long code belongs to a spilled tree that is
+  not loaded, and each symbol then costs a reload of up to 6,000 cycles
+  (|interface|, section 8.3).
 * Context bytes after a copy or a dictionary reference are taken from the log
   unchecked. Only the first command's bytes are checked, against the start
   record. A wrong byte in a later command record is found only where it

@@ -6,8 +6,8 @@
 The model takes the job buffer and one descriptor, decodes the meta-block as
 the interface specification restricts it, compares every decoded command and
 literal with the command log, and returns the verdict that the lane must give.
-It also estimates the lane's cycles and the long-code list need of the
-meta-block.
+It also estimates the lane's cycles, and reports the long-code list need of
+the meta-block, its spilled trees and their reloads.
 
 Rules that the RTL must share with the model:
 
@@ -29,18 +29,27 @@ Rules that the RTL must share with the model:
   ends after its literals. After a copy they are taken on trust.
 * The end position of a meta-block with ISLAST set is the end of the stream,
   after the padding to the next byte.
-* Long-code list: every tree (literal, insert-and-copy or distance) with
-  codes longer than 8 bits takes ceil((7 + n) / 6) rows of six 10-bit
-  entries, for its seven per-length counts (lengths 9 to 15) and its n long
-  symbols. The list has 212 rows (1,272 entries). The meta-block is not
-  verifiable as soon as a tree's code lengths take the sum past 212.
+* Long-code list: trees are allocated in stream order (literal, then
+  insert-and-copy, then distance trees). A tree with n codes longer than 8
+  bits takes ceil((7 + n) / 6) rows of six 10-bit entries, for its seven
+  per-length counts (lengths 9 to 15) and its n long symbols, if they fit in
+  what is left of the 212 rows. Otherwise it is spilled and takes none, and
+  later trees are still placed when they fit.
+* A long code of a spilled tree is decoded canonically from the tree's code
+  lengths, which are reloaded from its description in the stream unless
+  they are held. Two places hold two literal trees, or one insert-and-copy
+  or distance tree in both. A literal tree takes a place without a literal
+  tree, place 0 first, and otherwise the place used less recently. Nothing
+  is held at the first symbol of a meta-block.
+* A spill changes no verdict field, so long codes never make a meta-block
+  not verifiable, and reason 5 of outcome 2 is not produced.
 """
 import argparse
 import sys
 from dataclasses import dataclass, field
 
 import rfc7932
-from bit_stream import BitReader
+from bit_stream import BitReader, reverse_bits
 from job_buffer import (
     ENTRY_BYTES, LINE_BYTES, OUTCOME_MALFORMED, OUTCOME_MISMATCH,
     OUTCOME_NOT_VERIFIABLE, OUTCOME_PASS, RECORD_BOUNDARY, RECORD_COMMAND, BoundaryRecord,
@@ -76,6 +85,15 @@ CYCLES_PER_BLOCK_SWITCH = 4
 CYCLES_PER_BOUNDARY_RECORD = 8
 WINDOW_SHIFT_LIMIT = 56
 
+# Spill costs are estimates. A reload waits for two round trips to the job
+# buffer, for the description and for the return, and decodes the
+# description at one field or symbol a cycle. A scan reads one code-length
+# row a cycle.
+CYCLES_PER_RELOAD = 250
+CYCLES_PER_SCAN = 4
+LENGTHS_PER_ROW = 16
+LINE_BITS = 8 * LINE_BYTES
+
 # ---------------------------------------------------------------------------
 # Reason codes
 # ---------------------------------------------------------------------------
@@ -93,7 +111,6 @@ LIMIT_LITERAL_TREES = (OUTCOME_NOT_VERIFIABLE, 1)
 LIMIT_COMMAND_TREES = (OUTCOME_NOT_VERIFIABLE, 2)
 LIMIT_DISTANCE_TREES = (OUTCOME_NOT_VERIFIABLE, 3)
 LIMIT_BLOCK_TYPES = (OUTCOME_NOT_VERIFIABLE, 4)
-LIMIT_LONG_CODES = (OUTCOME_NOT_VERIFIABLE, 5)
 BAD_PREFIX_CODE = (OUTCOME_MALFORMED, 1)
 BAD_SIMPLE_CODE = (OUTCOME_MALFORMED, 2)
 BAD_CONTEXT_MAP = (OUTCOME_MALFORMED, 3)
@@ -117,7 +134,6 @@ REASON_NAMES = {
     LIMIT_COMMAND_TREES: "not verifiable, insert-and-copy trees",
     LIMIT_DISTANCE_TREES: "not verifiable, distance trees",
     LIMIT_BLOCK_TYPES: "not verifiable, block types",
-    LIMIT_LONG_CODES: "not verifiable, long-code list",
     BAD_PREFIX_CODE: "malformed, prefix code",
     BAD_SIMPLE_CODE: "malformed, simple prefix code",
     BAD_CONTEXT_MAP: "malformed, context map",
@@ -150,7 +166,13 @@ class Statistics:
     header_symbols: int = 0
     trees: int = 0
     long_code_rows: int = 0
+    list_need: int = 0
     long_code_trees: list = field(default_factory=list)
+    spilled_trees: list = field(default_factory=list)
+    spilled_long_codes: int = 0
+    reloads: int = 0
+    reread_lines: int = 0
+    spill_cycles: int = 0
     uncompressed_bytes: int = 0
     skipped_bytes: int = 0
 
@@ -171,6 +193,7 @@ class Statistics:
             + CYCLES_PER_BLOCK_SWITCH * self.block_switches
             + self.uncompressed_bytes
             + (self.skipped_bytes + 7) // 8
+            + self.spill_cycles
         )
 
 
@@ -260,6 +283,51 @@ class BlockCategory:
         return self.current
 
 
+class Tree:
+    """A data tree of the meta-block and where its description lies."""
+
+    def __init__(self, category, index, alphabet, code, start, end):
+        self.category = category
+        self.index = index
+        self.alphabet = alphabet
+        self.code = code
+        self.start = start
+        self.end = end
+        self.spilled = False
+
+    @property
+    def name(self):
+        return f"{self.category} tree {self.index}"
+
+    def lines(self):
+        return (self.end - 1) // LINE_BITS - self.start // LINE_BITS + 1
+
+
+def canonical_symbol(lengths, bits):
+    """Symbol and length of the code longer than 8 bits at the start of bits
+    (first stream bit in bit 0), found from the per-length counts and a scan
+    of the lengths in symbol order, as the lane finds it."""
+    counts = [0] * 16
+    for length in lengths:
+        if length:
+            counts[length] += 1
+    code = 0
+    first = [0] * 16
+    for length in range(1, 16):
+        code = (code + counts[length - 1]) << 1
+        first[length] = code
+    for length in range(FIRST_LEVEL_BITS + 1, 16):
+        value = reverse_bits(bits & ((1 << length) - 1), length)
+        rank = value - first[length]
+        if 0 <= rank < counts[length]:
+            for symbol, symbol_length in enumerate(lengths):
+                if symbol_length == length:
+                    if rank == 0:
+                        return symbol, length
+                    rank -= 1
+    raise ValueError("no long code at this position")
+
+
 class Lane:
     max_block_types = MAX_BLOCK_TYPES
     max_literal_trees = MAX_LITERAL_TREES
@@ -276,6 +344,8 @@ class Lane:
         self.output = 0
         self.position = 0
         self.log = LogReader(memory, self.log_base)
+        self.places = [None, None]
+        self.last_place = 0
 
     # ---- fields ------------------------------------------------------------
 
@@ -397,18 +467,79 @@ class Lane:
             raise Fault(BAD_PREFIX_CODE, f"{what}: {state} code")
         return PrefixCode(lengths)
 
-    def read_data_tree(self, alphabet, what):
-        code = self.read_prefix_code(alphabet, what)
-        self.statistics.trees += 1
+    def read_data_tree(self, alphabet, category, index):
+        start = self.reader.position
+        code = self.read_prefix_code(alphabet, f"{category} tree {index}")
+        tree = Tree(category, index, alphabet, code, start, self.reader.position)
+        statistics = self.statistics
+        statistics.trees += 1
         long_symbols = code.long_symbols(FIRST_LEVEL_BITS) if code.width else 0
         if long_symbols:
             rows = -(-(PER_LENGTH_ENTRIES + long_symbols) // LONG_CODE_ENTRIES_PER_ROW)
-            self.statistics.long_code_rows += rows
-            self.statistics.long_code_trees.append((what, long_symbols, rows))
-            if self.statistics.long_code_rows > self.long_code_rows:
-                raise Fault(LIMIT_LONG_CODES,
-                            f"{what} takes the list to {self.statistics.long_code_rows} rows")
-        return code
+            statistics.list_need += rows
+            statistics.long_code_trees.append((tree.name, long_symbols, rows))
+            if statistics.long_code_rows + rows <= self.long_code_rows:
+                statistics.long_code_rows += rows
+            else:
+                tree.spilled = True
+                statistics.spilled_trees.append(tree.name)
+        return tree
+
+    # ---- spilled trees -----------------------------------------------------
+
+    def decode(self, tree, reader):
+        """Symbol and code length of the next code of a data tree."""
+        code = tree.code
+        if not tree.spilled or code.width <= FIRST_LEVEL_BITS:
+            return code.decode(reader)
+        if code.table[reader.peek(code.width)][1] <= FIRST_LEVEL_BITS:
+            return code.decode(reader)
+        lengths = self.load(tree)
+        symbol, length = canonical_symbol(lengths, reader.peek(15))
+        self.event("long code", tree.name, self.commands, reader.position, symbol, length)
+        reader.skip(length)
+        self.statistics.spilled_long_codes += 1
+        self.statistics.spill_cycles += CYCLES_PER_SCAN + -(-tree.alphabet // LENGTHS_PER_ROW)
+        return symbol, length
+
+    def load(self, tree):
+        """Code lengths of a spilled tree from its place, reloaded from the
+        description in the stream when no place holds it."""
+        for place, held in enumerate(self.places):
+            if held is not None and held[0] is tree:
+                self.last_place = place
+                return held[1]
+
+        saved_reader, saved_statistics = self.reader, self.statistics
+        self.reader = BitReader(self.memory, tree.start)
+        self.statistics = Statistics()
+        try:
+            code = self.read_prefix_code(tree.alphabet, tree.name)
+        finally:
+            decode_cycles = self.statistics.header_symbols
+            end = self.reader.position
+            self.reader, self.statistics = saved_reader, saved_statistics
+        if end != tree.end or code.lengths != tree.code.lengths:
+            raise AssertionError(f"{tree.name}: the description reads differently on reload")
+
+        held = (tree, code.lengths)
+        if tree.category != "literal":
+            self.places = [held, held]
+            place = 0
+        else:
+            if any(other is not None and other[0].category != "literal" for other in self.places):
+                self.places = [None, None]
+            empty = [place for place, other in enumerate(self.places) if other is None]
+            place = empty[0] if empty else 1 - self.last_place
+            self.places[place] = held
+        self.last_place = place
+
+        statistics = self.statistics
+        statistics.reloads += 1
+        statistics.reread_lines += tree.lines()
+        statistics.spill_cycles += CYCLES_PER_RELOAD + decode_cycles
+        self.event("reload", tree.name, place, tree.start, tree.lines())
+        return code.lengths
 
     def read_context_map(self, size, trees, what):
         reader = self.reader
@@ -592,12 +723,12 @@ class Lane:
         if distance_trees >= 2:
             distance_map = self.read_context_map(4 * distance_blocks.types, distance_trees, "distance context map")
 
-        literal_codes = [self.read_data_tree(rfc7932.LITERAL_ALPHABET, f"literal tree {index}")
+        literal_codes = [self.read_data_tree(rfc7932.LITERAL_ALPHABET, "literal", index)
                          for index in range(literal_trees)]
-        command_codes = [self.read_data_tree(rfc7932.COMMAND_ALPHABET, f"insert-and-copy tree {index}")
+        command_codes = [self.read_data_tree(rfc7932.COMMAND_ALPHABET, "insert-and-copy", index)
                          for index in range(command_blocks.types)]
         distance_alphabet = rfc7932.distance_alphabet(npostfix, ndirect)
-        distance_codes = [self.read_data_tree(distance_alphabet, f"distance tree {index}")
+        distance_codes = [self.read_data_tree(distance_alphabet, "distance", index)
                           for index in range(distance_trees)]
 
         length = self.length
@@ -608,7 +739,7 @@ class Lane:
             self.p1, self.p2 = record.p1, record.p2
 
             block_type = command_blocks.next_symbol(reader, statistics)
-            command, code_length = command_codes[block_type].decode(reader)
+            command, code_length = self.decode(command_codes[block_type], reader)
             statistics.commands_symbols += 1
             statistics.long_codes += code_length > FIRST_LEVEL_BITS
             insert_code, copy_code, implicit = rfc7932.split_command(command)
@@ -628,7 +759,7 @@ class Lane:
                 block_type = literal_blocks.next_symbol(reader, statistics)
                 context = rfc7932.literal_context(modes[block_type], self.p1, self.p2)
                 tree = literal_map[64 * block_type + context]
-                literal, code_length = literal_codes[tree].decode(reader)
+                literal, code_length = self.decode(literal_codes[tree], reader)
                 statistics.literals += 1
                 statistics.long_codes += code_length > FIRST_LEVEL_BITS
                 self.compare_literal(index, literal)
@@ -645,7 +776,7 @@ class Lane:
             else:
                 block_type = distance_blocks.next_symbol(reader, statistics)
                 tree = distance_map[4 * block_type + rfc7932.distance_context(copy_length)]
-                distance_code, code_length = distance_codes[tree].decode(reader)
+                distance_code, code_length = self.decode(distance_codes[tree], reader)
                 statistics.distance_symbols += 1
                 statistics.long_codes += code_length > FIRST_LEVEL_BITS
             if distance_code < 16:
@@ -701,10 +832,10 @@ class Lane:
             raise Fault(MISMATCH_END_POSITION, f"log {end.bit_position}, decoded {final.bit_position}")
 
 
-def verify(memory, descriptor, events=None):
+def verify(memory, descriptor, events=None, lane_class=Lane):
     """Verdict and figures of the lane for one descriptor. Decoded events are
     appended to events when a list is given."""
-    lane = Lane(memory, descriptor, events)
+    lane = lane_class(memory, descriptor, events)
     try:
         lane.run()
     except Fault as fault:
@@ -742,7 +873,8 @@ def check_case(prefix, quiet=False, trace=False):
             fields = unpack_verdict(verdict)
             print(f"{index:3d} tag {tag:2d} {statistics.kind:12s} {result.name:40s} command {fields['command']:5d} "
                   f"symbols {statistics.symbols:6d} cycles {statistics.cycles():7d} "
-                  f"long-code rows {statistics.long_code_rows:3d} {'ok' if good else 'DIFFERS'}")
+                  f"list rows {statistics.list_need:3d} spilled {len(statistics.spilled_trees)} "
+                  f"reloads {statistics.reloads:4d} {'ok' if good else 'DIFFERS'}")
             for event in events or []:
                 print("    " + " ".join(str(value) for value in event))
             if not good:

@@ -147,19 +147,19 @@ def test_model_rejects_a_corrupt_log():
 
 def test_long_code_need_of_the_review_trees():
     """Two insert-and-copy trees of 128 8-bit and 512 10-bit codes take
-    2 x ceil((7 + 512) / 6) = 174 of the 212 rows."""
+    2 x ceil((7 + 512) / 6) = 174 of the 212 rows, and a third is spilled."""
     lengths = [8] * 128 + [10] * 512 + [0] * 64
     writer = BitWriter()
     write_prefix_code(writer, lengths)
     lane = reading_lane(writer.getvalue())
-    lane.read_data_tree(rfc7932.COMMAND_ALPHABET, "first")
-    lane.reader = BitReader(writer.getvalue(), 0)
-    lane.read_data_tree(rfc7932.COMMAND_ALPHABET, "second")
+    for index in range(3):
+        lane.reader = BitReader(writer.getvalue(), 0)
+        tree = lane.read_data_tree(rfc7932.COMMAND_ALPHABET, "insert-and-copy", index)
+        assert tree.spilled == (index == 2)
+        assert (tree.start, tree.end) == (0, writer.position)
     assert lane.statistics.long_code_rows == 174
-    lane.reader = BitReader(writer.getvalue(), 0)
-    with pytest.raises(lane_model.Fault) as fault:
-        lane.read_data_tree(rfc7932.COMMAND_ALPHABET, "third")
-    assert fault.value.code == lane_model.LIMIT_LONG_CODES
+    assert lane.statistics.list_need == 261
+    assert lane.statistics.spilled_trees == ["insert-and-copy tree 2"]
 
 
 # ---------------------------------------------------------------------------
@@ -167,7 +167,7 @@ def test_long_code_need_of_the_review_trees():
 # ---------------------------------------------------------------------------
 
 GENERATOR = os.path.join(ROOT, "tests", "cases", "make_cases.py")
-CASES = ["smoke", "review", "faults", "tags", "workload"]
+CASES = ["smoke", "review", "faults", "tags", "workload", "spill", "spill_reload", "spill_rate"]
 
 
 def test_case_generator_is_deterministic(tmp_path):

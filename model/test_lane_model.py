@@ -2,6 +2,7 @@
 # test_lane_model.py : lane model against streams of the brotli package
 # -----------------------------------------------------------------------------
 import os
+import random
 import sys
 
 import pytest
@@ -12,9 +13,11 @@ import lane_model  # noqa: E402
 import rfc7932  # noqa: E402
 from bit_stream import BitReader, BitWriter  # noqa: E402
 from encoder import (  # noqa: E402
-    write_context_map, write_count_byte, write_length_header, write_prefix_code, write_window_bits,
+    MetaBlockOptions, StreamEncoder, write_context_map, write_count_byte, write_length_header, write_prefix_code,
+    write_window_bits,
 )
-from job_buffer import BoundaryRecord, CommandRecord, pack_descriptor  # noqa: E402
+from job_buffer import BoundaryRecord, CommandRecord, JobBuffer, pack_descriptor, read_desc  # noqa: E402
+from prefix_code import PrefixCode, huffman_lengths  # noqa: E402
 from web_text import web_text  # noqa: E402
 
 import stream_check
@@ -187,3 +190,140 @@ def test_transform_lengths_match_brotli():
     writer.write(3, 2)
     writer.align()
     assert len(stream_check.decompress(writer.getvalue())) == sum(lengths)
+
+
+# ---------------------------------------------------------------------------
+# Spilled trees
+# ---------------------------------------------------------------------------
+
+CASE_FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+class SpillingLane(lane_model.Lane):
+    """A lane whose list holds nothing, so every tree with long codes spills."""
+
+    long_code_rows = 0
+
+
+class SpillingOracleLane(OracleLane):
+    long_code_rows = 0
+
+
+def test_spilled_trees_decode_brotli_streams():
+    data, _ = web_text(4, 120000)
+    reloads = 0
+    spilled_long_codes = 0
+    for quality in (5, 11):
+        stream = stream_check.compress(data, quality, 22)
+        probe = SpillingOracleLane(stream, None, data, True)
+        probe.reader = BitReader(stream, 0)
+        start = BoundaryRecord(window_bits=probe.read_window_bits())
+        while True:
+            lane = SpillingOracleLane(stream, start, data, start.output_position == 0)
+            lane.run()
+            reloads += lane.statistics.reloads
+            spilled_long_codes += lane.statistics.spilled_long_codes
+            if lane.last:
+                break
+            start = lane.final
+        assert start.output_position + lane.output == len(data)
+    assert 10 < reloads < spilled_long_codes
+
+
+def test_canonical_symbol_matches_the_table():
+    generator = random.Random(9)
+    for alphabet in (256, 520, 704):
+        counts = [generator.choice([0, 1, 1, 2, 5, 40, 900]) for _ in range(alphabet)]
+        lengths = huffman_lengths(counts, 15)
+        code = PrefixCode(lengths)
+        assert code.width > lane_model.FIRST_LEVEL_BITS
+        for bits in range(1 << code.width):
+            symbol, length = code.table[bits]
+            if length > lane_model.FIRST_LEVEL_BITS:
+                assert lane_model.canonical_symbol(lengths, bits) == (symbol, length)
+
+
+def description_lane(alphabets):
+    """A lane over a buffer holding one description for each alphabet, and
+    the spilled trees read from it."""
+    writer = BitWriter()
+    for alphabet in alphabets:
+        write_prefix_code(writer, [9] * 254 + [8, 1] + [0] * (alphabet - 256))
+    memory = bytearray(writer.getvalue())
+    lane = lane_model.Lane(memory, 0)
+    lane.reader = BitReader(memory, 0)
+    trees = []
+    for index, alphabet in enumerate(alphabets):
+        category = "literal" if alphabet == 256 else "insert-and-copy"
+        tree = lane.read_data_tree(alphabet, category, index)
+        tree.spilled = True
+        trees.append(tree)
+    return lane, trees
+
+
+def test_places_of_reloaded_trees():
+    lane, (first, second, third, command) = description_lane([256, 256, 256, 704])
+
+    def held():
+        return [None if place is None else place[0] for place in lane.places]
+
+    for tree, places, reloads in ((first, [first, None], 1), (second, [first, second], 2),
+                                  (first, [first, second], 2), (third, [first, third], 3),
+                                  (second, [second, third], 4), (command, [command, command], 5),
+                                  (third, [third, None], 6), (command, [command, command], 7)):
+        assert lane.load(tree) == tree.code.lengths
+        assert held() == places
+        assert lane.statistics.reloads == reloads
+    assert lane.statistics.reread_lines == sum(tree.lines() for tree in
+                                               (first, second, third, second, command, third, command))
+
+
+def test_spilling_changes_no_verdict():
+    for name in ("smoke", "review", "faults", "tags", "spill"):
+        buffer = JobBuffer.from_mem(os.path.join(CASE_FOLDER, name + ".mem"))
+        for entry in read_desc(os.path.join(CASE_FOLDER, name + ".desc")):
+            placed = lane_model.verify(buffer.memory, entry.descriptor)
+            spilled = lane_model.verify(buffer.memory, entry.descriptor, lane_class=SpillingLane)
+            assert (spilled.outcome, spilled.reason, spilled.command) == (placed.outcome, placed.reason,
+                                                                          placed.command)
+            assert spilled.statistics.symbols == placed.statistics.symbols
+
+
+def test_changed_long_code_of_a_spilled_tree_is_a_literal_mismatch():
+    text, classes = web_text(8, 3000)
+    stream = StreamEncoder(window_bits=18)
+    block = stream.compressed(text, MetaBlockOptions(classes=classes, literal_map=lambda value, context: context & 1,
+                                                     literal_trees=2, last=True))
+    buffer = JobBuffer()
+    stream_base = buffer.place(stream.stream())
+    log, offsets = stream.log()
+    log_base = buffer.place(log)
+    descriptor = pack_descriptor(0, True, stream_base, log_base + offsets[0])
+    events = []
+    result = lane_model.verify(buffer.memory, descriptor, events, SpillingLane)
+    assert (result.outcome, result.reason) == (lane_model.OUTCOME_PASS, 0)
+    assert result.statistics.reloads >= 2
+
+    reader = BitReader(buffer.memory)
+    for event in events:
+        if event[0] != "long code" or not event[1].startswith("literal"):
+            continue
+        _, name, command, position, symbol, length = event
+        lengths = block.figures["lengths"][0][int(name.split()[-1])]
+        reader.position = position
+        changed = reader.peek(15) ^ (1 << (length - 1))
+        if lane_model.canonical_symbol(lengths, changed) != (symbol, length) and \
+                lane_model.canonical_symbol(lengths, changed)[1] == length:
+            break
+    else:
+        pytest.fail("no long code of a spilled literal tree can be changed")
+    bit = position + length - 1
+    buffer.memory[bit >> 3] ^= 1 << (bit & 7)
+    result = lane_model.verify(buffer.memory, descriptor, None, SpillingLane)
+    assert (result.outcome, result.reason) == lane_model.MISMATCH_LITERAL
+    assert result.command == command
+
+
+@pytest.mark.parametrize("name", ["spill", "spill_reload", "spill_rate"])
+def test_spill_cases_give_their_verdicts(name):
+    assert lane_model.check_case(os.path.join(CASE_FOLDER, name), quiet=True) == 0

@@ -27,6 +27,11 @@ module bit_unpacker #(
   input  logic [6:0]   consume,
   output logic [31:0]  bit_position,
 
+  // Rewind for a spilled tree
+  input  logic         rewind,
+  input  logic         resume,
+  input  logic [31:0]  rewind_position,
+
   // Job-buffer requests and responses
   output logic         request_valid,
   input  logic         request_ready,
@@ -54,6 +59,7 @@ module bit_unpacker #(
   logic                   fetching;
   logic                   position_known;
   logic                   position_load;
+  logic [31:0]            load_position;
   logic [LOG_ENTRIES-1:0] log_select;
   logic [CHUNKS-1:0]      chunk_select;
   logic                   prefer_stream;
@@ -70,6 +76,41 @@ module bit_unpacker #(
 
   assign log_request_slot    = 4'(STREAM_SLOTS) + log_request_index;
   assign stream_request_slot = stream_request_index;
+
+  // ---------------------------------------------------------------------------
+  // Rewind
+  // ---------------------------------------------------------------------------
+  // A rewind or a resume drops the stream lines and the window, and the
+  // position is then loaded from the rewind position or the kept one instead
+  // of the start record. The position at the rewind is kept for the resume,
+  // and the rewind position holds until the reload ends.
+  logic                    flush;
+  logic                    rewinding;
+  logic                    returning;
+  logic                    log_held;
+  logic [31:0]             return_position;
+  logic [STREAM_SLOTS-1:0] stream_stale;
+
+  assign flush         = rewind || resume;
+  assign load_position = !rewinding ? log_entry[31:0]
+                       : returning  ? return_position
+                       :              rewind_position;
+
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      return_position <= bit_position;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start || stop) begin
+      rewinding <= 1'b0;
+    end else if (flush) begin
+      rewinding <= 1'b1;
+    end else if (position_load) begin
+      rewinding <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Line pointers
@@ -112,14 +153,14 @@ module bit_unpacker #(
   logic [10:0] stream_sum_middle;
   logic [8:0]  stream_sum_high;
 
-  assign stream_addend     = position_load ? {5'd0, log_entry[31:8]} : 29'(stream_advance);
+  assign stream_addend     = position_load ? {5'd0, load_position[31:8]} : 29'(stream_advance);
   assign stream_sum_low    = {1'b0, stream_line[9:0]} + {1'b0, stream_addend[9:0]};
   assign stream_sum_middle = {1'b0, stream_line[19:10]} + {1'b0, stream_addend[19:10]} + 11'(stream_carry[1]);
   assign stream_sum_high   = stream_line[28:20] + stream_addend[28:20] + 9'(stream_carry[2]);
   assign stream_settled    = !stream_advance && stream_carry == 2'b00;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start || flush) begin
       stream_line  <= {1'b0, stream_base};
       stream_carry <= 2'b00;
     end else begin
@@ -139,12 +180,14 @@ module bit_unpacker #(
 
   assign log_wanted    = fetching
                        && !stop
+                       && !log_held
                        && log_settled
                        && !held_mask[log_request_slot]
                        && !slot_outstanding[log_request_slot]
                        && !slot_full[log_request_slot];
   assign stream_wanted = fetching
                        && !stop
+                       && !flush
                        && position_known
                        && stream_settled
                        && !held_mask[stream_request_slot]
@@ -208,6 +251,7 @@ module bit_unpacker #(
   logic [SLOTS-1:0] taken_mask;
   logic [SLOTS-1:0] arrival_mask;
   logic [SLOTS-1:0] release_mask;
+  logic [SLOTS-1:0] fill_mask;
   logic             stream_release;
   logic             log_release;
 
@@ -240,11 +284,29 @@ module bit_unpacker #(
     end
   end
 
+  // A stream slot that was requested before a rewind is stale until its
+  // response arrives. That response, like one that arrives in the cycle of
+  // the rewind, frees the slot but fills nothing. The slot is not asked for
+  // again before it has arrived, because the tag cannot tell the two
+  // requests apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_stale <= '0;
+    end else begin
+      stream_stale <= (stream_stale
+                       | ({STREAM_SLOTS{flush}}
+                          & (slot_outstanding[STREAM_SLOTS-1:0] | held_mask[STREAM_SLOTS-1:0])))
+                    & ~arrival_mask[STREAM_SLOTS-1:0];
+    end
+  end
+
+  assign fill_mask = arrival_mask & ~{{LOG_SLOTS{1'b0}}, stream_stale | {STREAM_SLOTS{flush}}};
+
   always_ff @(posedge clk) begin
     if (reset || stop || !fetching) begin
       slot_full <= '0;
     end else begin
-      slot_full <= (slot_full | arrival_mask) & ~release_mask;
+      slot_full <= ((slot_full & ~{{LOG_SLOTS{1'b0}}, {STREAM_SLOTS{flush}}}) | fill_mask) & ~release_mask;
     end
   end
 
@@ -277,7 +339,7 @@ module bit_unpacker #(
   // ---------------------------------------------------------------------------
   // The first log entry of a meta-block is the start record, whose bits 31:0
   // give the stream position.
-  assign position_load = fetching && !position_known && log_valid;
+  assign position_load = fetching && !position_known && (rewinding || log_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -288,6 +350,8 @@ module bit_unpacker #(
       position_known <= 1'b0;
     end else if (stop) begin
       fetching       <= 1'b0;
+    end else if (flush) begin
+      position_known <= 1'b0;
     end else if (position_load) begin
       position_known <= 1'b1;
     end
@@ -381,12 +445,13 @@ module bit_unpacker #(
   assign push           = pop ? push_if_pop : push_if_hold;
   assign stream_release = push;
 
-  // The first line is entered at the chunk that holds the start bit.
+  // The first line is entered at the chunk that holds the start bit, in the
+  // slot that the next stream request will use.
   always_ff @(posedge clk) begin
     if (reset) begin
       chunk_select <= CHUNKS'(1);
     end else if (position_load) begin
-      chunk_select <= CHUNKS'(1) << log_entry[7:6];
+      chunk_select <= CHUNKS'(1) << {stream_request_index[1:0], load_position[7:6]};
     end else if (push) begin
       chunk_select <= {chunk_select[CHUNKS-2:0], chunk_select[CHUNKS-1]};
     end
@@ -401,7 +466,7 @@ module bit_unpacker #(
                                : (aligned_low_valid && (aligned_high_valid || push_if_hold));
 
   always_ff @(posedge clk) begin
-    if (reset || start || stop) begin
+    if (reset || start || stop || flush) begin
       aligned_low_valid  <= 1'b0;
       aligned_high_valid <= 1'b0;
     end else begin
@@ -458,10 +523,31 @@ module bit_unpacker #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset || start || stop) begin
+    if (reset || start || stop || flush) begin
       window_full <= 1'b0;
     end else if (window_load) begin
       window_full <= 1'b1;
+    end
+  end
+
+  // Log prefetch is held from a rewind until the window is loaded again after
+  // the resume, so that no log request stands in front of a stream request
+  // while the loop waits for the reload.
+  always_ff @(posedge clk) begin
+    if (reset || start || stop) begin
+      log_held  <= 1'b0;
+      returning <= 1'b0;
+    end else begin
+      if (rewind) begin
+        log_held <= 1'b1;
+      end else if (window_load && returning) begin
+        log_held <= 1'b0;
+      end
+      if (resume) begin
+        returning <= 1'b1;
+      end else if (window_load) begin
+        returning <= 1'b0;
+      end
     end
   end
 
@@ -480,7 +566,7 @@ module bit_unpacker #(
   assign pop                  = window_load || (window_full && crossing);
 
   always_ff @(posedge clk) begin
-    if (reset || start || stop) begin
+    if (reset || start || stop || flush) begin
       window_count <= 7'd0;
     end else if (window_full || window_load) begin
       window_count <= !next_low_valid  ? 7'd0
@@ -505,8 +591,8 @@ module bit_unpacker #(
       remaining      <= 7'd64;
       position_carry <= 1'b0;
     end else if (position_load) begin
-      offset         <= log_entry[5:0];
-      remaining      <= 7'd64 - {1'b0, log_entry[5:0]};
+      offset         <= load_position[5:0];
+      remaining      <= 7'd64 - {1'b0, load_position[5:0]};
       position_carry <= 1'b0;
     end else begin
       offset         <= offset_sum[5:0];
@@ -517,7 +603,7 @@ module bit_unpacker #(
 
   always_ff @(posedge clk) begin
     if (position_load) begin
-      position_upper <= log_entry[31:6];
+      position_upper <= load_position[31:6];
     end else begin
       position_upper <= position_upper_current;
     end
@@ -550,6 +636,8 @@ module bit_unpacker #(
       assert (!start || idle);
       assert (!(start && stop));
       assert (!position_load || stream_settled);
+      assert (!(rewind && resume));
+      assert (!flush || (fetching && position_known && consume == 7'd0));
     end
   end
 

@@ -48,6 +48,15 @@ module symbol_decoder (
   output logic [7:0]            aux_address,
   input  logic [63:0]           aux_read_data,
 
+  // Spilled trees
+  output logic                  spill_request,
+  output logic [1:0]            spill_kind,
+  output logic [2:0]            spill_index,
+  output logic                  spill_upper,
+  input  logic                  reload_done,
+  input  logic                  length_rows_written,
+  input  logic [6:0][9:0]       long_counts,
+
   // Block-switch codes
   output logic                  code_decode_start,
   output logic [2:0]            code_decode_slot,
@@ -127,6 +136,9 @@ module symbol_decoder (
     STATE_MIXED_SEARCH,
     STATE_MIXED_DIVIDE,
     STATE_MIXED_READ,
+    STATE_SPILL_WAIT,
+    STATE_SPILL_SCAN,
+    STATE_SPILL_PICK,
     STATE_SWITCH_TYPE,
     STATE_SWITCH_TYPE_WAIT,
     STATE_SWITCH_COUNT,
@@ -478,6 +490,11 @@ module symbol_decoder (
   logic [3:0]       mixed_length;
   logic [9:0]       mixed_count;
 
+  // Spilled trees
+  logic             spill_found;
+  logic [9:0]       spill_symbol;
+  logic [9:0]       spill_rank;
+
   // ---------------------------------------------------------------------------
   // Derived signals
   // ---------------------------------------------------------------------------
@@ -526,7 +543,7 @@ module symbol_decoder (
   end
 
   assign long_data     = state == STATE_LONG_DATA;
-  assign list_symbol   = aux_read_data[10 * long_column +: 10];
+  assign list_symbol   = spill_found ? spill_symbol : aux_read_data[10 * long_column +: 10];
   assign source_symbol = long_data ? list_symbol : table_entry[9:0];
   assign source_length = long_data ? long_length : table_entry[13:10];
 
@@ -760,6 +777,135 @@ module symbol_decoder (
 
   assign mixed_limit = mixed_first + {6'd0, mixed_count};
   assign mixed_hit   = mixed_code < mixed_limit;
+
+  // ---------------------------------------------------------------------------
+  // Spilled trees
+  // ---------------------------------------------------------------------------
+  // The length rows hold the code lengths of up to two spilled literal trees
+  // (rows 0 to 15 and 16 to 31) or of one other spilled tree (rows 0 to 43),
+  // and each loaded tree keeps its counts of lengths 9 to 15. A long code of
+  // a loaded tree is searched length by length like a mixed prefix, and its
+  // rank within its length is then found by a scan of the rows. A spilled
+  // entry reaches the mixed states with long_length 15, which no mixed
+  // entry has.
+  logic [1:0]           loaded_valid;
+  logic [1:0]           loaded_kind;
+  logic [1:0][2:0]      loaded_index;
+  logic [1:0][6:0][9:0] loaded_counts;
+  logic                 loaded_recent;
+  logic [2:0]           current_tree;
+  logic                 spill_entry;
+  logic                 spill_go;
+  logic                 loaded_low;
+  logic                 loaded_high;
+  logic                 literal_pair;
+
+  always_comb begin
+    case (current_kind)
+      SYMBOL_LITERAL: current_tree = literal_tree_select;
+      SYMBOL_COMMAND: current_tree = {1'b0, block_type[1]};
+      default:        current_tree = {1'b0, distance_tree_select};
+    endcase
+  end
+
+  assign spill_entry   = long_length == 4'd15;
+
+  // An insert-and-copy code is read before the command ahead of it is known
+  // not to end the meta-block, and a code past the end must not cause a
+  // reload. A spilled prefix of such a code waits as the shift state does.
+  assign spill_go      = state == STATE_MIXED_LOW
+                      && spill_entry
+                      && !(current_kind == SYMBOL_COMMAND && (command_stops || !distance_ready || lengths_stage));
+  assign loaded_low    = loaded_valid[0] && loaded_kind == current_kind && loaded_index[0] == current_tree;
+  assign loaded_high   = loaded_valid[1] && current_kind == SYMBOL_LITERAL && loaded_index[1] == current_tree;
+  assign spill_request = state == STATE_SPILL_WAIT;
+
+  // A literal tree goes into the upper rows while the lower ones hold a
+  // literal tree and the upper ones are free or were not used last.
+  assign literal_pair = current_kind == SYMBOL_LITERAL
+                     && loaded_valid[0]
+                     && loaded_kind == SYMBOL_LITERAL
+                     && (!loaded_valid[1] || !loaded_recent);
+
+  // A reload clears the record of every tree whose rows it overwrites, and
+  // any write of a length row by the header clears them all.
+  always_ff @(posedge clk) begin
+    if (reset || length_rows_written) begin
+      loaded_valid <= 2'b00;
+    end else if (spill_go && !loaded_low && !loaded_high) begin
+      if (current_kind != SYMBOL_LITERAL) begin
+        loaded_valid <= 2'b00;
+      end else if (literal_pair) begin
+        loaded_valid[1] <= 1'b0;
+      end else begin
+        loaded_valid[0] <= 1'b0;
+      end
+    end else if (state == STATE_SPILL_WAIT && reload_done) begin
+      loaded_valid[spill_upper] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_SPILL_WAIT && reload_done) begin
+      loaded_index[spill_upper]  <= spill_index;
+      loaded_counts[spill_upper] <= long_counts;
+      loaded_recent              <= spill_upper;
+      if (!spill_upper) begin
+        loaded_kind <= spill_kind;
+      end
+    end else if (spill_go && (loaded_low || loaded_high)) begin
+      loaded_recent <= loaded_high;
+    end
+  end
+
+  // Row scan. A row is read in every cycle, its lengths are compared with the
+  // code length in the next, and the count of matches is taken from the rank
+  // in the one after, so the scan moves one row a cycle.
+  logic [5:0]  scan_row;
+  logic        scan_read_valid;
+  logic [5:0]  scan_read_row;
+  logic        scan_mask_valid;
+  logic [15:0] scan_mask;
+  logic [5:0]  scan_mask_row;
+  logic [4:0]  scan_count;
+  logic        scan_hit;
+  logic [1:0]  pick_step;
+  logic [3:0]  pick_index;
+  logic [3:0]  pick_width;
+  logic [3:0]  pick_count;
+  logic        pick_upper;
+
+  // The match of the rank is found by halving the row four times: the lower
+  // half of the remaining matches is kept when it holds the rank, and the
+  // upper half is shifted down otherwise.
+  always_comb begin
+    scan_count = 5'd0;
+    for (int entry = 0; entry < 16; entry++) begin
+      scan_count = scan_count + 5'(scan_mask[entry]);
+    end
+    pick_width = 4'd8 >> pick_step;
+    pick_count = 4'd0;
+    for (int entry = 0; entry < 8; entry++) begin
+      pick_count = pick_count + 4'(scan_mask[entry] && 4'(entry) < pick_width);
+    end
+    pick_upper = spill_rank[3:0] >= pick_count;
+  end
+
+  assign scan_hit = scan_mask_valid && spill_rank < {5'd0, scan_count};
+
+  always_ff @(posedge clk) begin
+    scan_read_valid <= state == STATE_SPILL_SCAN;
+    scan_read_row   <= scan_row;
+    scan_mask_valid <= state == STATE_SPILL_SCAN && scan_read_valid && !scan_hit;
+    if (state == STATE_SPILL_SCAN && !scan_hit) begin
+      scan_mask_row <= scan_read_row;
+      for (int entry = 0; entry < 16; entry++) begin
+        scan_mask[entry] <= aux_read_data[4 * entry +: 4] == long_length;
+      end
+    end else if (state == STATE_SPILL_PICK && pick_upper) begin
+      scan_mask <= scan_mask >> pick_width;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Distance unit
@@ -1089,6 +1235,10 @@ module symbol_decoder (
         aux_enable  = 1'b1;
         aux_address = long_row;
       end
+      STATE_SPILL_SCAN: begin
+        aux_enable  = 1'b1;
+        aux_address = {2'b00, scan_row};
+      end
       default: begin
         aux_enable = 1'b0;
       end
@@ -1196,6 +1346,7 @@ module symbol_decoder (
       distance_overrun       <= 1'b0;
       end_pending            <= 1'b0;
       final_context_known    <= 1'b0;
+      spill_found            <= 1'b0;
     end else begin
       if (decoded_lengths_valid && decoded_lengths_ready) begin
         lengths_pending <= 1'b0;
@@ -1447,6 +1598,22 @@ module symbol_decoder (
             mixed_counts[column] <= aux_read_data[10 * column +: 10];
           end
           state <= STATE_MIXED_HIGH;
+          if (spill_entry) begin
+            if (current_kind == SYMBOL_COMMAND && command_stops && distance_ready && !lengths_stage) begin
+              state <= STATE_END_WAIT;
+            end else if (!spill_go) begin
+              state <= STATE_MIXED_LOW;
+            end else if (loaded_low || loaded_high) begin
+              mixed_counts <= loaded_high ? loaded_counts[1] : loaded_counts[0];
+              spill_upper  <= loaded_high;
+              state        <= STATE_MIXED_START;
+            end else begin
+              spill_kind  <= current_kind;
+              spill_index <= current_tree;
+              spill_upper <= literal_pair;
+              state       <= STATE_SPILL_WAIT;
+            end
+          end
         end
 
         STATE_MIXED_HIGH: begin
@@ -1470,6 +1637,11 @@ module symbol_decoder (
             long_length <= mixed_length;
             mixed_index <= mixed_index + 11'(mixed_code - mixed_first);
             state       <= STATE_MIXED_DIVIDE;
+            if (spill_entry) begin
+              spill_rank <= 10'(mixed_code - mixed_first);
+              scan_row   <= {1'b0, spill_upper, 4'd0};
+              state      <= STATE_SPILL_SCAN;
+            end
           end else begin
             mixed_index  <= mixed_index + {1'b0, mixed_count};
             mixed_first  <= {mixed_limit[14:0], 1'b0};
@@ -1489,7 +1661,40 @@ module symbol_decoder (
           state <= STATE_LONG_DATA;
         end
 
+        // The lane rewinds the stream to the tree's description, decodes its
+        // code lengths into the rows and returns to the code.
+        STATE_SPILL_WAIT: begin
+          if (reload_done) begin
+            state <= STATE_ADDRESS;
+          end
+        end
+
+        STATE_SPILL_SCAN: begin
+          scan_row   <= scan_row + 6'd1;
+          pick_step  <= 2'd0;
+          pick_index <= 4'd0;
+          if (scan_hit) begin
+            state <= STATE_SPILL_PICK;
+          end else if (scan_mask_valid) begin
+            spill_rank <= spill_rank - {5'd0, scan_count};
+          end
+        end
+
+        STATE_SPILL_PICK: begin
+          pick_step <= pick_step + 2'd1;
+          if (pick_upper) begin
+            spill_rank <= spill_rank - {6'd0, pick_count};
+            pick_index <= pick_index | pick_width;
+          end
+          if (pick_step == 2'd3) begin
+            spill_found  <= 1'b1;
+            spill_symbol <= {scan_mask_row ^ {1'b0, spill_upper, 4'd0}, pick_index | (pick_upper ? 4'd1 : 4'd0)};
+            state        <= STATE_LONG_DATA;
+          end
+        end
+
         STATE_LONG_DATA: begin
+          spill_found       <= 1'b0;
           entry_symbol      <= source_symbol;
           entry_length      <= source_length;
           entry_total       <= symbol_total;
@@ -1750,6 +1955,8 @@ module symbol_decoder (
       assert (!(resolve == DISTANCE_VALUE && !resolve_implicit) || reach_base == reach_reference);
       assert (!($past(resolve == DISTANCE_VALUE) && resolve == DISTANCE_CHECK) || $stable(output_position));
       assert (resolve != DISTANCE_WORD || $stable(output_position));
+      assert (!(state == STATE_SPILL_SCAN && scan_mask_valid && scan_mask_row > 6'd43));
+      assert (state != STATE_SPILL_PICK || spill_rank < {5'd0, scan_count});
     end
   end
 

@@ -13,7 +13,7 @@ module table_builder (
   // Bit window
   input  logic [63:0]           window,
   input  logic [6:0]            window_count,
-  input  logic [2:0]            bit_offset,
+  input  logic [31:0]           bit_position,
   output logic [6:0]            consume,
 
   // First-level tables
@@ -48,6 +48,17 @@ module table_builder (
   input  logic                  code_decode_done,
   input  logic [4:0]            code_decode_symbol,
   input  logic [3:0]            code_decode_length,
+
+  // Reload of a spilled tree
+  input  logic                  reload_start,
+  input  logic [1:0]            reload_kind,
+  input  logic [2:0]            reload_index,
+  input  logic                  reload_upper,
+  output logic                  reloaded,
+  output logic                  rewind,
+  output logic [31:0]           rewind_position,
+  output logic                  length_rows_written,
+  output logic [6:0][9:0]       long_counts,
 
   // Context maps
   output logic                  literal_shift,
@@ -91,7 +102,6 @@ module table_builder (
   localparam logic [5:0] REASON_COMMAND_TREES   = 6'd2;
   localparam logic [5:0] REASON_DISTANCE_TREES  = 6'd3;
   localparam logic [5:0] REASON_BLOCK_TYPES     = 6'd4;
-  localparam logic [5:0] REASON_LONG_CODES      = 6'd5;
   localparam logic [5:0] REASON_PREFIX_CODE     = 6'd1;
   localparam logic [5:0] REASON_SIMPLE_CODE     = 6'd2;
   localparam logic [5:0] REASON_CONTEXT_MAP     = 6'd3;
@@ -148,6 +158,8 @@ module table_builder (
     STATE_FILL_SETUP,
     STATE_FILL,
     STATE_FILL_END,
+    STATE_RELOAD_REWIND,
+    STATE_RELOAD_END,
     STATE_DONE,
     STATE_FAULT
   } builder_state;
@@ -708,10 +720,14 @@ module table_builder (
   // A first-level entry is {0, 0, length, symbol} for a code of up to 8 bits.
   // For a prefix of longer codes it is {1, 0, length - 8, row, column} of the
   // first code's list place when all codes under the prefix share one length,
-  // and {1, 1, 0, tree row, 0} otherwise. A tree's part of the list starts on
-  // its own row with the counts of lengths 9 to 15, followed by its long
-  // symbols in canonical order, six 10-bit entries to a row.
+  // {1, 1, 0, tree row, 0} otherwise, and {1, 1, 7, 0} in a spilled tree. A
+  // tree's part of the list starts on its own row with the counts of lengths
+  // 9 to 15, followed by its long symbols in canonical order, six 10-bit
+  // entries to a row.
+  localparam logic [15:0] SPILLED_ENTRY = {1'b1, 1'b1, 3'd7, 11'd0};
+
   logic        fill_big;
+  logic        fill_spilled;
   logic        fill_table_command;
   logic [2:0]  fill_slot;
   logic [15:0] code_position;
@@ -764,10 +780,6 @@ module table_builder (
     end
   end
 
-  // The tree's list runs past the macro when its next free row is beyond it.
-  logic list_overflow;
-
-  assign list_overflow  = list_row > LIST_END || (list_row == LIST_END && list_column != 3'd0);
   assign rewrite_idle   = rewrite_count == 9'd0 || (rewrite_phase && rewrite_count == 9'd1);
   // The first symbol of a new length waits for that length's count, which is
   // loaded while the last rewrite of the length before runs.
@@ -778,10 +790,69 @@ module table_builder (
   // All codes under an 8-bit prefix share the emitted length when at least
   // 2^(length - 8) symbols of that length are left, this one included.
   assign prefix_pure    = (emit_left >> (emit_length - 4'd8)) != 10'd0;
-  assign long_entry     = prefix_pure
+  assign long_entry     = fill_spilled ? SPILLED_ENTRY
+                        : prefix_pure
                         ? {1'b1, 1'b0, 3'(emit_length - 4'd8), list_row[7:0], list_column}
                         : {1'b1, 1'b1, 3'd0, tree_row, 3'd0};
-  assign fill_aux_write = fill_big && emit_take && emit_length > 4'd8 && list_column == 3'd5;
+  assign fill_aux_write = fill_big && !fill_spilled && emit_take && emit_length > 4'd8 && list_column == 3'd5;
+
+  // ---------------------------------------------------------------------------
+  // Spilled trees
+  // ---------------------------------------------------------------------------
+  // A tree whose long codes do not fit the rest of the list is spilled. Its
+  // long-code prefixes get the spilled entry, it takes no list rows, and the
+  // offset of its description from the meta-block header is kept, so that
+  // its code lengths can be decoded again into the length rows.
+  //
+  // Offsets are 17 bits wide. The header up to the last tree description is
+  // at most about 42,000 bits (16 trees at up to 5 bits a length, and the
+  // context maps), so an offset never wraps.
+  logic [31:0]       header_position;
+  logic [16:0]       description_offset;
+  logic [15:0][16:0] spill_offset;
+  logic [9:0]        long_symbols;
+  logic              long_spill;
+  logic              spill_now;
+  logic              reloading;
+  logic              row_upper;
+
+  function automatic logic [3:0] tree_number(input logic [1:0] tree, input logic [2:0] index);
+    case (tree)
+      TREE_LITERAL: return {1'b0, index};
+      TREE_COMMAND: return {2'b10, index[1:0]};
+      default:      return {2'b11, index[1:0]};
+    endcase
+  endfunction
+
+  // The long symbols are counted as their lengths are applied, and the test
+  // against the entries left is registered while the lengths end, a cycle
+  // ahead of the fill.
+  always_ff @(posedge clk) begin
+    if (state == STATE_CODE_KIND) begin
+      long_symbols <= 10'd0;
+    end else if (state == STATE_LENGTHS && apply && apply_length > 4'd8) begin
+      long_symbols <= long_symbols + apply_delta;
+    end
+    long_spill <= 11'(long_symbols) + 11'd7 > 11'(LIST_END - list_next) * 11'd6;
+  end
+
+  assign spill_now = purpose == PURPOSE_TREE && long_present && long_spill;
+
+  // The header position settles in the cycle that the first header field is
+  // read, and a description's offset in the cycle that its first bits are.
+  always_ff @(posedge clk) begin
+    if (state == STATE_HEADER_LAST) begin
+      header_position <= bit_position;
+    end
+    if (state == STATE_CODE_KIND) begin
+      description_offset <= bit_position[16:0] - header_position[16:0];
+    end
+  end
+
+  assign rewind              = state == STATE_RELOAD_REWIND;
+  assign reloaded            = state == STATE_RELOAD_END;
+  assign length_rows_written = (state == STATE_LENGTHS || state == STATE_LENGTHS_END) && row_write && !reloading;
+  assign long_counts         = histogram[14:8];
 
   // ---------------------------------------------------------------------------
   // Memory ports
@@ -825,15 +896,15 @@ module table_builder (
       aux_address    = {2'b00, row_write_row};
       aux_write_data = row_write_data;
     end else if (state == STATE_FILL_SETUP) begin
-      aux_enable     = purpose == PURPOSE_TREE && long_present && list_next < LIST_END;
+      aux_enable     = purpose == PURPOSE_TREE && long_present && !spill_now;
       aux_write      = aux_enable;
       aux_address    = list_next[7:0];
       aux_write_data = {4'd0, histogram[13], histogram[12], histogram[11], histogram[10],
                         histogram[9], histogram[8]};
     end else if (state == STATE_FILL) begin
       if (fill_aux_write) begin
-        aux_enable     = list_row < LIST_END;
-        aux_write      = aux_enable;
+        aux_enable     = 1'b1;
+        aux_write      = 1'b1;
         aux_address    = list_row[7:0];
         aux_write_data = {4'd0, emit_symbol, list_buffer[4], list_buffer[3], list_buffer[2],
                           list_buffer[1], list_buffer[0]};
@@ -842,7 +913,7 @@ module table_builder (
         aux_address = {2'b00, scan_read_row};
       end
     end else if (state == STATE_FILL_END) begin
-      aux_enable     = fill_big && long_present && list_column != 3'd0 && list_row < LIST_END;
+      aux_enable     = fill_big && !fill_spilled && long_present && list_column != 3'd0;
       aux_write      = aux_enable;
       aux_address    = list_row[7:0];
       aux_write_data = {4'd0, 10'd0, list_buffer[4], list_buffer[3], list_buffer[2],
@@ -995,7 +1066,7 @@ module table_builder (
   logic consumed_last;
 
   always_ff @(posedge clk) begin
-    padding_bits  <= 3'd0 - bit_offset;
+    padding_bits  <= 3'd0 - bit_position[2:0];
     consumed_last <= consume != 7'd0;
   end
 
@@ -1029,6 +1100,14 @@ module table_builder (
     purpose       <= code_purpose;
     alphabet      <= code_alphabet;
     small_slot    <= code_slot;
+  endtask
+
+  task automatic begin_tree();
+    case (tree_kind)
+      TREE_LITERAL: begin_code(PURPOSE_TREE, 10'd256, 3'd0);
+      TREE_COMMAND: begin_code(PURPOSE_TREE, 10'd704, 3'd0);
+      default:      begin_code(PURPOSE_TREE, distance_alphabet, 3'd0);
+    endcase
   endtask
 
   always_comb begin
@@ -1153,6 +1232,7 @@ module table_builder (
       fault             <= 1'b0;
       window_bits_valid <= 1'b0;
       row_write         <= 1'b0;
+      reloading         <= 1'b0;
       rewrite_count     <= 9'd0;
       rewrite_phase     <= 1'b0;
       count_carry       <= 1'b0;
@@ -1177,6 +1257,7 @@ module table_builder (
             done              <= 1'b0;
             fault             <= 1'b0;
             window_bits_valid <= 1'b0;
+            row_upper         <= 1'b0;
             list_next         <= LIST_BASE;
             category          <= 2'd0;
             block_types       <= '0;
@@ -1516,11 +1597,7 @@ module table_builder (
             done  <= 1'b1;
             state <= STATE_DONE;
           end else begin
-            case (tree_kind)
-              TREE_LITERAL: begin_code(PURPOSE_TREE, 10'd256, 3'd0);
-              TREE_COMMAND: begin_code(PURPOSE_TREE, 10'd704, 3'd0);
-              default:      begin_code(PURPOSE_TREE, distance_alphabet, 3'd0);
-            endcase
+            begin_tree();
           end
         end
 
@@ -1733,6 +1810,8 @@ module table_builder (
           if (pending_empty && !row_write && !row_flush) begin
             if (space != 16'd0) begin
               raise_fault(OUTCOME_MALFORMED, REASON_PREFIX_CODE);
+            end else if (reloading) begin
+              state <= STATE_RELOAD_END;
             end else begin
               state <= STATE_FILL_SETUP;
             end
@@ -1744,6 +1823,7 @@ module table_builder (
         // ---------------------------------------------------------------------
         STATE_FILL_SETUP: begin
           fill_big           <= purpose == PURPOSE_TREE;
+          fill_spilled       <= spill_now;
           fill_table_command <= tree_kind != TREE_LITERAL;
           fill_slot          <= (tree_kind == TREE_DISTANCE) ? 3'd4 + tree_index[2:0] : tree_index[2:0];
           code_position      <= 16'd0;
@@ -1851,33 +1931,52 @@ module table_builder (
         end
 
         STATE_FILL_END: begin
-          if (fill_big && long_present) begin
+          if (fill_spilled) begin
+            spill_offset[tree_number(tree_kind, tree_index[2:0])] <= description_offset;
+          end else if (fill_big && long_present) begin
             list_next <= list_row + {8'd0, list_column != 3'd0};
-            if (list_overflow) begin
-              raise_fault(OUTCOME_NOT_VERIFIABLE, REASON_LONG_CODES);
-            end
           end
-          if (!(fill_big && long_present && list_overflow)) begin
-            case (purpose)
-              PURPOSE_TYPE: begin
-                begin_code(PURPOSE_COUNT, 10'd26, 3'd3 + {1'b0, category});
-              end
-              PURPOSE_COUNT: begin
-                state <= STATE_BLOCK_COUNT;
-              end
-              PURPOSE_MAP: begin
-                state <= STATE_MAP_SYMBOL;
-              end
-              default: begin
-                tree_index <= tree_index + 4'd1;
-                state      <= STATE_TREE_NEXT;
-              end
-            endcase
+          case (purpose)
+            PURPOSE_TYPE: begin
+              begin_code(PURPOSE_COUNT, 10'd26, 3'd3 + {1'b0, category});
+            end
+            PURPOSE_COUNT: begin
+              state <= STATE_BLOCK_COUNT;
+            end
+            PURPOSE_MAP: begin
+              state <= STATE_MAP_SYMBOL;
+            end
+            default: begin
+              tree_index <= tree_index + 4'd1;
+              state      <= STATE_TREE_NEXT;
+            end
+          endcase
+        end
+
+        // ---------------------------------------------------------------------
+        // Reload of a spilled tree's code lengths
+        // ---------------------------------------------------------------------
+        STATE_DONE: begin
+          done <= 1'b1;
+          if (reload_start) begin
+            reloading       <= 1'b1;
+            row_upper       <= reload_upper;
+            tree_kind       <= reload_kind;
+            tree_index      <= {1'b0, reload_index};
+            rewind_position <= header_position + 32'(spill_offset[tree_number(reload_kind, reload_index)]);
+            state           <= STATE_RELOAD_REWIND;
           end
         end
 
-        STATE_DONE: begin
-          done <= 1'b1;
+        // The unpacker drops its window in this cycle and loads the bits at
+        // the description.
+        STATE_RELOAD_REWIND: begin
+          begin_tree();
+        end
+
+        STATE_RELOAD_END: begin
+          reloading <= 1'b0;
+          state     <= STATE_DONE;
         end
 
         default: begin
@@ -1896,7 +1995,7 @@ module table_builder (
         // A finished row is written in the next cycle from a register, and the
         // last part row once the final run is written.
         row_write      <= row_complete || row_flush;
-        row_write_row  <= write_index[9:4];
+        row_write_row  <= write_index[9:4] | {1'b0, row_upper, 4'd0};
         row_write_data <= row_complete ? row_merged : row_lengths;
         if (row_flush) begin
           row_flushed <= 1'b1;
@@ -1923,6 +2022,8 @@ module table_builder (
       assert (consume <= window_count);
       assert (!(emit_take && fill_big && rewrite_count > 9'd1));
       assert (state != STATE_FILL || !scan_active || code_simple || scan_length != 4'd0);
+      assert (state != STATE_CODE_KIND || bit_position - header_position < 32'h20000);
+      assert (!(reloading && state == STATE_FAULT));
     end
   end
 

@@ -63,6 +63,8 @@ module verifier_lane #(
   logic        meta_block_start;
   logic        meta_block_stop;
   logic [5:0]  tag;
+  logic        reload_active;
+  logic        reload_start;
   logic        stream_start;
   logic [27:0] stream_base;
   logic [27:0] log_base;
@@ -111,6 +113,16 @@ module verifier_lane #(
   logic [6:0]   builder_consume;
   logic [6:0]   decoder_consume;
 
+  logic             spill_request;
+  logic [1:0]       spill_kind;
+  logic [2:0]       spill_index;
+  logic             spill_upper;
+  logic             builder_reloaded;
+  logic             rewind;
+  logic [31:0]      rewind_position;
+  logic             length_rows_written;
+  logic [6:0][9:0]  long_counts;
+
   assign start_ready = state == LANE_IDLE && !reset;
   assign busy        = state != LANE_IDLE;
 
@@ -121,6 +133,8 @@ module verifier_lane #(
       meta_block_stop  <= 1'b0;
       decoder_start    <= 1'b0;
       decode_phase     <= 1'b0;
+      reload_active    <= 1'b0;
+      reload_start     <= 1'b0;
       tag              <= 6'd0;
       stream_start     <= 1'b0;
       stream_base      <= 28'd0;
@@ -129,6 +143,7 @@ module verifier_lane #(
       meta_block_start <= 1'b0;
       meta_block_stop  <= 1'b0;
       decoder_start    <= 1'b0;
+      reload_start     <= 1'b0;
       case (state)
         LANE_IDLE: begin
           if (start_valid) begin
@@ -151,10 +166,20 @@ module verifier_lane #(
             state         <= LANE_DECODE;
           end
         end
+        // A spilled tree's code lengths are decoded again by the builder,
+        // which takes the bit window and the length rows meanwhile.
         LANE_DECODE: begin
           if (verdict_valid && verdict_ready) begin
             meta_block_stop <= 1'b1;
+            reload_active   <= 1'b0;
             state           <= LANE_DRAIN;
+          end else if (!reload_active && spill_request) begin
+            reload_active <= 1'b1;
+            reload_start  <= 1'b1;
+            decode_phase  <= 1'b0;
+          end else if (reload_active && builder_reloaded) begin
+            reload_active <= 1'b0;
+            decode_phase  <= 1'b1;
           end
         end
         default: begin
@@ -174,7 +199,7 @@ module verifier_lane #(
   // reach it. Its log pop and verdict are qualified by the same enable so that
   // no handshake completes on a side that does not see the clock edge.
   assign lane_enable       = reset || state != LANE_IDLE || start_valid;
-  assign builder_enable    = reset || builder_busy || meta_block_start || meta_block_stop;
+  assign builder_enable    = reset || builder_busy || meta_block_start || meta_block_stop || reload_start;
   assign comparator_enable = reset || meta_block_start || meta_block_stop
                           || (state != LANE_IDLE
                               && !(state == LANE_BUILD && builder_filling && start_state_valid
@@ -218,29 +243,32 @@ module verifier_lane #(
   bit_unpacker #(
     .LANE (LANE)
   ) u_bit_unpacker (
-    .clk            (clk),
-    .reset          (unpacker_reset),
-    .scan_en        (scan_en),
-    .start          (meta_block_start),
-    .stream_base    (stream_base),
-    .log_base       (log_base),
-    .stop           (meta_block_stop),
-    .idle           (unpacker_idle),
-    .log_entry      (log_entry),
-    .log_valid      (log_valid),
-    .log_pop        (log_pop),
-    .log_entry_odd  (log_entry_odd),
-    .window         (window),
-    .window_count   (window_count),
-    .consume        (consume),
-    .bit_position   (bit_position),
-    .request_valid  (request_valid),
-    .request_ready  (request_ready),
-    .request_slot   (request_slot),
-    .request_line   (request_line),
-    .response_valid (response_valid),
-    .response_slot  (response_slot),
-    .response_data  (response_data)
+    .clk             (clk),
+    .reset           (unpacker_reset),
+    .scan_en         (scan_en),
+    .start           (meta_block_start),
+    .stream_base     (stream_base),
+    .log_base        (log_base),
+    .stop            (meta_block_stop),
+    .idle            (unpacker_idle),
+    .log_entry       (log_entry),
+    .log_valid       (log_valid),
+    .log_pop         (log_pop),
+    .log_entry_odd   (log_entry_odd),
+    .window          (window),
+    .window_count    (window_count),
+    .consume         (consume),
+    .bit_position    (bit_position),
+    .rewind          (rewind),
+    .resume          (builder_reloaded),
+    .rewind_position (rewind_position),
+    .request_valid   (request_valid),
+    .request_ready   (request_ready),
+    .request_slot    (request_slot),
+    .request_line    (request_line),
+    .response_valid  (response_valid),
+    .response_slot   (response_slot),
+    .response_data   (response_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -418,7 +446,7 @@ module verifier_lane #(
     .cancel                 (meta_block_stop),
     .window                 (window),
     .window_count           (window_count),
-    .bit_offset             (bit_position[2:0]),
+    .bit_position           (bit_position),
     .consume                (builder_consume),
     .literal_enable         (builder_literal_enable),
     .literal_write          (builder_literal_write),
@@ -447,6 +475,15 @@ module verifier_lane #(
     .code_decode_done       (code_decode_done),
     .code_decode_symbol     (code_decode_symbol),
     .code_decode_length     (code_decode_length),
+    .reload_start           (reload_start),
+    .reload_kind            (spill_kind),
+    .reload_index           (spill_index),
+    .reload_upper           (spill_upper),
+    .reloaded               (builder_reloaded),
+    .rewind                 (rewind),
+    .rewind_position        (rewind_position),
+    .length_rows_written    (length_rows_written),
+    .long_counts            (long_counts),
     .literal_shift          (literal_shift),
     .distance_shift         (distance_shift),
     .shift_value            (shift_value),
@@ -536,6 +573,13 @@ module verifier_lane #(
     .aux_enable             (decoder_aux_enable),
     .aux_address            (decoder_aux_address),
     .aux_read_data          (aux_read_data),
+    .spill_request          (spill_request),
+    .spill_kind             (spill_kind),
+    .spill_index            (spill_index),
+    .spill_upper            (spill_upper),
+    .reload_done            (builder_reloaded),
+    .length_rows_written    (length_rows_written),
+    .long_counts            (long_counts),
     .code_decode_start      (decoder_decode_start),
     .code_decode_slot       (decoder_decode_slot),
     .code_decode_bits       (decoder_decode_bits),
