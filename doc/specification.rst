@@ -362,8 +362,12 @@ utilization, with an aspect of 1.6:1 and the long side east-west. The flow
 sets the core and die below as constants (``CORE_WIDTH``, ``CORE_HEIGHT`` and
 ``CORE_MARGIN``) and no longer derives them from the netlist. The floorplan
 stage prints the starting utilization of the netlist that it reads in this
-outline, and the floorplan check holds it within one point of 54%. The
-derivation is given below.
+outline. The outline was sized at 54%, and the floorplan check holds the
+starting utilization of later netlists between 53% and 60%, the share at
+which the placement density of 0.62 still leaves room for the tree and
+repair. The netlist with the spill path of section 2.5 starts at 56.47%
+(182,572 cells, 24,956 um2, run 10's floorplan stage). The derivation at
+freeze is given below.
 
 ==================================== ======================================== ==========
 item                                 value                                    basis

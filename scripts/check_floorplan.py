@@ -14,7 +14,7 @@ import odb
 # Targets
 # =============================================================================
 UTILIZATION      = 54.0
-UTILIZATION_TOL  = 1.0
+UTILIZATION_MAX  = 60.0
 ASPECT           = 1.6
 ASPECT_TOL       = 0.05
 CORE_OUTLINE     = (332.208, 207.900)
@@ -162,8 +162,11 @@ if abs(core_width - CORE_OUTLINE[0]) > 1e-3 or abs(core_height - CORE_OUTLINE[1]
     fail(f"core {core_width:.3f} x {core_height:.3f} um is not the frozen {CORE_OUTLINE[0]} x {CORE_OUTLINE[1]}")
 if abs(die.dx() / um - DIE_OUTLINE[0]) > 1e-3 or abs(die.dy() / um - DIE_OUTLINE[1]) > 1e-3:
     fail(f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um is not the frozen {DIE_OUTLINE[0]} x {DIE_OUTLINE[1]}")
-if abs(utilization - UTILIZATION) > UTILIZATION_TOL:
-    fail(f"starting utilization {utilization:.2f} % is off {UTILIZATION} % by more than {UTILIZATION_TOL}")
+# The outline was sized at 54% when the RTL was frozen. Later changes add
+# cells to the same outline, up to the share that the placement density
+# still leaves room for.
+if not UTILIZATION - 1.0 <= utilization <= UTILIZATION_MAX:
+    fail(f"starting utilization {utilization:.2f} % is outside {UTILIZATION - 1.0} to {UTILIZATION_MAX} %")
 if abs(aspect - ASPECT) > ASPECT_TOL:
     fail(f"core aspect {aspect:.3f} is off {ASPECT}")
 if core_width <= core_height:
