@@ -174,28 +174,194 @@ both clocks run at 100 MHz. Both are 0 in functional mode.
 10 Hand-off views
 =================
 
-The views of each revision are produced by ``make views`` once the routed
-database of that revision exists. They are written to ``build/views/base/``
-for the 870 MHz revision and ``build/views/eco/`` for the 900 MHz revision.
-The views are listed below.
+Each revision is handed over as a set of views written from its routed
+database. The base revision's views are in ``build/views/base/`` and the ECO
+revision's in ``build/views/eco/``. They are listed below. None of them is
+kept in the repository, and each is rebuilt from the checkout.
 
-=============== ================================== ===============================================
-view            file                               content
-=============== ================================== ===============================================
-GDS             ``brotli_verifier.gds``            final layout with the SRAM macros
-LEF             ``brotli_verifier.lef``            outline, pins and obstructions
-Liberty         ``brotli_verifier_<corner>.lib``   timing model at SS, TT and FF
-netlist         ``brotli_verifier.v``              final gate-level netlist
-SPEF            ``brotli_verifier.spef``           extracted parasitics
-SDC             ``brotli_verifier_<mode>.sdc``     constraints of modes ``func`` and ``shift``
-pin order       ``brotli_verifier.pins``           pin order file (section 10.1)
-=============== ================================== ===============================================
+========= ================================ ==========================================================
+view      file                             content
+========= ================================ ==========================================================
+GDS       ``brotli_verifier.gds``          final layout with the standard cells merged
+LEF       ``brotli_verifier.lef``          outline, pins and obstructions
+Liberty   ``brotli_verifier_<corner>.lib`` timing model of mode ``func`` at ``ss``, ``tt`` and ``ff``
+netlist   ``brotli_verifier.v``            gate-level netlist without filler and tap cells
+SPEF      ``brotli_verifier.spef``         parasitics extracted from the routed wires
+SDC       ``brotli_verifier_<mode>.sdc``   constraints of modes ``func`` and ``shift``
+pin order ``brotli_verifier.pins``         signal pins in order along each edge (section 10.4)
+========= ================================ ==========================================================
 
-10.1 Pin order file
+The kit ships no layout of ``fakeram_256x128`` and ``fakeram_256x64``, so the
+GDS holds the 12 macros as empty cells of those names. The LEF obstructs every
+layer from M1 to M9 over the block, and the supply connects to the ``VDD`` and
+``VSS`` straps on M9.
+
+10.1 Building the views
+-----------------------
+
+``make views`` builds the base revision up to its GDS and then writes its
+views. The ECO revision calls ``make revision-views``, which writes the views
+of a routed database that already exists and builds nothing before them. Each
+view is written in an openroad session of its own, and a session runs again
+only when its inputs change. The variables that select a revision are listed
+below with their values for the base revision.
+
+================= ======================== ===============================================================
+variable          base revision            meaning
+================= ======================== ===============================================================
+``VIEW_BUILD``    ``build/flow``           folder of ``6_final.odb``, ``6_final.spef`` and ``6_final.gds``
+``VIEW_OUT``      ``build/views/base``     folder of the views
+``VIEW_FUNC_SDC`` ``constraints/func.sdc`` SDC of mode ``func``
+``VIEW_PERIOD``   ``1149``                 ``core_clk`` period in ps that the ``func`` SDC must set
+================= ======================== ===============================================================
+
+The ECO revision passes ``VIEW_BUILD=build/eco``,
+``VIEW_OUT=build/views/eco``, ``VIEW_FUNC_SDC=eco/func.sdc`` and
+``VIEW_PERIOD=1111``.
+
+10.2 Corners and parasitics
+---------------------------
+
+The Liberty models are written at the three corners below, one corner to an
+openroad session. With several corners loaded in one session, every model took
+the slow corner's clock-to-output.
+
+====== ================= ==========================
+corner cell libraries    file
+====== ================= ==========================
+``ss`` SS, 0.63 V, 100 C ``brotli_verifier_ss.lib``
+``tt`` TT, 0.70 V, 25 C  ``brotli_verifier_tt.lib``
+``ff`` FF, 0.77 V, 0 C   ``brotli_verifier_ff.lib``
+====== ================= ==========================
+
+The kit has one set of extraction rules and no process corners for wires, so
+one SPEF is extracted and serves every corner. The corners differ only in
+their cell libraries. The memory macros have one view, at TT (0.7 V, 25 C),
+which every corner loads (section 11.5).
+
+10.3 Timing models and constraints
+----------------------------------
+
+Each SDC is written by the timing tool after it has read the mode's own
+constraints, the extracted parasitics and all three corners. It holds only
+resolved commands and sources nothing. The port budgets are input and output
+delays against the clock pin of one register (``-reference_pin``), chosen as
+the register nearest the mean clock arrival at every corner. The ``func`` SDC
+sets ``core_clk`` to 1,149 ps in the base revision and to 1,111 ps in the ECO
+revision.
+
+The timing models are of mode ``func``. They are written from its SDC with the
+driving cells removed, because the model would otherwise count the driver of
+``core_clk`` into its clock-tree arcs and every clock-to-output. Each model
+has the arcs below.
+
+================================= ========================= =================================================
+arc                               pins                      content
+================================= ========================= =================================================
+``min_clock_tree_path``           ``core_clk``, ``csr_clk`` earliest arrival at a register or macro clock pin
+``max_clock_tree_path``           ``core_clk``, ``csr_clk`` latest arrival at a register or macro clock pin
+``setup_rising``, ``hold_rising`` inputs                    setup and hold against the input's clock pin
+``rising_edge``                   outputs                   clock-to-output and transition over the load
+================================= ========================= =================================================
+
+The arcs hold the corner's nominal delays. The block's clock uncertainty and
+its on-chip variation derates do not enter them, so the top applies its own.
+Mode ``shift`` has no model and is timed with the netlist, the SPEF and
+``brotli_verifier_shift.sdc``.
+
+10.4 Pin order file
 -------------------
 
-The pin order file lists every pin of the block in order along its edge. The
-west edge runs from south to north, and the north and south edges from west to
-east. Each line holds the edge, the layer, the pin's centre (x and y in um
-from the die's lower-left corner) and the pin name. It is written from the
-routed database, so it matches the LEF of the same revision.
+The pin order file lists every signal pin of the block edge by edge, in the
+order west, north, east and south. Along the west edge the pins run from south
+to north, and along the north and south edges from west to east. The east edge
+has no pins. A corner pin is listed on the edge that it touches, so
+``core_clk`` and ``core_rst_n`` are on the south edge. Each line holds the pin
+name, the edge, the layer, and the x and y of the pin's centre in um from the
+die's lower-left corner. A line that begins with ``#`` is a comment. The
+supply pins are straps over the block and are not listed.
+
+10.5 Checks
+-----------
+
+The make target fails unless every view passes the checks below.
+
+============== ==================================================================
+view           check
+============== ==================================================================
+every view     exists and is not empty
+SDC            sources nothing and names no path under ``/opt`` or ``/usr/local``
+``func`` SDC   clocks ``core_clk`` at ``VIEW_PERIOD``
+Liberty        has the nominal voltage of its corner
+pin order file has one line for each signal pin of the LEF
+============== ==================================================================
+
+11 Using the views
+==================
+
+11.1 Clock latency
+------------------
+
+The port budgets of section 2 count from the mean clock arrival at the block's
+registers, not from its ``core_clk`` pin. The encoder is balanced with the
+block when its registers are clocked that mean latency after the block's
+``core_clk`` pin. The views target prints the mean latency at each corner in
+lines that begin with ``latency:``. It is taken over every register, with the
+macros' clock pins left out as they are for the budgets. The models'
+clock-tree arcs give the earliest and latest arrival around it. Run 9's routed
+database, which is not signed off, gave the figures below.
+
+==================================== ======== ======== ========
+figure                               SS       TT       FF
+==================================== ======== ======== ========
+``core_clk`` mean latency            375.1 ps 313.8 ps 282.5 ps
+``core_clk`` ``min_clock_tree_path`` 324.2 ps 268.8 ps 239.8 ps
+``core_clk`` ``max_clock_tree_path`` 425.8 ps 359.4 ps 328.3 ps
+``csr_clk`` mean latency             124.2 ps 100.7 ps 87.6 ps
+==================================== ======== ======== ========
+
+The latency changes by corner, so the balance is checked at every corner at
+which the top is signed off.
+
+11.2 Port budgets
+-----------------
+
+The SDC of each mode holds the port budgets of section 2 as external delays
+against its reference register. It serves to time the block alone with its
+netlist and SPEF. At the top, the Liberty model carries the same budgets as
+arcs counted from the ``core_clk`` pin, and they include the block's clock
+latency. The hold arcs of the ``core_clk`` inputs are large for that reason
+(117 to 315 ps on run 9, by input and corner). An encoder that is balanced as
+in section 11.1 meets them, and one clocked without the block's latency would
+need that much delay on every input.
+
+11.3 Resets and the job buffer
+------------------------------
+
+No view carries the minimum reset lengths of section 4 or the job buffer's
+response bound of section 5, so the top must meet them by design and verify
+them in its own simulation. The minimum core reset relies on the response
+bound. Both resets are asynchronous inputs. Their models have a setup arc from
+the block's bound of one ``core_clk`` period on the reset path and no hold
+arc.
+
+11.4 Spilled meta-blocks
+------------------------
+
+A meta-block whose long codes spill from a lane's long-code list is still
+verified, at a lower rate than the workload. The testbench's spill run
+measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``.
+
+11.5 Estimates from the memory model
+------------------------------------
+
+The memory macros have a typical view only, and the sessions at SS and FF load
+it unchanged. The figures below are therefore estimates at SS and FF.
+
+* The clock-tree arcs of ``brotli_verifier_ss.lib`` and
+  ``brotli_verifier_ff.lib``, since the latest clock pin is a macro's and its
+  load comes from the typical view. The port arcs do not depend on it, because
+  every port is registered in a flip-flop.
+* Timing of the block alone at SS and FF with the netlist, SPEF and SDC, on
+  every path into or out of a macro. The block's own SDC derates the macros'
+  delays by 10% for that reason, twice the variation of the standard cells.

@@ -1,50 +1,86 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl : hand-off views of the routed block
+# abstract.tcl : LEF abstract, pin order and netlist for hand-off
 # -----------------------------------------------------------------------------
-# With VIEW_MODE set (func or shift), the session writes that mode's
-# constraints as the block reads them. With VIEW_CORNER set (slow, typical
-# or fast), it writes that corner's timing model, and at the slow corner the
-# LEF abstract. Each corner has a session of its own, since with several
-# corners loaded every model takes the slow corner's clock-to-output.
 source [file join [file dirname [info script]] views.tcl]
 
-set out $build/views
+set out $::env(VIEW_OUT)
 file mkdir $out
-read_db $build/6_final.odb
-set ::clock_tree_built 1
+read_db $::env(VIEW_DATABASE)
+set block [ord::get_db_block]
 
 # =============================================================================
-# Constraints of one mode
+# LEF abstract
 # =============================================================================
-if {[info exists ::env(VIEW_MODE)]} {
-  set mode $::env(VIEW_MODE)
-  foreach lib $slow_libs {
-    read_liberty $lib
+write_abstract_lef -bloat_occupied_layers $out/brotli_verifier.lef
+
+# =============================================================================
+# Netlist
+# =============================================================================
+# Fillers and taps carry no signal, so they are left out of the netlist that
+# timing and simulation read. The GDS keeps them.
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      lappend physical_masters [$master getName]
+    }
   }
-  read_sdc $::env(PROJECT_DIR)/constraints/$mode.sdc
-  read_spef $build/6_final.spef
-  write_sdc -no_timestamp $out/brotli_verifier_$mode.sdc
-  exit
 }
+puts "netlist: [llength $physical_masters] physical-only masters left out"
+write_verilog -remove_cells $physical_masters $out/brotli_verifier.v
 
 # =============================================================================
-# Timing model of one corner
+# Pin order
 # =============================================================================
-set corner $::env(VIEW_CORNER)
-foreach lib [dict get [list slow $slow_libs typical $typical_libs fast $fast_libs] $corner] {
-  read_liberty $lib
+set die    [$block getDieArea]
+set left   [$die xMin]
+set bottom [$die yMin]
+set right  [$die xMax]
+set top    [$die yMax]
+
+set pins {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpins [$term getBPins]
+  if {[llength $bpins] != 1} {
+    error "port [$term getName] has [llength $bpins] pins"
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # A corner pin is listed on the edge that it touches.
+  if {[$box xMin] == $left} {
+    set edge west
+    set along $y
+  } elseif {[$box xMax] == $right} {
+    set edge east
+    set along $y
+  } elseif {[$box yMin] == $bottom} {
+    set edge south
+    set along $x
+  } elseif {[$box yMax] == $top} {
+    set edge north
+    set along $x
+  } else {
+    error "port [$term getName] is not on the die edge"
+  }
+  lappend pins [list $edge $along [$term getName] [[$box getTechLayer] getName] \
+                  [ord::dbu_to_microns [expr {$x - $left}]] [ord::dbu_to_microns [expr {$y - $bottom}]]]
 }
 
-# The model is taken without the ports' driving cell, which it would
-# otherwise count into every arc.
-rename set_driving_cell ""
-proc set_driving_cell {args} {}
-read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
-read_spef $build/6_final.spef
-set_clock_latency -source 0 [all_clocks]
-
-write_timing_model -library_name brotli_verifier_$corner -cell_name brotli_verifier \
-  $out/brotli_verifier_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/brotli_verifier.lef
+set pin_file [open $out/brotli_verifier.pins w]
+puts $pin_file [format "# %-22s %-6s %-6s %10s %10s" pin edge layer x_um y_um]
+foreach edge {west north east south} {
+  set count 0
+  foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+    lassign $pin edge along name layer x y
+    puts $pin_file [format "%-24s %-6s %-6s %10.3f %10.3f" $name $edge $layer $x $y]
+    incr count
+  }
+  puts "pins: $edge $count"
 }
+close $pin_file
+puts "pins: [llength $pins] signal pins written"
