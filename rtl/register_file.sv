@@ -77,31 +77,36 @@ module register_file #(
   // ===========================================================================
   // Verdict counters
   // ===========================================================================
-  logic [1:0]  intake_outcome;
-  logic [2:0]  intake_class;
-  logic [15:0] count [LANES][3];
+  logic [1:0]                  intake_outcome;
+  logic [2:0]                  intake_class;
+  logic [LANES-1:0][2:0][15:0] count_value;
 
   // Classes are pass, mismatch and reject (not verifiable or malformed).
   assign intake_outcome = intake_verdict[23:22];
   assign intake_class   = {intake_outcome[1], intake_outcome == 2'd1, intake_outcome == 2'd0};
 
-  // A clear that meets an increment leaves 1, so no verdict is lost.
+  // A clear that meets an increment leaves 1, so no verdict is lost. Each
+  // counter is a separate register, because Yosys infers a memory from an
+  // unpacked array and renames its flip-flops by word.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar kind = 0; kind < 3; kind++) begin : g_kind
-      logic increment;
-      logic clear;
+      logic        increment;
+      logic        clear;
+      logic [15:0] count;
 
       assign increment = intake_valid & (intake_lane == 2'(lane)) & intake_class[kind];
       assign clear     = access_write & (access_index == 6'(COUNTER_BASE + COUNTER_STRIDE * lane + kind));
 
       always_ff @(posedge clk) begin
         if (reset)
-          count[lane][kind] <= '0;
+          count <= '0;
         else if (clear)
-          count[lane][kind] <= {15'd0, increment};
-        else if (increment & ~&count[lane][kind])
-          count[lane][kind] <= count[lane][kind] + 16'd1;
+          count <= {15'd0, increment};
+        else if (increment & ~&count)
+          count <= count + 16'd1;
       end
+
+      assign count_value[lane][kind] = count;
     end
   end
 
@@ -160,7 +165,7 @@ module register_file #(
     for (int lane = 0; lane < LANES; lane++)
       for (int kind = 0; kind < 3; kind++)
         if (access_index == 6'(COUNTER_BASE + COUNTER_STRIDE * lane + kind))
-          read_data = {16'd0, count[lane][kind]};
+          read_data = {16'd0, count_value[lane][kind]};
   end
 
   // ===========================================================================

@@ -465,6 +465,7 @@ module symbol_decoder (
   logic [7:0]       last_byte;
   logic [7:0]       second_byte;
   logic [24:0]      insert_left;
+  logic             insert_pending;
   logic [24:0]      copy_length;
   logic [4:0]       copy_code;
   logic             command_implicit;
@@ -918,7 +919,7 @@ module symbol_decoder (
   logic [32:0]  resolve_short;
   logic [31:0]  resolve_distance;
   logic [24:0]  resolve_output;
-  logic [31:0]  resolve_word;
+  logic [31:5]  resolve_word;
 
   // A long distance is value << NPOSTFIX, less 4 << NPOSTFIX, plus
   // NDIRECT + 1 + lcode, where value holds the extra bits under a leading 2
@@ -1169,7 +1170,9 @@ module symbol_decoder (
     endcase
   endfunction
 
-  assign uncompressed_go = window_count >= 7'd8 && literal_room && insert_left != 25'd0 && !mismatch;
+  // A flag kept beside insert_left stands for its zero test, which as a
+  // 25-bit reduction sat at the head of cycle B's window shift.
+  assign uncompressed_go = window_count >= 7'd8 && literal_room && insert_pending && !mismatch;
 
   always_comb begin
     take = 7'd0;
@@ -1271,7 +1274,7 @@ module symbol_decoder (
 
   always_comb begin
     logic [24:0] kept;
-    transform_index   = resolve_word >> word_index_bits(copy_length[4:0]);
+    transform_index   = {resolve_word, 5'd0} >> word_index_bits(copy_length[4:0]);
     kept              = (copy_length > {21'd0, resolve_change[3:0]})
                       ? copy_length - {21'd0, resolve_change[3:0]} : 25'd0;
     transform_valid   = transform_index < 32'd121;
@@ -1330,6 +1333,7 @@ module symbol_decoder (
       switch_category        <= 2'd0;
       record_switch          <= 1'b0;
       insert_left            <= 25'd0;
+      insert_pending         <= 1'b0;
       copy_code              <= 5'd0;
       command_implicit       <= 1'b0;
       command_ends           <= 1'b0;
@@ -1381,6 +1385,7 @@ module symbol_decoder (
         decoded_insert_length <= command_insert;
         decoded_copy_length   <= (command_insert == block_remaining) ? 25'd0 : command_copy;
         insert_left           <= command_insert;
+        insert_pending        <= command_insert != 25'd0;
         copy_length           <= command_copy;
         command_ends          <= command_insert == block_remaining;
         command_stops         <= {1'b0, command_insert} + {1'b0, command_copy} >= {1'b0, block_remaining};
@@ -1418,9 +1423,10 @@ module symbol_decoder (
         end
 
         // The word number of a dictionary reference is taken here, while the
-        // output position still holds.
+        // output position still holds. Its low five bits are not stored,
+        // because the shortest index shift of any word length is five.
         DISTANCE_CHECK: begin
-          resolve_word <= resolve_distance - max_distance - 32'd1;
+          resolve_word <= 27'((resolve_distance - max_distance - 32'd1) >> 5);
           if (resolve_invalid || (resolve_dictionary && !word_length_valid)) begin
             resolve <= DISTANCE_IDLE;
           end else if (resolve_dictionary) begin
@@ -1494,6 +1500,7 @@ module symbol_decoder (
             command_stops      <= 1'b0;
             command_ends       <= 1'b0;
             insert_left        <= 25'd0;
+            insert_pending     <= 1'b0;
             resolve            <= DISTANCE_IDLE;
             if (builder_fault) begin
               state                 <= STATE_FAULT;
@@ -1523,6 +1530,7 @@ module symbol_decoder (
           decoded_insert_length <= block_remaining;
           decoded_copy_length   <= 25'd0;
           insert_left           <= block_remaining;
+          insert_pending        <= block_remaining != 25'd0;
           command_ends          <= 1'b1;
           state                 <= STATE_UNCOMPRESSED;
         end
@@ -1532,10 +1540,11 @@ module symbol_decoder (
             second_byte        <= last_byte;
             last_byte          <= window[7:0];
             insert_left        <= insert_left - 25'd1;
+            insert_pending     <= insert_left != 25'd1;
             output_position    <= output_position + 32'd1;
             block_remaining    <= block_remaining - 25'd1;
           end
-          if (insert_left == 25'd0) begin
+          if (!insert_pending) begin
             state <= STATE_END_WAIT;
           end
         end
@@ -1727,6 +1736,7 @@ module symbol_decoder (
                 second_byte        <= last_byte;
                 last_byte          <= entry_symbol[7:0];
                 insert_left        <= insert_left - 25'd1;
+                insert_pending     <= insert_left != 25'd1;
                 output_position    <= output_position + 32'd1;
                 block_remaining    <= block_remaining - 25'd1;
                 if (literal_last && !command_ends && command_implicit) begin
@@ -1948,6 +1958,7 @@ module symbol_decoder (
       assert (!(event_push && event_count == 4'd8));
       assert (!(state == STATE_SHIFT && shift_go && current_kind == SYMBOL_DISTANCE && resolve != DISTANCE_IDLE));
       assert (!(state == STATE_SHIFT && shift_literal) || literal_last == (insert_left == 25'd1));
+      assert (insert_pending == (insert_left != 25'd0));
       assert (state != STATE_SHIFT
               || following_switch == (block_left[following_kind] == ((following_kind == current_kind) ? 25'd1 : 25'd0)));
       assert (state != STATE_RECORD || record_switch == (block_left[next_kind] == 25'd0));
