@@ -97,7 +97,7 @@ global-place: scan
 	@$(STAGE) --name 3_1_place --outputs $(BUILD_DIR)/3_1_place.odb \
 	  --inputs flow/scripts/place.tcl $(VIEWS) $(BUILD_DIR)/2_6_scan.odb \
 	    constraints/func.sdc constraints/common.sdc \
-	  --settings PLACE_DENSITY PLACE_TIMING_DRIVEN_MAX_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
+	  --settings PLACE_DENSITY PLACE_TIMING_REWEIGHT_OVERFLOW MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/place.tcl
 
 scan-chains: global-place
@@ -110,7 +110,7 @@ resize: scan-chains
 	@$(STAGE) --name 3_3_resize --outputs $(BUILD_DIR)/3_3_resize.odb \
 	  --inputs flow/scripts/resize.tcl $(VIEWS) $(BUILD_DIR)/3_2_scan_chains.odb \
 	    constraints/func.sdc constraints/common.sdc \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER_CELL $(FLOW_SETTINGS) -- \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER_CELL SETUP_SLACK_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/resize.tcl
 
 place: resize

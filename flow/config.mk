@@ -66,10 +66,17 @@ export TAP_DISTANCE          = 25
 # Placement
 # =============================================================================
 export PLACE_DENSITY         = 0.62
-# Timing-driven placement rebuffers every net at each reweighting, and its
-# run time grows with the square of the cell count. Above this count the
-# block is placed by wire length and routability alone.
-export PLACE_TIMING_DRIVEN_MAX_CELLS = 80000
+
+# Overflows (percent) at which timing-driven placement reweights the worst
+# nets. At 179,000 cells it took 6 to 7 minutes on four threads and left the
+# resize stage 10 failing endpoints where wire-length placement left 2,947.
+export PLACE_TIMING_REWEIGHT_OVERFLOW = 64 40 21
+
+# Setup repair before the tree aims at this slack (ps) instead of zero. On
+# endpoints within 50 ps of failing, the wire estimate scatters about the
+# routed slack by 22 ps (one standard deviation), and the worst lane paths
+# read up to 42 ps worse at global route than at the estimate.
+export SETUP_SLACK_MARGIN    = 50
 
 # Buffer between an input port and the logic that it meets
 export PORT_BUFFER_CELL      = BUFx4_ASAP7_75t_L

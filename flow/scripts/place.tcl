@@ -9,17 +9,16 @@ foreach lib $slow_libs {
 }
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 
-set cells [llength [[ord::get_db_block] getInsts]]
-set timing_driven {}
-if {$cells <= $::env(PLACE_TIMING_DRIVEN_MAX_CELLS)} {
-  set timing_driven -timing_driven
-} else {
-  puts "placement is not timing driven: $cells cells, over $::env(PLACE_TIMING_DRIVEN_MAX_CELLS)"
-}
-global_placement {*}$timing_driven -routability_driven \
+# The placer keeps the buffers of its own repair_design at each reweighting.
+# They come from LVT alone, since SLVT is kept for timing repair.
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+global_placement -timing_driven -routability_driven \
+  -timing_driven_net_reweight_overflow $::env(PLACE_TIMING_REWEIGHT_OVERFLOW) \
   -density $::env(PLACE_DENSITY)
 
 write_db $build/3_1_place.odb

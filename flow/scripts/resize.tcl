@@ -9,6 +9,7 @@ foreach lib $slow_libs {
 }
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Repair buffers come from LVT alone, since SLVT is kept for timing repair.
@@ -48,7 +49,7 @@ repair_design
 # against the specification's limit by the Vt check.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # =============================================================================
 # Legalization

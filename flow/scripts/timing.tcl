@@ -11,6 +11,7 @@ foreach lib $slow_libs {
 }
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 

@@ -52,3 +52,15 @@ lappend typical_libs $lib_dir/fakeram_256x128.lib $lib_dir/fakeram_256x64.lib
 
 # Cells that no stage may add
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# =============================================================================
+# Wire estimate before routing
+# =============================================================================
+# Signal wires are estimated at 50 ohm and 0.182 fF per um of Steiner length.
+# The platform's 32.3 ohm is the routed metal alone. In run 9 the router
+# added about 1.8 vias per um of wire (14 ohm each on average), and nets of
+# 5 to 40 um carried 49 to 55 ohm per estimated um. Nets over 80 um, which
+# the router lifts to M4 and M5, carried 20 to 29 ohm, so they read high
+# and get more buffers than they need.
+set signal_wire_resistance  0.050
+set signal_wire_capacitance 0.182
