@@ -45,7 +45,6 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke +seed=1",
       "+test=workload +seed=2",
       "+test=stress +seed=3",
       "+test=faults +seed=4",
@@ -53,9 +52,11 @@
       "+test=tags +seed=6",
       "+test=registers +seed=7",
       "+test=core_reset +seed=8",
-      "+test=csr_reset +seed=9",
       "+test=resets +seed=10 +verilator+rand+reset+2",
-      "+test=stalls +seed=11"
+      "+test=spill +seed=11",
+      "+test=spill_slots +seed=12",
+      "+test=spill_reload +seed=13",
+      "+test=spill_rate +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,9 +45,45 @@ run's record check compares its figures with it.
 Function checks
 ===============
 
-The table below gives the sign-off's mutant check on the RTL of commit
-cfb35ad with the bench and cases of the commit that adds the long-code and
-reach-edge streams (``signoff run --only mutants``, 15 minutes on 4 cores).
+The testbench has twelve runs, the most that the sign-off's bench check
+accepts. Four runs cover spilled trees. To make room, the smoke case's single
+pass was dropped, since ``stress`` runs the same case twice under random
+back-pressure, and the former ``stalls`` and ``csr_reset`` runs became the
+second parts of ``stress`` (long ready holds on the fault case) and
+``registers`` (register-port resets in mid-traffic). The table below gives
+the spilled-tree runs on the RTL of commit 92cafcd, under
+``signoff run --only lock,design,bench`` (16 of 16 bench items pass, the
+slowest run takes 2.0 s).
+
+============= ========================================================== ===========================
+run           stimulus and checks                                        result
+============= ========================================================== ===========================
+spill         the four meta-blocks of the spill case, in each lane       pass, 10,000 to 19,300
+              alone and then in all lanes at once, with the verdict      cycles a meta-block
+              watchdog and the re-read checks below
+spill_slots   the 16 KiB spilled meta-block in lane 3 alone, every       pass, 142,241 cycles
+              response at 200 cycles; some re-read must be requested     against a bound of
+              while the lane's eight other slots are in flight           1,018,240; 8 others
+                                                                         in flight at a re-read
+spill_reload  two meta-blocks of one stream that spill literal tree 5    pass, one reload and two
+              with other code lengths, back to back in each lane         re-reads each
+spill_rate    the 16 KiB spilled meta-block in lane 0 alone, responses   0.0918 symbols per cycle
+              at 8 to 64 cycles, measured as the workload run            (workload: 0.3954)
+============= ========================================================== ===========================
+
+The re-read checks apply wherever one lane alone is enabled. A stream line
+requested at or below the highest one so far, and not following the request
+before it, counts as a re-read. A meta-block with r reloads (the reference
+model's count, written beside its descriptor) must have between one and 2r
+re-reads, or none when r is 0, and at most 24r stream requests beyond its
+forward read. Its verdict must come within 50,000 cycles plus 8 per symbol,
+64 per long code of a spilled tree and 6,000 per reload. Every request must
+use one of the nine slots. On the RTL before the spilled-tree change, the
+spill runs fail with the not-verifiable verdict (outcome 2, reason 5) and no
+re-read.
+
+The table below gives the sign-off's mutant check on the same RTL and bench
+(``signoff run --only lock,design,bench,mutants -j 2``, 27 minutes).
 
 ================= ========== ========== ========
 draw              caught     bar        result
@@ -56,7 +92,19 @@ all modules       28 of 30   26         pass
 control logic     16 of 20   14         pass
 ================= ========== ========== ========
 
-The survivors are listed below with the reason each was left.
+Mutant 33 (the arm of ``STATE_SPILL_SCAN`` never taken in the logic of
+``pick_step``) survived the first draw on the spilled-tree RTL. The pick step
+then carries over from the lane's start state, or from a search cut off by a
+reset or by the end of a meta-block, and a long code deep in its code-length
+row decodes to another symbol. The ``spill`` run now starts with each lane
+alone, so the first spilled long code of every lane is entry 4 of its row,
+and it catches the mutant from the all-ones start that the mutant check
+uses. From a start of zeros the mutant is not seen, and no run places a core
+reset in the four cycles of a search.
+
+The survivors are listed below with the reason each was left. None is proved
+equivalent. The reasons come from reading the logic and simulating each
+mutant against every run.
 
 ======== =================================================== ==================================================
 mutant   change                                              why it survived
@@ -68,19 +116,21 @@ mutant   change                                              why it survived
          ``symbol_decoder``                                  but nothing reads them and the final state is
                                                              unchanged (an RTL assertion catches it, which the
                                                              mutant runs leave out)
-93       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
+91       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
                                                              and no shift follows a shift directly
-97       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
+95       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
                                                              ``log_valid`` alone
 102      ``fault_taken`` stuck at 1 in ``log_comparator``    only extra line reads after a mismatch follow,
                                                              which the interface does not limit
-105      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
-                                                             which ends before the decode phase
+104      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
+                                                             which ends before the decode phase, and a reload
+                                                             writes only the code-length rows
 ======== =================================================== ==================================================
 
-The RTL change of commit 560f0ce (``second_full_pass.rst``, section 5) left
-the same survivors in CI's mutant check on that commit. The reasons come from
-reading the logic and simulating each mutant against every run, not from a
-proof. The same streams catch a hand-made variant of
-mutant 0 at the length-10 step, and mutant 32 (``resolve_value[7]`` stuck at
-1 in the compare with the dictionary's reach base).
+Coverage (``signoff run --only coverage``) reaches 98.6% of the RTL's lines
+(2,556 of 2,591) and 96.3% of its branches (1,172 of 1,217), against 90%
+for both. Two of the unreached branches concern spilled trees: a long-code
+prefix of a spilled tree met while the decoder cannot yet start the search
+(``!spill_go`` in ``symbol_decoder``), and the table builder's done state
+in a cycle without a reload start, because the builder's clock gate opens
+there only for a reload or a change of meta-block.

@@ -239,14 +239,17 @@ module brotli_verifier_tb;
     case_name = name;
     load_descriptors({"tests/cases/", name, ".desc"});
     u_buffer.load({"tests/cases/", name, ".mem"});
-    stall_limit_cycles = 50000 + 8 * longint'(max_symbols);
+    stall_limit_cycles = 0;
+    for (int index = 0; index < desc_count; index++)
+      if (verdict_limit(index) > stall_limit_cycles)
+        stall_limit_cycles = verdict_limit(index);
     info($sformatf("case %s: %0d descriptors, longest %0d symbols", name, desc_count, max_symbols));
   endtask
 
   task automatic wait_done();
     do
       @(posedge core_clk);
-    while (pending.size() > 0 || outstanding_count > 0 || verdict_on_port);
+    while (pending.size() > 0 || u_driver.shown >= 0 || outstanding_count > 0 || verdict_on_port);
   endtask
 
   // Long enough for every count to land and for lane busy to clear.
@@ -368,12 +371,13 @@ module brotli_verifier_tb;
   // ---------------------------------------------------------------------------
   // Throughput
   // ---------------------------------------------------------------------------
-  task automatic report_throughput();
+  // Each lane's decoded symbols over its cycles from its first descriptor to
+  // its last verdict. A lane that decoded nothing counts as zero unless only
+  // the lanes that decoded are judged.
+  function automatic real lowest_lane_rate(input bit decoding_only, output longint first_ps, output longint last_ps);
     real    rate;
     real    lowest;
     longint cycles;
-    longint first_ps;
-    longint last_ps;
 
     lowest   = 1.0e9;
     first_ps = OPEN_END;
@@ -392,9 +396,20 @@ module brotli_verifier_tb;
         if (lane_last_ps[lane] > last_ps)
           last_ps = lane_last_ps[lane];
       end
-      if (rate < lowest)
+      if (rate < lowest && (lane_blocks[lane] > 0 || !decoding_only))
         lowest = rate;
     end
+    if (last_ps == 0)
+      fail("no lane decoded a meta-block");
+    return lowest;
+  endfunction
+
+  task automatic report_throughput();
+    real    lowest;
+    longint first_ps;
+    longint last_ps;
+
+    lowest = lowest_lane_rate(0, first_ps, last_ps);
     $display("FIGURE lane_symbols_per_cycle %.4f", lowest);
     $display("FIGURE cycles %0d", (last_ps - first_ps) / core_period_ps);
     $display("FIGURE workload_start_ns %0d", first_ps / 1000);
@@ -409,6 +424,25 @@ module brotli_verifier_tb;
     load_case(default_case);
     u_host.check_all();
     run_passes(passes);
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // Random back-pressure, late and spurious responses on the smoke case, then
+  // long ready holds on the fault case.
+  task automatic run_stress();
+    run_normal("smoke", 2);
+
+    latency_min        = 1;
+    latency_max        = 60;
+    request_ready_pct  = 100;
+    verdict_ready_pct  = 100;
+    spurious_pct       = 0;
+    descriptor_gap_max = 0;
+    request_hold_max   = 12;
+    verdict_hold_max   = 1000;
+    load_case("faults");
+    run_passes(1);
     wait_settled();
     u_host.check_all();
   endtask
@@ -430,15 +464,6 @@ module brotli_verifier_tb;
     load_case("workload");
     run_passes(1);
     report_throughput();
-    wait_settled();
-    u_host.check_all();
-  endtask
-
-  task automatic run_registers();
-    initial_reset(0);
-    load_case("smoke");
-    check_register_map();
-    run_with_register_traffic(3, 1);
     wait_settled();
     u_host.check_all();
   endtask
@@ -497,11 +522,22 @@ module brotli_verifier_tb;
     u_host.check_all();
   endtask
 
-  task automatic run_csr_reset();
+  // The register map and random traffic, then register-port resets in
+  // mid-traffic with two lanes on the fault case: one at the minimum length
+  // and one long enough for verdicts to leave while it is asserted.
+  task automatic run_registers();
     logic [31:0] value;
     int          delivered;
 
     initial_reset(0);
+    load_case("smoke");
+    check_register_map();
+    run_with_register_traffic(3, 1);
+    wait_settled();
+    u_host.check_all();
+
+    latency_max        = MAX_LATENCY;
+    descriptor_gap_max = 0;
     load_case("faults");
     u_host.write(ADDR_CONTROL, 32'h3);
     for (int pass = 0; pass < 3; pass++)
@@ -580,6 +616,74 @@ module brotli_verifier_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Spilled trees
+  // ---------------------------------------------------------------------------
+  // Each lane alone, where the re-reads of each meta-block are judged against
+  // its reloads, then every lane at once. Lanes take the case in order, so
+  // the first spilled long code of every lane after power-up is entry 4 of
+  // its code-length row. A search for it that starts from a stale state
+  // then gives another symbol.
+  task automatic run_spill();
+    initial_reset(0);
+    load_case("spill");
+    verdict_watch = 1;
+    u_host.check_all();
+    run_each_lane(max_symbols);
+    run_passes(1);
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // The long spilled meta-block in lane 3 alone, with every response at the
+  // latency limit. The log then holds its slots while a long code of a
+  // spilled tree stalls the loop, and some re-read must be requested while
+  // the eight other slots of the lane are in flight.
+  task automatic run_spill_slots();
+    initial_reset(0);
+    load_case("spill_rate");
+    verdict_watch = 1;
+    u_host.write(ADDR_CONTROL, 32'h8);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    run_passes(1);
+    info($sformatf("%0d stream re-reads, at most %0d other requests of the lane in flight at one",
+                   reread_count, reread_open_peak));
+    if (reread_open_peak < LAST_SLOT)
+      fail("no stream re-read was requested with all other slots of its lane in flight");
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // Both meta-blocks spill literal tree 5 with other code lengths, back to
+  // back in each lane.
+  task automatic run_spill_reload();
+    initial_reset(0);
+    load_case("spill_reload");
+    verdict_watch = 1;
+    run_each_lane(max_symbols);
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // The rate of one spilled meta-block, measured as the workload's. Lane 0
+  // decodes it alone, so that its re-reads are judged as well.
+  task automatic run_spill_rate();
+    longint first_ps;
+    longint last_ps;
+    real    rate;
+
+    initial_reset(0);
+    load_case("spill_rate");
+    verdict_watch = 1;
+    u_host.write(ADDR_CONTROL, 32'h1);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    run_passes(1);
+    rate = lowest_lane_rate(1, first_ps, last_ps);
+    $display("FIGURE spill_symbols_per_cycle %.4f", rate);
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test selection
   // ---------------------------------------------------------------------------
   initial begin
@@ -621,23 +725,22 @@ module brotli_verifier_tb;
         request_ready_pct = 70;
         verdict_ready_pct = 60;
       end
-      "workload": begin
+      "workload", "spill_rate": begin
         latency_min = 8;
         latency_max = 64;
+      end
+      "spill_slots": begin
+        latency_min = MAX_LATENCY;
+        latency_max = MAX_LATENCY;
       end
       "registers": begin
         latency_max        = 80;
         verdict_ready_pct  = 80;
         descriptor_gap_max = 50;
       end
-      "core_reset", "csr_reset": begin
+      "core_reset": begin
         latency_max       = MAX_LATENCY;
         verdict_ready_pct = 80;
-      end
-      "stalls": begin
-        latency_max      = 60;
-        request_hold_max = 12;
-        verdict_hold_max = 1000;
       end
       default: begin
         latency_max        = 40;
@@ -666,23 +769,25 @@ module brotli_verifier_tb;
     info($sformatf("test %s, seed %0d, core_clk %0d ps, csr_clk %0d ps", test_name, seed, core_period_ps,
                    csr_period_ps));
     case (test_name)
-      "smoke":      run_normal("smoke", 1);
-      "workload":   run_workload();
-      "stress":     run_normal("smoke", 2);
-      "faults":     run_faults();
-      "review":     run_review();
-      "tags":       run_normal("tags", 1);
-      "stalls":     run_normal("faults", 1);
-      "registers":  run_registers();
-      "core_reset": run_core_reset();
-      "csr_reset":  run_csr_reset();
-      "resets":     run_resets();
-      default:      fatal($sformatf("unknown test %s", test_name));
+      "smoke":        run_normal("smoke", 1);
+      "workload":     run_workload();
+      "stress":       run_stress();
+      "faults":       run_faults();
+      "review":       run_review();
+      "tags":         run_normal("tags", 1);
+      "registers":    run_registers();
+      "core_reset":   run_core_reset();
+      "resets":       run_resets();
+      "spill":        run_spill();
+      "spill_slots":  run_spill_slots();
+      "spill_reload": run_spill_reload();
+      "spill_rate":   run_spill_rate();
+      default:        fatal($sformatf("unknown test %s", test_name));
     endcase
 
-    info($sformatf("%0d verdicts, %0d register accesses, %0d job-buffer requests (peak %0d outstanding), %0d spurious responses",
+    info($sformatf("%0d verdicts, %0d register accesses, %0d job-buffer requests (peak %0d outstanding), %0d spurious responses, %0d stream re-reads",
                    events.size(), u_host.access_count, u_buffer.request_count, buffer_open_peak,
-                   u_buffer.spurious_count));
+                   u_buffer.spurious_count, reread_count));
     if (error_count == 0)
       $display("BENCH PASS");
     else

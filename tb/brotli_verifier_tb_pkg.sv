@@ -14,6 +14,11 @@ package brotli_verifier_tb_pkg;
   localparam int MAX_DESCRIPTORS     = 4096;
   localparam int BUFFER_LINES        = 65536;
   localparam int MAX_LATENCY         = 200;
+  localparam int FIRST_LOG_SLOT      = 3;
+  localparam int LAST_SLOT           = 8;
+  localparam int LOADED_CODE_CYCLES  = 64;
+  localparam int RELOAD_CYCLES       = 6000;
+  localparam int RELOAD_REQUESTS     = 24;
   localparam int CORE_RESET_CYCLES   = 256;
   localparam int CSR_RESET_CYCLES    = 8;
   localparam int ENABLE_DELAY_CYCLES = 16;
@@ -61,6 +66,10 @@ package brotli_verifier_tb_pkg;
   // still be ahead of it at the port.
   localparam int REQUEST_LEAD_CYCLES = 32;
   localparam int REQUESTS_AHEAD      = 2;
+
+  // Any meta-block gives its verdict within this allowance.
+  localparam int BLOCK_ALLOWANCE_CYCLES  = 50000;
+  localparam int SYMBOL_ALLOWANCE_CYCLES = 8;
 
   localparam int ACK_TIMEOUT_CYCLES = 64;
   localparam int MAX_ERRORS         = 10;
@@ -117,6 +126,8 @@ package brotli_verifier_tb_pkg;
   logic [31:0] desc_expected [MAX_DESCRIPTORS];
   logic [31:0] desc_mask     [MAX_DESCRIPTORS];
   int unsigned desc_symbols  [MAX_DESCRIPTORS];
+  int unsigned desc_reloads  [MAX_DESCRIPTORS];
+  int unsigned desc_spilled  [MAX_DESCRIPTORS];
   int unsigned max_symbols;
 
   // ---------------------------------------------------------------------------
@@ -127,6 +138,10 @@ package brotli_verifier_tb_pkg;
     longint     accept_ps;
     logic [3:0] lanes_possible;
     int         lowest_lane;
+    int         rereads;
+    int         stream_requests;
+    longint     stream_first;
+    longint     stream_top;
   } presentation_t;
 
   typedef struct {
@@ -160,6 +175,16 @@ package brotli_verifier_tb_pkg;
   } grant_t;
 
   grant_t grants[$];
+
+  // Stream re-reads, per lane and meta-block
+  int     lane_open         [LANES];
+  int     lane_presentation [LANES];
+  bit     lane_started      [LANES];
+  bit     lane_behind       [LANES];
+  longint lane_stream_last  [LANES];
+  int     reread_count;
+  int     reread_open_peak;
+  bit     verdict_watch;
 
   // Throughput, per lane
   longint      lane_symbols  [LANES];
@@ -213,6 +238,16 @@ package brotli_verifier_tb_pkg;
       clear_from_ps[key] = 0;
       clear_to_ps[key]   = 0;
     end
+    foreach (lane_open[lane]) begin
+      lane_open[lane]         = 0;
+      lane_presentation[lane] = -1;
+      lane_started[lane]      = 0;
+      lane_behind[lane]       = 0;
+      lane_stream_last[lane]  = -1;
+    end
+    reread_count     = 0;
+    reread_open_peak = 0;
+    verdict_watch    = 0;
     foreach (lane_symbols[lane]) begin
       lane_symbols[lane]  = 0;
       lane_first_ps[lane] = OPEN_END;
@@ -270,6 +305,47 @@ package brotli_verifier_tb_pkg;
       fatal($sformatf("%s holds more than %0d descriptors", path, MAX_DESCRIPTORS));
     if (desc_count == 0)
       fatal($sformatf("%s holds no descriptor", path));
+
+    load_spill_counts(path);
+  endfunction
+
+  // The reference model's reloads and long codes of spilled trees follow a
+  // descriptor as a comment. A descriptor without one has neither.
+  function automatic void load_spill_counts(input string path);
+    logic [159:0] word;
+    string        text;
+    int           file;
+    int           index;
+    int unsigned  reloads;
+    int unsigned  spilled;
+    bit           commented;
+
+    file  = $fopen(path, "r");
+    index = 0;
+    while (index < desc_count && $fgets(text, file) > 0) begin
+      if (text.len() < 40 || text.substr(0, 1) == "//")
+        continue;
+      commented = 0;
+      for (int position = 40; position + 1 < text.len(); position++)
+        if (text.substr(position, position + 1) == "//")
+          commented = 1;
+      reloads = 0;
+      spilled = 0;
+      if (commented) begin
+        if ($sscanf(text, "%h // reloads %d, long codes of spilled trees %d", word, reloads, spilled) != 3)
+          fatal($sformatf("%s: cannot read the spill counts of descriptor %0d", path, index));
+      end else if ($sscanf(text, "%h", word) != 1) begin
+        fatal($sformatf("%s: cannot read descriptor %0d", path, index));
+      end
+      if (word[63:0] != desc_word[index])
+        fatal($sformatf("%s: descriptor %0d reads %016h, expected %016h", path, index, word[63:0], desc_word[index]));
+      desc_reloads[index] = reloads;
+      desc_spilled[index] = spilled;
+      index++;
+    end
+    $fclose(file);
+    if (index != desc_count)
+      fatal($sformatf("%s: %0d of %0d descriptors read for their spill counts", path, index, desc_count));
   endfunction
 
   function automatic void queue_case();
@@ -278,7 +354,8 @@ package brotli_verifier_tb_pkg;
   endfunction
 
   function automatic void queue_descriptor(input int desc, input bit in_front);
-    presentations.push_back('{desc: desc, accept_ps: 0, lanes_possible: '0, lowest_lane: -1});
+    presentations.push_back('{desc: desc, accept_ps: 0, lanes_possible: '0, lowest_lane: -1, rereads: 0,
+                                stream_requests: 0, stream_first: -1, stream_top: -1});
     if (in_front)
       pending.push_front(presentations.size() - 1);
     else
@@ -342,12 +419,25 @@ package brotli_verifier_tb_pkg;
         && now - idle_since_ps > 64 * core_period_ps && possible == certain)
       presentations[id].lowest_lane = lowest_lane_of(possible);
 
-    presentations[id].accept_ps      = now;
-    presentations[id].lanes_possible = possible;
-    tag_owner[tag]                   = id;
+    presentations[id].accept_ps       = now;
+    presentations[id].lanes_possible  = possible;
+    presentations[id].rereads         = 0;
+    presentations[id].stream_requests = 0;
+    presentations[id].stream_first    = -1;
+    presentations[id].stream_top      = -1;
+    tag_owner[tag]                    = id;
     outstanding_count++;
     last_progress_ps = now;
     idle_since_ps    = OPEN_END;
+
+    foreach (lane_presentation[lane]) begin
+      if (possible[lane]) begin
+        lane_presentation[lane] = (possible == (4'b1 << lane)) ? id : -1;
+        lane_started[lane]      = 0;
+        lane_behind[lane]       = 0;
+        lane_stream_last[lane]  = -1;
+      end
+    end
   endfunction
 
   function automatic void note_verdict(input logic [31:0] word, input longint first_ps);
@@ -383,6 +473,11 @@ package brotli_verifier_tb_pkg;
                      desc, tag, lane, presentations[id].lowest_lane));
 
     check_rotation(lane, presentations[id].accept_ps);
+    if (lane_presentation[lane] == id && lane_started[lane])
+      check_rereads(id);
+    if (verdict_watch)
+      info($sformatf("descriptor %0d: verdict %0d cycles after it was taken, bound %0d", desc,
+                     (now - presentations[id].accept_ps) / core_period_ps, verdict_limit(desc)));
 
     tag_owner[tag] = -1;
     outstanding_count--;
@@ -401,6 +496,79 @@ package brotli_verifier_tb_pkg;
   // ---------------------------------------------------------------------------
   function automatic void note_grant(input int lane);
     grants.push_back('{at_ps: now_ps(), lane: lane});
+  endfunction
+
+  // Slots 0 to 2 carry the compressed stream and slots 3 to 8 the log. Only
+  // a reload may request a stream line again. It starts with a rewind to the
+  // tree's description and may end with a step back to the line of the stall,
+  // so a request at or below the highest line so far that does not continue
+  // the one before it starts a re-read. Re-reads are counted only where one
+  // lane alone is enabled, from the lane's request of the start record on,
+  // because requests of the meta-block before may still be granted after the
+  // next descriptor is taken.
+  function automatic void note_request(input int lane, input int slot, input longint line);
+    int id;
+    bit behind;
+
+    if (slot > LAST_SLOT) begin
+      fail($sformatf("lane %0d requests line %0h on slot %0d, beyond its nine", lane, line, slot));
+      return;
+    end
+
+    id = lane_presentation[lane];
+    if (id < 0)
+      return;
+    if (slot >= FIRST_LOG_SLOT) begin
+      if (line == longint'(desc_word[presentations[id].desc][27:0]))
+        lane_started[lane] = 1;
+      return;
+    end
+    if (!lane_started[lane])
+      return;
+
+    presentations[id].stream_requests++;
+    if (presentations[id].stream_first < 0)
+      presentations[id].stream_first = line;
+    behind = line <= presentations[id].stream_top;
+    if (behind && !(lane_behind[lane] && line == lane_stream_last[lane] + 1)) begin
+      presentations[id].rereads++;
+      reread_count++;
+      if (lane_open[lane] > reread_open_peak)
+        reread_open_peak = lane_open[lane];
+    end
+    if (!behind)
+      presentations[id].stream_top = line;
+    lane_behind[lane]      = behind;
+    lane_stream_last[lane] = line;
+  endfunction
+
+  // A meta-block with reloads re-reads its stream, at most twice per reload
+  // and with at most 24 stream requests per reload beyond its forward read.
+  function automatic void check_rereads(input int id);
+    int          desc;
+    int          extra;
+    int unsigned reloads;
+
+    desc    = presentations[id].desc;
+    reloads = desc_reloads[desc];
+    extra   = presentations[id].stream_requests;
+    if (presentations[id].stream_first >= 0)
+      extra -= int'(presentations[id].stream_top - presentations[id].stream_first + 1);
+    if (reloads > 0)
+      info($sformatf("descriptor %0d: %0d reloads, %0d stream re-reads, %0d stream requests beyond the forward read",
+                     desc, reloads, presentations[id].rereads, extra));
+    if ((reloads > 0) != (presentations[id].rereads > 0) || presentations[id].rereads > 2 * reloads)
+      fail($sformatf("descriptor %0d: %0d stream re-reads for %0d reloads", desc, presentations[id].rereads, reloads));
+    if (extra > RELOAD_REQUESTS * int'(reloads))
+      fail($sformatf("descriptor %0d: %0d stream requests beyond the forward read for %0d reloads",
+                     desc, extra, reloads));
+  endfunction
+
+  // The bench's allowance for any meta-block, plus the added cycles that the
+  // interface allows for spilled trees while buf_req_ready is high.
+  function automatic longint verdict_limit(input int desc);
+    return BLOCK_ALLOWANCE_CYCLES + SYMBOL_ALLOWANCE_CYCLES * longint'(desc_symbols[desc])
+           + LOADED_CODE_CYCLES * longint'(desc_spilled[desc]) + RELOAD_CYCLES * longint'(desc_reloads[desc]);
   endfunction
 
   // Requests are merged round-robin, so no other lane is granted twice while
@@ -474,6 +642,8 @@ package brotli_verifier_tb_pkg;
     end
     outstanding_count = 0;
     idle_since_ps     = now_ps();
+    foreach (lane_presentation[lane])
+      lane_presentation[lane] = -1;
   endfunction
 
   function automatic void note_csr_reset(input bit asserted);

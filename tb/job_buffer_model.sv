@@ -81,6 +81,8 @@ module job_buffer_model
       line = buf_req_data[33:0];
       request_count++;
       note_grant(tag >> 4);
+      note_request(tag >> 4, tag & 15, longint'(line));
+      lane_open[tag >> 4]++;
       if (open_request[tag])
         fail($sformatf("job-buffer request for line %0h reuses tag %0d while its request is outstanding", line, tag));
       if (line >= BUFFER_LINES)
@@ -111,6 +113,7 @@ module job_buffer_model
     if (slot_used[edge_count % SCHEDULE_DEPTH]) begin
       slot_used[edge_count % SCHEDULE_DEPTH] = 0;
       open_request[slot_tag[edge_count % SCHEDULE_DEPTH]] = 0;
+      lane_open[slot_tag[edge_count % SCHEDULE_DEPTH] >> 4]--;
       buffer_open_count--;
     end
   end

@@ -64,6 +64,14 @@ module verdict_checker
         && now - last_progress_ps > stall_limit_cycles * core_period_ps)
       fatal($sformatf("watchdog: no descriptor taken and no verdict for %0d core cycles, %0d outstanding, %0d waiting",
                       stall_limit_cycles, outstanding_count, pending.size()));
+
+    // Verdict watchdog
+    if (core_active && verdict_watch)
+      foreach (tag_owner[tag])
+        if (tag_owner[tag] >= 0 && now - presentations[tag_owner[tag]].accept_ps
+                                   > verdict_limit(presentations[tag_owner[tag]].desc) * core_period_ps)
+          fatal($sformatf("watchdog: descriptor %0d (tag %0d) has no verdict %0d cycles after it was taken",
+                          presentations[tag_owner[tag]].desc, tag, verdict_limit(presentations[tag_owner[tag]].desc)));
   end
 
   // ---------------------------------------------------------------------------
