@@ -145,6 +145,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan ci-checks BUILD=$(CI_BUILD)
 
 include scripts/checks.mk
+include scripts/proofs.mk
 include flow/backend.mk
 
 # =============================================================================
@@ -170,4 +171,5 @@ early: ci-flow
 ci: model-test
 	$(MAKE) --no-print-directory -j 2 --output-sync=target function early
 	$(MAKE) --no-print-directory check-xstate
-	@echo "ci: model tests, function checks, flow with early sign-off and four-state reset passed"
+	$(MAKE) --no-print-directory proofs
+	@echo "ci: model tests, function checks, flow with early sign-off, four-state reset and proofs passed"

@@ -102,29 +102,57 @@ and it catches the mutant from the all-ones start that the mutant check
 uses. From a start of zeros the mutant is not seen, and no run places a core
 reset in the four cycles of a search.
 
-The survivors are listed below with the reason each was left. None is proved
-equivalent. The reasons come from reading the logic and simulating each
-mutant against every run.
+The six survivors are listed below. Two are proved equivalent by the
+project's own proofs (``make proofs``, SBY with abc pdr). Each proof asserts
+that the state in which the mutated term would differ from the original is
+never reached, so the mutant changes no register and no output. Inputs are
+free and every register starts at zero. The sign-off's check does not read
+these proofs, so it still counts six survivors. Its rerun on the same RTL
+and bench gives 28 of 30 and 16 of 20 again (1,658 s). The other four stay.
+None of them changes behaviour that the interface specifies, so no test
+from the specification can catch them. Mutants 0 and 95 are equivalent by the reasoning given but
+not proved.
 
 ======== =================================================== ==================================================
-mutant   change                                              why it survived
+mutant   change                                              outcome
 ======== =================================================== ==================================================
-0        bit 9 of ``next_left`` stuck at 0 at the table      changes no output: 512 codes at 9 bits or less
-         builder's length-9 step                             make 9 the first and only length, whose count
-                                                             comes from ``first_left``; the proof timed out
-3        constant bit in the ``end_pending`` compare of      extra end events fill the decoder's event queue,
-         ``symbol_decoder``                                  but nothing reads them and the final state is
-                                                             unchanged (an RTL assertion catches it, which the
-                                                             mutant runs leave out)
-91       ``!lengths_stage`` stuck at 1 in ``shift_go``       the stage lasts one cycle after a command shift,
-                                                             and no shift follows a shift directly
-95       end-record state term in ``log_comparator``         the comparator leaves for the verdict on
-                                                             ``log_valid`` alone
-102      ``fault_taken`` stuck at 1 in ``log_comparator``    only extra line reads after a mismatch follow,
-                                                             which the interface does not limit
-104      ``decode_phase`` stuck at 0 in ``command_write``    command-table writes happen only during a fill,
-                                                             which ends before the decode phase, and a reload
-                                                             writes only the code-length rows
+0        bit 9 of ``next_left`` stuck at 0 after the         stays, equivalent but not proved. A count of 512
+         table builder's length-9 step                       at 9 bits or fewer fills the whole code space, so
+                                                             the code-length check rejects any second length
+                                                             before the fill, and such a count is never loaded
+                                                             from ``next_left``. An abc pdr run on the builder
+                                                             alone gave no result within 25 minutes.
+3        constant bit in the ``end_pending`` compare of      stays, unspecified behaviour. ``end_pending``
+         ``symbol_decoder``                                  never sets, so the decoder queues an end event in
+                                                             every cycle of its end state until the comparator
+                                                             takes the first. The event count wraps, which can
+                                                             delay the verdict by one cycle, and the interface
+                                                             gives no verdict latency. An RTL assertion (no
+                                                             push into a full queue) catches it, but the
+                                                             mutant runs leave assertions out.
+91       ``!lengths_stage`` stuck at 1 in ``shift_go``       proved, ``proof-decoder_lengths_stage``, 7 s:
+                                                             ``shift_command`` and ``lengths_stage`` are never
+                                                             high together
+95       end-record state term of ``decoded_end_ready`` in   stays, equivalent but not proved. The comparator
+         ``log_comparator``                                  leaves for the verdict on ``log_valid`` alone. The
+                                                             decoder then waits in its end state with the end
+                                                             event queued, which nothing reads, until the
+                                                             verdict's handshake cancels it. A proof needs two
+                                                             copies of the decoder and the comparator, and a
+                                                             two-copy proof of the decoder alone (for mutant
+                                                             91) gave no result within 9 minutes.
+102      ``fault_taken`` stuck at 1 in the ``mismatch``      stays, unspecified behaviour. A mismatch found
+         logic of ``log_comparator``                         between commands leaves ``mismatch`` low, so the
+                                                             decoder goes on until its event queue stalls. The
+                                                             verdict and the registers are unchanged. Only
+                                                             further stream requests follow. The interface
+                                                             bounds none after a fault, and the unmutated
+                                                             decoder also runs a few symbols ahead of the
+                                                             comparison.
+104      ``decode_phase`` stuck at 0 in ``command_write``    proved, ``proof-lane_command_write``, 54 s (up to
+                                                             309 s on a loaded machine): the builder never
+                                                             writes a table in the decode phase (clock gates
+                                                             modelled, other units cut out)
 ======== =================================================== ==================================================
 
 Coverage (``signoff run --only coverage``) reaches 98.6% of the RTL's lines
