@@ -147,6 +147,7 @@ ci-flow:
 include scripts/checks.mk
 include scripts/proofs.mk
 include flow/backend.mk
+include eco/eco.mk
 
 # =============================================================================
 # Continuous integration

@@ -365,8 +365,9 @@ stage prints the starting utilization of the netlist that it reads in this
 outline. The outline was sized at 54%, and the floorplan check holds the
 starting utilization of later netlists between 53% and 60%, the share at
 which the placement density of 0.62 still leaves room for the tree and
-repair. The netlist with the spill path of section 2.5 starts at 56.47%
-(182,572 cells, 24,956 um2, run 10's floorplan stage). The derivation at
+repair. The netlist with the spill path of section 2.5 starts at 56.54%
+(182,767 cells, 25,002 um2 after ABC's buffers are removed, run 10's
+floorplan stage). The derivation at
 freeze is given below.
 
 ==================================== ======================================== ==========
@@ -475,37 +476,96 @@ M1 and M2 rails and via stacks               40%
 9 Clock tree
 ============
 
-The ``core_clk`` pin is at the southwest corner. A pre-placed trunk runs north
-in the west strip to mid-height, then east at mid-height on M6 and M7 with a
-rule of three times the width and twice the spacing, about 300 um in all
-(estimate). An even multiple of the width would break the M6 and M7 width
-rules of the kit's deck. It has one tap in the west strip and two in each
-lane channel, each at the centre of one half of the lane's clock gates by
-height: with one tap a lane, the far branch inverters saw about 220 ps of
-input slew at SS (run 7). The tree stage estimates clock wires at M6's
-default width, since run 7's extracted trunk and tap wires took about that
-wire's delay and the global router put parts of the tap nets on M4 and M5. The trunk is balanced by construction, and
-the tree builder builds only below the taps. The north band is fed from the
-lane taps and the west-strip tap.
+The ``core_clk`` pin is on the south edge at the southwest corner. A trunk of
+evenly spaced repeaters leaves it, runs north along the middle of the west
+strip to the mean height of the lane taps (137.3 um), then east to the lane 3
+channel. The route is 426.5 um long and holds four ``BUFx12f`` stages, one at
+the pin and three at intervals of 106.6 um. Clock nets that feed other clock
+cells are routed on M6 and M7.
 
-Each lane has one level of clock gates under its tap, built from ``ICGx4``
-(39 ps at SS into 10 fF, against 68 ps for ``ICGx1``). Every branch, gated or
-not, is built to one latency, and ungated branches get a matching delay,
-because the port registers in the west strip and the north band must arrive
-within 30 ps of the mean arrival. SRAM clock pins are hung on the register
-tree. ``csr_clk`` has its own small tree in the west strip.
+The west strip has one tap and each lane channel three, one for each third
+of the lane's clock gates by height. A lane's gates reach from the south core
+edge to the north band, and with two taps a channel the south band of lane 2
+ran from 19 to 160 um, so that its farthest branch, 121 um from the tap,
+carried the latest registers of the tree. Each tap is a ``BUFx16f`` beside
+the trunk, so the trunk carries the tap's input pin and none of its wire. A
+band whose centre lies more than 40 um from the trunk is fed through a second
+``BUFx16f`` at that centre, so that the long vertical wire drives one pin and
+the branches hang on short wires. A tap nearer the pin than the latest one is
+brought to that tap's latency by ``BUFx2`` delay cells between the trunk and
+its tap buffer, and the trunk itself carries no delay. Each tap drives
+``BUFx16f`` branch buffers, one at the centre of every group of up to eight
+gates.
 
-The budget at SS is given below. Skew must be at most 80 ps over every
-register and macro clock pin.
+Each lane has one level of ``ICGx4`` clock gates. A gate with more than 96
+registers, or with registers more than 40 um apart, is split into copies on
+the same enable. Registers without a gate are split the same way and get a
+``BUFx4`` in the gate's place, so that gated and free branches have the same
+stages. The tree builder builds only below the gates, with clusters of up to
+24 registers within 40 um. Each gate is then brought to within 20 ps of the
+latest gate's mid-range arrival by ``BUFx2`` delay cells ahead of its clock
+input. An SRAM clock pin (25 fF, about the load of a cluster) is driven by a
+buffer of its own beside the nearest leaf buffer of its gated clock, because
+hung on that leaf it made the SRAM and the leaf's registers the latest pins
+of the tree. ``csr_clk`` has its own small tree in the west strip.
 
-============================================ ==========
-segment                                      SS budget
-============================================ ==========
-``core_clk`` pin to the taps (trunk)         170 ps
-tap to register and macro clock pins         150 ps
-margin                                       30 ps
-insertion delay limit                        350 ps
-============================================ ==========
+The trunk repeater is the cell and spacing with the lowest delay per
+micrometre of M6 at its default width (11.9 ohm and 0.176 fF per um) at SS.
+The table below gives that delay for a long chain of each candidate at its
+best spacing, on placement parasitics.
+
+==================== ========== ============== ============
+cell                 spacing    delay at SS    slew at SS
+==================== ========== ============== ============
+``BUFx12f`` SLVT     120 um     0.352 ps/um    55 ps
+``BUFx16f`` SLVT     140 um     0.366 ps/um    67 ps
+``BUFx12f`` LVT      140 um     0.401 ps/um    72 ps
+``INVx13`` SLVT      140 um     0.415 ps/um    120 ps
+``CKINVDCx20`` SLVT  140 um     0.447 ps/um    129 ps
+==================== ========== ============== ============
+
+The clock inverters lose to the buffers because their input capacitance
+(11.9 fF for ``CKINVDCx20`` against 2.3 fF for ``BUFx12f``) loads every
+segment. From 120 to 170 um the ``BUFx12f`` delay per micrometre changes by
+less than 1%, so the shortest spacing of that range is taken, which keeps the
+slew under 60 ps.
+
+Trunk, tap, feed, branch, gate and free-branch cells and the delay cells at
+the taps are SLVT. SLVT takes 13% off the trunk's delay per micrometre, and
+its delay falls from SS to FF about as much as that of the trunk's wires, so
+that near taps stay in line with far ones at every corner. The delay cells
+ahead of the gates and the tree builder's buffers are LVT. The tree holds
+703 SLVT cells of 192,085 (0.4%).
+
+The tree stage estimates clock wires at M6's default width, because the
+extraction reads the wide rule's wires at about that resistance and the
+global router puts the nets that drive clock gates and registers on M2 to
+M5. Against global-route parasitics the estimate is slow on the trunk
+(152.2 ps against 125.5 ps from the pin to the lane 3 taps at SS) and close
+below the taps, where the lower layers make a few branch nets slower than
+estimated and widen the skew. Without the delay at its tap, the lane 3 tap
+output is reached in 146.0 ps at SS.
+
+The budget is given below with the tree stage's estimate at SS and the
+global route's figures at each corner, both on the placement of run 9, for
+the path to the latest register or macro clock pin. Arrivals are late arrivals without derates, and
+the port registers are those of the west strip and the north band, taken
+from the mean arrival.
+
+====================================== ========= ============ ========== ========== ==========
+segment                                SS budget tree SS      global SS  global TT  global FF
+====================================== ========= ============ ========== ========== ==========
+pin to tap output, delay at tap        180 ps    190.4 ps     201.4 ps   151.6 ps   125.0 ps
+tap output to the pin                  140 ps    162.3 ps     141.0 ps   113.4 ps   98.7 ps
+insertion delay                        350 ps    352.7 ps     342.4 ps   265.0 ps   223.7 ps
+skew                                   80 ps     41.3 ps      55.0 ps    43.9 ps    38.8 ps
+port registers from the mean           30 ps                  -10.5 to   -7.3 to    -5.4 to
+                                                              +27.9 ps   +25.0 ps   +23.6 ps
+====================================== ========= ============ ========== ========== ==========
+
+Every ``core_clk`` clock pin has a slew of at most 60 ps at TT and SS on
+global-route parasitics. One ``csr_clk`` register, which the tree builder
+hung on a net that drives leaf buffers, reads 95.6 ps at TT.
 
 10 Timing budgets
 =================
@@ -613,7 +673,7 @@ then makes the following changes:
 * setup repair at SS, with SLVT cells allowed
 * hold repair at SS and FF, with LVT cells only
 * legalization of new and resized cells, while every other cell is locked
-* a new route of the nets whose pins were added, resized or moved, and fill
+* a new route of every net whose pins changed, and fill
 
 Gate cloning, pin swaps and buffer removal are not used, because they change
 connections that the clock raise keeps. The rounds stop when setup and hold
@@ -633,9 +693,10 @@ cells, and the script fails above 3%.
 
 The frozen objects are checked as shown below. The sign-off's frozen check
 compares the ECO's final database with the copied base, and is run once more
-on each round's database. The clock tree may keep a resized or swapped cell,
-but not a cell of another function, a moved cell or a changed driver of any
-cell or clock pin. Scan connections are traced through buffers and
+on each round's database. The rounds resize no clock cell. The count script
+accepts a resized or swapped clock cell, as the clock raise allows, but not a
+cell of another function, a moved cell or a changed driver of any cell or
+clock pin. Scan connections are traced through buffers and
 inverters, from every scan input, scan enable and scan output back to its
 flip-flop or port.
 
@@ -653,8 +714,9 @@ touched share                       count script
 =================================== ========================================
 
 The final database is also proved equal to the base's synthesized netlist by
-the sign-off's equivalence check, and the SLVT share, insertion delay and
-skew are measured by the project's own checks on it.
+the sign-off's equivalence check. Its SLVT share, insertion delay and skew
+are measured by the project's own checks, and its static IR drop by the
+sign-off.
 
 12.3 Trial on each routed base
 ------------------------------

@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing ECO rounds at 900 MHz on the routed base
+# -----------------------------------------------------------------------------
+source [file join $::env(PROJECT_DIR) flow scripts views.tcl]
+source [file join $::env(PROJECT_DIR) flow scripts eco_round.tcl]
+
+# Every file of the ECO goes to its own folder, the base's build stays as it is.
+set build $::env(ECO_DIR)
+foreach stale [glob -nocomplain $build/eco_round_*] {
+  file delete $stale
+}
+
+read_db $build/0_base.odb
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/eco/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $dont_use_cells
+
+proc report_setup_fast {} {
+  puts [format "  setup fast  %8.1f ps  tns %10.1f ps" \
+    [sta::worst_slack -max -scene fast] [sta::total_negative_slack -max -scene fast]]
+}
+
+proc timing_met {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      if {[sta::worst_slack -$side -scene $corner] < 0.0} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# =============================================================================
+# Base at the ECO's period
+# =============================================================================
+eco_extract 0_base
+eco_report "base at 1.111 ns, extracted parasitics"
+report_setup_fast
+
+# =============================================================================
+# Rounds
+# =============================================================================
+# Only sizing, Vt swaps and buffering are used, and the round's legalization
+# moves only new and resized cells. Gate cloning, pin swaps and buffer
+# removal change connections that the ECO's rules keep, so they are skipped.
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]
+set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) / 1000.0}]
+set last 0_base
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
+  eco_round_open
+
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+
+  # Hold buffers are LVT, so they add no SLVT cells.
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  repair_timing -hold -hold_margin $hold_margin \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+
+  eco_round_close eco_round_$round
+  write_db $build/eco_round_$round.odb
+  set last eco_round_$round
+
+  eco_extract $last
+  eco_report "after round $round, extracted parasitics"
+  report_setup_fast
+}
+puts "eco: last database $last"
+
+# =============================================================================
+# Final checks, database, netlist and parasitics
+# =============================================================================
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_antennas -report_file $build/6_final_antennas.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The last extraction already holds the renamed nets.
+file copy -force $build/$last.spef $build/6_final.spef
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+set report $build/6_final_timing.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+foreach corner {slow fast} {
+  report_check_types -scenes $corner -max_delay -min_delay -format slack_only -digits 1 >> $report
+}
+report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
