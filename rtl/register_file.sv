@@ -79,7 +79,7 @@ module register_file #(
   // ===========================================================================
   logic [1:0]                  intake_outcome;
   logic [2:0]                  intake_class;
-  logic [LANES-1:0][2:0][15:0] count_value;
+  logic [LANES*48-1:0]         count_value;
 
   // Classes are pass, mismatch and reject (not verifiable or malformed).
   assign intake_outcome = intake_verdict[23:22];
@@ -106,7 +106,7 @@ module register_file #(
           count <= count + 16'd1;
       end
 
-      assign count_value[lane][kind] = count;
+      assign count_value[(3 * lane + kind) * 16 +: 16] = count;
     end
   end
 
@@ -165,7 +165,7 @@ module register_file #(
     for (int lane = 0; lane < LANES; lane++)
       for (int kind = 0; kind < 3; kind++)
         if (access_index == 6'(COUNTER_BASE + COUNTER_STRIDE * lane + kind))
-          read_data = {16'd0, count_value[lane][kind]};
+          read_data = {16'd0, count_value[(3 * lane + kind) * 16 +: 16]};
   end
 
   // ===========================================================================
