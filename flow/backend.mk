@@ -9,30 +9,40 @@ SDC_FILES := constraints/func.sdc constraints/common.sdc
 # =============================================================================
 # Clock tree
 # =============================================================================
-# Trunk, taps and branches are clock inverters, placed by the stage. The
-# tree builder builds below the clock gates with the buffers listed here.
-export CTS_TRUNK_CELL        ?= CKINVDCx20_ASAP7_75t_L
-export CTS_BRANCH_CELL       ?= CKINVDCx12_ASAP7_75t_L
-export CTS_TWIN_CELL         ?= BUFx4_ASAP7_75t_L
+# Trunk, taps, branches and gates are placed by the stage, and the tree
+# builder builds below the gates with the buffers listed here. BUFx12f
+# repeaters every 120 um give the lowest trunk delay per micrometre on
+# default-width M6 (0.35 ps/um at SS against 0.41 for the LVT cell) with a
+# slew of 55 ps. Trunk, tap, branch and gate cells and the delay cells at
+# the taps are SLVT, the delay cells ahead of the gates and the tree
+# builder's buffers LVT.
+export CTS_TRUNK_CELL        ?= BUFx12f_ASAP7_75t_SL
+export CTS_TRUNK_SPACING     ?= 120
+export CTS_TAP_CELL          ?= BUFx16f_ASAP7_75t_SL
+export CTS_BRANCH_CELL       ?= BUFx16f_ASAP7_75t_SL
+export CTS_GATE_CELL         ?= ICGx4_ASAP7_75t_SL
+export CTS_TWIN_CELL         ?= BUFx4_ASAP7_75t_SL
 export CTS_DELAY_CELL        ?= BUFx2_ASAP7_75t_L
+export CTS_TAP_DELAY_CELL    ?= BUFx2_ASAP7_75t_SL
 export CTS_BUF_LIST          ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF          ?= BUFx12f_ASAP7_75t_L
 export CTS_ARGS              ?= -sink_clustering_buffer BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE      ?= 30
-export CTS_CLUSTER_DIAMETER  ?= 50
-export CTS_GATE_SINKS        ?= 320
-export CTS_GATE_EXTENT       ?= 60
+export CTS_CLUSTER_SIZE      ?= 24
+export CTS_CLUSTER_DIAMETER  ?= 40
+export CTS_GATE_SINKS        ?= 96
+export CTS_GATE_EXTENT       ?= 40
 export CTS_BRANCH_GATES      ?= 8
 export CTS_DELAY_STEP        ?= 15
 export CTS_BALANCE_MARGIN    ?= 20
-# Taps a lane channel holds, one for each band of its gates by height
-export CTS_TAP_PARTS         ?= 2
+# Taps a lane channel holds, one for each band of its gates by height, and
+# the distance from the trunk beyond which a band gets a feed buffer
+export CTS_TAP_PARTS         ?= 3
+export CTS_TAP_REACH         ?= 40
 
 # Clock wires are estimated at M6's default width (the platform's 11.9 ohm/um
-# and 0.176 fF/um). Run 7 estimated them at the wide rule's third of that;
-# its extracted trunk wires took the delay of default-width wires (38.8 ps
-# over the 160 um from the west node to the centre at SS), and the tap and
-# gate nets ran in part on M4 and M5.
+# and 0.176 fF/um). The extraction reads the wide rule's wires at about the
+# default width's resistance, and the global router puts the nets that
+# drive clock gates and registers on M2 to M5.
 export CTS_WIRE_RESISTANCE   ?= 0.0119
 export CTS_WIRE_CAPACITANCE  ?= 0.176
 
@@ -40,9 +50,12 @@ export CTS_WIRE_CAPACITANCE  ?= 0.176
 export TNS_END_PERCENT       ?= 100
 export HOLD_SLACK_MARGIN     ?= 15
 
-CTS_SETTINGS := CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_TWIN_CELL CTS_DELAY_CELL CTS_BUF_LIST CTS_ROOT_BUF \
-                CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_SINKS CTS_GATE_EXTENT \
-                CTS_BRANCH_GATES CTS_DELAY_STEP CTS_BALANCE_MARGIN CTS_TAP_PARTS CTS_WIRE_RESISTANCE CTS_WIRE_CAPACITANCE \
+CTS_SETTINGS := CTS_TRUNK_CELL CTS_TRUNK_SPACING CTS_TAP_CELL CTS_BRANCH_CELL CTS_GATE_CELL CTS_TWIN_CELL \
+                CTS_DELAY_CELL CTS_TAP_DELAY_CELL CTS_BUF_LIST CTS_ROOT_BUF \
+                CTS_ARGS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+                CTS_GATE_SINKS CTS_GATE_EXTENT \
+                CTS_BRANCH_GATES CTS_DELAY_STEP CTS_BALANCE_MARGIN CTS_TAP_PARTS CTS_TAP_REACH \
+                CTS_WIRE_RESISTANCE CTS_WIRE_CAPACITANCE \
                 TNS_END_PERCENT HOLD_SLACK_MARGIN
 
 .PHONY: cts
@@ -51,7 +64,7 @@ cts: place
 	  --inputs flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(VIEWS) $(BUILD_DIR)/3_3_resize.odb $(SDC_FILES) \
 	  --settings $(CTS_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/cts.tcl
-	@grep -E '^(balance|tap|csr_clk|wns|tns|worst)' $(BUILD_DIR)/logs/4_1_cts.log | tail -16
+	@grep -E '^(trunk|balance|tap|csr_clk|wns|tns|worst)' $(BUILD_DIR)/logs/4_1_cts.log | tail -24
 
 # =============================================================================
 # Global route
@@ -90,16 +103,21 @@ route: grt
 # =============================================================================
 # Repair on the routed database
 # =============================================================================
-# Setup and hold are repaired with parasitics extracted from the routed
-# wires, and the nets of new, resized or moved cells are routed again.
+# Slew, capacitance, setup and hold are repaired in one round with parasitics
+# extracted from the routed wires. Only the nets of new, resized, moved or
+# reconnected cells are routed again (eco_round.tcl).
+export REPAIR_SLEW_MARGIN    ?= 5
+export REPAIR_CAP_MARGIN     ?= 5
+
 .PHONY: repair
 repair: route
 	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair.odb \
-	  --inputs flow/scripts/repair.tcl flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
+	  --inputs flow/scripts/repair.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
+	    $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
-	    TNS_END_PERCENT HOLD_SLACK_MARGIN $(FLOW_SETTINGS) -- \
+	    TNS_END_PERCENT HOLD_SLACK_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
-	@grep -E '^(repair:|detailed route:)' $(BUILD_DIR)/logs/5_3_repair.log
+	@grep -E -A6 '^(eco round|timing after)' $(BUILD_DIR)/logs/5_3_repair.log
 
 # =============================================================================
 # Fill, final checks, netlist and parasitics
@@ -138,24 +156,86 @@ layout-image:
 # =============================================================================
 # Hand-off views
 # =============================================================================
-# Netlist, SPEF and GDS come from the stages above. The constraints of each
-# mode, the LEF abstract and a timing model for each corner are written here,
-# each in a session of its own.
-VIEW_CORNERS := slow typical fast
-VIEW_MODES   := func shift
+# The views of one revision are written from its routed database into a
+# folder of their own. `make views` builds the base revision first. The ECO
+# revision names its own inputs and calls the second target directly, as in
+#   make revision-views VIEW_BUILD=build/eco VIEW_OUT=build/views/eco \
+#     VIEW_FUNC_SDC=eco/func.sdc VIEW_PERIOD=1111
+VIEW_BUILD      ?= $(BUILD_DIR)
+VIEW_OUT        ?= build/views/base
+VIEW_DATABASE   ?= $(VIEW_BUILD)/6_final.odb
+VIEW_SPEF       ?= $(VIEW_BUILD)/6_final.spef
+VIEW_GDS        ?= $(VIEW_BUILD)/6_final.gds
+VIEW_FUNC_SDC   ?= constraints/func.sdc
+VIEW_PERIOD     ?= 1149
+VIEW_WORK       := $(abspath $(VIEW_BUILD))/handoff/$(notdir $(abspath $(VIEW_OUT)))
 
-.PHONY: views
+VIEW_CORNERS    := ss tt ff
+VIEW_MODES      := func shift
+VIEW_SDC_func    = $(VIEW_FUNC_SDC)
+VIEW_SDC_shift   = constraints/shift.sdc
+VIEW_VOLTAGE_ss := 0.63
+VIEW_VOLTAGE_tt := 0.70
+VIEW_VOLTAGE_ff := 0.77
+
+VIEW_ENV         = VIEW_OUT=$(abspath $(VIEW_OUT)) VIEW_DATABASE=$(abspath $(VIEW_DATABASE)) \
+                   VIEW_SPEF=$(abspath $(VIEW_SPEF))
+VIEW_STAGE       = $(PYTHON) flow/scripts/stage.py --log-dir $(VIEW_WORK)/logs
+VIEW_FILES       = $(addprefix $(VIEW_OUT)/brotli_verifier,.gds .lef .v .spef .pins \
+                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+.PHONY: views revision-views
 views: gds
-	@$(STAGE) --name 6_views \
-	  --outputs $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/brotli_verifier_$(corner).lib) \
-	    $(foreach mode,$(VIEW_MODES),$(BUILD_DIR)/views/brotli_verifier_$(mode).sdc) \
-	    $(BUILD_DIR)/views/brotli_verifier.lef \
-	  --inputs flow/scripts/abstract.tcl $(VIEWS) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
-	    constraints/shift.sdc $(SDC_FILES) \
+	@$(MAKE) --no-print-directory revision-views
+
+revision-views:
+	@mkdir -p $(VIEW_OUT) $(VIEW_WORK)
+
+# Abstract, pin order and netlist
+	@$(VIEW_STAGE) --name abstract \
+	  --outputs $(addprefix $(VIEW_OUT)/brotli_verifier,.lef .pins .v) \
+	  --inputs flow/scripts/abstract.tcl $(VIEWS) $(VIEW_DATABASE) --settings $(FLOW_SETTINGS) -- \
+	  env $(VIEW_ENV) $(OPENROAD) flow/scripts/abstract.tcl
+
+# Constraints of each mode
+	@$(foreach mode,$(VIEW_MODES),$(VIEW_STAGE) --name sdc_$(mode) \
+	  --outputs $(VIEW_OUT)/brotli_verifier_$(mode).sdc \
+	  --inputs flow/scripts/mode_sdc.tcl $(VIEWS) $(VIEW_DATABASE) $(VIEW_SPEF) $(VIEW_SDC_$(mode)) \
+	    constraints/common.sdc --settings CORE_CLK_PERIOD $(FLOW_SETTINGS) -- \
+	  env $(VIEW_ENV) VIEW_MODE=$(mode) VIEW_SDC=$(abspath $(VIEW_SDC_$(mode))) \
+	    $(OPENROAD) flow/scripts/mode_sdc.tcl;)
+
+# The constraints must stand alone before a model is written from them.
+	@for sdc in $(foreach mode,$(VIEW_MODES),$(VIEW_OUT)/brotli_verifier_$(mode).sdc); do \
+	  status=0; grep -n -E '/opt/|/usr/local/|clock_arrival|(^|[[:space:]])source[[:space:]]' $$sdc || status=$$?; \
+	  test $$status -eq 1 || { echo "views: $$sdc names an installed file or helper, or could not be read"; exit 1; }; \
+	done
+	@grep -q -E '^create_clock -name core_clk -period $(VIEW_PERIOD)(\.0+)? ' $(VIEW_OUT)/brotli_verifier_func.sdc || \
+	  { echo "views: the func SDC does not clock core_clk at $(VIEW_PERIOD) ps"; exit 1; }
+
+# Timing model of each corner
+	grep -v '^set_driving_cell' $(VIEW_OUT)/brotli_verifier_func.sdc > $(VIEW_WORK)/model_func.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(VIEW_STAGE) --name model_$(corner) \
+	  --outputs $(VIEW_OUT)/brotli_verifier_$(corner).lib \
+	  --inputs flow/scripts/timing_model.tcl $(VIEWS) $(VIEW_DATABASE) $(VIEW_SPEF) $(VIEW_WORK)/model_func.sdc \
 	  --settings $(FLOW_SETTINGS) -- \
-	  bash -c '$(foreach mode,$(VIEW_MODES),VIEW_MODE=$(mode) $(OPENROAD) flow/scripts/abstract.tcl &&) \
-	           $(foreach corner,$(VIEW_CORNERS),VIEW_CORNER=$(corner) $(OPENROAD) flow/scripts/abstract.tcl &&) true'
-	@ls $(BUILD_DIR)/views
+	  env $(VIEW_ENV) VIEW_CORNER=$(corner) VIEW_MODEL_SDC=$(VIEW_WORK)/model_func.sdc \
+	    $(OPENROAD) flow/scripts/timing_model.tcl;)
+
+# Layout and parasitics as the flow wrote them
+	cp $(VIEW_GDS) $(VIEW_OUT)/brotli_verifier.gds
+	cp $(VIEW_SPEF) $(VIEW_OUT)/brotli_verifier.spef
+
+# Checks of the views
+	@for view in $(VIEW_FILES); do \
+	  test -f $$view -a -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; \
+	done
+	@$(foreach corner,$(VIEW_CORNERS),grep -q -E 'nom_voltage[[:space:]]*: $(VIEW_VOLTAGE_$(corner));' $(VIEW_OUT)/brotli_verifier_$(corner).lib || \
+	  { echo "views: brotli_verifier_$(corner).lib is not at $(VIEW_VOLTAGE_$(corner)) V"; exit 1; };)
+	@pins=$$(grep -c -v '^#' $(VIEW_OUT)/brotli_verifier.pins); lef=$$(grep -c 'USE SIGNAL' $(VIEW_OUT)/brotli_verifier.lef); \
+	  test $$pins -eq $$lef || { echo "views: $$pins pins in the pin order file, $$lef signal pins in the LEF"; exit 1; }
+	@grep -h '^latency:' $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/logs/model_$(corner).log)
+	@ls -l $(VIEW_FILES)
 
 # =============================================================================
 # Sign-off

@@ -15,6 +15,7 @@ import sys
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT      = 80.0
 CLOCKS          = ("core_clk", "csr_clk")
+STAGES          = ["trunk", "tap", "gate_input", "gate", "sink"]
 THREADS         = 3
 
 failures = []
@@ -71,6 +72,7 @@ else:
 # =============================================================================
 results = {}
 taps = {}
+stages = {}
 for corner in arguments.corners:
     for mode in modes:
         environment = dict(os.environ, CLOCK_ODB=arguments.odb, CLOCK_CORNER=corner, CLOCK_MODE=mode,
@@ -98,7 +100,7 @@ for corner in arguments.corners:
 
         for line in lines:
             fields = line.split()
-            if not fields or fields[0] not in ("clock", "slew", "stray", "parasitics", "tap"):
+            if not fields or fields[0] not in ("clock", "slew", "stray", "parasitics", "tap", "stage"):
                 continue
             if fields[0] == "parasitics":
                 results[(corner, mode, "parasitics")] = " ".join(fields[1:])
@@ -114,6 +116,13 @@ for corner in arguments.corners:
                 try:
                     taps.setdefault((corner, fields[1]), []).append(
                         (fields[2], int(fields[4]), float(fields[6]), float(fields[8])))
+                except ValueError:
+                    stop(f"cannot read line of {log}: {line}")
+            elif fields[0] == "stage" and len(fields) == 3 and fields[2] == "none":
+                stages[(corner, fields[1])] = None
+            elif fields[0] == "stage" and len(fields) == 12 and fields[2::2] == STAGES:
+                try:
+                    stages[(corner, fields[1])] = [float(value) for value in fields[3::2]]
                 except ValueError:
                     stop(f"cannot read line of {log}: {line}")
             elif fields[0] == "stray" and len(fields) == 3:
@@ -158,6 +167,19 @@ for corner in arguments.corners:
         for tap, count, earliest, latest in sorted(taps[(corner, clock)]):
             print(f"     {corner:8} {clock:9} {tap:10} {count:6d} {earliest:8.1f}ps {latest:8.1f}ps "
                   f"{latest - earliest:5.1f}ps")
+
+# Stages on the path to the latest pin, each from the end of the one before
+print(f"     {'corner':8} {'clock':9} {'trunk':>8} {'tap':>8} {'branch':>8} {'gate':>8} {'below':>8} {'sink':>8}")
+for corner in arguments.corners:
+    for clock in CLOCKS:
+        if (corner, clock) not in stages:
+            stop(f"no stages of {clock} at the {corner} corner")
+        ends = stages[(corner, clock)]
+        if ends is None:
+            print(f"     {corner:8} {clock:9} no tap on the path to the latest pin")
+            continue
+        steps = [ends[0]] + [later - earlier for earlier, later in zip(ends, ends[1:])]
+        print(f"     {corner:8} {clock:9} " + " ".join(f"{step:6.1f}ps" for step in steps) + f" {ends[-1]:6.1f}ps")
 
 # =============================================================================
 # Clock-pin slew

@@ -65,10 +65,14 @@ read_sdc $sdc
 # Parasitics
 # =============================================================================
 set routed 0
+set guided 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     set routed 1
     break
+  }
+  if {!$guided && [llength [$net getGuides]]} {
+    set guided 1
   }
 }
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
@@ -77,8 +81,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 } elseif {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   puts "parasitics extracted"
-} else {
+} elseif {$guided} {
   source $platform/setRC.tcl
+  estimate_parasitics -global_routing
+  puts "parasitics global_route"
+} else {
+  # Clock wires take the tree stage's estimate where the settings give one.
+  source $platform/setRC.tcl
+  if {[info exists ::env(CTS_WIRE_RESISTANCE)] && [info exists ::env(CTS_WIRE_CAPACITANCE)]} {
+    set_wire_rc -clock -resistance $::env(CTS_WIRE_RESISTANCE) -capacitance $::env(CTS_WIRE_CAPACITANCE)
+  }
   estimate_parasitics -placement
   puts "parasitics placement"
 }
@@ -173,7 +185,7 @@ foreach clock {core_clk csr_clk} {
       }
       puts $handle [format "%10.1f %10.1f %s" $early $late [get_full_name $pin]]
       if {$latest eq "" || $late > [lindex $latest 0]} {
-        set latest [list $late [get_full_name $pin]]
+        set latest [list $late [get_full_name $pin] $pin]
       }
       if {$earliest eq "" || $late < [lindex $earliest 0]} {
         set earliest [list $late [get_full_name $pin]]
@@ -189,6 +201,46 @@ foreach clock {core_clk csr_clk} {
     close $handle
     dict for {tap range} $tap_range {
       puts [format "tap %s %s sinks %d earliest %.1f latest %.1f" $clock $tap {*}$range]
+    }
+
+    # Stages on the path to the latest pin: the trunk up to the first cell
+    # after it, the tap buffer's output, the gate's input and output (a clock
+    # gate, or the buffer that stands in for one) and the pin itself.
+    set cells {}
+    set pin [lindex $latest 2]
+    while {1} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {![llength $driver]} break
+      set cell [get_cells -of_objects $driver]
+      set input [lindex [lmap candidate [get_pins -of_objects $cell -filter "direction==input"] {
+        expr {[get_property $candidate lib_pin_name] in {A CLK} ? $candidate : [continue]}}] 0]
+      set cells [linsert $cells 0 [list [get_full_name $cell] [get_property $cell ref_name] \
+        [get_property $input arrival_max_rise] [get_property $driver arrival_max_rise]]]
+      set pin $input
+    }
+    set stage {}
+    set after_trunk 0
+    foreach entry $cells {
+      lassign $entry name master arrival_in arrival_out
+      if {[string match clock_trunk_* $name]} {
+        set after_trunk 1
+      } elseif {$after_trunk && ![dict exists $stage trunk]} {
+        dict set stage trunk $arrival_in
+      }
+      if {[string match clock_tap_* $name]} {
+        dict set stage tap $arrival_out
+      }
+      if {[string match ICG* $master] || [string match clock_free_* $name]} {
+        dict set stage gate_input $arrival_in
+        dict set stage gate $arrival_out
+      }
+    }
+    if {[llength [dict keys $stage]] == 4} {
+      puts [format "stage %s trunk %.1f tap %.1f gate_input %.1f gate %.1f sink %.1f" $clock \
+        [dict get $stage trunk] [dict get $stage tap] [dict get $stage gate_input] [dict get $stage gate] \
+        [lindex $latest 0]]
+    } else {
+      puts "stage $clock none"
     }
     puts [format "clock %s sinks %d buffers %d gates %d latest %.1f earliest %.1f strays %d last %s first %s" \
       $clock [llength $sinks] $buffers $gates [lindex $latest 0] [lindex $earliest 0] [llength $strays] \

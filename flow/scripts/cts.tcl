@@ -14,13 +14,15 @@ foreach lib $fast_libs {
 set sdc $::env(PROJECT_DIR)/constraints/func.sdc
 read_sdc $sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 # The clock cells that the settings name are used whatever their flavour.
 regexp -- {-sink_clustering_buffer\s+(\S+)} $::env(CTS_ARGS) -> cluster_buffer
-foreach cell [lsort -unique [concat $::env(CTS_TRUNK_CELL) $::env(CTS_BRANCH_CELL) $::env(CTS_TWIN_CELL) \
-    $::env(CTS_DELAY_CELL) $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) \
+foreach cell [lsort -unique [concat $::env(CTS_TRUNK_CELL) $::env(CTS_TAP_CELL) $::env(CTS_BRANCH_CELL) \
+    $::env(CTS_GATE_CELL) $::env(CTS_TWIN_CELL) $::env(CTS_DELAY_CELL) $::env(CTS_TAP_DELAY_CELL) \
+    $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) \
     [expr {[info exists cluster_buffer] ? $cluster_buffer : ""}]]] {
   unset_dont_use [get_lib_cells */$cell]
 }
@@ -40,7 +42,7 @@ set core_right  [ord::dbu_to_microns [$core xMax]]
 set core_top    [ord::dbu_to_microns [$core yMax]]
 set mid_height  [expr {($core_bottom + $core_top) / 2.0}]
 
-foreach name {CTS_TRUNK_CELL CTS_BRANCH_CELL CTS_TWIN_CELL CTS_DELAY_CELL} {
+foreach name {CTS_TRUNK_CELL CTS_TAP_CELL CTS_BRANCH_CELL CTS_GATE_CELL CTS_TWIN_CELL CTS_DELAY_CELL CTS_TAP_DELAY_CELL} {
   set master [$db findMaster $::env($name)]
   if {$master eq "NULL"} {
     error "$name names no cell: $::env($name)"
@@ -230,9 +232,10 @@ foreach inst $macros {
 # =============================================================================
 # Clock gates
 # =============================================================================
-# A gate whose registers are too many or too far apart for a tree of three
+# A gate whose registers are too many or too far apart for a tree of two
 # levels is split into copies on the same enable, each over one part of its
-# registers. Every gate sits at the centre of its registers.
+# registers. Every gate sits at the centre of its registers and takes the
+# gate cell of the settings, the SLVT flavour of the netlist's ICGx4.
 set clock_port [$block findBTerm core_clk]
 set clock_net  [$clock_port getNet]
 set gate_limit  $::env(CTS_GATE_SINKS)
@@ -242,6 +245,7 @@ set gate_family {}
 foreach iterm [loads_of $clock_net] {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst swapMaster $cell_of(CTS_GATE_CELL)
   set gated [[$inst findITerm GCLK] getNet]
   set parts [split_sinks [loads_of $gated] $gate_limit $gate_extent]
   if {![llength $parts]} {
@@ -318,11 +322,12 @@ foreach tap $taps {
 # =============================================================================
 # Tap parts
 # =============================================================================
-# A lane tap drives its branch inverters over the lane's whole height. In
-# run 7 one tap net per lane, partly routed on M4 and M5, gave the far branch
-# inverters about 220 ps of input slew and 70 ps of wire delay at SS. Each
-# lane tap is therefore CTS_TAP_PARTS taps, one at the centre of each band of
-# its gates by height, all on the same trunk net.
+# A lane tap drives its branch cells over the lane's whole height. In run 7
+# one tap net per lane, partly routed on M4 and M5, gave the far branch cells
+# about 220 ps of input slew and 70 ps of wire delay at SS. Each lane tap is
+# therefore CTS_TAP_PARTS taps, one for each band of its gates by height.
+# With two, the south band of lane 2 ran from 19 to 160 um, and its farthest
+# branch, 121 um from the tap, carried the latest registers of the tree.
 proc mean_y {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -339,7 +344,7 @@ foreach tap $taps {
     error "tap $lane: $count parts for [llength $lane_gates] gates"
   }
   if {$count == 1} {
-    lappend tap_parts [list $lane $lane $x $y $lane_gates]
+    lappend tap_parts [list $lane $lane $x [mean_y $lane_gates] $lane_gates]
     continue
   }
   set keyed [lmap iterm $lane_gates {list [lindex [pin_centre $iterm] 1] $iterm}]
@@ -354,124 +359,117 @@ foreach tap $taps {
 }
 
 # =============================================================================
-# Trunk, taps and branches
+# Trunk
 # =============================================================================
-# Every stage above the gates is a clock inverter, which is about twice as
-# fast as a buffer of the same drive. The stages are counted so that each
-# path from the port has the same, even number of them.
-foreach name {CTS_TRUNK_CELL CTS_BRANCH_CELL} {
-  if {![get_property [lindex [get_lib_cells */$::env($name)] 0] is_inverter]} {
-    error "$name must be an inverter: $::env($name)"
+# The trunk leaves the port, turns north in the west strip and runs east at
+# the mean height of the lane taps, so that the two parts of a lane lie about
+# equally far above and below it. Its repeaters are evenly spaced over the
+# whole route at the spacing of the lowest delay per micrometre.
+foreach name {CTS_TRUNK_CELL CTS_TAP_CELL CTS_BRANCH_CELL} {
+  if {![get_property [lindex [get_lib_cells */$::env($name)] 0] is_buffer]} {
+    error "$name must be a buffer: $::env($name)"
   }
 }
 
-proc tree_depth {count} {
-  if {$count == 1} {
-    return 1
-  }
-  set west [tree_depth [expr {$count / 2}]]
-  set east [tree_depth [expr {$count - $count / 2}]]
-  if {$west != $east} {
-    error "$count lane taps give branches of unequal depth"
-  }
-  return [expr {$west + 1}]
-}
-set lane_depth [tree_depth [expr {[llength $taps] - 1}]]
-if {($lane_depth + 3) % 2} {
-  error "the trunk would invert the clock: $lane_depth stages from the west node to the taps"
-}
-
-# The trunk runs east at the mean height of the lane taps, so that the two
-# taps of a lane lie about equally far above and below it. Run at the core's
-# mid-height, the north taps were about 80 um of wire further from their node
-# than the south ones; balanced with delay cells at SS, the north registers
-# then arrived up to 100 ps after the mean at FF, where cells speed up more
-# than wires.
 set lane_parts [lsearch -all -inline -not -index 1 $tap_parts west]
 set trunk_y [expr {[tcl::mathop::+ {*}[lmap part $lane_parts {lindex $part 3}]] / [llength $lane_parts]}]
-puts [format "trunk at %.1f um, core mid-height %.1f um" $trunk_y $mid_height]
+set west_x  [lindex $taps 0 1]
+set east_x  [lindex $taps end 1]
+set port_x  [microns [[$clock_port getBBox] xMin]]
+set root_x  [expr {max($port_x, $core_left + 1.0)}]
+set root_y  [expr {$core_bottom + 1.0}]
+set route   [list [list $root_x $root_y] [list $west_x $root_y] [list $west_x $trunk_y] [list $east_x $trunk_y]]
 
-set trunk_nets {}
-set port_x [microns [[$clock_port getBBox] xMin]]
-set root_net [add_buffer clock_trunk_root $cell_of(CTS_TRUNK_CELL) \
-  [expr {max($port_x, $core_left + 1.0)}] [expr {$core_bottom + 1.0}] $clock_net]
-lappend trunk_nets $root_net
+set route_length 0.0
+foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+  set route_length [expr {$route_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+}
+set segments [expr {max(1, int(ceil($route_length / $::env(CTS_TRUNK_SPACING))))}]
+set segment_length [expr {$route_length / $segments}]
+puts [format "trunk at %.1f um, core mid-height %.1f um, %.1f um in %d segments of %.1f um" \
+  $trunk_y $mid_height $route_length $segments $segment_length]
 
-set west_x [lindex $taps 0 1]
-set west_net [add_buffer clock_trunk_west $cell_of(CTS_TRUNK_CELL) $west_x $trunk_y $root_net]
-lappend trunk_nets $west_net
-
-# Lane taps hang on a binary tree whose nodes sit halfway between the taps
-# that they feed, so every lane tap is as far from the centre node as every
-# other.
-proc branch {name lane_taps input_net} {
-  global cell_of trunk_y trunk_nets tap_nets tap_parts
-  if {[llength $lane_taps] == 1} {
-    set lane [lindex $lane_taps 0 0]
-    foreach part $tap_parts {
-      lassign $part name part_lane x y
-      if {$part_lane eq $lane} {
-        dict set tap_nets $name [add_buffer clock_tap_$name $cell_of(CTS_TRUNK_CELL) $x $y $input_net]
-      }
+proc route_point {distance} {
+  global route
+  foreach from [lrange $route 0 end-1] to [lrange $route 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg} {
+      set fraction [expr {$leg > 0 ? $distance / $leg : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
     }
-    return
+    set distance [expr {$distance - $leg}]
   }
-  set half [expr {[llength $lane_taps] / 2}]
-  set west_part [lrange $lane_taps 0 [expr {$half - 1}]]
-  set east_part [lrange $lane_taps $half end]
-  set west_centre [expr {([lindex $west_part 0 1] + [lindex $west_part end 1]) / 2.0}]
-  set east_centre [expr {([lindex $east_part 0 1] + [lindex $east_part end 1]) / 2.0}]
-  set net [add_buffer clock_trunk_$name $cell_of(CTS_TRUNK_CELL) \
-    [expr {($west_centre + $east_centre) / 2.0}] $trunk_y $input_net]
-  lappend trunk_nets $net
-  branch ${name}0 $west_part $net
-  branch ${name}1 $east_part $net
+  return [lindex $route end]
 }
+
+set trunk_nets [list [add_buffer clock_trunk_0 $cell_of(CTS_TRUNK_CELL) $root_x $root_y $clock_net]]
+for {set index 1} {$index < $segments} {incr index} {
+  lappend trunk_nets [add_buffer clock_trunk_$index $cell_of(CTS_TRUNK_CELL) \
+    {*}[route_point [expr {$index * $segment_length}]] [lindex $trunk_nets end]]
+}
+
+# =============================================================================
+# Taps and branches
+# =============================================================================
+# Each tap part has a buffer of its own beside the trunk, so that the trunk
+# carries the buffer's input pin and none of the tap's wire.
 set tap_nets {}
-branch node [lrange $taps 1 end] $west_net
+set tap_inputs {}
+set tap_buffer_nets {}
+foreach part $tap_parts {
+  lassign $part name lane x y
+  if {$lane eq "west"} {
+    set distance [expr {$west_x - $root_x + min(max($y, $root_y), $trunk_y) - $root_y}]
+    lassign [route_point $distance] tap_x tap_y
+    set tap_x [expr {$tap_x + 2.0}]
+  } else {
+    set distance [expr {$west_x - $root_x + $trunk_y - $root_y + $x - $west_x}]
+    set tap_x $x
+    set tap_y [expr {$trunk_y + ($y > $trunk_y ? 1.5 : -1.5)}]
+  }
+  set segment [expr {min($segments - 1, int($distance / $segment_length))}]
+  set net [add_buffer clock_tap_$name $cell_of(CTS_TAP_CELL) $tap_x $tap_y [lindex $trunk_nets $segment]]
+  dict set tap_inputs $name [[[driver_of $net] getInst] findITerm A]
+  lappend tap_buffer_nets $net
 
-# The west tap hangs on the centre node too, through as many stages as the
-# lane taps, placed evenly back along the trunk. Every tap then shares the
-# trunk up to the centre and has a path of about the same length below it,
-# so that a wire model that is off changes every tap alike.
-if {$lane_depth < 2} {
-  error "the west tap needs a centre node, which one lane tap does not give"
+  # A band whose centre lies far above or below the trunk is fed through a
+  # second buffer at that centre, so that the tap's long vertical wire drives
+  # one pin and its branches hang on short wires.
+  if {abs($y - $tap_y) > $::env(CTS_TAP_REACH)} {
+    set net [add_buffer clock_feed_$name $cell_of(CTS_TAP_CELL) $tap_x $y $net]
+  }
+  dict set tap_nets $name $net
+  puts [format "tap %-8s on trunk segment %d at %.1f um, band at %.1f um" $name $segment $distance $y]
 }
-set centre_net [$block findNet clock_trunk_node_net]
-set centre_x [lindex [pin_centre [driver_of $centre_net]] 0]
-set stages [expr {$lane_depth - 2}]
-set net $centre_net
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set x [expr {$centre_x + ($west_x - $centre_x) * $stage / ($stages + 1.0)}]
-  set net [add_buffer clock_trunk_west$stage $cell_of(CTS_TRUNK_CELL) $x $trunk_y $net]
-  lappend trunk_nets $net
-}
-dict set tap_nets west [add_buffer clock_tap_west $cell_of(CTS_TRUNK_CELL) \
-  $west_x [expr {$mid_height - 3.0}] $net]
 
-# Each tap feeds its gates through a few branch inverters, one at the centre
+# Each tap feeds its gates through a few branch buffers, one at the centre
 # of each group of nearby gates, which keeps every gate's wire short.
 set branch_nets {}
 set gate_nets {}
+set part_gate_nets {}
 foreach part $tap_parts {
-  lassign $part lane
+  set name [lindex $part 0]
   set index 0
   foreach group [split_sinks [lindex $part 4] $::env(CTS_BRANCH_GATES) $gate_extent] {
-    set net [add_buffer clock_branch_${lane}_$index $cell_of(CTS_BRANCH_CELL) {*}[centre_of $group] \
-      [dict get $tap_nets $lane]]
+    set net [add_buffer clock_branch_${name}_$index $cell_of(CTS_BRANCH_CELL) {*}[centre_of $group] \
+      [dict get $tap_nets $name]]
     lappend branch_nets $net
     foreach iterm $group {
       $iterm connect $net
       set output [expr {[[$iterm getMTerm] getName] eq "CLK" ? "GCLK" : "Y"}]
-      lappend gate_nets [[[$iterm getInst] findITerm $output] getNet]
+      set gate_net [[[$iterm getInst] findITerm $output] getNet]
+      lappend gate_nets $gate_net
+      dict lappend part_gate_nets $name $gate_net
     }
     incr index
   }
-  puts [format "tap %-6s branches %d" $lane $index]
+  puts [format "tap %-8s branches %d" $name $index]
 }
 
 detailed_placement
-foreach net [concat $trunk_nets [dict values $tap_nets] $branch_nets] {
+foreach net [concat $trunk_nets $tap_buffer_nets [dict values $tap_nets] $branch_nets] {
   [[driver_of $net] getInst] setPlacementStatus FIRM
 }
 
@@ -543,6 +541,11 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Each SRAM clock pin (25 fF, as much as a leaf's 24 registers) gets a
+# buffer of its own beside the nearest leaf buffer of its gated clock, on
+# that buffer's input. Hung on the leaf itself, it made the SRAM and the
+# registers of its leaf the latest pins of the tree.
+set sram_index 0
 foreach inst $macros {
   set original [dict get $macro_clock [$inst getName]]
   if {![dict exists $gate_family $original]} {
@@ -559,16 +562,26 @@ foreach inst $macros {
       }
     }
   }
-  [$inst findITerm clk] connect [lindex $best 0]
-  puts [format "%s on %s, %.1f um from its driver" [$inst getName] [[lindex $best 0] getName] [lindex $best 1]]
+  set leaf [lindex $best 0]
+  set leaf_driver [[driver_of $leaf] getInst]
+  if {[is_tree_cell $leaf_driver]} {
+    set net [add_buffer clock_sram_$sram_index [$leaf_driver getMaster] {*}[pin_centre [$inst findITerm clk]] \
+      [[$leaf_driver findITerm A] getNet]]
+    incr sram_index
+  } else {
+    set net $leaf
+  }
+  [$inst findITerm clk] connect $net
+  puts [format "%s beside %s, %.1f um from its driver" [$inst getName] [$leaf getName] [lindex $best 1]]
 }
+detailed_placement
 
 # =============================================================================
 # Balance
 # =============================================================================
-# The tree builder balances each gate's tree alone. Each gate's registers
-# are brought up to a common mid-range by delay buffers ahead of its clock
-# input.
+# The tree builder balances each gate's tree alone. The taps are aligned
+# first, by delay at each tap, and then each gate's registers are brought up
+# to a common mid-range by delay buffers ahead of its clock input.
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_timing_derate
@@ -611,12 +624,12 @@ proc gate_input {net} {
 }
 
 set delay_count 0
-proc add_delay {iterm} {
-  global block cell_of delay_count
+proc add_delay {iterm master} {
+  global block delay_count
   set input_net [$iterm getNet]
   set name clock_delay_$delay_count
   incr delay_count
-  set inst [odb::dbInst_create $block $cell_of(CTS_DELAY_CELL) $name]
+  set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   place_at $inst {*}[pin_centre $iterm]
@@ -638,6 +651,58 @@ proc remove_delay {iterm} {
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
   return 1
+}
+
+proc centre_of_range {net} {
+  return [expr {[tcl::mathop::+ {*}[sink_range $net]] / 2.0}]
+}
+
+# Tap parts nearer the port than the latest one get delay buffers ahead of
+# their tap buffer, chained at the tap, until their latest gate centre
+# reaches the latest part's, never beyond it. The buffers are SLVT, whose
+# delay falls from SS to FF about as much as the trunk's, so that near taps
+# stay in line with the far ones at every corner.
+set tap_step $::env(CTS_DELAY_STEP)
+set tap_target ""
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set latest_centres [dict map {name nets} $part_gate_nets {
+    tcl::mathfunc::max {*}[lmap net $nets {centre_of_range $net}]
+  }]
+  if {$tap_target eq ""} {
+    set tap_target [tcl::mathfunc::max {*}[dict values $latest_centres]]
+  } else {
+    set moved 0.0
+    set stages 0
+    dict for {name count} $tap_added {
+      set moved [expr {$moved + [dict get $latest_centres $name] - [dict get $tap_previous $name]}]
+      incr stages $count
+    }
+    if {$stages > 0 && $moved > 0} {
+      set tap_step [expr {$moved / $stages}]
+    }
+  }
+  puts [format "tap balance round %d: latest gate centres %s ps, target %.1f ps, step %.1f ps" $round \
+    [join [lmap {name latest} $latest_centres {format %s=%.1f $name $latest}] " "] $tap_target $tap_step]
+  if {$round == 3} break
+
+  set tap_previous $latest_centres
+  set tap_added {}
+  set changed 0
+  dict for {name latest} $latest_centres {
+    set tap_input [dict get $tap_inputs $name]
+    set stages [expr {int(floor(($tap_target - $latest) / $tap_step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      add_delay $tap_input $cell_of(CTS_TAP_DELAY_CELL)
+      dict incr tap_added $name
+      incr changed
+    }
+    for {set stage 0} {$stage > $stages && [remove_delay $tap_input]} {incr stage -1} {
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
 }
 
 # The target is set once, a fixed margin below the latest gate's centre.
@@ -679,7 +744,7 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {net centre} $centres {
     set stages [expr {int(round(($target - $centre) / $stage_delay))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-      add_delay [gate_input $net]
+      add_delay [gate_input $net] $cell_of(CTS_DELAY_CELL)
       dict incr added_to $net
       incr added
     }
@@ -726,6 +791,7 @@ source [file join [file dirname [info script]] scan_order.tcl]
 # split: buffered before, the copies of a gate shared the test-enable net of
 # the original across a lane (1.77 ns of slew in run 7).
 unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 estimate_parasitics -placement
 repair_design
 read_sdc $sdc
