@@ -11,82 +11,82 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Layout of run 9, fillers left out](runs/layout.png)
 
-The block is **not signed off**. Run 7 took the four-lane design from RTL to
-GDS, views and a whole sign-off run at 870 MHz (runs/first_full_pass.rst).
-The function, equivalence, gate-level, DRC, LVS, power and grid checks pass.
-Run 9 rebuilt it from the clock tree with two taps a lane channel, released
-hold strips, input buffers and a gap in the macro stacks
-(runs/second_full_pass.rst): skew, the routing check and the placement
-check are met now, while setup, hold, the clock insertion delay
-and clock-pin slew are not, and
-the design is 3.4 times the planned 50,000 cells. Each miss stands in
-`signoff/pending` with its figure.
+The block is **not signed off**, in either revision, and release 1.0 has not
+been made. Run 7 took the four-lane design from RTL to GDS, views and a whole
+sign-off run at 870 MHz (`runs/first_full_pass.rst`), run 9 rebuilt its
+clock tree and repair (`runs/second_full_pass.rst`), and run 10 rebuilds the
+RTL with spilled long-code trees from synthesis with a repeated clock trunk,
+a calibrated wire estimate and timing-driven placement
+(`runs/third_pass.rst`). Run 10 had reached detailed routing when this
+revision of the README was written; its sign-off has not been run. Each
+miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements. Each figure names the run that gave it. Run 7 is the RTL of
-commit cfb35ad with the back-end scripts of commit 18b69be and the finish
-stage of commit 91e2b50. Run 9 is the same RTL with the scripts of commit
-486fa2b and the finish stage of commit 8ecdcf5, without the repair stage.
+measurements, with a column for each revision. Each figure names the run
+that gave it. Run 9 is the RTL of commit cfb35ad with the back-end scripts
+of commit 486fa2b and the finish stage of commit 8ecdcf5. Run 10 is the RTL
+of commit 92cafcd with the scripts of this commit (its netlist differs from
+the present RTL only in how the register file's counters are indexed).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, base revision | 1.149 ns | setup -76.6 ps at SS (TNS -16.0 ns), hold -21.8 ps, extracted, not met; sign-off of run 7: setup -89.1 ps, hold -73.4 ps at FF | run 9, finish stage; run 7, `make signoff` |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954 | CI on commit 560f0ce, sign-off bench |
-| cells | about 50,000 (ceiling 100,000, sign-off bar 150,000) | 169,740 after synthesis without buffers and ties | run 9, sign-off size |
-| starting utilization | 54% | 53.95% | run 5 |
-| outline | 1.6:1, long side east-west | core 332.2 x 207.9 um (1.60:1), die 336.5 x 212.2 um | run 7 |
-| SLVT share | at most 32% of cells | 0.68% (1,302 of 192,077 cells) | run 9, `make check-vt` |
-| scan chains | 8, chains 0 to 6 within 10% | 6 x 4,515 and 4,513 on core_clk, 388 on csr_clk; shift simulation passes through every chain of the final netlist | run 7, `make check-scan` |
-| four-state reset | no unknown control output | none in 500 cycles | CI on commit 560f0ce |
-| insertion delay, skew | 350 ps, 80 ps | `core_clk` insertion 451.1 ps and skew 47.5 ps at SS (376.1 and 43.6 at TT, 340.5 and 43.9 at FF), insertion not met; `csr_clk` 160.2 ps and 16.0 ps | run 9, `make check-clock-tree` with the routed SPEF |
-| routing | no violation | pass (0 after detailed routing) | run 9, sign-off routing |
-| clock-pin slew | 60 ps at TT | 68.1 ps (28 of 31,995 pins over) | run 9, sign-off clocks |
-| placement | legal | pass | run 9, sign-off placement |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows; LVS traced to the cells' pins) | run 7, sign-off |
-| static IR drop | 3% per rail | 0.83% on VDD and on VSS, fed at the block's M9 pins (macro power from the specification's figures, an estimate) | run 7, sign-off |
-| ECO revision at 900 MHz | 1.111 ns, at most 3% of instances touched | not run yet | |
+| target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | not run on run 10; run 7's `make signoff` ended in SIGNOFF FAIL with 19 checks passed | not run | run 7 |
+| setup slack at SS | 0 | -36.7 ps (TNS -2.05 ns), global-route parasitics; run 9 after routing: -76.6 ps, extracted | trial on run 9: -114.6 ps before the round, +0.1 ps by the round's estimate, not routed | run 10 global route; run 9 |
+| hold slack at SS and FF | 0 | -10.6 ps, global-route parasitics; run 9: -36.0 ps at FF after routing | trial on run 9: -21.8 ps at FF before, +0.1 ps by estimate | run 10 global route; run 9 sign-off |
+| insertion delay | 350 ps at every corner | 353.5 / 270.7 / 225.8 ps at SS / TT / FF, global-route parasitics (run 9 extracted: 451.1 ps at SS) | not built | run 10, `check_clock_tree.py` |
+| skew | 80 ps | 62.3 / 47.0 / 39.7 ps at SS / TT / FF, global route | not built | run 10 |
+| SLVT share | at most 32% of cells | 703 clock cells and setup repair, about 1% (run 9: 0.68%) | 0.98% after the trial round | tree stage on run 9's placement; trial |
+| touched instances | at most 3% | | 1,591 (0.83%) in the trial on run 9, unrouted | eco trial |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | same RTL | sign-off bench, commit 13363b1 |
+| cells | ceiling 340,000 | 182,767 after synthesis without ABC's buffers | | run 10 floorplan |
+| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1), starting utilization 56.54% | frozen | run 10 floorplan |
+| scan chains | 8, chains 0 to 6 within 10% | shift simulation through every chain of run 7's final netlist | frozen | run 7, `make check-scan` |
+| four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate`, commit 13363b1 |
+| routing | no violation | run 9: 0 after detailed routing | | run 9 sign-off |
+| clock-pin slew | 60 ps at TT | every `core_clk` pin at or under 60 ps at TT and SS on global-route parasitics of the new tree; run 9: 68.1 ps | | tree runs on run 9's placement |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | not run | run 7 sign-off |
+| static IR drop | 3% per rail | 0.83% on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 7 sign-off |
 
 ## Status
 
-Closed: the interface and specification (`doc/`), the reference model and the
-project's own encoder with generated test streams (`model/`, `tests/cases/`),
-the RTL of every unit, the self-checking testbench (`tb/`), constraints for
-the `func` and `shift` modes, every stage of the flow from synthesis to GDS
-and the hand-off views, and the project's own checks, each seen to fail on a
-bad input (`runs/own_checks.rst`).
+Closed: the interface and specification (`doc/`), the reference model and
+the project's own encoder with generated test streams (`model/`,
+`tests/cases/`), the RTL of every unit with the spilled-tree path, the
+self-checking testbench (`tb/`) with runs for spilled trees, constraints for
+the `func` and `shift` modes, every stage of the flow from synthesis to GDS,
+the hand-off views of each revision (`make views`, `make revision-views`),
+the ECO scripts (`eco/`) and the project's own checks, each seen to fail on
+a bad input (`runs/own_checks.rst`).
 
-The RTL was frozen at the RTL of commit cfb35ad, with the outline above
-(`doc/specification.rst`, section 7.1). Commit 560f0ce changed it once
-after the freeze, for the sign-off comparison of the layout with the RTL,
-which failed on the synthesized netlist as on the layout
-(runs/second_full_pass.rst, section 5). Runs 7 and 9 are of the frozen RTL;
-the next run rebuilds from synthesis.
+The RTL was frozen at commit cfb35ad with the outline above, which the flow
+now sets as constants (`doc/specification.rst`, section 7.1). Three changes
+came after the freeze: register matching for the sign-off's RTL comparison
+(commit 560f0ce), spilled long-code trees, which the requirements need for
+legal meta-blocks beyond the long-code list (commit 6d582c0), and the
+`insert_pending` flag and the register file's counters (commit 92cafcd).
 
-Open (details in `signoff/pending` and `runs/second_full_pass.rst`):
-- Setup and hold after routing. The repair stage on the routed database
-  (`flow/scripts/repair.tcl`) ran its repair in run 9, but its detailed
-  route took up every net (2.76 million violations in its first iteration,
-  40 GB) and was stopped.
-- Clock insertion delay: 451.1 ps at SS against 350 ps, most of it in the
-  five trunk inverters up to the tap outputs. The north port registers
-  arrive late at FF, where wires weigh more than cells, which hold repair
-  after the tree could not fully mend.
-- The registers that the RTL match reports: the RTL change is in, the
-  layout is not rebuilt from it yet.
-- The design is 169,740 cells against the planned 50,000 and the
-  specification's ceiling of 100,000 (`doc/specification.rst`, section 11).
-- Long codes beyond the long-code list get the not-verifiable verdict,
-  which the requirements allow only beyond the tree and block-type counts
-  (`doc/design_review.rst`, finding 12).
-- The ECO revision at 900 MHz is not built.
+Open (details in `signoff/pending`, `runs/third_pass.rst`):
+- Run 10 is not finished: detailed route, the repair round after routing,
+  fill, GDS, views and the sign-off remain. No routed database of the
+  present RTL exists yet, so setup, hold, insertion, skew, slew and the rtl
+  check of a layout are open.
+- The repair round after routing (`flow/scripts/repair.tcl`,
+  `flow/scripts/eco_round.tcl`) was rewritten to reroute only what it
+  touches, but has not completed on a routed database.
+- The ECO revision at 900 MHz has a script and a trial count, but no routed
+  round and no database.
+- Mutant survivors 0, 3, 95 and 102 remain, with their reasons
+  (`runs/README.rst`); 91 and 104 are proved equivalent (`make proofs`).
+- The clock tree uses three taps a lane channel where the plan has two
+  (13 to 23 ps less skew, `doc/specification.rst`, section 9).
 
 ## Tools
 
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`, default `/opt/orfs/flow`), yosys with `read_slang`, OpenROAD,
-Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff` command, which
+Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 and the `signoff` command, which
 is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 Python packages for the model tests are in `model/requirements.txt`.
 
@@ -99,8 +99,9 @@ Python packages for the model tests are in `model/requirements.txt`.
 which runs the model tests, `signoff run signoff/brotli_verifier.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through
 placement and setup repair with its floorplan, constraint, macro and supply
-checks, `signoff run --early` on the placed database, and the four-state
-reset simulation. The function checks and the flow run side by side.
+checks, `signoff run --early` on the placed database, the four-state reset
+simulation and the proofs behind the mutant survivor table (`make proofs`,
+which needs `sby`). The function checks and the flow run side by side.
 
 ## Layout of the repository
 
@@ -113,6 +114,7 @@ reset simulation. The function checks and the flow run side by side.
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending rows |
+| `eco/` | ECO rounds of the 900 MHz revision and their make targets |
+| `signoff/` | sign-off configuration of both revisions, locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
