@@ -19,7 +19,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 7   `first_full_pass.rst`_       GDS          -89.1      -15.4      -73.4    0         7     69,066
 8   `second_full_pass.rst`_      global route -76.0      -23.2      -4.8     0         \-    69,066
 9   `second_full_pass.rst`_      GDS          -76.6      -16.0      -21.8    0         0     69,066
-10  `third_pass.rst`_            global route -36.7      -2.1       -10.6    0         \-    69,066
+10  `third_pass.rst`_            route        -29.1      -0.8       +1.2     0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -32,8 +32,8 @@ detailed router's markers; the sign-off's DRC deck passed. Run 8 was
 stopped after global route, with global-route parasitics. Run 9's are the
 flow's own after detailed routing, extracted, without the repair stage
 (stopped); its SPEF lacked about 350 input-buffer nets. Run 10's are after
-global route with global-route parasitics, from a new synthesis of the
-RTL with spilled trees.
+detailed routing with the repair stage's extraction, before its repair,
+from a new synthesis of the RTL with spilled trees.
 
 ``signoff.csv`` holds the main figures of run 7's sign-off, written by the
 signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full

@@ -151,7 +151,18 @@ clock tree                        registers 316.4 to 357.7 ps at SS (tree stage)
                                   taps within 17.3 to 36.4 ps
 global route                      no overflow, setup -36.7 ps (TNS -2.05 ns), hold
                                   -10.6 ps, global-route parasitics
+detailed route                    0 violations in 114 minutes (run 9: 98 minutes)
+extraction after routing          setup -29.1 ps at SS (TNS -0.79 ns), hold +7.1 ps
+                                  at SS and +1.2 ps at FF, 54 pins over their slew
+                                  limit, none over capacitance, SLVT 0.54%
 ================================= ==================================================
+
+The extraction is the repair stage's own (``eco_extract``), before its
+round. Run 9 read -76.6 ps (TNS -16.0 ns) and hold -21.8 ps at the same
+point, and 1,101 slew pins at its sign-off. The database of run 10 is of the
+RTL of commit 92cafcd; the later commit 13363b1 changes how the register
+file's counters are indexed, so ``make`` on a later checkout synthesizes
+again and rebuilds every stage.
 
 The clock check on run 10's global-route database gives the figures below
 (``scripts/check_clock_tree.py``, global-route parasitics). The latest pins
@@ -213,7 +224,7 @@ not the final one and its round was not routed.
 9 Not run
 =========
 
-Run 10's repair round, fill, GDS, views, own checks and sign-off were not
-run when this record was written. The routed ECO round, the ECO database and
+Run 10's repair round was running when this record was written; its fill,
+GDS, views, own checks and sign-off were not run. The routed ECO round, the ECO database and
 its sign-off, and the gate-level simulation, equivalence, DRC and LVS of the
 present RTL were not run either.
