@@ -17,8 +17,9 @@ sign-off run at 870 MHz (`runs/first_full_pass.rst`), run 9 rebuilt its
 clock tree and repair (`runs/second_full_pass.rst`), and run 10 rebuilds the
 RTL with spilled long-code trees from synthesis with a repeated clock trunk,
 a calibrated wire estimate and timing-driven placement
-(`runs/third_pass.rst`). Run 10 had reached detailed routing when this
-revision of the README was written; its sign-off has not been run. Each
+(`runs/third_pass.rst`). Run 10 was routed with no violation and was in
+its repair round when this revision of the README was written; its
+sign-off has not been run. Each
 miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -33,8 +34,8 @@ the present RTL only in how the register file's counters are indexed).
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | not run on run 10; run 7's `make signoff` ended in SIGNOFF FAIL with 19 checks passed | not run | run 7 |
-| setup slack at SS | 0 | -36.7 ps (TNS -2.05 ns), global-route parasitics; run 9 after routing: -76.6 ps, extracted | trial on run 9: -114.6 ps before the round, +0.1 ps by the round's estimate, not routed | run 10 global route; run 9 |
-| hold slack at SS and FF | 0 | -10.6 ps, global-route parasitics; run 9: -36.0 ps at FF after routing | trial on run 9: -21.8 ps at FF before, +0.1 ps by estimate | run 10 global route; run 9 sign-off |
+| setup slack at SS | 0 | -29.1 ps (TNS -0.79 ns) after detailed routing, extracted, before repair (run 9: -76.6 ps) | trial on run 9: -114.6 ps before the round, +0.1 ps by the round's estimate, not routed | run 10, repair stage's extraction |
+| hold slack at SS and FF | 0 | +7.1 ps at SS, +1.2 ps at FF after detailed routing, extracted (run 9 sign-off: -36.0 ps at FF) | trial on run 9: -21.8 ps at FF before, +0.1 ps by estimate | run 10, repair stage's extraction |
 | insertion delay | 350 ps at every corner | 353.5 / 270.7 / 225.8 ps at SS / TT / FF, global-route parasitics (run 9 extracted: 451.1 ps at SS) | not built | run 10, `check_clock_tree.py` |
 | skew | 80 ps | 62.3 / 47.0 / 39.7 ps at SS / TT / FF, global route | not built | run 10 |
 | SLVT share | at most 32% of cells | 703 clock cells and setup repair, about 1% (run 9: 0.68%) | 0.98% after the trial round | tree stage on run 9's placement; trial |
@@ -44,7 +45,7 @@ the present RTL only in how the register file's counters are indexed).
 | outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1), starting utilization 56.54% | frozen | run 10 floorplan |
 | scan chains | 8, chains 0 to 6 within 10% | shift simulation through every chain of run 7's final netlist | frozen | run 7, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate`, commit 13363b1 |
-| routing | no violation | run 9: 0 after detailed routing | | run 9 sign-off |
+| routing | no violation | 0 after detailed routing (114 minutes) | | run 10 detailed route |
 | clock-pin slew | 60 ps at TT | every `core_clk` pin at or under 60 ps at TT and SS on global-route parasitics of the new tree; run 9: 68.1 ps | | tree runs on run 9's placement |
 | DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | not run | run 7 sign-off |
 | static IR drop | 3% per rail | 0.83% on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 7 sign-off |
@@ -68,8 +69,8 @@ legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
 Open (details in `signoff/pending`, `runs/third_pass.rst`):
-- Run 10 is not finished: detailed route, the repair round after routing,
-  fill, GDS, views and the sign-off remain. No routed database of the
+- Run 10 is not finished: the repair round after routing, fill, GDS,
+  views and the sign-off remain. No routed database of the
   present RTL exists yet, so setup, hold, insertion, skew, slew and the rtl
   check of a layout are open.
 - The repair round after routing (`flow/scripts/repair.tcl`,
