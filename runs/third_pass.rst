@@ -193,9 +193,26 @@ moved, and a detailed route of those nets. A small round on run 9's routed
 database (5 hold buffers, 3 resizes, 3 Vt swaps) counted 16 touched
 instances and 33 rerouted nets, and the detailed route ended with no
 violation in 11.7 minutes (10.3 of them in pin access) at 14 GB. The full
-repair on run 9 was stopped to free memory for run 10's detailed route and
-has not been repeated, so no routed database has had its full repair round
-yet.
+repair on run 9 was stopped to free memory for run 10's detailed route.
+
+On run 10's routed database the round's repair, by its own estimate for
+the changed nets, met setup (+0.4 ps at SS) and hold (+17.6 ps at SS,
++15.0 ps at FF) with no slew or capacitance miss, through 886 hold buffers,
+29 slew buffers and 33 resized cells (26 of them Vt swaps). The round then
+held the other nets out of the route as obstructions:
+
+::
+
+   nets held out of the route: 204228, their shapes near the round's nets as obstructions: 8043337
+   [INFO DRT-0195] Start 0th optimization iteration.
+   Out of memory: Killed process 2703 (openroad.bin) ... anon-rss:27935560kB
+
+The kernel ended the session at 28 GB, in the router's first iteration,
+while a second repair session of 8 GB ran beside it. Its guides were those
+of the round's nets alone (25,477 on M2), so the route itself was
+incremental, but holding 8.0 million shapes as obstructions takes most of
+the memory. The round was not repeated, and no routed database has had its
+full repair round yet.
 
 8 ECO trial at 1.111 ns
 =======================
@@ -224,7 +241,7 @@ not the final one and its round was not routed.
 9 Not run
 =========
 
-Run 10's repair round was running when this record was written; its fill,
-GDS, views, own checks and sign-off were not run. The routed ECO round, the ECO database and
+Run 10's repair round did not finish (section 7), and its fill, GDS,
+views, own checks and sign-off were not run. The routed ECO round, the ECO database and
 its sign-off, and the gate-level simulation, equivalence, DRC and LVS of the
 present RTL were not run either.

@@ -17,9 +17,9 @@ sign-off run at 870 MHz (`runs/first_full_pass.rst`), run 9 rebuilt its
 clock tree and repair (`runs/second_full_pass.rst`), and run 10 rebuilds the
 RTL with spilled long-code trees from synthesis with a repeated clock trunk,
 a calibrated wire estimate and timing-driven placement
-(`runs/third_pass.rst`). Run 10 was routed with no violation and was in
-its repair round when this revision of the README was written; its
-sign-off has not been run. Each
+(`runs/third_pass.rst`). Run 10 was routed with no violation; its repair
+round ran out of memory in its detailed route, and its sign-off has not
+been run. Each
 miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -74,8 +74,10 @@ Open (details in `signoff/pending`, `runs/third_pass.rst`):
   present RTL exists yet, so setup, hold, insertion, skew, slew and the rtl
   check of a layout are open.
 - The repair round after routing (`flow/scripts/repair.tcl`,
-  `flow/scripts/eco_round.tcl`) was rewritten to reroute only what it
-  touches, but has not completed on a routed database.
+  `flow/scripts/eco_round.tcl`) routes only the nets that it touches. On
+  run 10 it met setup and hold by its own estimate, and was then ended by
+  the kernel at 28 GB in its detailed route, where the other 204,228 nets
+  are held as 8.0 million obstruction shapes.
 - The ECO revision at 900 MHz has a script and a trial count, but no routed
   round and no database.
 - Mutant survivors 0, 3, 95 and 102 remain, with their reasons
