@@ -11,13 +11,13 @@ ECO_STAGE        := $(PYTHON) flow/scripts/stage.py --log-dir $(ECO_DIR)/logs
 export ECO_ROUNDS       ?= 3
 export ECO_SETUP_MARGIN ?= 5
 
-ECO_INPUTS   := eco/eco.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
+ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/eco_route.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
                 flow/scripts/net_names.tcl $(VIEWS)
 ECO_SETTINGS := ECO_ROUNDS ECO_SETUP_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION FILL_CELLS \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER $(FLOW_SETTINGS)
 
 # Lines of the round log that hold the touched counts and the slacks
-ECO_SUMMARY  := grep -E '^(timing |  setup |  hold |  pins |  SLVT |eco round |eco: )'
+ECO_SUMMARY  := grep -E '^(timing |  setup |  hold |  pins |  SLVT |eco round |eco route |eco: )'
 
 # Touched instances of every round against the copied base
 eco_count     = openroad -python -no_splash -exit scripts/count_touched.py --base $(1)/0_base.odb \
@@ -37,7 +37,7 @@ eco: finish
 	@$(ECO_STAGE) --name eco_rounds \
 	  --outputs $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef \
 	  --inputs $(ECO_INPUTS) $(ECO_DIR)/0_base.odb --settings $(ECO_SETTINGS) -- \
-	  env ECO_DIR=$(ECO_DIR) $(OPENROAD) eco/eco.tcl
+	  env ECO_DIR=$(ECO_DIR) eco/eco_rounds.sh $(OPENROAD)
 	@$(ECO_SUMMARY) $(ECO_DIR)/logs/eco_rounds.log
 
 eco-gds: eco
@@ -47,6 +47,13 @@ eco-gds: eco
 
 eco-count: eco
 	$(call eco_count,$(ECO_DIR))
+
+# Hand-off views of the ECO revision, beside the base's
+.PHONY: eco-views
+eco-views: eco-gds
+	@$(MAKE) --no-print-directory revision-views VIEW_BUILD=$(ECO_BUILD) VIEW_OUT=build/views/eco \
+	  VIEW_FUNC_SDC=eco/func.sdc VIEW_PERIOD=1111
+
 
 # =============================================================================
 # Trial on a copy of a routed base
@@ -63,7 +70,7 @@ eco-trial:
 	rm -rf $(ECO_TRIAL_DIR)
 	mkdir -p $(ECO_TRIAL_DIR)
 	cp $(ECO_TRIAL_BASE) $(ECO_TRIAL_DIR)/0_base.odb
-	env ECO_DIR=$(ECO_TRIAL_DIR) $(OPENROAD) eco/eco.tcl > $(ECO_TRIAL_DIR)/eco_rounds.log 2>&1 || \
+	env ECO_DIR=$(ECO_TRIAL_DIR) eco/eco_rounds.sh $(OPENROAD) > $(ECO_TRIAL_DIR)/eco_rounds.log 2>&1 || \
 	  { tail -30 $(ECO_TRIAL_DIR)/eco_rounds.log; exit 1; }
 	@$(ECO_SUMMARY) $(ECO_TRIAL_DIR)/eco_rounds.log
 	$(call eco_count,$(ECO_TRIAL_DIR))
@@ -78,7 +85,7 @@ eco-trial:
 ECO_SIGNOFF_OUT := build/signoff/eco
 
 .PHONY: eco-signoff
-eco-signoff: eco-gds
+eco-signoff: eco-views
 	@status=0; \
 	signoff run signoff/brotli_verifier_eco.toml -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \

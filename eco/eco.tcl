@@ -5,12 +5,18 @@ source [file join $::env(PROJECT_DIR) flow scripts views.tcl]
 source [file join $::env(PROJECT_DIR) flow scripts eco_round.tcl]
 
 # Every file of the ECO goes to its own folder, the base's build stays as it is.
+# One session runs one round's repair (ECO_ROUND = 1, 2, ...) on the result
+# of the round before, whose detailed route ran in a session of its own
+# (eco_route.tcl, called by eco_rounds.sh). A session that finds timing met,
+# or the rounds used up, writes the final database instead.
 set build $::env(ECO_DIR)
-foreach stale [glob -nocomplain $build/eco_round_*] {
-  file delete $stale
+set round $::env(ECO_ROUND)
+set last [expr {$round == 1 ? "0_base" : "eco_round_[expr {$round - 1}]"}]
+if {![file exists $build/$last.odb]} {
+  error "eco: $build/$last.odb not found"
 }
 
-read_db $build/0_base.odb
+read_db $build/$last.odb
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -21,6 +27,7 @@ foreach lib $fast_libs {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/eco/func.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
@@ -42,41 +49,37 @@ proc timing_met {} {
 }
 
 # =============================================================================
-# Base at the ECO's period
+# Timing of the round before, extracted
 # =============================================================================
-eco_extract 0_base
-eco_report "base at 1.111 ns, extracted parasitics"
+eco_extract $last
+eco_report "[expr {$round == 1 ? {base at 1.111 ns} : "after round [expr {$round - 1}]"}], extracted parasitics"
 report_setup_fast
 
 # =============================================================================
-# Rounds
+# Round
 # =============================================================================
 # Only sizing, Vt swaps and buffering are used, and the round's legalization
 # moves only new and resized cells. Gate cloning, pin swaps and buffer
 # removal change connections that the ECO's rules keep, so they are skipped.
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]
-set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) / 1000.0}]
-set last 0_base
-for {set round 1} {$round <= $::env(ECO_ROUNDS) && ![timing_met]} {incr round} {
+if {![timing_met] && $round <= $::env(ECO_ROUNDS)} {
+  set setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]
+  set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) / 1000.0}]
   eco_round_open
 
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  eco_repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
   # Hold buffers are LVT, so they add no SLVT cells.
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  repair_timing -hold -hold_margin $hold_margin \
+  eco_repair_timing -hold -hold_margin $hold_margin \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  eco_report "after round $round, changed nets estimated"
 
   eco_round_close eco_round_$round
-  write_db $build/eco_round_$round.odb
-  set last eco_round_$round
-
-  eco_extract $last
-  eco_report "after round $round, extracted parasitics"
-  report_setup_fast
+  puts "eco: round $round to be routed"
+  exit
 }
 puts "eco: last database $last"
 

@@ -105,19 +105,30 @@ route: grt
 # =============================================================================
 # Slew, capacitance, setup and hold are repaired in one round with parasitics
 # extracted from the routed wires. Only the nets of new, resized, moved or
-# reconnected cells are routed again (eco_round.tcl).
+# reconnected cells lose their wires (eco_round.tcl). The round's detailed
+# route runs in a stage of its own, since the router needs the memory of a
+# first route besides the repair session's timing graph.
 export REPAIR_SLEW_MARGIN    ?= 5
 export REPAIR_CAP_MARGIN     ?= 5
 
-.PHONY: repair
+.PHONY: repair reroute
 repair: route
-	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair.odb \
+	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair_grt.odb $(BUILD_DIR)/5_3_repair_round.tcl \
 	  --inputs flow/scripts/repair.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
 	    $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
-	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
 	    TNS_END_PERCENT HOLD_SLACK_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
 	@grep -E -A6 '^(eco round|timing after)' $(BUILD_DIR)/logs/5_3_repair.log
+
+reroute: repair
+	@$(STAGE) --name 5_4_reroute --outputs $(BUILD_DIR)/5_3_repair.odb \
+	  --inputs flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
+	    $(BUILD_DIR)/5_3_repair_grt.odb $(BUILD_DIR)/5_3_repair_round.tcl \
+	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
+	    FILL_CELLS $(FLOW_SETTINGS) -- \
+	  env ECO_ROUTE_DIR=$(BUILD_DIR) ECO_ROUTE_NAME=5_3_repair $(OPENROAD) flow/scripts/eco_route.tcl
+	@grep -E '^eco route' $(BUILD_DIR)/logs/5_4_reroute.log
 
 # =============================================================================
 # Fill, final checks, netlist and parasitics
@@ -125,7 +136,7 @@ repair: route
 export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 .PHONY: finish
-finish: repair
+finish: reroute
 	@$(STAGE) --name 6_final --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def \
 	    $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
 	  --inputs flow/scripts/finish.tcl flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
@@ -240,15 +251,22 @@ revision-views:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Builds every stage whose inputs changed, from a clean checkout all of
-# them, then runs the signoff command and the project's own checks on the
-# final database. Both run to the end, so one run lists every miss.
+# `make signoff` builds every stage whose inputs changed (from a clean
+# checkout all of them), the base revision first and then the ECO revision
+# on its routed database, and runs the signoff command and the project's own
+# checks on both. Every part runs to the end, so one run lists every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/full
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: views
+.PHONY: signoff signoff-base
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+signoff-base: views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own CHECK_ODB=$(BUILD_DIR)/6_final.odb \

@@ -83,112 +83,6 @@ proc eco_report {title} {
   puts [format "  SLVT %d of %d cells (%.2f %%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 }
 
-# =============================================================================
-# Nets held out of the detailed route
-# =============================================================================
-# The router routes again every regular net that has wires or guides, over
-# the whole block and with the memory of a first route (over 25 GB here).
-# Every net that the round leaves alone therefore has its wire detached and
-# its guides set aside during the route, and its shapes within 2 um of a
-# changed net's guides are copied into obstructions. Special nets would hide
-# them as well, but the router then crashes writing the access points of
-# their pins.
-proc eco_hold_nets {block changed_nets} {
-  set step [expr {2 * [$block getDbUnitsPerMicron]}]
-  set bins {}
-  foreach name [dict keys $changed_nets] {
-    foreach guide [[$block findNet $name] getGuides] {
-      set box [$guide getBox]
-      for {set i [expr {[$box xMin] / $step - 1}]} {$i <= [$box xMax] / $step + 1} {incr i} {
-        for {set j [expr {[$box yMin] / $step - 1}]} {$j <= [$box yMax] / $step + 1} {incr j} {
-          dict set bins $i,$j 1
-        }
-      }
-    }
-  }
-
-  set held {}
-  set obstructions {}
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-      while {[$path_itr getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set rect [$shape getBox]
-        set near 0
-        for {set i [expr {[$rect xMin] / $step}]} {$i <= [$rect xMax] / $step && !$near} {incr i} {
-          for {set j [expr {[$rect yMin] / $step}]} {$j <= [$rect yMax] / $step} {incr j} {
-            if {[dict exists $bins $i,$j]} {
-              set near 1
-              break
-            }
-          }
-        }
-        if {!$near} continue
-
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          foreach via_box [$via getBoxes] {
-            lappend obstructions [odb::dbObstruction_create $block [$via_box getTechLayer] \
-              [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
-          }
-        } else {
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
-            [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        }
-      }
-    }
-
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    lappend held $net $wire $guides
-  }
-  puts "nets held out of the route: [expr {[llength $held] / 3}], their shapes near the round's nets as obstructions: [llength $obstructions]"
-  return [list $held $obstructions]
-}
-
-# Held nets get their wires and guides back, so that a later round's global
-# route and timing repair find the database as a full route leaves it.
-proc eco_release_nets {held_nets} {
-  lassign $held_nets held obstructions
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  set rect [odb::Rect]
-  foreach {net wire guides} $held {
-    if {[$net getWire] ne "NULL"} {
-      error "held net [$net getName] was given a wire by the router"
-    }
-    $wire attach $net
-    foreach guide $guides {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper to_term
-      $rect init $x1 $y1 $x2 $y2
-      set guide [odb::dbGuide_create $net $layer $via_layer $rect $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $to_term
-    }
-  }
-}
-
 # Reconnecting one pin marks a net for the incremental global route, which
 # gives it new guides.
 proc eco_guide_nets {nets} {
@@ -199,6 +93,25 @@ proc eco_guide_nets {nets} {
     $iterm connect $net
   }
   global_route -end_incremental
+}
+
+# =============================================================================
+# Timing repair on a routed design
+# =============================================================================
+# On a routed design repair_timing estimates the nets it changes from the
+# global route's trees, and stops on some of them (RSZ-0074, found route to
+# 1 pins, expected 2). Inside it the design is taken as unrouted, so that
+# changed nets are estimated from Steiner trees while the others keep their
+# extracted parasitics.
+proc eco_repair_timing {args} {
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} {
+    return 0
+  }
+  set failed [catch {uplevel 1 [list repair_timing {*}$args]} message options]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  return -options $options $message
 }
 
 # =============================================================================
@@ -309,8 +222,10 @@ proc eco_round_close {name} {
   # Nets that lose their wires
   # A Vt swap keeps its wires, because the kit's LVT and SLVT cells differ
   # only in their implant layers.
+  # A reconnected instance passes on only the nets of its changed pins, so
+  # that a hold buffer on a register's D leaves its clock net routed.
   set changed_nets {}
-  foreach inst_name [concat $new $resized $reconnected] {
+  foreach inst_name [concat $new $resized] {
     foreach iterm [[$block findInst $inst_name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -318,11 +233,33 @@ proc eco_round_close {name} {
       }
     }
   }
-  foreach inst_name [concat $removed $reconnected] {
+  foreach inst_name $removed {
     foreach {pin net_name} [lindex [dict get $before $inst_name] 4] {
-      if {[$block findNet $net_name] ne "NULL"} {
-        dict set changed_nets $net_name 1
+      dict set changed_nets $net_name 1
+    }
+  }
+  foreach inst_name $reconnected {
+    set nets_before [lindex [dict get $before $inst_name] 4]
+    set nets_now {}
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets_now [[$iterm getMTerm] getName] [$net getName]
       }
+    }
+    foreach pin [lsort -unique [concat [dict keys $nets_before] [dict keys $nets_now]]] {
+      set net_before [expr {[dict exists $nets_before $pin] ? [dict get $nets_before $pin] : ""}]
+      set net_now [expr {[dict exists $nets_now $pin] ? [dict get $nets_now $pin] : ""}]
+      if {$net_before ne $net_now} {
+        dict set changed_nets $net_before 1
+        dict set changed_nets $net_now 1
+      }
+    }
+  }
+  dict unset changed_nets ""
+  foreach net_name [dict keys $changed_nets] {
+    if {[$block findNet $net_name] eq "NULL"} {
+      dict unset changed_nets $net_name
     }
   }
   foreach net_name [dict keys $changed_nets] {
@@ -345,23 +282,53 @@ proc eco_round_close {name} {
     eco_guide_nets $unguided
   }
 
-  # Detailed route of the changed nets
-  # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that the round did not touch, next to a new cell. That net loses its
-  # wires too and the route is run again, up to five times.
+  # The round's state for the routing session
+  set state [open $build/${name}_round.tcl w]
+  puts $state [list set eco_round(fillers) $eco_round(fillers)]
+  puts $state [list set eco_round(nets) [dict keys $changed_nets]]
+  close $state
+  write_db $build/${name}_grt.odb
+
+  set touched [lsort -unique [concat $new $removed $resized $swapped $moved $reconnected]]
+  puts [format "eco round %s: new %d, removed %d, resized %d, vt swapped %d, moved %d, reconnected %d, touched %d, nets routed again %d" \
+    $name [llength $new] [llength $removed] [llength $resized] [llength $swapped] \
+    [llength $moved] [llength $reconnected] [llength $touched] [dict size $changed_nets]]
+  return [dict create new $new removed $removed resized $resized swapped $swapped \
+    moved $moved reconnected $reconnected touched $touched nets [dict size $changed_nets]]
+}
+
+# =============================================================================
+# Detailed route of a round, in a session of its own
+# =============================================================================
+# The router works over the whole block whatever the round changed. On run
+# 10's repair round its first pass went at the pace of a first route and
+# took 36 GB at eight threads. The repair session holds the timing graph and
+# 8 GB of parasitics besides, so the route runs in a session that reads
+# only the round's database
+# (eco_route.tcl). It is given the database as the round left it: the
+# round's nets with new guides and no wires, every other net as routed.
+#
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the round did not touch, next to a new cell. That net loses its wires
+# too and the route is run again, up to five times.
+proc eco_round_route {name} {
+  global eco_round build
+  set block [ord::get_db_block]
+  source $build/${name}_round.tcl
+  set changed_nets {}
+  foreach net_name $eco_round(nets) {
+    dict set changed_nets $net_name 1
+  }
+
   set route_start [clock seconds]
   set attempts 0
-  while {1} {
-    set held [eco_hold_nets $block $changed_nets]
-    set failed [catch {
-      detailed_route \
-        -output_drc $build/${name}_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-        -verbose 1
-    } message]
-    eco_release_nets $held
-    if {!$failed} break
-
+  set violations 0
+  while {[dict size $changed_nets] && [catch {
+    detailed_route \
+      -output_drc $build/${name}_drc.rpt \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+      -verbose 1
+  } message]} {
     incr attempts
     if {$attempts > 5 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
       error "detailed route failed: $message"
@@ -383,7 +350,9 @@ proc eco_round_close {name} {
     dict set changed_nets [$net getName] 1
     eco_guide_nets [list $net]
   }
-  set violations [detailed_route_num_drvs]
+  if {[dict size $changed_nets]} {
+    set violations [detailed_route_num_drvs]
+  }
   set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 
   set unrouted 0
@@ -400,13 +369,8 @@ proc eco_round_close {name} {
     filler_placement $::env(FILL_CELLS)
   }
   global_connect
-
-  set touched [lsort -unique [concat $new $removed $resized $swapped $moved $reconnected]]
-  puts [format "eco round %s: new %d, removed %d, resized %d, vt swapped %d, moved %d, reconnected %d, touched %d, nets routed again %d, route violations %d, route %.1f min" \
-    $name [llength $new] [llength $removed] [llength $resized] [llength $swapped] \
-    [llength $moved] [llength $reconnected] [llength $touched] [dict size $changed_nets] \
-    $violations $route_minutes]
-  return [dict create new $new removed $removed resized $resized swapped $swapped \
-    moved $moved reconnected $reconnected touched $touched \
-    nets [dict size $changed_nets] violations $violations]
+  write_db $build/${name}.odb
+  puts [format "eco route %s: nets routed again %d, stops on pins without access %d, route violations %d, route %.1f min" \
+    $name [dict size $changed_nets] $attempts $violations $route_minutes]
+  return $violations
 }

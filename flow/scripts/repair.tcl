@@ -15,6 +15,7 @@ foreach lib $fast_libs {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
@@ -36,17 +37,14 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # SLVT is allowed for setup only, and hold buffers stay LVT.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+eco_repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-eco_report "after repair, changed nets estimated from the global route"
+eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report "after repair, changed nets estimated"
 
+# The round writes 5_3_repair_grt.odb, with the changed nets unrouted on
+# their new guides; the reroute stage (eco_route.tcl) routes them in a
+# session of its own and writes 5_3_repair.odb. The final stage extracts
+# the result again.
 eco_round_close 5_3_repair
-write_db $build/5_3_repair.odb
-
-# =============================================================================
-# Parasitics after the round
-# =============================================================================
-eco_extract 5_3_repair_after
-eco_report "after repair and detailed route, extracted parasitics"
