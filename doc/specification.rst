@@ -673,7 +673,16 @@ then makes the following changes:
 * setup repair at SS, with SLVT cells allowed
 * hold repair at SS and FF, with LVT cells only
 * legalization of new and resized cells, while every other cell is locked
-* a new route of every net whose pins changed, and fill
+* removal of the wires of every net whose pins changed, and an incremental
+  global route of those nets
+* detailed route and fill
+
+The detailed route of a round runs in a session of its own
+(``flow/scripts/eco_route.tcl``, called by ``eco/eco_rounds.sh``). The
+router works over the whole block however small the change, and on the base's
+repair round it took 36 GB at eight threads, which the repair session's
+timing graph and parasitics would add to. The repair stage of the base
+(``flow/scripts/repair.tcl``) is the same round at 1.149 ns.
 
 Gate cloning, pin swaps and buffer removal are not used, because they change
 connections that the clock raise keeps. The rounds stop when setup and hold

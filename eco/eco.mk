@@ -9,7 +9,9 @@ ECO_DIR          := $(abspath $(ECO_BUILD))
 ECO_STAGE        := $(PYTHON) flow/scripts/stage.py --log-dir $(ECO_DIR)/logs
 
 export ECO_ROUNDS       ?= 3
-export ECO_SETUP_MARGIN ?= 5
+# Margins are in ps, as the constraints' time unit. Changed nets are
+# estimated from Steiner trees until the next round's extraction.
+export ECO_SETUP_MARGIN ?= 10
 
 ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/eco_route.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
                 flow/scripts/net_names.tcl $(VIEWS)

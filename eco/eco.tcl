@@ -62,18 +62,16 @@ report_setup_fast
 # moves only new and resized cells. Gate cloning, pin swaps and buffer
 # removal change connections that the ECO's rules keep, so they are skipped.
 if {![timing_met] && $round <= $::env(ECO_ROUNDS)} {
-  set setup_margin [expr {$::env(ECO_SETUP_MARGIN) / 1000.0}]
-  set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) / 1000.0}]
   eco_round_open
 
   unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   set_dont_use $dont_use_cells
-  eco_repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+  eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
   # Hold buffers are LVT, so they add no SLVT cells.
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  eco_repair_timing -hold -hold_margin $hold_margin \
+  eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
   eco_report "after round $round, changed nets estimated"
 

@@ -111,13 +111,18 @@ route: grt
 export REPAIR_SLEW_MARGIN    ?= 5
 export REPAIR_CAP_MARGIN     ?= 5
 
+# Changed nets are estimated from Steiner trees until the next extraction.
+# On run 10 the round met setup by +0.4 ps on that estimate alone, so the
+# setup target keeps a margin for the new wires.
+export REPAIR_SETUP_MARGIN   ?= 10
+
 .PHONY: repair reroute
 repair: route
 	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair_grt.odb $(BUILD_DIR)/5_3_repair_round.tcl \
 	  --inputs flow/scripts/repair.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
 	    $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
-	    TNS_END_PERCENT HOLD_SLACK_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN $(FLOW_SETTINGS) -- \
+	    TNS_END_PERCENT HOLD_SLACK_MARGIN REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
 	@grep -E -A6 '^(eco round|timing after)' $(BUILD_DIR)/logs/5_3_repair.log
 

@@ -37,7 +37,7 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_
 # SLVT is allowed for setup only, and hold buffers stay LVT.
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-eco_repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+eco_repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
 eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
