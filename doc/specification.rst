@@ -677,11 +677,14 @@ then makes the following changes:
   global route of those nets
 * detailed route and fill
 
-The detailed route of a round runs in a session of its own
-(``flow/scripts/eco_route.tcl``, called by ``eco/eco_rounds.sh``). The
-router works over the whole block however small the change, and on the base's
-repair round it took 36 GB at eight threads, which the repair session's
-timing graph and parasitics would add to. The repair stage of the base
+The detailed route of a round routes the whole block again on its guides,
+which the incremental global route renewed for the changed nets. Given the
+wires of the other nets, the router broke the connectivity of thousands of
+them on the base's repair round and then crashed. The route runs in a session
+of its own (``flow/scripts/eco_route.tcl``, called by
+``eco/eco_rounds.sh``), because it takes the memory of a first route and the
+repair session's timing graph and parasitics would add to it. A round
+therefore takes about as long as a first route. The repair stage of the base
 (``flow/scripts/repair.tcl``) is the same round at 1.149 ns.
 
 Gate cloning, pin swaps and buffer removal are not used, because they change

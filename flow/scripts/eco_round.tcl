@@ -300,17 +300,17 @@ proc eco_round_close {name} {
 # =============================================================================
 # Detailed route of a round, in a session of its own
 # =============================================================================
-# The router works over the whole block whatever the round changed. On run
-# 10's repair round its first pass went at the pace of a first route and
-# took 36 GB at eight threads. The repair session holds the timing graph and
-# 8 GB of parasitics besides, so the route runs in a session that reads
-# only the round's database
-# (eco_route.tcl). It is given the database as the round left it: the
-# round's nets with new guides and no wires, every other net as routed.
+# Every net is routed again on its guides, which the round's incremental
+# global route renewed for the changed nets. Given the other nets' wires,
+# the router broke the connectivity of 13,592 of them in its first pass on
+# run 11 and then crashed, at 38 GB. A route of the whole block takes the
+# memory of a first route (30 GB at eight threads), and the repair session
+# holds the timing graph and 8 GB of parasitics besides, so the route runs
+# in a session that reads only the round's database (eco_route.tcl).
 #
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the round did not touch, next to a new cell. That net loses its wires
-# too and the route is run again, up to five times.
+# The router can stop on a pin without an access point (DRT-1231) next to a
+# new cell. That net then gets new guides and the route is run again, up to
+# five times.
 proc eco_round_route {name} {
   global eco_round build
   set block [ord::get_db_block]
@@ -319,6 +319,15 @@ proc eco_round_route {name} {
   foreach net_name $eco_round(nets) {
     dict set changed_nets $net_name 1
   }
+
+  set wires 0
+  foreach net [$block getNets] {
+    if {[dict size $changed_nets] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  puts "nets whose wires are removed before the route: $wires"
 
   set route_start [clock seconds]
   set attempts 0
