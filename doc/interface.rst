@@ -111,6 +111,10 @@ with the log. A copy that runs past the meta-block length is found once its
 distance is resolved, after that distance is compared with the log, so a
 differing distance is reported first (outcome 1, reason 3). Each limit of section 8.2 is checked when its count is read.
 
+The time from a meta-block's last job-buffer response to its verdict is not
+specified. After the fault that decides its verdict, a lane may still
+request the stream lines of the few symbols that it decoded beyond the fault.
+
 ======= ====== ======================================================================
 outcome reason cause
 ======= ====== ======================================================================

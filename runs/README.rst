@@ -106,53 +106,80 @@ and it catches the mutant from the all-ones start that the mutant check
 uses. From a start of zeros the mutant is not seen, and no run places a core
 reset in the four cycles of a search.
 
-The six survivors are listed below. Two are proved equivalent by the
-project's own proofs (``make proofs``, SBY with abc pdr). Each proof asserts
-that the state in which the mutated term would differ from the original is
-never reached, so the mutant changes no register and no output. Inputs are
-free and every register starts at zero. The sign-off's check does not read
-these proofs, so it still counts six survivors. Its rerun on the same RTL
-and bench gives 28 of 30 and 16 of 20 again (1,658 s). The other four stay.
-None of them changes behaviour that the interface specifies, so no test
-from the specification can catch them. Mutants 0 and 95 are equivalent by the reasoning given but
-not proved.
+The six survivors are listed below. Four are proved equivalent by the
+project's own proofs (``make proofs``). The proofs of mutants 0, 91 and 104
+assert that the state in which the mutated term would differ from the
+original is never reached, so the mutant changes no register and no output.
+Those of mutants 91 and 104 run abc pdr. The proof of mutant 0 needs
+invariants on the code space. abc pdr on the builder alone gave no result
+within 25 minutes, and a 1-induction over the sum of the whole histogram
+none within 30 minutes. Its check module therefore states one invariant for
+each pair of lengths that the target needs, each is proved by 1-induction in
+a task of its own (smtbmc with Yices), and the last task assumes them and
+proves the target. The term of mutant 95 differs at the end of every
+meta-block, so its proof runs two copies of the decoder, with and without
+the end record's ready, and shows that they differ only in what the
+comparator no longer reads. The window in which the comparator reads none of
+it is proved on the lane and assumed by the two-copy proof. Inputs are free
+and every register starts at zero. The sign-off's check does not read these
+proofs, so it still counts six survivors. Its rerun on the same RTL and
+bench gives 28 of 30 and 16 of 20 (1,648 s with two jobs). Mutants 3 and 102
+stay. They change only the verdict's timing and the stream requests after a
+fault, which the interface leaves free, and the unmutated design shows the
+same freedom, so no bound that it meets can catch them.
 
 ======== =================================================== ==================================================
 mutant   change                                              outcome
 ======== =================================================== ==================================================
-0        bit 9 of ``next_left`` stuck at 0 after the         stays, equivalent but not proved. A count of 512
-         table builder's length-9 step                       at 9 bits or fewer fills the whole code space, so
-                                                             the code-length check rejects any second length
-                                                             before the fill, and such a count is never loaded
-                                                             from ``next_left``. An abc pdr run on the builder
-                                                             alone gave no result within 25 minutes.
-3        constant bit in the ``end_pending`` compare of      stays, unspecified behaviour. ``end_pending``
-         ``symbol_decoder``                                  never sets, so the decoder queues an end event in
+0        bit 9 of ``next_left`` stuck at 0 after the         proved, ``proof-builder_next_left``, 22 s for its
+         table builder's length-9 step                       nine tasks: any length of up to 8 bits and length
+                                                             9 fit the code space together with the space
+                                                             left, and the scan moves on only to a length
+                                                             above the lowest one present. So a length of 9
+                                                             bits or fewer that the scan moves on to never
+                                                             holds 512 codes, and bit 9 of its count is 0.
+3        constant bit in the ``end_pending`` compare of      stays, unspecified behaviour. The compare names a
+         ``symbol_decoder``                                  state code that is never used, so ``end_pending``
+                                                             never sets and the decoder queues an end event in
                                                              every cycle of its end state until the comparator
-                                                             takes the first. The event count wraps, which can
-                                                             delay the verdict by one cycle, and the interface
-                                                             gives no verdict latency. An RTL assertion (no
+                                                             takes one. The comparator reads only the first,
+                                                             and its end steps do not wait for the others. Only
+                                                             if the 4-bit event count wrapped to 0 while the
+                                                             comparator still looked for the end would the
+                                                             verdict come one cycle later. The interface gives
+                                                             no verdict latency, so no bound that the design
+                                                             meets can catch one cycle. An RTL assertion (no
                                                              push into a full queue) catches it, but the
                                                              mutant runs leave assertions out.
 91       ``!lengths_stage`` stuck at 1 in ``shift_go``       proved, ``proof-decoder_lengths_stage``, 7 s:
                                                              ``shift_command`` and ``lengths_stage`` are never
                                                              high together
-95       end-record state term of ``decoded_end_ready`` in   stays, equivalent but not proved. The comparator
-         ``log_comparator``                                  leaves for the verdict on ``log_valid`` alone. The
-                                                             decoder then waits in its end state with the end
-                                                             event queued, which nothing reads, until the
-                                                             verdict's handshake cancels it. A proof needs two
-                                                             copies of the decoder and the comparator, and a
-                                                             two-copy proof of the decoder alone (for mutant
-                                                             91) gave no result within 9 minutes.
+95       end-record state term of ``decoded_end_ready`` in   proved, ``proof-lane_end_taken`` (13 s) and
+         ``log_comparator``                                  ``proof-comparator_end_ready`` (156 s). The
+                                                             comparator leaves for the verdict on ``log_valid``
+                                                             alone, and the mutant's decoder then waits in its
+                                                             end state with the end event queued. The first
+                                                             proof shows that from the end event to the
+                                                             decoder's next cancel the comparator asserts no
+                                                             event ready and the lane starts no decode. The
+                                                             second runs two copies of the decoder, one
+                                                             without the ready, and proves under that window
+                                                             that every register and output but the state,
+                                                             the event queue and the event valids agrees. The
+                                                             comparator reads a valid only in states that
+                                                             assert a ready, so it never sees the difference.
 102      ``fault_taken`` stuck at 1 in the ``mismatch``      stays, unspecified behaviour. A mismatch found
          logic of ``log_comparator``                         between commands leaves ``mismatch`` low, so the
-                                                             decoder goes on until its event queue stalls. The
-                                                             verdict and the registers are unchanged. Only
-                                                             further stream requests follow. The interface
-                                                             bounds none after a fault, and the unmutated
-                                                             decoder also runs a few symbols ahead of the
-                                                             comparison.
+                                                             decoder goes on until two literals wait in its
+                                                             queue or its next insert-and-copy code waits for
+                                                             the lengths event that the comparator no longer
+                                                             takes. The verdict and the registers are
+                                                             unchanged. Only stream requests for those few
+                                                             symbols can follow. The unmutated decoder runs as
+                                                             far ahead of the comparison whenever the log
+                                                             arrives late, so a bound on the requests after a
+                                                             fault that the design meets also admits the
+                                                             mutant.
 104      ``decode_phase`` stuck at 0 in ``command_write``    proved, ``proof-lane_command_write``, 54 s (up to
                                                              309 s on a loaded machine): the builder never
                                                              writes a table in the decode phase (clock gates
