@@ -13,7 +13,7 @@ export ECO_ROUNDS       ?= 3
 # estimated from Steiner trees until the next round's extraction.
 export ECO_SETUP_MARGIN ?= 10
 
-ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/eco_route.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
+ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
                 flow/scripts/net_names.tcl $(VIEWS)
 ECO_SETTINGS := ECO_ROUNDS ECO_SETUP_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION FILL_CELLS \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER $(FLOW_SETTINGS)

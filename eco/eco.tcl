@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 source [file join $::env(PROJECT_DIR) flow scripts views.tcl]
 source [file join $::env(PROJECT_DIR) flow scripts eco_round.tcl]
+source [file join $::env(PROJECT_DIR) flow scripts vt_swap.tcl]
 
 # Every file of the ECO goes to its own folder, the base's build stays as it is.
 # One session runs one round's repair (ECO_ROUND = 1, 2, ...) on the result
@@ -58,26 +59,38 @@ report_setup_fast
 # =============================================================================
 # Round
 # =============================================================================
-# Only sizing, Vt swaps and buffering are used, and the round's legalization
-# moves only new and resized cells. Gate cloning, pin swaps and buffer
-# removal change connections that the ECO's rules keep, so they are skipped.
+# A round first tries Vt swaps alone, which move no wire. If they meet
+# timing, the round ends there, with no route. Otherwise it repairs with
+# sizing and buffering as well, and its nets are routed in a session of its
+# own. Gate cloning, pin swaps and buffer removal change connections that
+# the ECO's rules keep, so they are skipped, and the round's legalization
+# moves only new and resized cells.
 if {![timing_met] && $round <= $::env(ECO_ROUNDS)} {
-  eco_round_open
+  set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
+  report_setup_fast
+  if {[timing_met]} {
+    write_db $build/eco_round_$round.odb
+    file copy -force $build/$last.spef $build/eco_round_$round.spef
+    puts "eco round eco_round_$round: vt swapped [llength $swapped], no other change, no route"
+    set last eco_round_$round
+  } else {
+    eco_round_open
 
-  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  set_dont_use $dont_use_cells
-  eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    set_dont_use $dont_use_cells
+    eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
-  # Hold buffers are LVT, so they add no SLVT cells.
-  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-  eco_report "after round $round, changed nets estimated"
+    # Hold buffers are LVT, so they add no SLVT cells.
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+    eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+    eco_report "after round $round, changed nets estimated"
 
-  eco_round_close eco_round_$round
-  puts "eco: round $round to be routed"
-  exit
+    eco_round_close eco_round_$round
+    puts "eco: round $round to be routed"
+    exit
+  }
 }
 puts "eco: last database $last"
 

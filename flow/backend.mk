@@ -140,12 +140,16 @@ reroute: repair
 # =============================================================================
 export FILL_CELLS ?= FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# Setup target of the final Vt swaps, in ps
+export FINAL_SETUP_MARGIN ?= 5
+
 .PHONY: finish
 finish: reroute
 	@$(STAGE) --name 6_final --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def \
 	    $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-	  --inputs flow/scripts/finish.tcl flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
-	  --settings FILL_CELLS $(FLOW_SETTINGS) -- \
+	  --inputs flow/scripts/finish.tcl flow/scripts/eco_round.tcl flow/scripts/vt_swap.tcl flow/scripts/net_names.tcl $(VIEWS) \
+	    $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
+	  --settings FILL_CELLS FINAL_SETUP_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/finish.tcl
 	@head -4 $(BUILD_DIR)/6_final_timing.rpt
 

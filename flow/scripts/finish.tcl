@@ -49,9 +49,6 @@ check_power_grid -net VSS
 source [file join [file dirname [info script]] net_names.tcl]
 puts "nets renamed apart from instances: [rename_nets_like_instances $block]"
 
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
 
 # =============================================================================
 # Parasitics and timing
@@ -65,6 +62,24 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# =============================================================================
+# Vt swaps on the extracted route
+# =============================================================================
+# The repair round routes the whole block again, which leaves setup misses
+# that only the extraction shows (-58.5 ps at SS on run 11). Cells on the
+# failing paths take their SLVT twins, which differ from LVT only in the
+# implant layers, so no wire moves and the parasitics above stay valid.
+source [file join [file dirname [info script]] eco_round.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
+source $platform/setRC.tcl
+set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
+set_dont_use $dont_use_cells
+eco_vt_swap $::env(FINAL_SETUP_MARGIN)
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
 
 set report $build/6_final_timing.rpt
 puts "timing after detailed route, extracted parasitics"
