@@ -29,6 +29,31 @@ proc eco_vt_swap {setup_margin} {
     }
     lappend swapped [$inst getName]
   }
+
+  # A driver whose output is over its slew limit takes its SLVT twin too,
+  # which keeps its outline where a larger cell would need a new place and
+  # route.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set slew_report [sta::redirect_string_end]
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} {
+      error "slew: pin $pin_name not found"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] != 1} continue
+    set inst [$pin instance]
+    set master [get_property $inst ref_name]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
+    replace_cell $inst $twin
+    puts "slew: [get_full_name $pin] driven by $twin instead of $master"
+    lappend swapped [get_full_name $inst]
+  }
   eco_report "after [llength $swapped] Vt swaps, extracted parasitics"
+  report_check_types -max_slew -max_capacitance -violators -digits 1
   return $swapped
 }
