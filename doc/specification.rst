@@ -668,7 +668,10 @@ to 1.111 ns and read the base's clocks, budgets and exceptions unchanged.
 Shift mode stays at 10 ns.
 
 Each round (``eco/eco.tcl``) extracts parasitics from the routed wires and
-then makes the following changes:
+first tries setup repair by Vt swaps alone (``flow/scripts/vt_swap.tcl``).
+A Vt swap keeps the cell's outline and pins, so it moves no wire and needs no
+route. If the swaps meet setup and hold at both corners, the round ends
+there. Otherwise it goes on with the following changes:
 
 * setup repair at SS, with SLVT cells allowed
 * hold repair at SS and FF, with LVT cells only
