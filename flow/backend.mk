@@ -147,10 +147,10 @@ export FINAL_SETUP_MARGIN ?= 5
 finish: reroute
 	@$(STAGE) --name 6_final --outputs $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def \
 	    $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef \
-	  --inputs flow/scripts/finish.tcl flow/scripts/eco_round.tcl flow/scripts/vt_swap.tcl flow/scripts/net_names.tcl $(VIEWS) \
-	    $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
+	  --inputs flow/scripts/finish.tcl flow/scripts/eco_round.tcl flow/scripts/vt_swap.tcl flow/scripts/vt_apply.tcl \
+	    flow/scripts/net_names.tcl $(VIEWS) $(BUILD_DIR)/5_3_repair.odb $(SDC_FILES) \
 	  --settings FILL_CELLS FINAL_SETUP_MARGIN $(FLOW_SETTINGS) -- \
-	  $(OPENROAD) flow/scripts/finish.tcl
+	  bash -c '$(OPENROAD) flow/scripts/finish.tcl && $(OPENROAD) flow/scripts/vt_apply.tcl'
 	@head -4 $(BUILD_DIR)/6_final_timing.rpt
 
 # =============================================================================

@@ -49,6 +49,13 @@ check_power_grid -net VSS
 source [file join [file dirname [info script]] net_names.tcl]
 puts "nets renamed apart from instances: [rename_nets_like_instances $block]"
 
+# The database is written ahead of the extraction. Written after it (run
+# 11), its DEF held every wire as ordered paths with stacked vias, and the
+# GDS streamed from that DEF lost 26 shapes on M2 and broke the deck's via
+# enclosure 42,733 times.
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
 
 # =============================================================================
 # Parasitics and timing
@@ -70,16 +77,18 @@ foreach corner {slow fast} {
 # that only the extraction shows (-58.5 ps at SS on run 11). Cells on the
 # failing paths take their SLVT twins, which differ from LVT only in the
 # implant layers, so no wire moves and the parasitics above stay valid.
+# The swaps are applied to the written database in a session of its own
+# (vt_apply.tcl), which reads its wires as the router left them.
 source [file join [file dirname [info script]] eco_round.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source $platform/setRC.tcl
 set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
 set_dont_use $dont_use_cells
-eco_vt_swap $::env(FINAL_SETUP_MARGIN)
-
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog $build/6_final.v
+set swap_file [open $build/6_final_vt_swaps.txt w]
+foreach inst_name [eco_vt_swap $::env(FINAL_SETUP_MARGIN)] {
+  puts $swap_file [list $inst_name [[[$block findInst $inst_name] getMaster] getName]]
+}
+close $swap_file
 
 set report $build/6_final_timing.rpt
 puts "timing after detailed route, extracted parasitics"
