@@ -20,6 +20,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 8   `second_full_pass.rst`_      global route -76.0      -23.2      -4.8     0         \-    69,066
 9   `second_full_pass.rst`_      GDS          -76.6      -16.0      -21.8    0         0     69,066
 10  `third_pass.rst`_            route        -29.1      -0.8       +1.2     0         0     69,066
+11  `fourth_pass.rst`_           GDS          +5.9       0.0        +10.6    0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -33,7 +34,11 @@ stopped after global route, with global-route parasitics. Run 9's are the
 flow's own after detailed routing, extracted, without the repair stage
 (stopped); its SPEF lacked about 350 input-buffer nets. Run 10's are after
 detailed routing with the repair stage's extraction, before its repair,
-from a new synthesis of the RTL with spilled trees.
+from a new synthesis of the RTL with spilled trees. Run 11's are the final
+stage's extraction after its Vt swaps, setup at SS and hold at FF; its
+sign-off met setup and hold at every corner and mode. Its DRC column counts
+the detailed router's markers, and the sign-off's deck failed on a GDS
+streamed from the extraction's reordered wires (``fourth_pass.rst``).
 
 ``signoff.csv`` holds the main figures of run 7's sign-off, written by the
 signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full
@@ -45,6 +50,7 @@ run's record check compares its figures with it.
 .. _first_full_pass.rst: first_full_pass.rst
 .. _second_full_pass.rst: second_full_pass.rst
 .. _third_pass.rst: third_pass.rst
+.. _fourth_pass.rst: fourth_pass.rst
 
 Function checks
 ===============

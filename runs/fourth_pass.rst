@@ -168,3 +168,48 @@ chains unchanged.
 The round's route, a route of the whole block like the base's, was stopped
 after 8 minutes at 24 GB, because it ran beside the base's sign-off with 3
 GB of memory left. The ECO revision has no routed database yet.
+
+7 Sign-off of run 11
+====================
+
+``make signoff-base`` on run 11 (``signoff run`` with eight jobs, then the
+project's own checks) gave the results below. The clock and scan checks
+were also run by hand on the same database.
+
+============ =================================================================
+check        result
+============ =================================================================
+lock, size,  pass
+design,
+bench,
+structure,
+placement,
+coverage,
+crossings
+slack        pass at SS, TT and FF in ``func`` and ``shift``
+parasitics   pass (the bracket-named nets of run 9 now have parasitics)
+equiv, rtl   pass: the layout's netlist equals the synthesized netlist and
+             the post-freeze RTL
+gatesim      pass, 24 of 24 items
+mutants      pass
+power, ir,   pass
+grid
+electrical   open: ``wire38661/Y`` at 326.7 ps against 320 ps at SS
+drc          fail: V1.M2.EN.2 42,733, M3.S.6 4,605, M2.S.6 774, V1.S.3 38,
+             M2.S.2 2, M4.S.2 2 (150 of 748 windows)
+lvs          fail: 26 shapes of the database on M2 missing from the GDS
+clock check  pass: insertion 348.5 / 271.7 / 232.6 ps and skew 48.0 / 36.9 /
+             37.6 ps at SS / TT / FF (``check_clock_tree.py`` on the final
+             SPEF)
+scan check   pass: 8 chains, 34,447 flops shifted, ``core_clk`` chains of
+             4,863 to 4,866 flops
+============ =================================================================
+
+The final stage of run 11 wrote its database and DEF after the extraction.
+That DEF held every wire as an ordered path with stacked vias (``VIA12
+VIA23`` with no point between), 192 MB against 326 MB for the same wires
+written before the extraction, and the GDS streamed from it lost 26 shapes
+and broke the via rules above, which the sign-off of run 7 had passed. The
+final stage now writes its database, DEF and netlist ahead of the
+extraction and applies the Vt swaps in a session of its own
+(``vt_apply.tcl``), which reads the wires as the router left them.

@@ -9,46 +9,44 @@ port on its own clock holds the lane enables, verdict counters and the first
 mismatch. The block is hardened flat in ASAP7 with 12 SRAM macros, at 870 MHz
 in the base revision and 900 MHz after a timing ECO.
 
-![Layout of run 9, fillers left out](runs/layout.png)
+![Layout of run 11, fillers left out](runs/layout.png)
 
 The block is **not signed off**, in either revision, and release 1.0 has not
-been made. Run 7 took the four-lane design from RTL to GDS, views and a whole
-sign-off run at 870 MHz (`runs/first_full_pass.rst`), run 9 rebuilt its
-clock tree and repair (`runs/second_full_pass.rst`), and run 10 rebuilds the
-RTL with spilled long-code trees from synthesis with a repeated clock trunk,
-a calibrated wire estimate and timing-driven placement
-(`runs/third_pass.rst`). Run 10 was routed with no violation; its repair
-round ran out of memory in its detailed route, and its sign-off has not
-been run. Each
-miss stands in `signoff/pending` with its figure.
+been made. Run 11 (`runs/fourth_pass.rst`) took the present RTL from
+synthesis to a routed, repaired and filled database at 870 MHz with no
+routing violation, setup and hold met by the flow's own extraction, views
+and a sign-off run. Its sign-off passes timing at every corner and mode and
+the rtl check of the layout, and fails on one pin over its slew limit and on
+DRC and LVS of a GDS streamed from the extraction's reordered wires. The ECO
+revision at 900 MHz has a first round on run 11, but no routed database.
+Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements, with a column for each revision. Each figure names the run
-that gave it. Run 9 is the RTL of commit cfb35ad with the back-end scripts
-of commit 486fa2b and the finish stage of commit 8ecdcf5. Run 10 is the RTL
-of commit 92cafcd with the scripts of this commit (its netlist differs from
-the present RTL only in how the register file's counters are indexed).
+measurements, with a column for each revision. Run 11 is the RTL of commit
+13363b1 with the back-end scripts of commit 167b182, on 8 threads; its
+detailed route is run 10's, whose inputs were identical. The ECO column is
+the first round of `make eco` on run 11's final database.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not run on run 10; run 7's `make signoff` ended in SIGNOFF FAIL with 19 checks passed | not run | run 7 |
-| setup slack at SS | 0 | -29.1 ps (TNS -0.79 ns) after detailed routing, extracted, before repair (run 9: -76.6 ps) | trial on run 9: -114.6 ps before the round, +0.1 ps by the round's estimate, not routed | run 10, repair stage's extraction |
-| hold slack at SS and FF | 0 | +7.1 ps at SS, +1.2 ps at FF after detailed routing, extracted (run 9 sign-off: -36.0 ps at FF) | trial on run 9: -21.8 ps at FF before, +0.1 ps by estimate | run 10, repair stage's extraction |
-| insertion delay | 350 ps at every corner | 353.5 / 270.7 / 225.8 ps at SS / TT / FF, global-route parasitics (run 9 extracted: 451.1 ps at SS) | not built | run 10, `check_clock_tree.py` |
-| skew | 80 ps | 62.3 / 47.0 / 39.7 ps at SS / TT / FF, global route | not built | run 10 |
-| SLVT share | at most 32% of cells | 703 clock cells and setup repair, about 1% (run 9: 0.68%) | 0.98% after the trial round | tree stage on run 9's placement; trial |
-| touched instances | at most 3% | | 1,591 (0.83%) in the trial on run 9, unrouted | eco trial |
+| sign-off verdict | SIGNOFF PASS | not reached: drc and lvs fail (a GDS streamed from the extraction's reordered wires, fixed in d124777 and being rerun) and electrical is open (1 pin); slack, parasitics, rtl, equiv, gatesim, power, ir, grid, mutants, coverage, bench, crossings and placement pass | not run (no routed database) | run 11, `make signoff-base` |
+| setup slack at SS | 0 | met at every corner and mode by the sign-off; +5.9 ps at SS by the flow's extraction after 53 final Vt swaps (-58.5 ps before them) | -32.1 ps on the base, -1.8 ps after 791 Vt swaps, -1.2 ps by the round's estimate, not routed | run 11, final stage; ECO round 1 |
+| hold slack at SS and FF | 0 | met at every corner and mode by the sign-off; +18.9 ps at SS, +10.6 ps at FF by the flow's extraction | +18.9 / +15.0 ps by the round's estimate | run 11, final stage; ECO round 1 |
+| insertion delay | 350 ps at every corner | 348.5 / 271.7 / 232.6 ps at SS / TT / FF, extracted | not routed | run 11, `check_clock_tree.py` on the final SPEF |
+| skew | 80 ps | 48.0 / 36.9 / 37.6 ps at SS / TT / FF | not routed | run 11 |
+| SLVT share | at most 32% of cells | 0.59% (1,225 of 207,106 cells) | 0.98% by the round | run 11, final stage; ECO round 1 |
+| touched instances | at most 3% | | 948 (0.46%): 809 Vt swaps, 137 new, 2 resized, 1 moved, not routed | `scripts/count_touched.py`, ECO round 1 |
 | throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | same RTL | sign-off bench, commit 13363b1 |
-| cells | ceiling 340,000 | 182,767 after synthesis without ABC's buffers | | run 10 floorplan |
-| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1), starting utilization 56.54% | frozen | run 10 floorplan |
-| scan chains | 8, chains 0 to 6 within 10% | shift simulation through every chain of run 7's final netlist | frozen | run 7, `make check-scan` |
+| cells | ceiling 340,000 | 182,767 after synthesis without ABC's buffers; 207,106 placed after repair | | run 11 |
+| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1), starting utilization 56.54% | frozen | run 11 floorplan |
+| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains of the final netlist (34,447 flops, `core_clk` chains of 4,863 to 4,866) | frozen | run 11, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate`, commit 13363b1 |
-| routing | no violation | 0 after detailed routing (114 minutes) | | run 10 detailed route |
-| clock-pin slew | 60 ps at TT | every `core_clk` pin at or under 60 ps at TT and SS on global-route parasitics of the new tree; run 9: 68.1 ps | | tree runs on run 9's placement |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | not run | run 7 sign-off |
-| static IR drop | 3% per rail | 0.83% on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 7 sign-off |
+| routing | no violation | 0 after the first route (114 minutes) and after the repair round's route (110 minutes) | | run 11 |
+| electrical | no pin over its slew or capacitance limit | 1 pin: `scan_out[7]`'s port buffer at 326.7 ps against 320 ps at SS, none over capacitance | | run 11 sign-off |
+| DRC, LVS | no error beyond a stock block's | fail: 26 shapes on M2 missing from the GDS and 48,154 markers in six rules (42,733 of them V1 enclosure by M2), on a GDS streamed from a DEF written after the extraction | not run | run 11 sign-off |
+| static IR drop | 3% per rail | pass on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 11 sign-off |
 
 ## Status
 
@@ -56,10 +54,11 @@ Closed: the interface and specification (`doc/`), the reference model and
 the project's own encoder with generated test streams (`model/`,
 `tests/cases/`), the RTL of every unit with the spilled-tree path, the
 self-checking testbench (`tb/`) with runs for spilled trees, constraints for
-the `func` and `shift` modes, every stage of the flow from synthesis to GDS,
-the hand-off views of each revision (`make views`, `make revision-views`),
-the ECO scripts (`eco/`) and the project's own checks, each seen to fail on
-a bad input (`runs/own_checks.rst`).
+the `func` and `shift` modes, every stage of the flow from synthesis to GDS
+with a repair round after routing and final Vt swaps, the hand-off views of
+each revision (`make views`, `make eco-views`, `make revision-views`), the
+ECO scripts (`eco/`) and the project's own checks, each seen to fail on a
+bad input (`runs/own_checks.rst`).
 
 The RTL was frozen at commit cfb35ad with the outline above, which the flow
 now sets as constants (`doc/specification.rst`, section 7.1). Three changes
@@ -68,20 +67,25 @@ came after the freeze: register matching for the sign-off's RTL comparison
 legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
-Open (details in `signoff/pending`, `runs/third_pass.rst`):
-- Run 10 is not finished: the repair round after routing, fill, GDS,
-  views and the sign-off remain. No routed database of the
-  present RTL exists yet, so setup, hold, insertion, skew, slew and the rtl
-  check of a layout are open.
-- The repair round after routing (`flow/scripts/repair.tcl`,
-  `flow/scripts/eco_round.tcl`) routes only the nets that it touches. On
-  run 10 it met setup and hold by its own estimate, and was then ended by
-  the kernel at 28 GB in its detailed route, where the other 204,228 nets
-  are held as 8.0 million obstruction shapes.
-- The ECO revision at 900 MHz has a script and a trial count, but no routed
-  round and no database.
-- Mutant survivors 0, 3, 95 and 102 remain, with their reasons
-  (`runs/README.rst`); 91 and 104 are proved equivalent (`make proofs`).
+Open (details in `signoff/pending`, `runs/fourth_pass.rst`):
+- Run 11's sign-off misses: DRC and LVS of its GDS, streamed from a DEF
+  that the final stage wrote after the extraction (the stage writes it
+  ahead since commit d124777; the rerun of drc and lvs is not recorded
+  here), and the slew of `scan_out[7]`'s port buffer (326.7 ps against
+  320 ps), which needs a larger buffer and therefore a place and a route.
+- The repair round's detailed route routes the whole block again, because
+  the router broke thousands of untouched nets when given their wires. That
+  costs a first route's time (110 minutes) for each round and changes every
+  wire, which the final Vt swaps then had to make up for. A route of the
+  changed nets alone, with the others held as fixed metal, was tried but
+  not finished (`runs/fourth_pass.rst`, section 2).
+- The ECO revision: its first round on run 11 was not routed, so it has no
+  database, views or sign-off. The touched share of that round is 0.46%.
+- No `make signoff` has run from a clean checkout; run 11 was built stage by
+  stage in one build folder, and its route stage took run 10's route.
+- Mutant survivors 3 and 102 remain, since they change only behaviour that
+  the interface leaves free; 0, 91, 95 and 104 are proved equivalent
+  (`make proofs`).
 - The clock tree uses three taps a lane channel where the plan has two
   (13 to 23 ps less skew, `doc/specification.rst`, section 9).
 
