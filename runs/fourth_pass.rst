@@ -196,8 +196,15 @@ power, ir,   pass
 grid
 electrical   open: ``wire38661/Y`` at 326.7 ps against 320 ps at SS
 drc          fail: V1.M2.EN.2 42,733, M3.S.6 4,605, M2.S.6 774, V1.S.3 38,
-             M2.S.2 2, M4.S.2 2 (150 of 748 windows)
-lvs          fail: 26 shapes of the database on M2 missing from the GDS
+             M2.S.2 2, M4.S.2 2 (150 of 748 windows); pass on the GDS of
+             the fixed final stage
+lvs          fail: 26 shapes of the database on M2 missing from the GDS;
+             pass on the GDS of the fixed final stage
+clocks,      pass
+sdc,
+constrained,
+exceptions,
+macros
 clock check  pass: insertion 348.5 / 271.7 / 232.6 ps and skew 48.0 / 36.9 /
              37.6 ps at SS / TT / FF (``check_clock_tree.py`` on the final
              SPEF)
@@ -212,4 +219,8 @@ written before the extraction, and the GDS streamed from it lost 26 shapes
 and broke the via rules above, which the sign-off of run 7 had passed. The
 final stage now writes its database, DEF and netlist ahead of the
 extraction and applies the Vt swaps in a session of its own
-(``vt_apply.tcl``), which reads the wires as the router left them.
+(``vt_apply.tcl``), which reads the wires as the router left them. Its new
+DEF holds the router's segments again (326.7 MB, 373,573 patches), and
+``signoff run --only drc,lvs`` on the GDS streamed from it passed both
+checks, with no marker beyond the rules that stock blocks break. The other
+checks were not run again, since the cells, wires and netlist are the same.
