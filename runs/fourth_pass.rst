@@ -204,7 +204,14 @@ clocks,      pass
 sdc,
 constrained,
 exceptions,
-macros
+macros,
+goals
+routing      fail on the first database: corner spacing on M2 to M6
+             (19,046 on M3), end-of-line rules, all on the export of the
+             extraction's reordered wires
+record       fail: seven figures moved beyond the tolerance of run 7's
+             record (``runs/signoff.csv``), two are new
+check-own    xstate, scan, Vt (SLVT 0.59%) pass
 clock check  pass: insertion 348.5 / 271.7 / 232.6 ps and skew 48.0 / 36.9 /
              37.6 ps at SS / TT / FF (``check_clock_tree.py`` on the final
              SPEF)

@@ -31,7 +31,7 @@ the first round of `make eco` on run 11's final database.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin); every other check that printed passes, drc and lvs on the GDS rebuilt by commit d124777 | not run (no routed database) | run 11, `make signoff-base`; drc and lvs rerun |
+| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin); routing failed on the first database's DEF (corner spacing on M2 to M6) and is being rerun; record differs from run 7's figures; every other check passes, drc and lvs on the GDS rebuilt by commit d124777 | not run (no routed database) | run 11, `make signoff-base`; drc and lvs rerun |
 | setup slack at SS | 0 | met at every corner and mode by the sign-off; +5.9 ps at SS by the flow's extraction after 53 final Vt swaps (-58.5 ps before them) | -32.1 ps on the base, -1.8 ps after 791 Vt swaps, -1.2 ps by the round's estimate, not routed | run 11, final stage; ECO round 1 |
 | hold slack at SS and FF | 0 | met at every corner and mode by the sign-off; +18.9 ps at SS, +10.6 ps at FF by the flow's extraction | +18.9 / +15.0 ps by the round's estimate | run 11, final stage; ECO round 1 |
 | insertion delay | 350 ps at every corner | 348.5 / 271.7 / 232.6 ps at SS / TT / FF, extracted | not routed | run 11, `check_clock_tree.py` on the final SPEF |
