@@ -207,8 +207,8 @@ exceptions,
 macros,
 goals
 routing      fail on the first database: corner spacing on M2 to M6
-             (19,046 on M3), end-of-line rules, all on the export of the
-             extraction's reordered wires
+             (19,046 on M3) and end-of-line rules, on the export of the
+             extraction's reordered wires; pass on the fixed database
 record       fail: seven figures moved beyond the tolerance of run 7's
              record (``runs/signoff.csv``), two are new
 check-own    xstate, scan, Vt (SLVT 0.59%) pass
@@ -229,5 +229,7 @@ extraction and applies the Vt swaps in a session of its own
 (``vt_apply.tcl``), which reads the wires as the router left them. Its new
 DEF holds the router's segments again (326.7 MB, 373,573 patches), and
 ``signoff run --only drc,lvs`` on the GDS streamed from it passed both
-checks, with no marker beyond the rules that stock blocks break. The other
-checks were not run again, since the cells, wires and netlist are the same.
+checks, with no marker beyond the rules that stock blocks break, and
+``signoff run --only routing`` on the new database passed in 1,361 s. The
+other checks were not run again, since the cells, wires and netlist are the
+same.

@@ -16,8 +16,8 @@ been made. Run 11 (`runs/fourth_pass.rst`) took the present RTL from
 synthesis to a routed, repaired and filled database at 870 MHz with no
 routing violation, setup and hold met by the flow's own extraction, views
 and a sign-off run. Its sign-off passes timing at every corner and mode, the
-rtl check of the layout, DRC and LVS, and misses on one pin over its slew
-limit. The ECO
+rtl check of the layout, routing, DRC and LVS, and misses on one pin over its
+slew limit and on the record of run 7's figures. The ECO
 revision at 900 MHz has a first round on run 11, but no routed database.
 Each miss stands in `signoff/pending` with its figure.
 
@@ -31,7 +31,7 @@ the first round of `make eco` on run 11's final database.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin); routing failed on the first database's DEF (corner spacing on M2 to M6) and is being rerun; record differs from run 7's figures; every other check passes, drc and lvs on the GDS rebuilt by commit d124777 | not run (no routed database) | run 11, `make signoff-base`; drc and lvs rerun |
+| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin) and record differs from run 7's figures; every other check passes, with drc, lvs and routing on the database and GDS rebuilt by commit d124777 | not run (no routed database) | run 11, `make signoff-base`; drc, lvs and routing rerun |
 | setup slack at SS | 0 | met at every corner and mode by the sign-off; +5.9 ps at SS by the flow's extraction after 53 final Vt swaps (-58.5 ps before them) | -32.1 ps on the base, -1.8 ps after 791 Vt swaps, -1.2 ps by the round's estimate, not routed | run 11, final stage; ECO round 1 |
 | hold slack at SS and FF | 0 | met at every corner and mode by the sign-off; +18.9 ps at SS, +10.6 ps at FF by the flow's extraction | +18.9 / +15.0 ps by the round's estimate | run 11, final stage; ECO round 1 |
 | insertion delay | 350 ps at every corner | 348.5 / 271.7 / 232.6 ps at SS / TT / FF, extracted | not routed | run 11, `check_clock_tree.py` on the final SPEF |
@@ -43,7 +43,7 @@ the first round of `make eco` on run 11's final database.
 | outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1), starting utilization 56.54% | frozen | run 11 floorplan |
 | scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains of the final netlist (34,447 flops, `core_clk` chains of 4,863 to 4,866) | frozen | run 11, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate`, commit 13363b1 |
-| routing | no violation | 0 after the first route (114 minutes) and after the repair round's route (110 minutes) | | run 11 |
+| routing | no violation | 0 after the first route (114 minutes) and after the repair round's route (110 minutes); the sign-off's routing check passes | | run 11 |
 | electrical | no pin over its slew or capacitance limit | 1 pin: `scan_out[7]`'s port buffer at 326.7 ps against 320 ps at SS, none over capacitance | | run 11 sign-off |
 | DRC, LVS | no error beyond a stock block's | pass on the GDS of commit d124777's final stage (DRC on 150 of 748 windows); the first GDS, streamed from a DEF written after the extraction, lost 26 M2 shapes and broke six via and spacing rules 48,154 times | not run | run 11, `signoff run --only drc,lvs` |
 | static IR drop | 3% per rail | pass on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 11 sign-off |
@@ -70,9 +70,11 @@ legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 Open (details in `signoff/pending`, `runs/fourth_pass.rst`):
 - Run 11's sign-off misses the slew of `scan_out[7]`'s port buffer
   (326.7 ps against 320 ps at SS), which needs a larger buffer and
-  therefore a place and a route. Its drc and lvs checks ran again on the
-  GDS of the fixed final stage and passed; the other checks ran on the
-  first GDS and database, whose wires and cells are the same.
+  therefore a place and a route, and its figures differ from run 7's record
+  (`runs/signoff.csv`), which only a whole run with `--record` renews. Its
+  drc, lvs and routing checks ran again on the database and GDS of the
+  fixed final stage and passed; the other checks ran on the first database,
+  whose cells and wires are the same.
 - The repair round's detailed route routes the whole block again, because
   the router broke thousands of untouched nets when given their wires. That
   costs a first route's time (110 minutes) for each round and changes every
