@@ -667,12 +667,21 @@ are. Its functional constraints (``eco/func.sdc``) set the ``core_clk`` period
 to 1.111 ns and read the base's clocks, budgets and exceptions unchanged.
 Shift mode stays at 10 ns.
 
-Each round (``eco/eco.tcl``) extracts parasitics from the routed wires and
-first tries setup repair by Vt swaps alone (``flow/scripts/vt_swap.tcl``).
-A Vt swap keeps the cell's outline and pins, so it moves no wire and needs no
-route. If the swaps meet setup and hold at both corners, the round ends
-there. Otherwise it goes on with the following changes:
+Each round starts with an extraction session (``flow/scripts/extract.tcl``),
+which writes the routed database's named copy ahead of the extraction and
+then its SPEF: the extractor orders every wire in place, and a database
+written after it streams to a GDS that breaks via rules and gives the router
+broken nets. The round's repair session (``eco/eco.tcl``) reads the named
+copy and the SPEF. Nets that the round changes are estimated from Steiner
+trees with the signal wire's RC, the others keep their extracted parasitics;
+without that source the resizer took a changed net for a wire load model.
+The round first tries setup repair by Vt swaps alone
+(``flow/scripts/vt_swap.tcl``). A Vt swap keeps the cell's outline and pins,
+so it moves no wire and needs no route. If the swaps meet setup and hold at
+both corners and leave no pin over its slew or capacitance limit, the round
+ends there. Otherwise it goes on with the following changes:
 
+* slew and capacitance repair, with a 10% margin
 * setup repair at SS, with SLVT cells allowed
 * hold repair at SS and FF, with LVT cells only
 * legalization of new and resized cells, while every other cell is locked
@@ -682,8 +691,11 @@ there. Otherwise it goes on with the following changes:
 
 The detailed route of a round routes the whole block again on its guides,
 which the incremental global route renewed for the changed nets. Given the
-wires of the other nets, the router broke the connectivity of thousands of
-them on the base's repair round and then crashed. The route runs in a session
+wires of the other nets from a database written after an extraction, the
+router broke the connectivity of thousands of them on the base's repair
+round and then crashed; from a database without an extraction it broke none,
+but stopped on an unchanged pin without an access point (``DRT-1231``), so a
+route of the changed nets alone is not used. The route runs in a session
 of its own (``flow/scripts/eco_route.tcl``, called by
 ``eco/eco_rounds.sh``), because it takes the memory of a first route and the
 repair session's timing graph and parasitics would add to it. A round

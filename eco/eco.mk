@@ -12,18 +12,23 @@ export ECO_ROUNDS       ?= 3
 # Margins are in ps, as the constraints' time unit. Changed nets are
 # estimated from Steiner trees until the next round's extraction.
 export ECO_SETUP_MARGIN ?= 10
+# Slew and capacitance margins of the round's repair_design, in percent
+export ECO_SLEW_MARGIN  ?= 10
+export ECO_CAP_MARGIN   ?= 10
+# A round's route scope is the base's (ECO_ROUTE_SCOPE, flow/backend.mk).
 
-ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
+ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
                 flow/scripts/net_names.tcl $(VIEWS)
-ECO_SETTINGS := ECO_ROUNDS ECO_SETUP_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION FILL_CELLS \
+ECO_SETTINGS := ECO_ROUNDS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_ROUTE_SCOPE HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION FILL_CELLS \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER $(FLOW_SETTINGS)
 
 # Lines of the round log that hold the touched counts and the slacks
 ECO_SUMMARY  := grep -E '^(timing |  setup |  hold |  pins |  SLVT |eco round |eco route |eco: )'
 
-# Touched instances of every round against the copied base
+# Touched instances of every routed round and of the final database (which
+# adds the last round's Vt swaps) against the copied base
 eco_count     = openroad -python -no_splash -exit scripts/count_touched.py --base $(1)/0_base.odb \
-                $$(ls $(1)/eco_round_*.odb 2>/dev/null | sort -V)
+                $$(ls $(1)/eco_round_*.odb 2>/dev/null | grep -Ev '_(named|grt)\.odb$$' | sort -V) $(1)/6_final.odb
 
 # =============================================================================
 # Rounds
@@ -91,7 +96,7 @@ eco-signoff: eco-views
 	@status=0; \
 	signoff run signoff/brotli_verifier_eco.toml -D eco=$(ECO_BUILD) --out $(ECO_SIGNOFF_OUT) \
 	  -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	for round in $$(cd $(ECO_DIR) && ls eco_round_*.odb 2>/dev/null | sort -V); do \
+	for round in $$(cd $(ECO_DIR) && ls eco_round_*.odb 2>/dev/null | grep -Ev '_(named|grt)\.odb$$' | sort -V); do \
 	  signoff run signoff/brotli_verifier_eco.toml -D eco=$(ECO_BUILD) -D final=$${round%.odb} --only frozen \
 	    --out $(ECO_SIGNOFF_OUT)_$${round%.odb} -j $(NUM_CORES) || status=1; \
 	done; \

@@ -9,15 +9,20 @@ source [file join $::env(PROJECT_DIR) flow scripts vt_swap.tcl]
 # One session runs one round's repair (ECO_ROUND = 1, 2, ...) on the result
 # of the round before, whose detailed route ran in a session of its own
 # (eco_route.tcl, called by eco_rounds.sh). A session that finds timing met,
-# or the rounds used up, writes the final database instead.
+# or the rounds used up, writes the final database instead. Parasitics come
+# from the extraction session (extract.tcl) that ran on the same database:
+# the session reads its named database, whose wires are as the router left
+# them, and its SPEF.
 set build $::env(ECO_DIR)
 set round $::env(ECO_ROUND)
 set last [expr {$round == 1 ? "0_base" : "eco_round_[expr {$round - 1}]"}]
-if {![file exists $build/$last.odb]} {
-  error "eco: $build/$last.odb not found"
+foreach path [list $build/${last}_named.odb $build/$last.spef] {
+  if {![file exists $path]} {
+    error "eco: $path not found"
+  }
 }
 
-read_db $build/$last.odb
+read_db $build/${last}_named.odb
 define_corners slow fast
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
@@ -32,13 +37,27 @@ set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wir
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$last.spef
+}
+# Nets that the round changes are estimated from Steiner trees with the
+# signal wire's RC, the others keep their extracted parasitics. Without a
+# source the resizer takes a changed net for a wire load model (EST-0027),
+# as in run 11's repair round, which left a BUFx2 245 um from the
+# scan_out[7] port.
+est::set_parasitics_src placement
 
 proc report_setup_fast {} {
   puts [format "  setup fast  %8.1f ps  tns %10.1f ps" \
     [sta::worst_slack -max -scene fast] [sta::total_negative_slack -max -scene fast]]
 }
 
+# Met: setup and hold at both corners, and no pin over its slew or
+# capacitance limit.
 proc timing_met {} {
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    return 0
+  }
   foreach corner {slow fast} {
     foreach side {max min} {
       if {[sta::worst_slack -$side -scene $corner] < 0.0} {
@@ -52,7 +71,6 @@ proc timing_met {} {
 # =============================================================================
 # Timing of the round before, extracted
 # =============================================================================
-eco_extract $last
 eco_report "[expr {$round == 1 ? {base at 1.111 ns} : "after round [expr {$round - 1}]"}], extracted parasitics"
 report_setup_fast
 
@@ -64,17 +82,17 @@ report_setup_fast
 # sizing and buffering as well, and its nets are routed in a session of its
 # own. Gate cloning, pin swaps and buffer removal change connections that
 # the ECO's rules keep, so they are skipped, and the round's legalization
-# moves only new and resized cells.
+# moves only new and resized cells. Slew and capacitance are repaired with
+# sizing and buffering, so a miss there always takes a full round.
 if {![timing_met] && $round <= $::env(ECO_ROUNDS)} {
   set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
   report_setup_fast
   if {[timing_met]} {
-    write_db $build/eco_round_$round.odb
-    file copy -force $build/$last.spef $build/eco_round_$round.spef
-    puts "eco round eco_round_$round: vt swapped [llength $swapped], no other change, no route"
-    set last eco_round_$round
+    puts "eco round $round: vt swapped [llength $swapped], no other change, no route"
   } else {
     eco_round_open
+
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
     unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
     set_dont_use $dont_use_cells
@@ -104,7 +122,9 @@ check_antennas -report_file $build/6_final_antennas.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# The last extraction already holds the renamed nets.
+# The session read no extracted database and ran no extraction, so the
+# database keeps the router's wires; Vt swaps keep every wire, so the last
+# extraction stays valid.
 file copy -force $build/$last.spef $build/6_final.spef
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -116,11 +116,24 @@ export REPAIR_CAP_MARGIN     ?= 5
 # setup target keeps a margin for the new wires.
 export REPAIR_SETUP_MARGIN   ?= 10
 
+# The extraction runs in a session of its own, since the extractor orders
+# every wire in place: the repair session reads the named copy that
+# extract.tcl writes ahead of the extraction. ECO_ROUTE_SCOPE = changed
+# routes only the round's nets around the other wires; on the ECO's first
+# round it broke no net, but stopped twice on a register's scan enable pin
+# without an access point (DRT-1231) after 15 minutes, so every net is
+# routed again (all).
+export ECO_ROUTE_SCOPE ?= all
+
 .PHONY: repair reroute
 repair: route
+	@$(STAGE) --name 5_3_extract --outputs $(BUILD_DIR)/5_2_route_named.odb $(BUILD_DIR)/5_2_route.spef \
+	  --inputs flow/scripts/extract.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
+	    $(BUILD_DIR)/5_2_route.odb --settings $(FLOW_SETTINGS) -- \
+	  env EXTRACT_DIR=$(BUILD_DIR) EXTRACT_NAME=5_2_route $(OPENROAD) flow/scripts/extract.tcl
 	@$(STAGE) --name 5_3_repair --outputs $(BUILD_DIR)/5_3_repair_grt.odb $(BUILD_DIR)/5_3_repair_round.tcl \
 	  --inputs flow/scripts/repair.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
-	    $(BUILD_DIR)/5_2_route.odb $(SDC_FILES) \
+	    $(BUILD_DIR)/5_2_route_named.odb $(BUILD_DIR)/5_2_route.spef $(SDC_FILES) \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
 	    TNS_END_PERCENT HOLD_SLACK_MARGIN REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN $(FLOW_SETTINGS) -- \
 	  $(OPENROAD) flow/scripts/repair.tcl
@@ -131,7 +144,7 @@ reroute: repair
 	  --inputs flow/scripts/eco_route.tcl flow/scripts/eco_round.tcl flow/scripts/net_names.tcl $(VIEWS) \
 	    $(BUILD_DIR)/5_3_repair_grt.odb $(BUILD_DIR)/5_3_repair_round.tcl \
 	  --settings MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER DETAILED_ROUTE_END_ITERATION \
-	    FILL_CELLS $(FLOW_SETTINGS) -- \
+	    FILL_CELLS ECO_ROUTE_SCOPE $(FLOW_SETTINGS) -- \
 	  env ECO_ROUTE_DIR=$(BUILD_DIR) ECO_ROUTE_NAME=5_3_repair $(OPENROAD) flow/scripts/eco_route.tcl
 	@grep -E '^eco route' $(BUILD_DIR)/logs/5_4_reroute.log
 

@@ -9,8 +9,8 @@ source [file join [file dirname [info script]] net_names.tcl]
 # The tech LEF gives the cuts no resistance, so the extractor would take every
 # via as a short. Each cut layer gets the platform's value (kohm there, ohm
 # here) before extraction.
-proc eco_extract {name} {
-  global build platform
+proc eco_via_resistance {} {
+  global platform
   set tech [ord::get_db_tech]
   set cuts 0
   set rc_file [open $platform/setRC.tcl]
@@ -24,7 +24,10 @@ proc eco_extract {name} {
   if {$cuts == 0} {
     error "no via resistance found in $platform/setRC.tcl"
   }
+}
 
+# Objects renamed so that the SPEF reader finds them all
+proc eco_name_objects {} {
   set block [ord::get_db_block]
   puts "nets renamed apart from instances: [rename_nets_like_instances $block]"
 
@@ -45,9 +48,22 @@ proc eco_extract {name} {
     }
   }
   puts "instances renamed without brackets: $renamed"
+}
 
+# The extractor orders every wire of the block in place, and a database
+# written after it holds ordered paths with stacked vias: run 11's GDS
+# streamed from such a DEF broke the via enclosure rule 42,733 times, and
+# the router, given such wires, broke 13,592 nets (run 11's repair round).
+# Given the wires of a database that no extraction had ordered, the router
+# broke none (the ECO's first round). A database that is written or routed
+# later therefore comes from a session without an extraction (extract.tcl
+# writes the named database ahead of it).
+proc eco_extract {name} {
+  global build
+  eco_via_resistance
+  eco_name_objects
   define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $build/$name.spef
   foreach corner {slow fast} {
     read_spef -corner $corner $build/$name.spef
@@ -300,17 +316,21 @@ proc eco_round_close {name} {
 # =============================================================================
 # Detailed route of a round, in a session of its own
 # =============================================================================
-# Every net is routed again on its guides, which the round's incremental
-# global route renewed for the changed nets. Given the other nets' wires,
-# the router broke the connectivity of 13,592 of them in its first pass on
-# run 11 and then crashed, at 38 GB. A route of the whole block takes the
+# Every net is routed again on its guides (ECO_ROUTE_SCOPE = all), which
+# the round's incremental global route renewed for the changed nets. Given
+# the other nets' wires from a database written after an extraction, the
+# router broke 13,592 of them in its first pass on run 11 and then crashed,
+# at 38 GB. From a database without an extraction, a route of the changed
+# nets alone (ECO_ROUTE_SCOPE = changed) broke none, but stopped at the end
+# of its first pass (15 minutes, 31 GB) on an unchanged register's scan
+# enable pin without an access point (DRT-1231), also with the access points
+# of every instance found again first. A route of the whole block takes the
 # memory of a first route (30 GB at eight threads), and the repair session
 # holds the timing graph and 8 GB of parasitics besides, so the route runs
 # in a session that reads only the round's database (eco_route.tcl).
 #
-# The router can stop on a pin without an access point (DRT-1231) next to a
-# new cell. That net then gets new guides and the route is run again, up to
-# five times.
+# The router can stop on a pin without an access point (DRT-1231). That
+# net then gets new guides and the route is run again, up to five times.
 proc eco_round_route {name} {
   global eco_round build
   set block [ord::get_db_block]
@@ -320,26 +340,48 @@ proc eco_round_route {name} {
     dict set changed_nets $net_name 1
   }
 
+  # ECO_ROUTE_SCOPE = all routes every net again, for a round whose
+  # database was written in a session that also extracted it (repair.tcl);
+  # changed routes only the round's nets, whose wires the round removed,
+  # around the other nets' wires as the router left them.
+  set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+  if {$scope ni {all changed}} {
+    error "eco_route: ECO_ROUTE_SCOPE is $scope, not all or changed"
+  }
   set wires 0
   foreach net [$block getNets] {
-    if {[dict size $changed_nets] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {$scope eq "changed" && [dict exists $changed_nets [$net getName]]} {
+      error "eco_route: net [$net getName] of the round still has its wires"
+    }
+    if {$scope eq "all" && [dict size $changed_nets]} {
       odb::dbWire_destroy [$net getWire]
       incr wires
     }
   }
-  puts "nets whose wires are removed before the route: $wires"
+  puts "route scope $scope, nets whose wires are removed before the route: $wires"
 
   set route_start [clock seconds]
   set attempts 0
   set violations 0
+  # The router's error names the pin only in its log, which is copied to a
+  # string while it runs.
   while {[dict size $changed_nets] && [catch {
-    detailed_route \
-      -output_drc $build/${name}_drc.rpt \
-      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -verbose 1
+    utl::teeStringBegin
+    set route_failed [catch {
+      detailed_route \
+        -output_drc $build/${name}_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -verbose 1
+    } route_message]
+    set route_log [utl::teeStringEnd]
+    if {$route_failed} {
+      error "$route_message\n[join [lrange [split $route_log \n] end-5 end] \n]"
+    }
   } message]} {
     incr attempts
-    if {$attempts > 5 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
+    if {$attempts > 5 || !([regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name] ||
+                           [regexp {Pin ([^ ]+)/([^ /]+) does not have access point} $message -> inst_name pin_name])} {
       error "detailed route failed: $message"
     }
     set inst "NULL"

@@ -63,6 +63,8 @@ write_verilog $build/6_final.v
 # The kit gives one set of extraction rules, so one SPEF serves both
 # corners. M8 and M9 carry only supply straps and have no resistance in the
 # platform's RC table, which the extractor does not read.
+source [file join [file dirname [info script]] eco_round.tcl]
+eco_via_resistance
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
@@ -79,7 +81,6 @@ foreach corner {slow fast} {
 # implant layers, so no wire moves and the parasitics above stay valid.
 # The swaps are applied to the written database in a session of its own
 # (vt_apply.tcl), which reads its wires as the router left them.
-source [file join [file dirname [info script]] eco_round.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source $platform/setRC.tcl
 set_wire_rc -signal -resistance $signal_wire_resistance -capacitance $signal_wire_capacitance
