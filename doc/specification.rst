@@ -704,7 +704,9 @@ therefore takes about as long as a first route. The repair stage of the base
 
 Gate cloning, pin swaps and buffer removal are not used, because they change
 connections that the clock raise keeps. The rounds stop when setup and hold
-are met at both corners, or after three rounds. ``make eco`` runs them, and
+are met at both corners with no pin over its slew or capacitance limit, or
+after three routed rounds (``ECO_ROUNDS``); the session after the last
+routed round still swaps Vt and then writes the final database. ``make eco`` runs them, and
 ``make eco-signoff`` runs the sign-off of the ECO revision with the checks
 below.
 

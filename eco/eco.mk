@@ -8,6 +8,8 @@ ECO_BUILD        ?= build/eco
 ECO_DIR          := $(abspath $(ECO_BUILD))
 ECO_STAGE        := $(PYTHON) flow/scripts/stage.py --log-dir $(ECO_DIR)/logs
 
+# Routed rounds at most; the session after the last one still swaps Vt and
+# then writes the final database.
 export ECO_ROUNDS       ?= 3
 # Margins are in ps, as the constraints' time unit. Changed nets are
 # estimated from Steiner trees until the next round's extraction.

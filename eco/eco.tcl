@@ -80,35 +80,40 @@ report_setup_fast
 # A round first tries Vt swaps alone, which move no wire. If they meet
 # timing, the round ends there, with no route. Otherwise it repairs with
 # sizing and buffering as well, and its nets are routed in a session of its
-# own. Gate cloning, pin swaps and buffer removal change connections that
+# own. ECO_ROUNDS counts the routed rounds: the session after the last one
+# still swaps Vt, and then writes the final database whether timing is met
+# or not. Gate cloning, pin swaps and buffer removal change connections that
 # the ECO's rules keep, so they are skipped, and the round's legalization
 # moves only new and resized cells. Slew and capacitance are repaired with
 # sizing and buffering, so a miss there always takes a full round.
-if {![timing_met] && $round <= $::env(ECO_ROUNDS)} {
+set swapped {}
+if {![timing_met]} {
   set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
   report_setup_fast
-  if {[timing_met]} {
-    puts "eco round $round: vt swapped [llength $swapped], no other change, no route"
-  } else {
-    eco_round_open
+}
+if {[timing_met]} {
+  puts "eco round $round: vt swapped [llength $swapped], no other change, no route"
+} elseif {$round > $::env(ECO_ROUNDS)} {
+  puts "eco round $round: vt swapped [llength $swapped], timing not met, and the $::env(ECO_ROUNDS) routed rounds are used up"
+} else {
+  eco_round_open
 
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-    unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-    set_dont_use $dont_use_cells
-    eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  set_dont_use $dont_use_cells
+  eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 
-    # Hold buffers are LVT, so they add no SLVT cells.
-    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-    eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
-      -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
-    eco_report "after round $round, changed nets estimated"
+  # Hold buffers are LVT, so they add no SLVT cells.
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  eco_repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+  eco_report "after round $round, changed nets estimated"
 
-    eco_round_close eco_round_$round
-    puts "eco: round $round to be routed"
-    exit
-  }
+  eco_round_close eco_round_$round
+  puts "eco: round $round to be routed"
+  exit
 }
 puts "eco: last database $last"
 
