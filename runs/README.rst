@@ -21,6 +21,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 9   `second_full_pass.rst`_      GDS          -76.6      -16.0      -21.8    0         0     69,066
 10  `third_pass.rst`_            route        -29.1      -0.8       +1.2     0         0     69,066
 11  `fourth_pass.rst`_           GDS          +5.9       0.0        +10.6    0         0     69,066
+12  `fifth_pass.rst`_            GDS (ECO)    -3.7       -0.007     +3.2     0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -39,6 +40,9 @@ stage's extraction after its Vt swaps, setup at SS and hold at FF; its
 sign-off met setup and hold at every corner and mode. Its DRC column counts
 the detailed router's markers, and the sign-off's deck failed on a GDS
 streamed from the extraction's reordered wires (``fourth_pass.rst``).
+Run 12 is the ECO revision at 1.111 ns on run 11's final database: one
+routed round and 65 final Vt swaps, its slacks by the flow's extraction of
+the final database, setup at SS and hold at FF.
 
 ``signoff.csv`` holds the main figures of run 7's sign-off, written by the
 signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full
@@ -51,6 +55,7 @@ run's record check compares its figures with it.
 .. _second_full_pass.rst: second_full_pass.rst
 .. _third_pass.rst: third_pass.rst
 .. _fourth_pass.rst: fourth_pass.rst
+.. _fifth_pass.rst: fifth_pass.rst
 
 Function checks
 ===============
