@@ -137,3 +137,67 @@ not fit in the time left; it was not routed. The final database of run 12
 is therefore round 1's route with the 65 Vt swaps (``ECO_ROUNDS=1``), and
 its sign-off judges a database that misses setup at SS by 3.7 ps by the
 flow's extraction.
+
+6 Sign-off of run 12
+====================
+
+``signoff run signoff/brotli_verifier_eco.toml`` on run 12's final database
+and GDS (six jobs, beside other runs), with the results that it printed:
+
+============ =================================================================
+check        result
+============ =================================================================
+lock, size,  pass
+design,
+bench,
+structure,
+coverage,
+crossings,
+placement,
+grid, corners
+frozen       pass, 10 of 10: ports, logic, clock tree, pins, pin order and
+             outline equal the copied base
+gatesim      pass, 24 of 24 items
+lvs, drc     pass
+parasitics   pass
+electrical   pass, 13 of 13: ``scan_out[7]``'s port net mended by the round's
+             slew repair
+slack        fail: setup -3.7 ps at SS in ``func`` (3 of 70,845 endpoints,
+             6.7 ps in all); every other corner and mode met
+mutants,     pass
+rtl, macros
+equiv        error: 20 of 34,511 registers' next states undecided by the
+             equivalence engine (entry_total[6] and row_lengths[60..63] of
+             lane 0 and 15 more); run 11's netlist passed
+power, ir    fail: the workload ran ``core_clk`` at 1.149 ns against the
+             ECO's 1.111 ns; the configuration now passes ``+period_ns=1.111``
+             to the workload
+============ =================================================================
+
+The project's own checks on the ECO's final database and SPEF
+(``make check-own``) pass: four-state reset, scan shift through all 8 chains
+(34,447 flops), SLVT 1.05%, and the clock tree at 348.7 / 271.6 / 232.5 ps
+insertion and 47.9 / 36.6 / 36.9 ps skew at SS / TT / FF.
+``scripts/count_touched.py`` counts 1,112 touched instances (0.54%): 950 Vt
+swaps, 160 new cells and 2 resized, with macros, pins, outline, tap cells,
+clock tree and scan chains unchanged. The views of the ECO revision were
+built (``make revision-views`` with the ECO's database, 1.111 ns): mean
+``core_clk`` latency 307.6 / 242.0 / 207.3 ps at SS / TT / FF.
+
+The base's sign-off with ``--record``, started beside the ECO's to renew
+``signoff.csv`` with run 11's figures, was ended by the kernel for memory
+after 19 minutes (its LVS had passed), so the record stays run 7's.
+
+7 Open after run 12
+===================
+
+* The ECO's last three endpoints: the worst path launches from lane 3's
+  auxiliary table macro at 351 ps of clock latency, through 20 SLVT cells.
+  Its next fixes are a second routed round, or the macro's own clock buffer
+  (``clock_sram_9``, one load) in SLVT, which the clock raise allows as a
+  resize of a clock buffer and which the frozen check would need to accept.
+* The base has not been rebuilt with the repair session's Steiner estimate;
+  its repair round alone was rerun on run 11's route (same figures as
+  run 11's by its estimate: +10.2 ps setup, 592 hold buffers where run 11
+  added 886), and its route was not started.
+* The equivalence engine's undecided registers on the ECO netlist.

@@ -37,6 +37,14 @@ keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
 # =============================================================================
+# Power
+# =============================================================================
+# The workload runs core_clk at the ECO's period; the bench takes it as
+# +period_ns (1.149 ns without it).
+[power]
+workload = "test=workload,seed=2 +period_ns=1.111"
+
+# =============================================================================
 # Modes
 # =============================================================================
 [[mode]]
