@@ -171,8 +171,18 @@ equiv        error: 20 of 34,511 registers' next states undecided by the
              lane 0 and 15 more); run 11's netlist passed
 power, ir    fail: the workload ran ``core_clk`` at 1.149 ns against the
              ECO's 1.111 ns; the configuration now passes ``+period_ns=1.111``
-             to the workload
+             to the workload, and ``--only power`` then passed (112.1 mW)
+routing,     pass
+exceptions,
+constrained,
+clocks, sdc,
+goals
+record       error: ``signoff.csv`` has no row for the ECO revision yet
 ============ =================================================================
+
+The run ended ``SIGNOFF FAIL`` with 25 checks passed and equiv, power, IR,
+slack and record failed; the pending rows for slack, equiv and record were
+written after it.
 
 The project's own checks on the ECO's final database and SPEF
 (``make check-own``) pass: four-state reset, scan shift through all 8 chains
