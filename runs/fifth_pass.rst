@@ -171,7 +171,8 @@ equiv        error: 20 of 34,511 registers' next states undecided by the
              lane 0 and 15 more); run 11's netlist passed
 power, ir    fail: the workload ran ``core_clk`` at 1.149 ns against the
              ECO's 1.111 ns; the configuration now passes ``+period_ns=1.111``
-             to the workload, and ``--only power`` then passed (112.1 mW)
+             to the workload, and ``--only power,ir`` then passed both (112.1 mW,
+             IR drop 0.79%, 5.5 mV)
 routing,     pass
 exceptions,
 constrained,

@@ -36,7 +36,7 @@ into its own folder.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin) and record differs from run 7's figures; every other check passes, with drc, lvs and routing on the database and GDS rebuilt by commit d124777 | SIGNOFF FAIL, 25 checks passed: slack (-3.7 ps at SS) fails, equiv has 20 undecided registers, record has no ECO row yet; power and IR failed on the workload's period, since fixed in the configuration (power then passed, 112.1 mW); frozen, drc, lvs, routing, electrical, parasitics, gatesim, rtl and clocks pass | run 11, `make signoff-base`; drc, lvs and routing rerun; run 12, `signoff run` of the ECO configuration |
+| sign-off verdict | SIGNOFF PASS | not reached: electrical is open (1 pin) and record differs from run 7's figures; every other check passes, with drc, lvs and routing on the database and GDS rebuilt by commit d124777 | SIGNOFF FAIL, 25 checks passed: slack (-3.7 ps at SS) fails, equiv has 20 undecided registers, record has no ECO row yet; power and IR failed on the workload's period, since fixed in the configuration (power and IR then passed: 112.1 mW, IR drop 0.79%); frozen, drc, lvs, routing, electrical, parasitics, gatesim, rtl and clocks pass | run 11, `make signoff-base`; drc, lvs and routing rerun; run 12, `signoff run` of the ECO configuration |
 | setup slack at SS | 0 | met at every corner and mode by the sign-off; +5.9 ps at SS by the flow's extraction after 53 final Vt swaps (-58.5 ps before them) | -3.7 ps at SS in `func` by the sign-off (3 of 70,845 endpoints, 6.7 ps in all) and by the flow's extraction: -32.1 ps on the base, +1.4 ps after 874 Vt swaps, -9.7 ps after round 1's route, -3.7 ps after 65 more Vt swaps | run 11, final stage; run 12, `signoff run` of the ECO configuration |
 | hold slack at SS and FF | 0 | met at every corner and mode by the sign-off; +18.9 ps at SS, +10.6 ps at FF by the flow's extraction | +18.8 ps at SS, +3.2 ps at FF by the flow's extraction | run 11, final stage; run 12 |
 | insertion delay | 350 ps at every corner | 348.5 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.7 / 271.6 / 232.5 ps | run 11 and run 12, `check_clock_tree.py` on the final SPEF |
@@ -51,7 +51,7 @@ into its own folder.
 | routing | no violation | 0 after the first route (114 minutes) and after the repair round's route (110 minutes); the sign-off's routing check passes | 0 after round 1's route of the whole block (108 minutes) | run 11, run 12 |
 | electrical | no pin over its slew or capacitance limit | 1 pin: `scan_out[7]`'s port buffer at 326.7 ps against 320 ps at SS, none over capacitance | pass (the round's slew repair mended the port net) | run 11 sign-off; run 12 sign-off |
 | DRC, LVS | no error beyond a stock block's | pass on the GDS of commit d124777's final stage (DRC on 150 of 748 windows); the first GDS, streamed from a DEF written after the extraction, lost 26 M2 shapes and broke six via and spacing rules 48,154 times | pass | run 11, `signoff run --only drc,lvs`; run 12 sign-off |
-| static IR drop | 3% per rail | pass on VDD and VSS (macro power from the specification's figures, an estimate) | not run | run 11 sign-off |
+| static IR drop | 3% per rail | pass on VDD and VSS (macro power from the specification's figures, an estimate) | pass: 0.79% (5.5 mV) at 1.111 ns, macro power from the specification's figures (an estimate) | run 11 sign-off; run 12, `--only power,ir` |
 
 ## Status
 
