@@ -51,6 +51,13 @@ if outputs_present and os.path.isfile(hash_file):
             print(f"stage {arguments.name}: inputs unchanged, kept")
             sys.exit(0)
 
+# STAGE_CHECK=1 reports what would run and runs nothing (make -k with it
+# lists every stage whose inputs or settings changed since its last run).
+if os.environ.get("STAGE_CHECK") == "1":
+    reason = "outputs missing" if not outputs_present else "inputs or settings changed"
+    print(f"stage {arguments.name}: would run ({reason})")
+    sys.exit(0)
+
 # Outputs and hash go first, so that a failed run never leaves a stale pair.
 for path in arguments.outputs + [hash_file]:
     if os.path.exists(path):
