@@ -19,7 +19,7 @@ export ECO_SLEW_MARGIN  ?= 10
 export ECO_CAP_MARGIN   ?= 10
 # A round's route scope is the base's (ECO_ROUTE_SCOPE, flow/backend.mk).
 
-ECO_INPUTS   := eco/eco.tcl eco/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
+ECO_INPUTS   := eco/eco.tcl eco/clock_vt.tcl eco/eco_rounds.sh flow/scripts/extract.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl eco/func.sdc constraints/common.sdc flow/scripts/eco_round.tcl \
                 flow/scripts/net_names.tcl $(VIEWS)
 ECO_SETTINGS := ECO_ROUNDS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_ROUTE_SCOPE HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION FILL_CELLS \
                 MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER $(FLOW_SETTINGS)

@@ -4,6 +4,7 @@
 source [file join $::env(PROJECT_DIR) flow scripts views.tcl]
 source [file join $::env(PROJECT_DIR) flow scripts eco_round.tcl]
 source [file join $::env(PROJECT_DIR) flow scripts vt_swap.tcl]
+source [file join $::env(PROJECT_DIR) eco clock_vt.tcl]
 
 # Every file of the ECO goes to its own folder, the base's build stays as it is.
 # One session runs one round's repair (ECO_ROUND = 1, 2, ...) on the result
@@ -87,10 +88,24 @@ report_setup_fast
 # moves only new and resized cells. Slew and capacitance are repaired with
 # sizing and buffering, so a miss there always takes a full round.
 set swapped {}
+set clock_swapped {}
 if {![timing_met]} {
   set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
   report_setup_fast
 }
+# Failing paths from a macro whose data cells are SLVT already: the macro's
+# own clock buffer may take its SLVT twin (clock_vt.tcl). The names go to a
+# file, since the sign-off's frozen check lists them as resized clock cells.
+if {![timing_met]} {
+  set clock_swapped [eco_clock_vt_swap]
+  eco_report "after [llength $clock_swapped] clock buffer Vt swaps, extracted parasitics"
+}
+set handle [open $build/eco_round_${round}_clock_vt.txt w]
+foreach name $clock_swapped {
+  puts $handle $name
+}
+close $handle
+set swapped [concat $swapped $clock_swapped]
 if {[timing_met]} {
   puts "eco round $round: vt swapped [llength $swapped], no other change, no route"
 } elseif {$round > $::env(ECO_ROUNDS)} {
