@@ -677,7 +677,14 @@ trees with the signal wire's RC, the others keep their extracted parasitics;
 without that source the resizer took a changed net for a wire load model.
 The round first tries setup repair by Vt swaps alone
 (``flow/scripts/vt_swap.tcl``). A Vt swap keeps the cell's outline and pins,
-so it moves no wire and needs no route. If the swaps meet setup and hold at
+so it moves no wire and needs no route. Where a failing path still starts at
+a macro's read port, the macro's own clock buffer (one per macro, with the
+macro as its only load) may take its SLVT twin (``eco/clock_vt.tcl``): the
+macro then launches a few picoseconds earlier. This is a resize of a clock
+buffer, which the clock raise allows; a swap is kept only if the worst setup
+slack at SS rises while hold at both corners and every slew and capacitance
+limit stay met, and the names of the kept swaps are written beside the
+round's database. If the swaps meet setup and hold at
 both corners and leave no pin over its slew or capacitance limit, the round
 ends there. Otherwise it goes on with the following changes:
 
@@ -722,7 +729,10 @@ cells, and the script fails above 3%.
 
 The frozen objects are checked as shown below. The sign-off's frozen check
 compares the ECO's final database with the copied base, and is run once more
-on each round's database. The rounds resize no clock cell. The count script
+on each round's database. Its clock tree item counts a clock cell of another
+master as a change, so the macro clock buffers that took their SLVT twins are
+listed as its exceptions in the ECO's sign-off configuration, with that
+reason. The count script
 accepts a resized or swapped clock cell, as the clock raise allows, but not a
 cell of another function, a moved cell or a changed driver of any cell or
 clock pin. Scan connections are traced through buffers and

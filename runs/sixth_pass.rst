@@ -1,0 +1,98 @@
+=====================================================================
+Sixth pass: base route with Steiner estimates (run 13), ECO (run 14)
+=====================================================================
+
+1 Changes
+=========
+
+Run 13 is run 11's build continued from its extraction stage with the
+scripts of commit 96a6cb7 on 8 threads: synthesis, floorplan, placement,
+clock tree, global and first detailed route are run 11's, kept by the
+stages' content hashes (``STAGE_CHECK=1 make finish`` listed every stage up to
+``5_3_repair`` as kept). The repair stage, the route after it and the final
+stage ran again with the changes of commit 6083bc1 (``fifth_pass.rst``,
+section 1): extraction in a session of its own, and nets that the repair
+changes estimated from Steiner trees instead of a wire load model.
+
+Run 14 is ``make eco`` on run 13's final database (``ECO_BUILD=build/eco13``,
+default settings, three routed rounds at most). It adds one step that
+``fifth_pass.rst`` left open: a macro's own clock buffer may take its SLVT
+twin when a failing setup path starts at that macro (``eco/clock_vt.tcl``,
+specification section 12.1). On run 12's final database that step took
+``clock_sram_9`` from LVT to SLVT and setup at SS from -3.7 to +1.5 ps, with
+hold unchanged (3.2 ps at FF), in a test session on that database. Run 14
+did not need it.
+
+2 Base repair and route (run 13)
+================================
+
+The repair stage read the first route's extraction at 1.149 ns:
+
+::
+
+   timing after detailed route, extracted parasitics
+     setup slow    -29.1 ps   tns     -790.7 ps
+     hold  slow      7.1 ps   tns        0.0 ps
+     hold  fast      1.2 ps   tns        0.0 ps
+     pins over their slew limit 54, over their capacitance limit 0
+   [INFO RSZ-0038] Inserted 30 buffers in 16 nets.
+   [INFO RSZ-0040] Inserted 52 buffers.
+   [INFO RSZ-0051] Resized 130 instances: 10 up, 0 up match, 0 down, 120 VT
+   [INFO RSZ-0032] Inserted 592 hold buffers.
+   timing after repair, changed nets estimated
+     setup slow     10.2 ps   tns        0.0 ps
+     hold  slow     17.6 ps   tns        0.0 ps
+     hold  fast     15.0 ps   tns        0.0 ps
+     pins over their slew limit 0, over their capacitance limit 0
+   eco round 5_3_repair: new 876, removed 0, resized 11, vt swapped 118,
+     moved 4, reconnected 1051, touched 2056, nets routed again 1772
+
+Run 11's repair round, with the wire load estimate, inserted 886 hold
+buffers. The detailed route of the whole block on the renewed guides took
+112.7 minutes and ended with 0 violations and no stop on a pin without an
+access point. The final stage's extraction then read:
+
+::
+
+   timing before Vt swaps, extracted parasitics
+     setup slow     -6.6 ps   tns      -15.6 ps
+     hold  slow     17.9 ps   tns        0.0 ps
+     hold  fast     11.0 ps   tns        0.0 ps
+     pins over their slew limit 0, over their capacitance limit 0
+   timing after 23 Vt swaps, extracted parasitics
+     setup slow      6.7 ps   tns        0.0 ps
+     hold  slow     17.9 ps   tns        0.0 ps
+     hold  fast     11.0 ps   tns        0.0 ps
+     pins over their slew limit 0, over their capacitance limit 0
+     SLVT 1249 of 207062 cells (0.60 %)
+
+The repair round's estimate missed the routed setup slack by 16.8 ps
+(+10.2 against -6.6), where run 11's missed it by 68.7 ps, and no pin is over
+its slew limit: the ``scan_out[7]`` port buffer of run 11 is gone. The
+layout picture ``layout.png`` is run 13's final database.
+
+3 ECO on run 13 (run 14)
+========================
+
+::
+
+   timing base at 1.111 ns, extracted parasitics
+     setup slow    -31.3 ps   tns    -4656.5 ps
+     hold  slow     17.9 ps   tns        0.0 ps
+     hold  fast     11.0 ps   tns        0.0 ps
+     pins over their slew limit 0, over their capacitance limit 0
+   [INFO RSZ-0051] Resized 824 instances: 0 up, 0 up match, 0 down, 824 VT
+   timing after 824 Vt swaps, extracted parasitics
+     setup slow      1.9 ps   tns        0.0 ps
+     hold  slow     17.9 ps   tns        0.0 ps
+     hold  fast     11.0 ps   tns        0.0 ps
+     pins over their slew limit 0, over their capacitance limit 0
+     SLVT 2073 of 207062 cells (1.00 %)
+   eco round 1: vt swapped 824, no other change, no route
+
+The Vt swaps met setup and hold at both corners with no pin over its limits,
+so the first round ended without a route and wrote the final database from
+the base's wires and extraction; the clock buffer step found nothing to do
+(``eco_round_1_clock_vt.txt`` is empty). The stage took 14.4 minutes. The
+worst setup path at SS is again lane 3's auxiliary table macro
+(``rd_out``) to its symbol decoder's ``entry_need[5]``, at +1.9 ps.
