@@ -1,18 +1,20 @@
 name,figure,value
 brotli_verifier,bench_cycles,186400
 brotli_verifier,bench_lane_symbols_per_cycle,0.3954
+brotli_verifier,bench_spill_symbols_per_cycle,0.0918
 brotli_verifier,bench_workload_end_ns,214631
 brotli_verifier,bench_workload_start_ns,457
-brotli_verifier,cell_area_um2,28986
+brotli_verifier,cell_area_um2,30964.3
 brotli_verifier,core_area_um2,69066
 brotli_verifier,die_area_um2,71418
+brotli_verifier,die_aspect,1.58575
 brotli_verifier,excepted_endpoints,320
 brotli_verifier,exceptions,8
-brotli_verifier,hold_slack_ns,-0.073409
+brotli_verifier,hold_slack_ns,0.010969
 brotli_verifier,max_delays_ns,11.149
 brotli_verifier,period_ns,1.149
-brotli_verifier,power_mw,102.308
-brotli_verifier,setup_slack_ns,-0.089072
-brotli_verifier,synth_cells,186623
-brotli_verifier,timed_endpoints,131316
-brotli_verifier,wire_length_um,1.35118e+06
+brotli_verifier,power_mw,109.458
+brotli_verifier,setup_slack_ns,0.006747
+brotli_verifier,synth_cells,200881
+brotli_verifier,timed_endpoints,141916
+brotli_verifier,wire_length_um,1.54093e+06

@@ -96,3 +96,65 @@ the base's wires and extraction; the clock buffer step found nothing to do
 (``eco_round_1_clock_vt.txt`` is empty). The stage took 14.4 minutes. The
 worst setup path at SS is again lane 3's auxiliary table macro
 (``rd_out``) to its symbol decoder's ``entry_need[5]``, at +1.9 ps.
+
+The count script (``make eco-count``) found 824 instances touched, all Vt
+swaps (0.40% of 207,074), with macros, pins, outline, tap cells, clock tree
+and scan chains unchanged. The own checks on run 14's final database
+(``make check-own`` with its SPEF) pass: reset simulation without unknowns,
+shift through all 8 chains (34,447 flops, ``core_clk`` chains of 4,863 to
+4,866), SLVT 1.00% (2,073 of 207,062 cells), insertion 348.3 / 271.7 /
+232.6 ps and skew 48.2 / 37.3 / 37.1 ps of ``core_clk`` at SS / TT / FF.
+
+4 Sign-off of run 13
+====================
+
+``make signoff-base BUILD=build/run11 SIGNOFF_FLAGS=--record`` on run 13
+ended ``SIGNOFF FAIL`` with 25 checks passed and equiv, rtl, electrical and
+record failed. It ran alone on the machine apart from the ECO's own checks and count. An earlier
+start of the same run beside the ECO's sign-off took the machine to 1.2 GB
+of free memory within 25 minutes (the two signoff processes held 13 and
+19 GB), so the ECO's sign-off was stopped and run 14 has no sign-off yet.
+
+========================= ===============================================================
+checks                    result
+========================= ===============================================================
+lock, size, design,       pass
+bench, structure,
+coverage, placement,
+crossings, mutants
+lvs, drc, grid            pass (DRC on 150 of 748 windows)
+gatesim                   pass, 24 of 24
+power, ir                 pass (macro power from the specification's figures)
+slack, corners, clocks,   pass: setup and hold met at every corner and mode
+exceptions, constrained,
+sdc, parasitics, macros
+electrical                every pin within its limits; the check fails only because the
+                          pending row of run 11's port buffer still stood (row removed)
+record                    19 figures written to ``runs/signoff.csv`` (setup +6.7 ps, hold
+                          +11.0 ps, 109.46 mW, wire length 1.54 m); fails only because the
+                          pending row of run 7's record still stood (row removed)
+rtl                       fail, see below
+equiv                     20 of 34,511 registers undecided, none differing
+========================= ===============================================================
+
+The rtl check's register matching left 40 registers of the RTL and 36 of
+the final netlist without a partner, among them each lane's symbol decoder
+``current_kind``, ``next_kind`` and ``entry_need`` bits and lane 1's
+``chunk_select``, although both lists give the same names. With those
+registers free, 2,578 registers and 29 macro inputs were reported as
+differing (``points.txt`` of the check: 2,576 unmatched, 2 differing, 460
+undecided registers). On the same netlist the equivalence check against the
+synthesized netlist found no differing register, only the 20 undecided ones
+(each lane's ``entry_total[6]`` and ``row_lengths[60..63]``, the same as on
+run 12), and the residue that it wrote for ABC has no gate left; the
+gate-level simulation passed its 24 runs. Run 11's layout of the same
+synthesized netlist passed the rtl check. The cause was not found in this
+pass; both items stand in ``signoff/pending``.
+
+5 Open after runs 13 and 14
+===========================
+
+- The rtl and equiv items of run 13 (section 4).
+- Run 14's sign-off; its setup slack is +1.9 ps at SS by the flow's own
+  extraction (on run 12 the flow and the sign-off both read -3.7 ps).
+- No ``make signoff`` from a clean checkout.
