@@ -308,16 +308,18 @@ block when its registers are clocked that mean latency after the block's
 ``core_clk`` pin. The views target prints the mean latency at each corner in
 lines that begin with ``latency:``. It is taken over every register, with the
 macros' clock pins left out as they are for the budgets. The models'
-clock-tree arcs give the earliest and latest arrival around it. Run 9's routed
-database, which is not signed off, gave the figures below.
+clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of
+``core_clk``) give the earliest and latest arrival around it. Run 13's views
+(``make views``; the base database is not signed off, ``runs/sixth_pass.rst``,
+section 4) gave the mean latencies below; the ECO
+revision of run 14 gave the same figures, since its Vt swaps left every clock
+cell as it was.
 
 ==================================== ======== ======== ========
 figure                               SS       TT       FF
 ==================================== ======== ======== ========
-``core_clk`` mean latency            375.1 ps 313.8 ps 282.5 ps
-``core_clk`` ``min_clock_tree_path`` 324.2 ps 268.8 ps 239.8 ps
-``core_clk`` ``max_clock_tree_path`` 425.8 ps 359.4 ps 328.3 ps
-``csr_clk`` mean latency             124.2 ps 100.7 ps 87.6 ps
+``core_clk`` mean latency            307.5 ps 241.9 ps 207.1 ps
+``csr_clk`` mean latency             131.4 ps 108.0 ps 94.9 ps
 ==================================== ======== ======== ========
 
 The latency changes by corner, so the balance is checked at every corner at

@@ -22,6 +22,8 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 10  `third_pass.rst`_            route        -29.1      -0.8       +1.2     0         0     69,066
 11  `fourth_pass.rst`_           GDS          +5.9       0.0        +10.6    0         0     69,066
 12  `fifth_pass.rst`_            GDS (ECO)    -3.7       -0.007     +3.2     0         0     69,066
+13  `sixth_pass.rst`_            GDS          +6.7       0.0        +11.0    0         0     69,066
+14  `sixth_pass.rst`_            GDS (ECO)    +1.9       0.0        +11.0    0         \-    69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -42,10 +44,14 @@ the detailed router's markers, and the sign-off's deck failed on a GDS
 streamed from the extraction's reordered wires (``fourth_pass.rst``).
 Run 12 is the ECO revision at 1.111 ns on run 11's final database: one
 routed round and 65 final Vt swaps, its slacks by the flow's extraction of
-the final database, setup at SS and hold at FF.
+the final database, setup at SS and hold at FF. Run 13 is run 11's build with the
+repair round, its route and the final stage run again; its slacks are the
+sign-off's, setup at SS and hold at FF. Run 14 is ``make eco`` on run 13:
+824 Vt swaps and no route, its slacks by the flow's extraction of the base,
+setup at SS and hold at FF.
 
-``signoff.csv`` holds the main figures of run 7's sign-off, written by the
-signoff command with ``make signoff SIGNOFF_FLAGS=--record``. The next full
+``signoff.csv`` holds the main figures of run 13's sign-off, written by the
+signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``. The next full
 run's record check compares its figures with it.
 
 .. _trial_placement.rst: trial_placement.rst
@@ -56,6 +62,7 @@ run's record check compares its figures with it.
 .. _third_pass.rst: third_pass.rst
 .. _fourth_pass.rst: fourth_pass.rst
 .. _fifth_pass.rst: fifth_pass.rst
+.. _sixth_pass.rst: sixth_pass.rst
 
 Function checks
 ===============
