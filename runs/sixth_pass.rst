@@ -137,6 +137,11 @@ rtl                       fail, see below
 equiv                     20 of 34,511 registers undecided, none differing
 ========================= ===============================================================
 
+The project's own checks that ``make signoff-base`` runs after the command
+passed on run 13: reset simulation, scan shift through all 8 chains, SLVT
+0.60%, insertion 348.3 / 271.7 / 232.6 ps and skew 48.2 / 37.3 / 37.1 ps of
+``core_clk`` at SS / TT / FF, and the floorplan check.
+
 The rtl check's register matching left 40 registers of the RTL and 36 of
 the final netlist without a partner, among them each lane's symbol decoder
 ``current_kind``, ``next_kind`` and ``entry_need`` bits and lane 1's

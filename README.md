@@ -39,14 +39,14 @@ threads. Run 12 is the earlier ECO on run 11 (`runs/fifth_pass.rst`).
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; rtl fails (register matching left 40 RTL registers unpartnered, 2,578 reported differing), equiv leaves 20 registers undecided with none differing; electrical and record failed only on stale pending rows, since removed | not run on run 14; run 12 (on run 11) ended SIGNOFF FAIL with 25 checks passed, slack -3.7 ps | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 12, `runs/fifth_pass.rst` |
 | setup slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +6.7 ps at SS; the flow read -6.6 ps before 23 final Vt swaps | +1.9 ps at SS in `func` by the flow's extraction (-31.3 ps on the base at 1.111 ns, 824 Vt swaps) | run 13 sign-off; run 14, `make eco` |
 | hold slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +11.0 ps at FF | +17.9 ps at SS, +11.0 ps at FF by the flow's extraction | run 13 sign-off; run 14 |
-| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps | run 14, `make check-own` on its SPEF; the clock tree is run 11's, unchanged by runs 13 and 14 |
-| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | same | run 14, `make check-own` |
+| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps | run 13 (`make signoff-base`, own checks pass) and run 14, `make check-own` on each final SPEF |
+| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | same | run 13 and run 14, `make check-own` |
 | SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.00% (2,073 of 207,062 cells) | run 13 final stage; run 14, `make check-vt` |
 | touched instances | at most 3% | | 824 (0.40%), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged | run 14, `make eco-count` |
 | throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | same RTL | run 13 sign-off bench |
 | cells | ceiling 340,000 | 200,881 after synthesis (sign-off count); 207,062 placed after repair | 207,062 | run 13 |
 | outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1) | frozen | run 13 sign-off goals |
-| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | same, on run 14's database | run 14, `make check-scan` |
+| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | same, on run 14's database | run 13 and run 14, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate` |
 | routing | no violation | 0 after the repair round's route (112.7 minutes); the sign-off's routing check passes | base wires unchanged (no route) | run 13 |
 | electrical | no pin over its slew or capacitance limit | pass (no pin over its limits) | none by the flow's report | run 13 sign-off; run 14 |
