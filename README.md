@@ -36,7 +36,7 @@ threads. Run 12 is the earlier ECO on run 11 (`runs/fifth_pass.rst`).
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; rtl fails (register matching left 40 RTL registers unpartnered, 2,578 reported differing), equiv leaves 20 registers undecided with none differing; electrical and record failed only on stale pending rows, since removed | not run on run 14; run 12 (on run 11) ended SIGNOFF FAIL with 25 checks passed, slack -3.7 ps | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 12, `runs/fifth_pass.rst` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; rtl failed in the whole run (register matching left 40 RTL registers unpartnered) and passed alone on the same database, equiv leaves 20 registers undecided with none differing; electrical and record failed only on stale pending rows, since removed | not run on run 14; run 12 (on run 11) ended SIGNOFF FAIL with 25 checks passed, slack -3.7 ps | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 12, `runs/fifth_pass.rst` |
 | setup slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +6.7 ps at SS; the flow read -6.6 ps before 23 final Vt swaps | +1.9 ps at SS in `func` by the flow's extraction (-31.3 ps on the base at 1.111 ns, 824 Vt swaps) | run 13 sign-off; run 14, `make eco` |
 | hold slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +11.0 ps at FF | +17.9 ps at SS, +11.0 ps at FF by the flow's extraction | run 13 sign-off; run 14 |
 | insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps | run 13 (`make signoff-base`, own checks pass) and run 14, `make check-own` on each final SPEF |
@@ -73,13 +73,13 @@ legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
 Open (details in `signoff/pending`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`):
-- Run 13's rtl check fails: its register matching left 40 registers of the
-  RTL and 36 of the netlist without a partner (each lane's symbol decoder
-  `current_kind`, `next_kind`, `entry_need`, lane 1's `chunk_select`),
-  though the names agree, and then reported 2,578 registers as differing.
-  On the same netlist equiv finds no differing register and gate-level
-  simulation passes 24 of 24; run 11's layout of the same synthesis passed
-  rtl. The cause is not found.
+- Run 13's rtl check failed inside the whole sign-off run (its register
+  matching left 40 registers of the RTL and 36 of the netlist without a
+  partner, though the names agree, and then reported 2,578 registers as
+  differing) and passed every item when run alone on the same database
+  (`signoff run --only rtl`); it stays as a tool row in `signoff/pending`.
+  Equiv finds no differing register on that netlist and gate-level
+  simulation passes 24 of 24.
 - The equivalence check leaves 20 registers undecided on run 13 and on the
   ECO of run 12 (each lane's `entry_total[6]` and `row_lengths[60..63]`).
 - Run 14 (the ECO on run 13) has no sign-off yet: started beside run 13's,
