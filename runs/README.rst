@@ -128,7 +128,11 @@ The six survivors are listed below. Four are proved equivalent by the
 project's own proofs (``make proofs``). The proofs of mutants 0, 91 and 104
 assert that the state in which the mutated term would differ from the
 original is never reached, so the mutant changes no register and no output.
-Those of mutants 91 and 104 run abc pdr. The proof of mutant 0 needs
+Those of mutants 91 and 104 run abc pdr with sby's anytime schedule
+turned off: with it, the time slices made the course of a proof depend on
+the machine's load, and the proof of mutant 104 ran out of 5,400 s in one
+CI run on an AIG that it had proved in 148 s in another. Without it, pdr is
+deterministic for a given AIG (times below from one run by hand). The proof of mutant 0 needs
 invariants on the code space. abc pdr on the builder alone gave no result
 within 25 minutes, and a 1-induction over the sum of the whole histogram
 none within 30 minutes. Its check module therefore states one invariant for
@@ -169,10 +173,10 @@ mutant   change                                              outcome
                                                              meets can catch one cycle. An RTL assertion (no
                                                              push into a full queue) catches it, but the
                                                              mutant runs leave assertions out.
-91       ``!lengths_stage`` stuck at 1 in ``shift_go``       proved, ``proof-decoder_lengths_stage``, 7 s:
+91       ``!lengths_stage`` stuck at 1 in ``shift_go``       proved, ``proof-decoder_lengths_stage``, 9 s:
                                                              ``shift_command`` and ``lengths_stage`` are never
                                                              high together
-95       end-record state term of ``decoded_end_ready`` in   proved, ``proof-lane_end_taken`` (13 s) and
+95       end-record state term of ``decoded_end_ready`` in   proved, ``proof-lane_end_taken`` (15 s) and
          ``log_comparator``                                  ``proof-comparator_end_ready`` (156 s). The
                                                              comparator leaves for the verdict on ``log_valid``
                                                              alone, and the mutant's decoder then waits in its
@@ -198,10 +202,9 @@ mutant   change                                              outcome
                                                              arrives late, so a bound on the requests after a
                                                              fault that the design meets also admits the
                                                              mutant.
-104      ``decode_phase`` stuck at 0 in ``command_write``    proved, ``proof-lane_command_write``, 54 s (up to
-                                                             309 s on a loaded machine): the builder never
-                                                             writes a table in the decode phase (clock gates
-                                                             modelled, other units cut out)
+104      ``decode_phase`` stuck at 0 in ``command_write``    proved, ``proof-lane_command_write``, 51 s: the
+                                                             builder never writes a table in the decode phase
+                                                             (clock gates modelled, other units cut out)
 ======== =================================================== ==================================================
 
 Coverage (``signoff run --only coverage``) reaches 98.6% of the RTL's lines
