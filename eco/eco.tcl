@@ -87,10 +87,35 @@ report_setup_fast
 # the ECO's rules keep, so they are skipped, and the round's legalization
 # moves only new and resized cells. Slew and capacitance are repaired with
 # sizing and buffering, so a miss there always takes a full round.
+# Vt swaps keep every wire, but the resizer estimates the nets at a swapped
+# cell from Steiner trees. On run 14 that read 7 ps better than the
+# extraction: the round ended at +1.9 ps at SS, and the same database with
+# its SPEF read -5.1 ps in the flow's timing and in the sign-off's. So each
+# pass of swaps is followed by reading the SPEF back, and the passes go on
+# while setup at SS is below the margin and the last pass gained.
+set vt_passes 4
+proc eco_vt_passes {spef margin passes} {
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set before [sta::worst_slack -max -scene slow]
+    set names [eco_vt_swap $margin]
+    foreach corner {slow fast} {
+      read_spef -corner $corner $spef
+    }
+    set after [sta::worst_slack -max -scene slow]
+    eco_report "after Vt swap pass $pass ([llength $names] cells), SPEF read back"
+    set swapped [concat $swapped $names]
+    if {$after >= $margin || [llength $names] == 0 || $after <= $before} {
+      break
+    }
+  }
+  return $swapped
+}
+
 set swapped {}
 set clock_swapped {}
 if {![timing_met]} {
-  set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
+  set swapped [eco_vt_passes $build/$last.spef $::env(ECO_SETUP_MARGIN) $vt_passes]
   report_setup_fast
 }
 # Failing paths from a macro whose data cells are SLVT already: the macro's
@@ -98,7 +123,10 @@ if {![timing_met]} {
 # file, since the sign-off's frozen check lists them as resized clock cells.
 if {![timing_met]} {
   set clock_swapped [eco_clock_vt_swap]
-  eco_report "after [llength $clock_swapped] clock buffer Vt swaps, extracted parasitics"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/$last.spef
+  }
+  eco_report "after [llength $clock_swapped] clock buffer Vt swaps, SPEF read back"
 }
 set handle [open $build/eco_round_${round}_clock_vt.txt w]
 foreach name $clock_swapped {
