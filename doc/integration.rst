@@ -312,8 +312,8 @@ clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of
 ``core_clk``) give the earliest and latest arrival around it. Run 13's views
 (``make views``; the base database is not signed off, ``runs/sixth_pass.rst``,
 section 4) gave the mean latencies below; the ECO
-revision of run 14 gave the same figures, since its Vt swaps left every clock
-cell as it was.
+revisions of runs 14 and 15 gave the same figures, since their Vt swaps left
+every clock cell as it was.
 
 ==================================== ======== ======== ========
 figure                               SS       TT       FF

@@ -677,7 +677,12 @@ trees with the signal wire's RC, the others keep their extracted parasitics;
 without that source the resizer took a changed net for a wire load model.
 The round first tries setup repair by Vt swaps alone
 (``flow/scripts/vt_swap.tcl``). A Vt swap keeps the cell's outline and pins,
-so it moves no wire and needs no route. Where a failing path still starts at
+so it moves no wire and needs no route. The resizer still estimates the
+nets at a swapped cell from Steiner trees, which read 7 ps better than their
+extraction on run 14, so after each pass of swaps the round reads its SPEF
+back for both corners and judges the pass on the extraction alone. Passes
+go on, four at most, while setup at SS is below the 10 ps margin and the
+last pass gained. Where a failing path still starts at
 a macro's read port, the macro's own clock buffer (one per macro, with the
 macro as its only load) may take its SLVT twin (``eco/clock_vt.tcl``): the
 macro then launches a few picoseconds earlier. This is a resize of a clock

@@ -23,7 +23,8 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 11  `fourth_pass.rst`_           GDS          +5.9       0.0        +10.6    0         0     69,066
 12  `fifth_pass.rst`_            GDS (ECO)    -3.7       -0.007     +3.2     0         0     69,066
 13  `sixth_pass.rst`_            GDS          +6.7       0.0        +11.0    0         0     69,066
-14  `sixth_pass.rst`_            GDS (ECO)    +1.9       0.0        +11.0    0         \-    69,066
+14  `sixth_pass.rst`_            GDS (ECO)    -5.1       -0.017     +11.0    0         \-    69,066
+15  `seventh_pass.rst`_          GDS (ECO)    +2.9       0.0        +11.0    0         \-    69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -47,8 +48,11 @@ routed round and 65 final Vt swaps, its slacks by the flow's extraction of
 the final database, setup at SS and hold at FF. Run 13 is run 11's build with the
 repair round, its route and the final stage run again; its slacks are the
 sign-off's, setup at SS and hold at FF. Run 14 is ``make eco`` on run 13:
-824 Vt swaps and no route, its slacks by the flow's extraction of the base,
-setup at SS and hold at FF.
+824 Vt swaps and no route; its setup slack is the sign-off's (the flow had
+read +1.9 ps, with the nets at swapped cells estimated), hold at FF by the
+flow's extraction. Run 15 is the same ECO with the SPEF read back after
+each pass of Vt swaps: 888 swaps and no route, its slacks by the flow's
+extraction of the base, setup at SS and hold at FF.
 
 ``signoff.csv`` holds the main figures of run 13's sign-off, written by the
 signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``. The next full
@@ -63,6 +67,7 @@ run's record check compares its figures with it.
 .. _fourth_pass.rst: fourth_pass.rst
 .. _fifth_pass.rst: fifth_pass.rst
 .. _sixth_pass.rst: sixth_pass.rst
+.. _seventh_pass.rst: seventh_pass.rst
 
 Function checks
 ===============
