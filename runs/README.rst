@@ -55,7 +55,9 @@ each pass of Vt swaps: 888 swaps and no route, its slacks by the flow's
 extraction of the base, setup at SS and hold at FF.
 
 ``signoff.csv`` holds the main figures of run 13's sign-off, written by the
-signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``. The next full
+signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``, and those
+of run 15's (rows ``brotli_verifier_eco``), written with ``make eco-signoff
+SIGNOFF_FLAGS=--record``. The next full
 run's record check compares its figures with it.
 
 .. _trial_placement.rst: trial_placement.rst

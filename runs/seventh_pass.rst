@@ -112,8 +112,78 @@ all of its 34,218 outputs are constant 0. Run alone on run 13's database
 equiv``, its own output folder, 4 jobs, beside run 15's sign-off), the same
 check counted 34,467 registers and proved every one equal to the
 synthesized netlist, with every port, output, clock, reset and macro input,
-in 287 s; only its stale pending row failed it. The rtl check behaves the
+in 287 s; only its stale pending row failed it. Run alone on run 15's
+final database with the ECO configuration, it gave the same: 34,467
+registers proved, in 355 s. The rtl check behaves the
 same way (section 4 of ``sixth_pass.rst``: 34,650 registers and 40 without a
-partner in the whole run, 34,694 and none differing alone). Both checks
-thus give two verdicts on one netlist, with different register counts, so
-both pending rows are tool rows.
+partner in the whole run, 34,694 and none differing alone). Run alone on
+run 15's final database (``--only rtl`` with the ECO configuration, 4
+jobs, 61.8 minutes beside the sign-off), the rtl check passed every item:
+34,638 of 34,694 registers proved equal to the RTL, the other 56 compare
+points on 20,000 random cycles without a difference, and every port,
+output, clock, reset and macro input. Both checks thus give two verdicts on
+one netlist, with different register counts, so their pending rows are
+tool rows, for both revisions.
+
+5 Sign-off of run 15
+====================
+
+``make eco-signoff BUILD=build/run11 ECO_BUILD=build/eco15 NUM_CORES=8
+SIGNOFF_FLAGS=--record`` ran for 3 h 6 min (11,167 s for the routing
+check, the last), with the equiv and rtl runs of section 4 and one CI run
+beside it. It ended ``SIGNOFF FAIL`` with 26 checks passed:
+
+========================= ===============================================================
+checks                    result
+========================= ===============================================================
+lock, size, bench,        pass
+design, structure,
+coverage, placement,
+crossings, grid, frozen,
+mutants, macros, goals
+gatesim                   pass, 24 of 24
+lvs, drc                  pass (DRC on 150 of 748 windows)
+power, ir                 pass: 112.1 mW at 1.111 ns, drop 0.79% on VDD and 0.77% on VSS
+                          (macro power from the specification's figures, an estimate)
+corners, parasitics,      pass
+electrical, clocks, sdc,
+constrained, exceptions,
+routing
+slack                     every timing item passes: setup +2.9 ps at SS in ``func``
+                          (+205.9 / +276.2 ps at TT / FF), hold +11.0 ps at FF (+16.9 /
+                          +16.2 ps at SS / TT); shift mode met with 4.5 ns of setup slack.
+                          The check fails only on its pending row from run 12 (row removed)
+record                    19 figures written to ``runs/signoff.csv``; fails only on its
+                          pending row (row removed)
+equiv                     open: 20 of 34,511 registers undecided, as in every whole run;
+                          every register proved alone (section 4)
+rtl                       fail: the same register matching as on run 13 and run 14;
+                          passed alone (section 4)
+========================= ===============================================================
+
+The flow's timing of run 15 (+2.9 ps at SS, +11.0 ps at FF) equals the
+sign-off's. The frozen check found ports, logic, clock tree, pins, pin order
+and outline unchanged against the base; the count script found 888
+instances touched, all Vt swaps (0.43% of 207,074), with macros, pins,
+outline, tap cells, clock tree and scan chains unchanged. The own checks on
+run 15's final database (``make check-own`` with its SPEF, run beside the
+sign-off in ``build/checks/eco15``) pass: reset simulation without unknowns
+(500 ``core_clk`` and 166 ``csr_clk`` cycles), shift through all 8 chains
+(34,447 flops, ``core_clk`` chains of 4,863 to 4,866), SLVT 1.03% (2,137 of
+207,062 cells), insertion 348.3 / 271.7 / 232.6 ps and skew 48.2 / 37.3 /
+37.1 ps of ``core_clk`` at SS / TT / FF, the same as the base's, since no
+clock cell changed.
+
+6 Open after run 15
+===================
+
+- The rtl and equiv checks give other verdicts inside a whole sign-off run
+  than alone on the same database, on both revisions (section 4). They are
+  tool rows in ``signoff/pending``; the stand-ins are the same checks run
+  alone, with the commands above, and the gate-level simulation (24 of 24
+  on both revisions). No equivalence check of the project's own is
+  written, since the sign-off's checks are not duplicated.
+- Setup at 900 MHz is +2.9 ps at SS, below the ECO's 10 ps margin, on a
+  path from a macro whose timing view is typical only (an estimate).
+- No ``make signoff`` has run from a clean checkout: runs 13 and 15 continued
+  run 11's build folder, kept by content hashes. Release 1.0 is not made.

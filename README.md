@@ -15,43 +15,46 @@ The block is **not signed off**, in either revision, and release 1.0 has not
 been made. Run 13 (`runs/sixth_pass.rst`) is the base at 870 MHz: run 11's
 synthesis, placement, clock tree and first route, with the repair round,
 its route and the final stage run again after the repair's estimate of
-changed nets was fixed. Its sign-off (`make signoff-base` with `--record`)
-passes 25 checks, among them setup and hold at every corner and mode,
-electrical, routing, DRC, LVS, gate-level simulation, power and IR drop,
-and renewed the record; it fails the rtl check, whose register matching left
-40 registers without a partner although their names agree, and the
-equivalence check leaves 20 registers undecided (none differs). Run 14 is
-`make eco` on run 13: 824 Vt swaps (0.40% of instances) meet setup at
-900 MHz by the flow's extraction (+1.9 ps at SS) with no route; its
-sign-off has not run. Each miss stands in `signoff/pending` with its figure.
+changed nets was fixed. Run 15 (`runs/seventh_pass.rst`) is `make eco` on
+run 13 at 900 MHz: 888 Vt swaps (0.43% of instances), no route. Both
+sign-offs meet setup and hold at every corner and mode (+6.7 and +2.9 ps at
+SS) and pass every check but two (apart from stale pending rows, since
+removed): the rtl check and the equivalence check.
+Inside a whole sign-off run these two leave registers without a partner or
+undecided; run alone on the same databases (`signoff run --only rtl`,
+`--only equiv`) each passed every item, with different register counts.
+They stand as tool rows in `signoff/pending`. No `make signoff` has run
+from a clean checkout.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
 measurements, with a column for each revision. Run 13 is the RTL of commit
 13363b1 with the back-end scripts of commit 96a6cb7 (run 11's stages up to
-the repair kept by their content hashes), on 8 threads. Run 14 is `make eco`
-with its default settings on run 13's final database, same commit and
-threads. Run 12 is the earlier ECO on run 11 (`runs/fifth_pass.rst`).
+the repair kept by their content hashes), on 8 threads. Run 15 is `make eco`
+with its default settings on run 13's final database, with the ECO script
+of commit 2409efc, on 8 threads. Run 14, the same ECO before the SPEF
+read-back, read +1.9 ps in the flow and -5.1 ps in its sign-off
+(`runs/seventh_pass.rst`, section 2).
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; rtl failed in the whole run (register matching left 40 RTL registers unpartnered) and passed alone on the same database, equiv leaves 20 registers undecided with none differing; electrical and record failed only on stale pending rows, since removed | not run on run 14; run 12 (on run 11) ended SIGNOFF FAIL with 25 checks passed, slack -3.7 ps | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 12, `runs/fifth_pass.rst` |
-| setup slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +6.7 ps at SS; the flow read -6.6 ps before 23 final Vt swaps | +1.9 ps at SS in `func` by the flow's extraction (-31.3 ps on the base at 1.111 ns, 824 Vt swaps) | run 13 sign-off; run 14, `make eco` |
-| hold slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +11.0 ps at FF | +17.9 ps at SS, +11.0 ps at FF by the flow's extraction | run 13 sign-off; run 14 |
-| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps | run 13 (`make signoff-base`, own checks pass) and run 14, `make check-own` on each final SPEF |
-| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | same | run 13 and run 14, `make check-own` |
-| SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.00% (2,073 of 207,062 cells) | run 13 final stage; run 14, `make check-vt` |
-| touched instances | at most 3% | | 824 (0.40%), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged | run 14, `make eco-count` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: every check passes but rtl (register matching left 40 RTL registers unpartnered in the whole run; passed alone on the same database) and equiv (20 registers undecided in the whole run; every register proved alone); electrical and record failed only on stale pending rows, since removed | SIGNOFF FAIL, 26 checks passed: rtl fails and equiv leaves 20 registers undecided inside the whole run, as on the base, and each passed every item alone on the same database; slack and record failed only on stale pending rows, since removed | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 15, `make eco-signoff SIGNOFF_FLAGS=--record` |
+| setup slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +6.7 ps at SS; the flow read -6.6 ps before 23 final Vt swaps | met at every corner and mode by the sign-off, +2.9 ps at SS in `func` (-31.3 ps on the base at 1.111 ns, 888 Vt swaps) | run 13 sign-off; run 15 sign-off |
+| hold slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +11.0 ps at FF | met at every corner and mode by the sign-off, +11.0 ps at FF | run 13 sign-off; run 15 sign-off |
+| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | run 13 (`make signoff-base`, own checks pass) and run 15 (`make eco-signoff`), `make check-own` on each final SPEF |
+| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | run 13 and run 15, `make check-own` |
+| SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.03% (2,137 of 207,062 cells) | run 13 final stage; run 15, `make check-vt` |
+| touched instances | at most 3% | | 888 (0.43% of 207,074), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged | run 15, `make eco-count` |
 | throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | same RTL | run 13 sign-off bench |
 | cells | ceiling 340,000 | 200,881 after synthesis (sign-off count); 207,062 placed after repair | 207,062 | run 13 |
-| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1) | frozen | run 13 sign-off goals |
-| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | same, on run 14's database | run 13 and run 14, `make check-scan` |
+| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1) | frozen (the sign-off's frozen check passes) | run 13 sign-off goals; run 15 sign-off |
+| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | same chains and counts, on run 15's database | run 13 and run 15, `make check-scan` |
 | four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate` |
-| routing | no violation | 0 after the repair round's route (112.7 minutes); the sign-off's routing check passes | base wires unchanged (no route) | run 13 |
-| electrical | no pin over its slew or capacitance limit | pass (no pin over its limits) | none by the flow's report | run 13 sign-off; run 14 |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | not run | run 13 sign-off |
-| static IR drop, power | 3% per rail | pass on VDD and VSS, 109.46 mW (macro power from the specification's figures, an estimate) | not run on run 14; run 12: 0.79% at 1.111 ns, 112.1 mW | run 13 sign-off |
+| routing | no violation | 0 after the repair round's route (112.7 minutes); the sign-off's routing check passes | base wires unchanged (no route); the sign-off's routing check passes | run 13; run 15 sign-off |
+| electrical | no pin over its slew or capacitance limit | pass (no pin over its limits) | pass | run 13 sign-off; run 15 sign-off |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | pass (DRC on 150 of 748 windows) | run 13 sign-off; run 15 sign-off |
+| static IR drop, power | 3% per rail | pass on VDD and VSS, 109.46 mW (macro power from the specification's figures, an estimate) | pass, 0.79% on VDD and 0.77% on VSS, 112.1 mW at 1.111 ns (macro power an estimate) | run 13 sign-off; run 15 sign-off |
 
 ## Status
 
@@ -72,24 +75,34 @@ came after the freeze: register matching for the sign-off's RTL comparison
 legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
-Open (details in `signoff/pending`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`):
-- Run 13's rtl check failed inside the whole sign-off run (its register
-  matching left 40 registers of the RTL and 36 of the netlist without a
-  partner, though the names agree, and then reported 2,578 registers as
-  differing) and passed every item when run alone on the same database
-  (`signoff run --only rtl`); it stays as a tool row in `signoff/pending`.
-  Equiv finds no differing register on that netlist and gate-level
-  simulation passes 24 of 24.
-- The equivalence check leaves 20 registers undecided on run 13 and on the
-  ECO of run 12 (each lane's `entry_total[6]` and `row_lengths[60..63]`).
-- Run 14 (the ECO on run 13) has no sign-off yet: started beside run 13's,
-  the two took the machine to 1.2 GB of free memory and it was stopped.
+Open (details in `signoff/pending`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`):
+- The rtl check fails inside a whole sign-off run, on run 13 and on the
+  ECO runs 14 and 15 alike: its register matching leaves 40 registers of the
+  RTL and 36 of the netlist without a partner, though the names agree, and
+  then reports about 2,578 registers as differing. Run alone on the same
+  databases (`signoff run --only rtl`) it passed every item (runs 13 and 15,
+  the latter in 61.8 minutes: 34,638 of 34,694 registers proved, the other
+  56 compare points on 20,000 random cycles without a difference). It stays as a tool row in `signoff/pending`; gate-level
+  simulation passes 24 of 24 on both revisions.
+- The equivalence check leaves 20 registers undecided inside a whole run
+  (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
+  registers counted), and proves all 34,467 registers that it counts when run
+  alone on the same database (runs 13 and 15, 287 s and 355 s). It stays as
+  a tool row.
+- Setup at 900 MHz is +2.9 ps at SS, under the ECO's own 10 ps margin;
+  the worst path starts at a macro whose timing view is typical only.
 - The repair round's detailed route routes the whole block again (113
   minutes) and changes every wire. A route of the changed nets alone broke
   no net but stopped twice on an untouched pin without an access point
   (`DRT-1231`, `runs/fifth_pass.rst`, section 3).
 - No `make signoff` has run from a clean checkout; run 13 continued run
-  11's build folder, and run 11's route stage took run 10's route.
+  11's build folder, and run 11's route stage took run 10's route. Run 15
+  is the ECO on run 13.
+- The stand-ins for the rtl and equiv tool rows are the same checks run
+  alone (`signoff run CONFIG --only rtl` and `--only equiv`, each with its
+  own `--out`) and the gate-level simulation; the project writes no
+  equivalence check of its own, since the sign-off's checks are not
+  duplicated.
 - Mutant survivors 3 and 102 remain, since they change only behaviour that
   the interface leaves free; 0, 91, 95 and 104 are proved equivalent
   (`make proofs`).
