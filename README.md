@@ -82,8 +82,9 @@ Open (details in `signoff/pending`, `runs/sixth_pass.rst`, `runs/seventh_pass.rs
   then reports about 2,578 registers as differing. Run alone on the same
   databases (`signoff run --only rtl`) it passed every item (runs 13 and 15,
   the latter in 61.8 minutes: 34,638 of 34,694 registers proved, the other
-  56 compare points on 20,000 random cycles without a difference). It stays as a tool row in `signoff/pending`; gate-level
-  simulation passes 24 of 24 on both revisions.
+  56 compare points on 20,000 random cycles without a difference). It
+  stays as a tool row in `signoff/pending`; gate-level simulation passes 24
+  of 24 on both revisions.
 - The equivalence check leaves 20 registers undecided inside a whole run
   (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
   registers counted), and proves all 34,467 registers that it counts when run
