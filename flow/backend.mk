@@ -276,7 +276,11 @@ revision-views:
 # `make signoff` builds every stage whose inputs changed (from a clean
 # checkout all of them), the base revision first and then the ECO revision
 # on its routed database, and runs the signoff command and the project's own
-# checks on both. Every part runs to the end, so one run lists every miss.
+# checks on both. Both revisions and their views are built before the first
+# sign-off run, the base's views beside the ECO rounds, so that the builds
+# (about 5.5 hours from a clean checkout) end before the sign-off runs
+# (about 3 hours each; two at once do not fit in 47 GB). Every part runs to
+# the end, so one run lists every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT   := build/signoff/full
 SIGNOFF_FLAGS ?=
@@ -284,6 +288,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 views eco-views || status=1; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
