@@ -23,8 +23,13 @@ removed): the rtl check and the equivalence check.
 Inside a whole sign-off run these two leave registers without a partner or
 undecided; run alone on the same databases (`signoff run --only rtl`,
 `--only equiv`) each passed every item, with different register counts.
-They stand as tool rows in `signoff/pending`. No `make signoff` has run
-from a clean checkout.
+In the whole runs the rtl check left its read of the RTL as written after
+49 to 64 minutes for an optimised read, where alone it reached its proof
+25 minutes after the read; the sign-off's patience (its time-out factor)
+is now 10 where it was 3, and the two checks' pending rows are removed, so
+that the next whole run judges them (`runs/eighth_pass.rst`). Run 16, a
+`make signoff` from a clean checkout of commit 4e0ae8f, had not reached
+its sign-off runs when this was written.
 
 ## Targets and results
 
@@ -75,33 +80,36 @@ came after the freeze: register matching for the sign-off's RTL comparison
 legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
-Open (details in `signoff/pending`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`):
-- The rtl check fails inside a whole sign-off run, on run 13 and on the
-  ECO runs 14 and 15 alike: its register matching leaves 40 registers of the
-  RTL and 36 of the netlist without a partner, though the names agree, and
-  then reports about 2,578 registers as differing. Run alone on the same
+Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`):
+- The rtl check failed inside the whole sign-off runs of run 13 and of the
+  ECO runs 14 and 15: its register matching left 40 registers of the RTL
+  and 36 of the netlist without a partner, though the names agree, and then
+  reported about 2,578 registers as differing. Run alone on the same
   databases (`signoff run --only rtl`) it passed every item (runs 13 and 15,
   the latter in 61.8 minutes: 34,638 of 34,694 registers proved, the other
-  56 compare points on 20,000 random cycles without a difference). It
-  stays as a tool row in `signoff/pending`; gate-level simulation passes 24
-  of 24 on both revisions.
-- The equivalence check leaves 20 registers undecided inside a whole run
-  (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
-  registers counted), and proves all 34,467 registers that it counts when run
-  alone on the same database (runs 13 and 15, 287 s and 355 s). It stays as
-  a tool row.
+  56 compare points on 20,000 random cycles without a difference).
+  Gate-level simulation passes 24 of 24 on both revisions.
+- The equivalence check left 20 registers undecided inside the same whole
+  runs (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
+  registers counted), and proved all 34,467 registers that it counts when
+  run alone on the same database (runs 13 and 15, 287 s and 355 s).
+- Both were tool rows in `signoff/pending` until commit 4e0ae8f, which
+  raises the sign-off's patience from 3 to 10 and removes the rows; no
+  whole run has judged them since.
 - Setup at 900 MHz is +2.9 ps at SS, under the ECO's own 10 ps margin;
   the worst path starts at a macro whose timing view is typical only.
 - The repair round's detailed route routes the whole block again (113
   minutes) and changes every wire. A route of the changed nets alone broke
   no net but stopped twice on an untouched pin without an access point
   (`DRT-1231`, `runs/fifth_pass.rst`, section 3).
-- No `make signoff` has run from a clean checkout; run 13 continued run
-  11's build folder, and run 11's route stage took run 10's route. Run 15
-  is the ECO on run 13.
-- The stand-ins for the rtl and equiv tool rows are the same checks run
-  alone (`signoff run CONFIG --only rtl` and `--only equiv`, each with its
-  own `--out`) and the gate-level simulation; the project writes no
+- No `make signoff` has run from a clean checkout to its end; run 13
+  continued run 11's build folder, and run 11's route stage took run 10's
+  route. Run 15 is the ECO on run 13. Run 16 (`make signoff` from a clean
+  checkout of commit 4e0ae8f) had not reached its sign-off runs when this
+  was written.
+- The stand-ins for the rtl and equiv checks are the same checks run alone
+  (`signoff run CONFIG --only rtl` and `--only equiv`, each with its own
+  `--out`) and the gate-level simulation; the project writes no
   equivalence check of its own, since the sign-off's checks are not
   duplicated.
 - Mutant survivors 3 and 102 remain, since they change only behaviour that
