@@ -48,6 +48,19 @@ same whole runs, and which it proved when run alone. A time-out under the
 load of the other checks is the likeliest cause of both: a whole run
 runs up to 8 checks at once, a run with ``--only rtl`` runs one.
 
+The equiv check follows the same course. In each whole run its ABC call
+came after the rtl check's optimised read and its ABC call (19:15, 01:45
+and 10:40 on runs 12, 13 and 15), it counted 34,511 registers and left the
+20 undecided. Run alone on run 15's final database with the old patience
+of 3 and 8 jobs (``--only equiv -j 8``, beside run 16's synthesis), it
+counted 34,467 registers and proved every one in 263 s, as it had with 4
+jobs. The equiv check's two verdicts thus seem to follow the rtl check's
+switch within the same run rather than the job count. The rtl check run
+alone with the old patience and 8 jobs (``--only rtl -j 8``, beside run
+16's placement and clock tree) read the RTL as written only, reached its
+ABC call 20 minutes after the read and passed every item in 3,191 s, so
+the job count alone does not bring the switch either.
+
 The sign-off's help says that ``patience`` multiplies every tool's
 time-out and is meant for large designs; this block has 207,062 cells.
 The rows were removed with the change, since a row under which nothing
