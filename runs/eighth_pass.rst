@@ -1,6 +1,6 @@
-=====================================================================
-Eighth pass: the sign-off's patience, and make signoff from a clean checkout
-=====================================================================
+=============================================================================
+Eighth pass: the rtl and equiv checks under load, make signoff from a clean checkout
+=============================================================================
 
 1 Changes
 =========
@@ -12,10 +12,13 @@ Eighth pass: the sign-off's patience, and make signoff from a clean checkout
   on 8 threads) end before the two sign-off runs (about 3 hours each),
   which do not fit in 47 GB two at once (a second sign-off started beside
   run 13's left 1.2 GB free and was stopped, ``runs/sixth_pass.rst``).
-- The sign-off's ``patience`` (the factor on every tool's time-out) is 10
-  in both configurations, where it was 3, and the four tool rows for the
-  rtl and equiv checks are removed from ``signoff/pending`` (commit
-  4e0ae8f). Section 2 gives the reason.
+- The sign-off's ``patience`` (the factor on every tool's time-out) was
+  raised from 3 to 10 in both configurations and the four tool rows for
+  the rtl and equiv checks were removed (commit 4e0ae8f), on the guess of
+  a time-out under load. A run at patience 10 repeated the failure
+  (section 2), so patience is 3 again and the rows are back, with the new
+  evidence. Run 16 (section 3) started from commit 4e0ae8f; neither
+  setting is an input of any build stage.
 
 2 The rtl and equiv checks, whole runs against runs alone
 ==========================================================
@@ -54,16 +57,75 @@ and 10:40 on runs 12, 13 and 15), it counted 34,511 registers and left the
 20 undecided. Run alone on run 15's final database with the old patience
 of 3 and 8 jobs (``--only equiv -j 8``, beside run 16's synthesis), it
 counted 34,467 registers and proved every one in 263 s, as it had with 4
-jobs. The equiv check's two verdicts thus seem to follow the rtl check's
-switch within the same run rather than the job count. The rtl check run
+jobs, so the job count does not bring its whole-run verdict. The rtl check run
 alone with the old patience and 8 jobs (``--only rtl -j 8``, beside run
 16's placement and clock tree) read the RTL as written only, reached its
 ABC call 20 minutes after the read and passed every item in 3,191 s, so
 the job count alone does not bring the switch either.
 
-The sign-off's help says that ``patience`` multiplies every tool's
-time-out and is meant for large designs; this block has 207,062 cells.
-The rows were removed with the change, since a row under which nothing
-fails makes the run fail, and only a whole run without rows can give
-SIGNOFF PASS. If the next whole run still gives the two verdicts, the rows
-come back with that run's figures.
+The switch does come back without the layout checks. With the old
+patience, ``--only design,bench,coverage,mutants,gatesim,equiv,rtl -j 8``
+on run 15 (at ``nice -n 10`` beside run 16's detailed route) read the RTL as
+written at 15:08, read it again optimised at 15:48 and failed as the whole
+runs did: 2,577 of 34,650 registers differing, 40 RTL and 36 netlist
+registers without a partner, 29 macro inputs differing, in 3,421 s. So the
+rtl check's verdict depends on what runs beside it. In that run the equiv
+check passed (34,467 registers, 2,248 s), so its 20 undecided registers
+in the whole runs need more than this load.
+
+With patience 10 (the configuration of commit 4e0ae8f, the same
+subset, ``nice -n 10`` beside run 16's route, repair round and second
+route) the rtl check read
+the RTL as written at 16:09, made ABC calls at 16:37 and 16:48 (the
+second left a residue of 460,000 bytes, against 92,120 alone), read the
+RTL again optimised at 16:55 and failed the same way: 2,579 of 34,650
+registers differing, 40 and 36 registers without a partner, 3,511 s. The
+equiv check passed again (3,066 s). Patience does not change the rtl
+check's course, and the configuration has no other setting for it. In
+both subset runs the rtl check switched and the equiv check still passed,
+so the rtl check's switch alone does not explain the equiv check's
+whole-run verdict either.
+
+So the rtl check gives two verdicts on one netlist, depending on the
+checks that run beside it, and the equiv check gives two verdicts
+between whole runs and runs alone. Both stay tool rows in
+``signoff/pending``, for both revisions, with these runs as evidence. The
+stand-ins are the same checks run alone (``signoff run CONFIG --only rtl``
+and ``--only equiv``, each with its own ``--out``) and the gate-level
+simulation (24 of 24 on both revisions). Not run: subsets with fewer
+companions (such as ``--only mutants,rtl`` or ``--only gatesim,rtl``),
+which would narrow down the companion that brings the switch.
+
+3 Run 16: make signoff from a clean checkout
+============================================
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit 4e0ae8f
+in a folder of its own (no ``build/`` before the run), on 8 threads,
+started at 13:36. The build stages' inputs equal those of runs 13 and 15
+(``STAGE_CHECK=1`` on run 13's and run 15's folders at that commit listed
+no stage to run). The sign-off configuration of that commit has patience
+10 and no rtl or equiv row (section 1); the rows are back in later
+commits and are no build stage's input.
+
+Each stage's output so far, by md5 against run 11's folder (run 13's
+stages up to the repair round):
+
+================== ========= ==================================
+stage              seconds   output equal to run 11's
+================== ========= ==================================
+1_synth            671.0     ``1_synth.v``: yes
+2_1 to 2_6         208.1     ``2_1_floorplan.odb``, ``2_6_scan.odb``: yes
+3_1_place          643.0     ``3_1_place.odb``: yes
+3_2 to 3_4         379.9     ``3_3_resize.odb``: yes
+4_1_cts            1,167.1   ``4_1_cts.odb``: yes
+5_1_grt            198.1     ``5_1_grt.odb``: yes
+5_2_route          7,237.7   ``5_2_route.odb``: yes (0 violations)
+5_3_extract        133.4
+5_3_repair         434.8     the same counts: 876 new, 11 resized,
+                             118 Vt swaps, 4 moved, 2,056 touched,
+                             1,772 nets routed again
+================== ========= ==================================
+
+Stages took longer than run 11's (synthesis 671 s against 495 s) since
+the checks of section 2 ran beside them. The flow is thus deterministic
+at 8 threads from a clean checkout up to the repair round.

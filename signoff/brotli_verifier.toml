@@ -3,16 +3,7 @@
 # -----------------------------------------------------------------------------
 include = "signoff/brotli_verifier.limits.toml"
 design  = "design.json"
-# Every tool's time-out times 10. At 3, in the whole runs of runs 13 to 15,
-# where it shares the machine with the other checks, the rtl check read the
-# RTL as written, wrote no proof for about 61 minutes and then read the RTL
-# again optimised (its folders read_slang-written and read_slang-optimised),
-# whose registers do not all pair with the netlist's; run alone it reached
-# its proof 25 minutes after the read and passed. The equiv check left 20
-# registers undecided in the same whole runs and proved them all alone. A
-# time-out under load is the likeliest cause of both; the next whole run
-# tells.
-patience = 10
+patience = 3
 
 # The flow's build folder; make passes its own with -D build=FOLDER.
 [vars]

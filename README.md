@@ -23,13 +23,13 @@ removed): the rtl check and the equivalence check.
 Inside a whole sign-off run these two leave registers without a partner or
 undecided; run alone on the same databases (`signoff run --only rtl`,
 `--only equiv`) each passed every item, with different register counts.
-In the whole runs the rtl check left its read of the RTL as written after
-49 to 64 minutes for an optimised read, where alone it reached its proof
-25 minutes after the read; the sign-off's patience (its time-out factor)
-is now 10 where it was 3, and the two checks' pending rows are removed, so
-that the next whole run judges them (`runs/eighth_pass.rst`). Run 16, a
-`make signoff` from a clean checkout of commit 4e0ae8f, had not reached
-its sign-off runs when this was written.
+The rtl check's verdict depends on the checks that run beside it: with
+design, bench, coverage, mutants, gatesim and equiv in one run it fails as
+in the whole runs, at the sign-off's patience of 3 and of 10 alike
+(`runs/eighth_pass.rst`). Both stay tool rows in `signoff/pending`.
+Run 16, a `make signoff` from a clean checkout of commit 4e0ae8f, had
+rebuilt run 13's stages byte for byte up to the repair round and had not
+reached its sign-off runs when this was written.
 
 ## Targets and results
 
@@ -93,9 +93,10 @@ Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pa
   runs (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
   registers counted), and proved all 34,467 registers that it counts when
   run alone on the same database (runs 13 and 15, 287 s and 355 s).
-- Both were tool rows in `signoff/pending` until commit 4e0ae8f, which
-  raises the sign-off's patience from 3 to 10 and removes the rows; no
-  whole run has judged them since.
+- Both stay as tool rows in `signoff/pending`. Beside design, bench,
+  coverage, mutants, gatesim and equiv in one run, on run 15, the rtl check
+  fails as in the whole runs (3,421 s at patience 3, 3,511 s at patience
+  10) and the equiv check passes (`runs/eighth_pass.rst`, section 2).
 - Setup at 900 MHz is +2.9 ps at SS, under the ECO's own 10 ps margin;
   the worst path starts at a macro whose timing view is typical only.
 - The repair round's detailed route routes the whole block again (113
@@ -105,8 +106,11 @@ Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pa
 - No `make signoff` has run from a clean checkout to its end; run 13
   continued run 11's build folder, and run 11's route stage took run 10's
   route. Run 15 is the ECO on run 13. Run 16 (`make signoff` from a clean
-  checkout of commit 4e0ae8f) had not reached its sign-off runs when this
-  was written.
+  checkout of commit 4e0ae8f, whose sign-off configuration differs from
+  the current one in patience and pending rows only) gave byte-identical
+  stages up to the repair round, and had not reached its sign-off runs
+  when this was written; its builds and two sign-off runs take about 12
+  hours (`runs/eighth_pass.rst`, section 3).
 - The stand-ins for the rtl and equiv checks are the same checks run alone
   (`signoff run CONFIG --only rtl` and `--only equiv`, each with its own
   `--out`) and the gate-level simulation; the project writes no
