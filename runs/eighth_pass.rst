@@ -124,8 +124,19 @@ stage              seconds   output equal to run 11's
 5_3_repair         434.8     the same counts: 876 new, 11 resized,
                              118 Vt swaps, 4 moved, 2,056 touched,
                              1,772 nets routed again
+5_4_reroute        6,228.3   0 violations, 102.8 minutes of route
+6_final            548.3     ``6_final.odb``, ``.def``, ``.v``: yes;
+                             ``6_final.spef`` but its ``*DATE`` line;
+                             ``6_final.gds`` but the dates of its 151
+                             library and structure headers
 ================== ========= ==================================
 
-Stages took longer than run 11's (synthesis 671 s against 495 s) since
-the checks of section 2 ran beside them. The flow is thus deterministic
-at 8 threads from a clean checkout up to the repair round.
+The final stage reads setup +6.7 ps and hold +11.0 ps, as run 13's. Stages
+took longer than run 11's (synthesis 671 s against 495 s) since the checks
+of section 2 ran beside them. The flow is thus deterministic at 8 threads
+from a clean checkout to the base's final database: run 16's base is run
+13's, and run 13's sign-off figures hold for it as far as the sign-off
+reads only these files. The SPEF was compared without its ``*DATE``
+line, the GDS with the dates of its BGNLIB and BGNSTR records set to zero
+(a short Python reading of the GDS records, run by hand and not
+committed).
