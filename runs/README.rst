@@ -25,6 +25,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 13  `sixth_pass.rst`_            GDS          +6.7       0.0        +11.0    0         0     69,066
 14  `sixth_pass.rst`_            GDS (ECO)    -5.1       -0.017     +11.0    0         \-    69,066
 15  `seventh_pass.rst`_          GDS (ECO)    +2.9       0.0        +11.0    0         \-    69,066
+16  `eighth_pass.rst`_           GDS (ECO)    +2.9       0.0        +11.0    0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -52,7 +53,11 @@ sign-off's, setup at SS and hold at FF. Run 14 is ``make eco`` on run 13:
 read +1.9 ps, with the nets at swapped cells estimated), hold at FF by the
 flow's extraction. Run 15 is the same ECO with the SPEF read back after
 each pass of Vt swaps: 888 swaps and no route, its slacks by the flow's
-extraction of the base, setup at SS and hold at FF.
+extraction of the base, setup at SS and hold at FF. Run 16 is ``make
+signoff`` from a clean checkout: both revisions rebuilt, equal to runs 13
+and 15 byte for byte but for dates; its slacks are the ECO's, as run
+15's, and its DRC column the base route's markers. Its sign-off runs had
+not started at the session's end.
 
 ``signoff.csv`` holds the main figures of run 13's sign-off, written by the
 signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``, and those
@@ -70,6 +75,7 @@ run's record check compares its figures with it.
 .. _fifth_pass.rst: fifth_pass.rst
 .. _sixth_pass.rst: sixth_pass.rst
 .. _seventh_pass.rst: seventh_pass.rst
+.. _eighth_pass.rst: eighth_pass.rst
 
 Function checks
 ===============

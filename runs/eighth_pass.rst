@@ -1,6 +1,6 @@
-=============================================================================
+====================================================================================
 Eighth pass: the rtl and equiv checks under load, make signoff from a clean checkout
-=============================================================================
+====================================================================================
 
 1 Changes
 =========
@@ -140,3 +140,11 @@ reads only these files. The SPEF was compared without its ``*DATE``
 line, the GDS with the dates of its BGNLIB and BGNSTR records set to zero
 (a short Python reading of the GDS records, run by hand and not
 committed).
+
+The ECO revision followed (``eco_rounds``, 1,264.7 s, beside the base's
+views): setup at SS -31.3 ps on the base at 1.111 ns, -5.1, +1.6 and +2.9
+ps after the SPEF read-backs of its Vt swap passes, as run 15. Its
+``0_base.odb``, ``6_final.odb``, ``.def`` and ``.v`` equal run 15's byte
+for byte, and its SPEF and GDS do but for their dates. At 19:00 run 16 was
+writing the base's views; its two sign-off runs (about 3 hours each) were
+still to come when the session's runs ended.

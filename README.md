@@ -27,9 +27,10 @@ The rtl check's verdict depends on the checks that run beside it: with
 design, bench, coverage, mutants, gatesim and equiv in one run it fails as
 in the whole runs, at the sign-off's patience of 3 and of 10 alike
 (`runs/eighth_pass.rst`). Both stay tool rows in `signoff/pending`.
-Run 16, a `make signoff` from a clean checkout of commit 4e0ae8f, had
-rebuilt run 13's stages byte for byte up to the repair round and had not
-reached its sign-off runs when this was written.
+Run 16, a `make signoff` from a clean checkout of commit 4e0ae8f, rebuilt
+run 13's and run 15's final databases, netlists and DEF byte for byte
+(SPEF and GDS but for their dates); its sign-off runs had not started
+when this was written.
 
 ## Targets and results
 
@@ -107,10 +108,10 @@ Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pa
   continued run 11's build folder, and run 11's route stage took run 10's
   route. Run 15 is the ECO on run 13. Run 16 (`make signoff` from a clean
   checkout of commit 4e0ae8f, whose sign-off configuration differs from
-  the current one in patience and pending rows only) gave byte-identical
-  stages up to the repair round, and had not reached its sign-off runs
-  when this was written; its builds and two sign-off runs take about 12
-  hours (`runs/eighth_pass.rst`, section 3).
+  the current one in patience and pending rows only) rebuilt both
+  revisions byte for byte but for dates in about 5.3 hours, and had not reached
+  its sign-off runs when this was written; those take about 3 hours each
+  (`runs/eighth_pass.rst`, section 3).
 - The stand-ins for the rtl and equiv checks are the same checks run alone
   (`signoff run CONFIG --only rtl` and `--only equiv`, each with its own
   `--out`) and the gate-level simulation; the project writes no
