@@ -145,6 +145,10 @@ The ECO revision followed (``eco_rounds``, 1,264.7 s, beside the base's
 views): setup at SS -31.3 ps on the base at 1.111 ns, -5.1, +1.6 and +2.9
 ps after the SPEF read-backs of its Vt swap passes, as run 15. Its
 ``0_base.odb``, ``6_final.odb``, ``.def`` and ``.v`` equal run 15's byte
-for byte, and its SPEF and GDS do but for their dates. At 19:00 run 16 was
-writing the base's views; its two sign-off runs (about 3 hours each) were
-still to come when the session's runs ended.
+for byte, and its SPEF and GDS do but for their dates. The views of both
+revisions were built by 19:08 (mean ``core_clk`` latency 307.5 / 241.9 /
+207.1 ps at SS / TT / FF, as in the integration notes), and the base's
+sign-off run started; it and the ECO's sign-off run (about 3 hours each)
+were cut off by the end of the session's runs. The builds stay in run 16's
+folder, where the stage hashes (which hold the folder's paths) keep them,
+so the same command there goes on with the two sign-off runs.
