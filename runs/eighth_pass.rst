@@ -152,3 +152,71 @@ sign-off run started; it and the ECO's sign-off run (about 3 hours each)
 were cut off by the end of the session's runs. The builds stay in run 16's
 folder, where the stage hashes (which hold the folder's paths) keep them,
 so the same command there goes on with the two sign-off runs.
+
+4 Run 16's sign-off runs
+========================
+
+The clone was brought forward to commit 49c1b63 (the sign-off
+configuration at patience 3 with the four rtl and equiv rows; no build
+stage's input differs from commit 4e0ae8f's), and ``make signoff
+SIGNOFF_FLAGS=--record`` was started again in it at 19:45, with the
+locked limits beside the clone so that the lock check compares them.
+Every build stage and both revisions' views were kept by their content
+hashes (``stage ...: inputs unchanged, kept`` for every stage), and the
+base's sign-off run began at once.
+
+The base at 870 MHz (``build/signoff/full`` of the clone, 6,473 s to its
+last check):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 3619 s
+           note: nothing fails under the pending row brotli_verifier:equiv:* in signoff 1.6d: remove the row if its fault is mended
+   PASS  slack        42 of 42 items passed, 3808 s
+   OPEN  rtl          4 of 6 items passed, 3897 s
+           fail registers: 2575 of 34650 registers' next states differ from the RTL: ...
+           fail macros: 29 of 1412 macro inputs differ from the RTL: ...
+           note: 40 registers of the RTL have no partner: ...
+           note: 36 registers of the final netlist have no partner: ...
+   PASS  ir           2 of 2 items passed, 4858 s
+   PASS  routing      6 of 6 items passed, 6473 s
+   SIGNOFF OPEN brotli_verifier (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check but rtl passed, and the rtl check's two failing items are
+the tool row's. The figures it wrote to ``runs/signoff.csv`` equal those
+of run 13 in every row (setup +6.747 ps at SS, hold +10.969 ps at FF,
+109.458 mW; the file is unchanged). Slack by corner in ``func``: setup
++6.7 / +224.9 / +295.2 ps and hold +16.9 / +16.2 / +11.0 ps at SS / TT /
+FF. Static IR drop 0.78% on VDD and 0.76% on VSS. The own checks that
+``make signoff-base`` runs after it passed: the four-state reset
+simulation (500 ``core_clk`` cycles, no unknown output), the scan shift
+through all 8 chains (34,447 flops), the SLVT share (0.60%), the clock
+tree (insertion 348.3 / 271.7 / 232.6 ps and skew 48.2 / 37.3 / 37.1 ps
+at SS / TT / FF on the final SPEF) and the floorplan (starting
+utilization 57.79%).
+
+The equiv check passed inside this whole run: 34,467 registers, none
+undecided. Its ABC call came at 20:45, one minute before the rtl check's
+(20:46) and after the rtl check's optimised read (20:33); in runs 12, 13
+and 15 it came after the rtl check's ABC call and left 20 registers
+undecided. Its base row was removed from ``signoff/pending``, as the
+command's note asks: the row covered no miss in this run.
+
+The rtl check read the RTL as written at 19:45, read it again optimised
+at 20:33 (48 minutes later) and failed as in runs 13 to 15. Two runs on
+run 15's ECO database during this sign-off run narrow down the cause:
+
+========================================= ======= ============= ==========================
+run (``--out``, 4 jobs, ``nice -n 10``)   rtl     optimised     result
+                                          seconds read
+========================================= ======= ============= ==========================
+``--only gatesim,rtl`` (19:50)            4,232   after 38 min  rtl fails: 2,578 registers
+                                                                differing, 40 and 36 without
+                                                                a partner; gatesim 24 of 24
+``--only rtl`` (21:12)                    2,159   none          rtl passes 7 of 7
+========================================= ======= ============= ==========================
+
+Both ran beside run 16's sign-off runs (the base's, then the ECO's). The gate-level
+simulation check alone as a companion brings the rtl check's switch and
+its failure; alone, the rtl check passes on the same database. The rtl
+rows in ``signoff/pending`` now name this pair of runs.

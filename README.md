@@ -12,42 +12,37 @@ in the base revision and 900 MHz after a timing ECO.
 ![Layout of run 13, fillers left out](runs/layout.png)
 
 The block is **not signed off**, in either revision, and release 1.0 has not
-been made. Run 13 (`runs/sixth_pass.rst`) is the base at 870 MHz: run 11's
-synthesis, placement, clock tree and first route, with the repair round,
-its route and the final stage run again after the repair's estimate of
-changed nets was fixed. Run 15 (`runs/seventh_pass.rst`) is `make eco` on
-run 13 at 900 MHz: 888 Vt swaps (0.43% of instances), no route. Both
-sign-offs meet setup and hold at every corner and mode (+6.7 and +2.9 ps at
-SS) and pass every check but two (apart from stale pending rows, since
-removed): the rtl check and the equivalence check.
-Inside a whole sign-off run these two leave registers without a partner or
-undecided; run alone on the same databases (`signoff run --only rtl`,
-`--only equiv`) each passed every item, with different register counts.
-The rtl check's verdict depends on the checks that run beside it: with
-design, bench, coverage, mutants, gatesim and equiv in one run it fails as
-in the whole runs, at the sign-off's patience of 3 and of 10 alike
-(`runs/eighth_pass.rst`). Both stay tool rows in `signoff/pending`.
-Run 16, a `make signoff` from a clean checkout of commit 4e0ae8f, rebuilt
-run 13's and run 15's final databases, netlists and DEF byte for byte
-(SPEF and GDS but for their dates); its sign-off runs had not started
-when this was written.
+been made. Run 16 (`runs/eighth_pass.rst`) is `make signoff` from a clean
+checkout: it rebuilt the base at 870 MHz (run 13, `runs/sixth_pass.rst`)
+and the ECO revision at 900 MHz (run 15, `runs/seventh_pass.rst`: 888 Vt
+swaps, 0.43% of instances, no route) byte for byte but for dates. Its
+base sign-off gave SIGNOFF OPEN: 27 checks passed, setup and hold met at
+every corner and mode (+6.7 ps at SS, +11.0 ps at FF), and the only open
+check is rtl, a tool row in `signoff/pending`. The rtl check's verdict on
+one netlist depends on the checks that run beside it: alone it passes
+every item, inside every whole sign-off run it reads the RTL again
+optimised and fails, and on run 15's netlist the gate-level simulation
+check as its only companion brings the same failure. The ECO revision's
+sign-off run from the same clone is described below as far as it went.
 
 ## Targets and results
 
 The table below compares the specification's targets with the latest
-measurements, with a column for each revision. Run 13 is the RTL of commit
-13363b1 with the back-end scripts of commit 96a6cb7 (run 11's stages up to
-the repair kept by their content hashes), on 8 threads. Run 15 is `make eco`
-with its default settings on run 13's final database, with the ECO script
-of commit 2409efc, on 8 threads. Run 14, the same ECO before the SPEF
-read-back, read +1.9 ps in the flow and -5.1 ps in its sign-off
-(`runs/seventh_pass.rst`, section 2).
+measurements, with a column for each revision. Run 16 is `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone: every stage was built from
+commit 4e0ae8f on 8 threads, and the sign-off runs ran after the clone was
+brought forward to commit 49c1b63, whose changes are the sign-off
+configuration's patience and pending rows and no stage's input
+(`runs/eighth_pass.rst`, sections 3 and 4). Its base equals run 13's
+and its ECO revision run 15's byte for byte but for dates. Run 15 is
+`make eco` with its default settings on run 13's final database, on 8
+threads.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: every check passes but rtl (register matching left 40 RTL registers unpartnered in the whole run; passed alone on the same database) and equiv (20 registers undecided in the whole run; every register proved alone); electrical and record failed only on stale pending rows, since removed | SIGNOFF FAIL, 26 checks passed: rtl fails and equiv leaves 20 registers undecided inside the whole run, as on the base, and each passed every item alone on the same database; slack and record failed only on stale pending rows, since removed | run 13, `make signoff-base SIGNOFF_FLAGS=--record`; run 15, `make eco-signoff SIGNOFF_FLAGS=--record` |
-| setup slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +6.7 ps at SS; the flow read -6.6 ps before 23 final Vt swaps | met at every corner and mode by the sign-off, +2.9 ps at SS in `func` (-31.3 ps on the base at 1.111 ns, 888 Vt swaps) | run 13 sign-off; run 15 sign-off |
-| hold slack | 0 at every corner and mode | met at every corner and mode by the sign-off, +11.0 ps at FF | met at every corner and mode by the sign-off, +11.0 ps at FF | run 13 sign-off; run 15 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: rtl, a tool row (alone the check passes every item on the same netlist) | SIGNOFF FAIL, 26 checks passed: rtl fails and equiv leaves 20 registers undecided inside the whole run, and each passed every item alone on the same database; slack and record failed only on stale pending rows, since removed | run 16, `make signoff SIGNOFF_FLAGS=--record` (base); run 15, `make eco-signoff SIGNOFF_FLAGS=--record` |
+| setup slack | 0 at every corner and mode | +6.7 / +224.9 / +295.2 ps at SS / TT / FF in `func`, met in `shift` | met at every corner and mode by the sign-off, +2.9 ps at SS in `func` (-31.3 ps on the base at 1.111 ns, 888 Vt swaps) | run 16 sign-off; run 15 sign-off |
+| hold slack | 0 at every corner and mode | +16.9 / +16.2 / +11.0 ps at SS / TT / FF in both modes | met at every corner and mode by the sign-off, +11.0 ps at FF | run 16 sign-off; run 15 sign-off |
 | insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | run 13 (`make signoff-base`, own checks pass) and run 15 (`make eco-signoff`), `make check-own` on each final SPEF |
 | skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | run 13 and run 15, `make check-own` |
 | SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.03% (2,137 of 207,062 cells) | run 13 final stage; run 15, `make check-vt` |
@@ -82,36 +77,34 @@ legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
 Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`):
-- The rtl check failed inside the whole sign-off runs of run 13 and of the
-  ECO runs 14 and 15: its register matching left 40 registers of the RTL
-  and 36 of the netlist without a partner, though the names agree, and then
-  reported about 2,578 registers as differing. Run alone on the same
-  databases (`signoff run --only rtl`) it passed every item (runs 13 and 15,
-  the latter in 61.8 minutes: 34,638 of 34,694 registers proved, the other
-  56 compare points on 20,000 random cycles without a difference).
-  Gate-level simulation passes 24 of 24 on both revisions.
-- The equivalence check left 20 registers undecided inside the same whole
-  runs (each lane's `entry_total[6]` and `row_lengths[60..63]`, with 34,511
-  registers counted), and proved all 34,467 registers that it counts when
-  run alone on the same database (runs 13 and 15, 287 s and 355 s).
-- Both stay as tool rows in `signoff/pending`. Beside design, bench,
-  coverage, mutants, gatesim and equiv in one run, on run 15, the rtl check
-  fails as in the whole runs (3,421 s at patience 3, 3,511 s at patience
-  10) and the equiv check passes (`runs/eighth_pass.rst`, section 2).
+- The rtl check fails inside every whole sign-off run (runs 13 to 16, run
+  16 from a clean checkout): its register matching, after a second,
+  optimised read of the RTL, leaves 40 registers of the RTL and 36 of the
+  netlist without a partner, though the names agree, and then reports
+  about 2,578 registers as differing. Run alone on the same databases
+  (`signoff run --only rtl`) it passed every item (runs 13 and 15, and on
+  run 15 again in 2,159 s beside run 16's sign-off: 34,638 of 34,694
+  registers proved, the other 56 compare points on 20,000 random cycles
+  without a difference). With the gate-level simulation check as its only
+  companion (`--only gatesim,rtl`, run 15's netlist) it fails as in the
+  whole runs. Gate-level simulation passes 24 of 24 on both revisions.
+  The check stays a tool row in `signoff/pending` for both revisions.
+- The equivalence check left 20 registers undecided inside the whole runs
+  of runs 12 to 15 (each lane's `entry_total[6]` and `row_lengths[60..63]`)
+  and proved every register alone; inside run 16's base sign-off it proved
+  all 34,467 registers, so the base's row was removed. The ECO's row stays
+  until its whole run is judged.
 - Setup at 900 MHz is +2.9 ps at SS, under the ECO's own 10 ps margin;
   the worst path starts at a macro whose timing view is typical only.
 - The repair round's detailed route routes the whole block again (113
   minutes) and changes every wire. A route of the changed nets alone broke
   no net but stopped twice on an untouched pin without an access point
   (`DRT-1231`, `runs/fifth_pass.rst`, section 3).
-- No `make signoff` has run from a clean checkout to its end; run 13
-  continued run 11's build folder, and run 11's route stage took run 10's
-  route. Run 15 is the ECO on run 13. Run 16 (`make signoff` from a clean
-  checkout of commit 4e0ae8f, whose sign-off configuration differs from
-  the current one in patience and pending rows only) rebuilt both
-  revisions byte for byte but for dates in about 5.3 hours, and had not reached
-  its sign-off runs when this was written; those take about 3 hours each
-  (`runs/eighth_pass.rst`, section 3).
+- Run 16 is the first `make signoff` from a clean checkout: it rebuilt
+  both revisions byte for byte but for dates in about 5.3 hours, and its
+  base sign-off took 108 minutes; its stages were built at commit 4e0ae8f
+  and its sign-off runs ran at commit 49c1b63 in the same clone
+  (`runs/eighth_pass.rst`, sections 3 and 4).
 - The stand-ins for the rtl and equiv checks are the same checks run alone
   (`signoff run CONFIG --only rtl` and `--only equiv`, each with its own
   `--out`) and the gate-level simulation; the project writes no
