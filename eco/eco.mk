@@ -106,3 +106,23 @@ eco-signoff: eco-views
 	  CHECK_DIR=build/checks/eco || status=1; \
 	$(call eco_count,$(ECO_DIR)) || status=1; \
 	exit $$status
+
+# =============================================================================
+# The rtl check alone
+# =============================================================================
+# Inside a whole sign-off run the rtl check fails on a netlist that it passes
+# alone (a tool row in signoff/pending, runs/eighth_pass.rst). Its run alone
+# on each revision, each with its own folder, is the stand-in that the
+# README names. A run with --only exits 0 whatever its checks gave, so the
+# status of the check is read from the report it wrote.
+RTL_ALONE_OUT := build/signoff/rtl_alone
+
+.PHONY: rtl-alone
+rtl-alone: views eco-views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only rtl --out $(RTL_ALONE_OUT) -j $(NUM_CORES) || status=1; \
+	$(PYTHON) scripts/check_status.py $(RTL_ALONE_OUT)/report.json rtl || status=1; \
+	signoff run signoff/brotli_verifier_eco.toml -D eco=$(ECO_BUILD) --only rtl --out $(RTL_ALONE_OUT)_eco \
+	  -j $(NUM_CORES) || status=1; \
+	$(PYTHON) scripts/check_status.py $(RTL_ALONE_OUT)_eco/report.json rtl || status=1; \
+	exit $$status

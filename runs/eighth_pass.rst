@@ -214,9 +214,12 @@ run (``--out``, 4 jobs, ``nice -n 10``)   rtl     optimised     result
                                                                 differing, 40 and 36 without
                                                                 a partner; gatesim 24 of 24
 ``--only rtl`` (21:12)                    2,159   none          rtl passes 7 of 7
+``--only mutants,rtl`` (21:57)            2,526   none          rtl passes 7 of 7; mutants
+                                                                2 of 2
 ========================================= ======= ============= ==========================
 
-Both ran beside run 16's sign-off runs (the base's, then the ECO's). The gate-level
-simulation check alone as a companion brings the rtl check's switch and
-its failure; alone, the rtl check passes on the same database. The rtl
-rows in ``signoff/pending`` now name this pair of runs.
+All three ran beside run 16's sign-off runs (the base's, then the ECO's),
+so the load was alike. The gate-level simulation check as the only
+companion brings the rtl check's switch and its failure; alone, or with
+the mutant check beside it, the rtl check passes on the same database.
+The rtl rows in ``signoff/pending`` now name these runs.

@@ -166,3 +166,28 @@ limit, so the check ran in functional mode only and checked no slew.
 The floorplan script was called directly, since the make target rebuilds
 placement first. The faulty databases and logs are not kept in the
 repository.
+
+6 Status of a check in a signoff report
+=======================================
+
+``scripts/check_status.py`` reads the ``report.json`` that a ``signoff
+run --only`` wrote and passes only if each named check's status is
+``pass``; ``make rtl-alone`` uses it, since such a run ends in SIGNOFF
+PARTIAL with exit 0 whatever its checks gave. It judges nothing itself.
+It was run on these inputs:
+
+================================================ ======== ====== ==========================================
+report                                           check    status printed
+================================================ ======== ====== ==========================================
+``tests/cases/check_status_open.json`` (written  rtl      1      ``rtl open, 1 of 3 items passed``, ``FAIL``
+here, the rtl check open)
+the same                                         equiv    0      ``equiv pass, 1 of 1 items passed``
+the same                                         equiv,   1      ``FAIL gatesim: not in ...``
+                                                 gatesim
+``--only gatesim,rtl`` on run 15                 rtl      1      ``rtl open, 4 of 6 items passed``, ``FAIL``
+``--only rtl`` on run 15                         rtl      0      ``rtl pass, 7 of 7 items passed``
+a missing file; a truncated JSON file            rtl      1      ``FAIL ... cannot be read``
+================================================ ======== ====== ==========================================
+
+The two run 15 reports are those of ``runs/eighth_pass.rst``, section 4,
+and are not kept in the repository.
