@@ -179,8 +179,7 @@ It was run on these inputs:
 ================================================ ======== ====== ==========================================
 report                                           check    status printed
 ================================================ ======== ====== ==========================================
-``tests/cases/check_status_open.json`` (written  rtl      1      ``rtl open, 1 of 3 items passed``, ``FAIL``
-here, the rtl check open)
+``tests/cases/check_status_open.json``           rtl      1      ``rtl open, 1 of 3 items passed``, ``FAIL``
 the same                                         equiv    0      ``equiv pass, 1 of 1 items passed``
 the same                                         equiv,   1      ``FAIL gatesim: not in ...``
                                                  gatesim
@@ -189,5 +188,6 @@ the same                                         equiv,   1      ``FAIL gatesim:
 a missing file; a truncated JSON file            rtl      1      ``FAIL ... cannot be read``
 ================================================ ======== ====== ==========================================
 
-The two run 15 reports are those of ``runs/eighth_pass.rst``, section 4,
+``tests/cases/check_status_open.json`` is written here: a report whose rtl
+check is open and whose equiv check passes. The two run 15 reports are those of ``runs/eighth_pass.rst``, section 4,
 and are not kept in the repository.
