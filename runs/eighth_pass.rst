@@ -223,3 +223,50 @@ so the load was alike. The gate-level simulation check as the only
 companion brings the rtl check's switch and its failure; alone, or with
 the mutant check beside it, the rtl check passes on the same database.
 The rtl rows in ``signoff/pending`` now name these runs.
+
+The ECO revision at 900 MHz followed in the same ``make signoff``
+(``build/signoff/eco`` of the clone, 7,308 s to its last check):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 585 s
+   PASS  equiv        6 of 6 items passed, 3769 s
+           note: nothing fails under the pending row brotli_verifier_eco:equiv:* in signoff 1.6d: remove the row if its fault is mended
+   OPEN  rtl          4 of 6 items passed, 4109 s
+   PASS  slack        42 of 42 items passed, 4688 s
+   PASS  ir           2 of 2 items passed, 6589 s
+   PASS  routing      6 of 6 items passed, 7308 s
+   SIGNOFF OPEN brotli_verifier_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack by corner in ``func`` at 1.111 ns: setup +2.9 / +205.9 / +276.2 ps
+and hold +16.9 / +16.2 / +11.0 ps at SS / TT / FF; the worst setup path
+starts at ``g_lane[3].u_lane.u_aux_table.u_macro/rd_out[14]``, a macro
+whose timing view is typical only. Static IR drop 0.79% on VDD and 0.77%
+on VSS. The frozen check found 0 changes in ports, logic, clock tree,
+pins, pin order, outline and V7 to M9 against the copied base. The figures
+it wrote equal run 15's, so ``runs/signoff.csv`` did not change. The own
+checks passed on the ECO database as on the base (four-state reset, scan
+shift through all 8 chains, SLVT share 1.03%, insertion 348.3 / 271.7 /
+232.6 ps and skew 48.2 / 37.3 / 37.1 ps at SS / TT / FF), and
+``scripts/count_touched.py`` counted 888 touched instances, all Vt swaps,
+0.43% of 207,074. ``make signoff`` ended with status 0 at 00:00, since an
+open verdict exits 0; the whole run took about 5.3 hours of builds and
+4.2 hours of sign-off runs and own checks.
+
+The equiv check passed inside this whole run too, and its ABC call again
+came before the rtl check's (22:45 and 22:47; the rtl check read the RTL
+as written at 21:44 and optimised at 22:40). The ECO's equiv row was removed as well,
+so the rtl rows are the only ones left in ``signoff/pending``.
+
+5 Open after run 16
+===================
+
+- The rtl check, on both revisions: the only open check of both sign-off
+  runs, a tool row. ``make rtl-alone`` (commit c0f74ca) runs it alone on
+  each revision, each in its own folder, and reads its status from the
+  report; that is the stand-in, with the gate-level simulation.
+- Release 1.0 is therefore not signed off: ``signoff run --release``
+  needs nothing open, and was not run.
+- Not run: the rtl check beside each of the other checks one at a time
+  (only gatesim and mutants were tried), and a whole sign-off run with
+  fewer jobs.

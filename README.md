@@ -9,53 +9,60 @@ port on its own clock holds the lane enables, verdict counters and the first
 mismatch. The block is hardened flat in ASAP7 with 12 SRAM macros, at 870 MHz
 in the base revision and 900 MHz after a timing ECO.
 
-![Layout of run 13, fillers left out](runs/layout.png)
+![Layout of the base revision, runs 13 and 16 (one database), fillers left out](runs/layout.png)
 
-The block is **not signed off**, in either revision, and release 1.0 has not
-been made. Run 16 (`runs/eighth_pass.rst`) is `make signoff` from a clean
-checkout: it rebuilt the base at 870 MHz (run 13, `runs/sixth_pass.rst`)
-and the ECO revision at 900 MHz (run 15, `runs/seventh_pass.rst`: 888 Vt
-swaps, 0.43% of instances, no route) byte for byte but for dates. Its
-base sign-off gave SIGNOFF OPEN: 27 checks passed, setup and hold met at
-every corner and mode (+6.7 ps at SS, +11.0 ps at FF), and the only open
-check is rtl, a tool row in `signoff/pending`. The rtl check's verdict on
-one netlist depends on the checks that run beside it: alone it passes
-every item, inside every whole sign-off run it reads the RTL again
-optimised and fails, and on run 15's netlist the gate-level simulation
-check as its only companion brings the same failure. The ECO revision's
-sign-off run from the same clone is described below as far as it went.
+**Release 1.0 is not signed off.** Both revisions end in SIGNOFF OPEN: every
+check of the signoff command passes but one, the rtl check, which is open
+on a tool row in `signoff/pending` (28 of 29 judged checks pass on the ECO
+revision, 27 of 28 on the base). `signoff run --release` needs nothing
+open and was not run. The rtl check's verdict on one netlist depends on
+the checks that run beside it: alone (`make rtl-alone`) it passes every
+item, inside every whole sign-off run it reads the RTL a second time,
+optimised, and fails, and with the gate-level simulation check as its
+only companion it fails the same way. The stand-ins are its runs alone
+and the gate-level simulation (24 of 24 on both revisions).
+
+Run 16 (`runs/eighth_pass.rst`) is the release run: `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone, with an empty build folder, on 8
+threads. It built every stage at commit 4e0ae8f, and ran the two
+sign-off runs and the project's own checks after the clone was brought
+forward to commit 49c1b63, which changed the sign-off configuration's
+patience and pending rows and no stage's input. It rebuilt run 13's base
+(`runs/sixth_pass.rst`) and run 15's ECO revision (`runs/seventh_pass.rst`)
+byte for byte but for dates. The ECO raises the clock from 870 to 900
+MHz with 888 Vt swaps (0.43% of instances) and no route. Setup and hold
+are met at every corner and mode in both revisions, and the own checks
+pass on both.
 
 ## Targets and results
 
-The table below compares the specification's targets with the latest
-measurements, with a column for each revision. Run 16 is `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone: every stage was built from
-commit 4e0ae8f on 8 threads, and the sign-off runs ran after the clone was
-brought forward to commit 49c1b63, whose changes are the sign-off
-configuration's patience and pending rows and no stage's input
-(`runs/eighth_pass.rst`, sections 3 and 4). Its base equals run 13's
-and its ECO revision run 15's byte for byte but for dates. Run 15 is
-`make eco` with its default settings on run 13's final database, on 8
-threads.
+The table below compares the specification's targets with run 16's
+measurements, with a column for each revision. Every figure is run 16's,
+from the sign-off runs (`build/signoff/full` and `build/signoff/eco`),
+from the own checks that `make signoff` runs after each, or from the
+flow's logs, unless the run column names another. Run 16's stages were
+built from commit 4e0ae8f and its sign-off runs ran at commit 49c1b63.
 
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 27 checks passed; open: rtl, a tool row (alone the check passes every item on the same netlist) | SIGNOFF FAIL, 26 checks passed: rtl fails and equiv leaves 20 registers undecided inside the whole run, and each passed every item alone on the same database; slack and record failed only on stale pending rows, since removed | run 16, `make signoff SIGNOFF_FLAGS=--record` (base); run 15, `make eco-signoff SIGNOFF_FLAGS=--record` |
-| setup slack | 0 at every corner and mode | +6.7 / +224.9 / +295.2 ps at SS / TT / FF in `func`, met in `shift` | met at every corner and mode by the sign-off, +2.9 ps at SS in `func` (-31.3 ps on the base at 1.111 ns, 888 Vt swaps) | run 16 sign-off; run 15 sign-off |
-| hold slack | 0 at every corner and mode | +16.9 / +16.2 / +11.0 ps at SS / TT / FF in both modes | met at every corner and mode by the sign-off, +11.0 ps at FF | run 16 sign-off; run 15 sign-off |
-| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, extracted | run 13 (`make signoff-base`, own checks pass) and run 15 (`make eco-signoff`), `make check-own` on each final SPEF |
-| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | run 13 and run 15, `make check-own` |
-| SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.03% (2,137 of 207,062 cells) | run 13 final stage; run 15, `make check-vt` |
-| touched instances | at most 3% | | 888 (0.43% of 207,074), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged | run 15, `make eco-count` |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | same RTL | run 13 sign-off bench |
-| cells | ceiling 340,000 | 200,881 after synthesis (sign-off count); 207,062 placed after repair | 207,062 | run 13 |
-| outline | frozen, 1.6:1 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1) | frozen (the sign-off's frozen check passes) | run 13 sign-off goals; run 15 sign-off |
-| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | same chains and counts, on run 15's database | run 13 and run 15, `make check-scan` |
-| four-state reset | no unknown control output | none in 500 cycles | same RTL | `make check-xstate` |
-| routing | no violation | 0 after the repair round's route (112.7 minutes); the sign-off's routing check passes | base wires unchanged (no route); the sign-off's routing check passes | run 13; run 15 sign-off |
-| electrical | no pin over its slew or capacitance limit | pass (no pin over its limits) | pass | run 13 sign-off; run 15 sign-off |
-| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | pass (DRC on 150 of 748 windows) | run 13 sign-off; run 15 sign-off |
-| static IR drop, power | 3% per rail | pass on VDD and VSS, 109.46 mW (macro power from the specification's figures, an estimate) | pass, 0.79% on VDD and 0.77% on VSS, 112.1 mW at 1.111 ns (macro power an estimate) | run 13 sign-off; run 15 sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open: rtl, a tool row | SIGNOFF OPEN: 28 checks passed (frozen too); open: rtl, a tool row | run 16, `make signoff SIGNOFF_FLAGS=--record` |
+| rtl check alone | (stand-in) | passed every item on run 13's netlist, which run 16 rebuilt byte for byte | passed every item on run 15's netlist (2,159 s beside run 16's sign-off) | `signoff run --only rtl`, `runs/eighth_pass.rst`, sections 2 and 4 |
+| setup slack | 0 at every corner and mode | +6.7 / +224.9 / +295.2 ps at SS / TT / FF in `func`; `shift` +4.52 ns at SS | +2.9 / +205.9 / +276.2 ps at SS / TT / FF in `func` (-31.3 ps on the base at 1.111 ns); `shift` as the base | run 16 sign-off |
+| hold slack | 0 at every corner and mode | +16.9 / +16.2 / +11.0 ps at SS / TT / FF, both modes | +16.9 / +16.2 / +11.0 ps at SS / TT / FF, both modes | run 16 sign-off |
+| insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, on the final SPEF | 348.3 / 271.7 / 232.6 ps | run 16, `make check-own` |
+| skew | 80 ps | 48.2 / 37.3 / 37.1 ps at SS / TT / FF | 48.2 / 37.3 / 37.1 ps | run 16, `make check-own` |
+| SLVT share | at most 32% of cells | 0.60% (1,249 of 207,062 cells) | 1.03% (2,137 of 207,062 cells) | run 16, `make check-vt` |
+| static IR drop | 3% per rail | 0.78% on VDD, 0.76% on VSS | 0.79% on VDD, 0.77% on VSS | run 16 sign-off (macro power from the specification's figures, an estimate) |
+| power | (figure) | 109.46 mW at 1.149 ns | 112.06 mW at 1.111 ns | run 16 sign-off, workload activity |
+| touched instances | at most 3% | | 888 (0.43% of 207,074), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged; the sign-off's frozen check finds 0 changes | run 16, `scripts/count_touched.py` |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | 0.3954 (same RTL) | run 16 sign-off bench |
+| cells | ceiling 340,000 | 200,881 after synthesis (the sign-off's count); 207,062 placed after repair | 207,062 | run 16 |
+| outline | 71,000 to 71,420 um2, 1.55 to 1.65 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1); starting utilization 57.79% | frozen (0 changes) | run 16 sign-off goals, `make check-floorplan` |
+| scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | the same | run 16, `make check-scan` |
+| four-state reset | no unknown control output | none in 500 `core_clk` cycles | the same RTL | run 16, `make check-xstate` |
+| routing | no violation | the sign-off's routing check passes; 0 violations after the repair round's route | base wires unchanged (no route); routing check passes | run 16 |
+| electrical | no pin over its slew or capacitance limit | pass | pass | run 16 sign-off |
+| DRC, LVS | no error beyond a stock block's | pass (DRC on 150 of 748 windows) | pass (DRC on 150 of 748 windows) | run 16 sign-off |
 
 ## Status
 
@@ -77,39 +84,38 @@ legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
 Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`):
-- The rtl check fails inside every whole sign-off run (runs 13 to 16, run
-  16 from a clean checkout): its register matching, after a second,
-  optimised read of the RTL, leaves 40 registers of the RTL and 36 of the
-  netlist without a partner, though the names agree, and then reports
-  about 2,578 registers as differing. Run alone on the same databases
-  (`signoff run --only rtl`) it passed every item (runs 13 and 15, and on
-  run 15 again in 2,159 s beside run 16's sign-off: 34,638 of 34,694
-  registers proved, the other 56 compare points on 20,000 random cycles
-  without a difference). With the gate-level simulation check as its only
-  companion (`--only gatesim,rtl`, run 15's netlist) it fails as in the
-  whole runs. Gate-level simulation passes 24 of 24 on both revisions.
-  The check stays a tool row in `signoff/pending` for both revisions.
+- The rtl check, on both revisions, the only open check (a tool row). It
+  fails inside every whole sign-off run (runs 13 to 16): after a second,
+  optimised read of the RTL, its register matching leaves 40 registers of
+  the RTL and 36 of the netlist without a partner, though the names agree,
+  and it then reports about 2,578 registers as differing. Run alone on the
+  same databases it passed every item (runs 13 and 15, and on run 15 again
+  in 2,159 s beside run 16's sign-off: 34,638 of 34,694 registers proved,
+  the other 56 compare points on 20,000 random cycles without a
+  difference), and beside the mutant check alone it passed too; with the
+  gate-level simulation check as its only companion (`--only
+  gatesim,rtl`) it fails as in the whole runs. `make rtl-alone` runs it
+  alone on both revisions and reads its status from the report.
 - The equivalence check left 20 registers undecided inside the whole runs
-  of runs 12 to 15 (each lane's `entry_total[6]` and `row_lengths[60..63]`)
-  and proved every register alone; inside run 16's base sign-off it proved
-  all 34,467 registers, so the base's row was removed. The ECO's row stays
-  until its whole run is judged.
+  of runs 12 to 15 and proved every register alone; inside both of run
+  16's whole runs it proved all 34,467 registers, so its rows were
+  removed from `signoff/pending`.
 - Setup at 900 MHz is +2.9 ps at SS, under the ECO's own 10 ps margin;
   the worst path starts at a macro whose timing view is typical only.
 - The repair round's detailed route routes the whole block again (113
   minutes) and changes every wire. A route of the changed nets alone broke
   no net but stopped twice on an untouched pin without an access point
   (`DRT-1231`, `runs/fifth_pass.rst`, section 3).
-- Run 16 is the first `make signoff` from a clean checkout: it rebuilt
-  both revisions byte for byte but for dates in about 5.3 hours, and its
-  base sign-off took 108 minutes; its stages were built at commit 4e0ae8f
-  and its sign-off runs ran at commit 49c1b63 in the same clone
-  (`runs/eighth_pass.rst`, sections 3 and 4).
-- The stand-ins for the rtl and equiv checks are the same checks run alone
-  (`signoff run CONFIG --only rtl` and `--only equiv`, each with its own
-  `--out`) and the gate-level simulation; the project writes no
-  equivalence check of its own, since the sign-off's checks are not
-  duplicated.
+- Run 16 is the first `make signoff` from a clean checkout that reached
+  its end: about 5.3 hours of builds and 4.2 hours of sign-off runs and own
+  checks on 8 threads. Its stages were built at commit 4e0ae8f and its
+  sign-off runs ran at commit 49c1b63, in the same clone, since the build
+  folder's stage hashes hold its path (`runs/eighth_pass.rst`, sections 3
+  and 4).
+- The stand-ins for the rtl check are the same check run alone on each
+  revision (`make rtl-alone`, each with its own `--out`) and the sign-off's
+  gate-level simulation; the project writes no equivalence check of its
+  own, since the sign-off's checks are not duplicated.
 - Mutant survivors 3 and 102 remain, since they change only behaviour that
   the interface leaves free; 0, 91, 95 and 104 are proved equivalent
   (`make proofs`).
@@ -122,6 +128,10 @@ The flow needs OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`, default `/opt/orfs/flow`), yosys with `read_slang`, OpenROAD,
 Verilator, Icarus Verilog, SymbiYosys, KLayout, Python 3 and the `signoff` command, which
 is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
+Where the command cannot serve the design, the item stays open in a row of
+`signoff/pending` whose reason starts with `tool:`; today that is the rtl
+check on both revisions, with `make rtl-alone` and the gate-level
+simulation as its stand-ins.
 Python packages for the model tests are in `model/requirements.txt`.
 
 ## Test command
@@ -136,6 +146,19 @@ placement and setup repair with its floorplan, constraint, macro and supply
 checks, `signoff run --early` on the placed database, the four-state reset
 simulation and the proofs behind the mutant survivor table (`make proofs`,
 which needs `sby`). The function checks and the flow run side by side.
+
+## Building and signing off
+
+| command | what it does |
+|---|---|
+| `make signoff SIGNOFF_FLAGS=--record` | builds every stage whose inputs changed (all from a clean checkout), the base and the ECO revision and both revisions' views, then runs the signoff command and the own checks on the base, then on the ECO revision with the touched count; about 9.5 hours on 8 threads |
+| `make views`, `make eco-views` | hand-off views of each revision under `build/views/base` and `build/views/eco` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode, pin order) |
+| `make rtl-alone` | the rtl check alone on each revision, each in its own folder, and its status read from the report |
+| `make ci` | what `.ci/run` runs (below) |
+
+A stage is rebuilt when its inputs' content changes, not their dates; the
+stage hashes hold the build folder's path, so a build folder is resumed
+only at the path that made it.
 
 ## Layout of the repository
 
