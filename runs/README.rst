@@ -56,13 +56,14 @@ each pass of Vt swaps: 888 swaps and no route, its slacks by the flow's
 extraction of the base, setup at SS and hold at FF. Run 16 is ``make
 signoff`` from a clean checkout: both revisions rebuilt, equal to runs 13
 and 15 byte for byte but for dates; its slacks are the ECO's, as run
-15's, and its DRC column the base route's markers. Its base sign-off gave
-SIGNOFF OPEN with rtl, a tool row, as the only open check.
+15's, and its DRC column the base route's markers. Both of its sign-off
+runs gave SIGNOFF OPEN with rtl, a tool row, as the only open check, and
+its own checks passed on both revisions.
 
 ``signoff.csv`` holds the main figures of run 13's sign-off, written by the
 signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``, and those
 of run 15's (rows ``brotli_verifier_eco``), written with ``make eco-signoff
-SIGNOFF_FLAGS=--record``. Run 16's base sign-off wrote the same figures
+SIGNOFF_FLAGS=--record``. Run 16's two sign-off runs wrote the same figures
 again with ``make signoff SIGNOFF_FLAGS=--record``; the file did not change. The next full
 run's record check compares its figures with it.
 
