@@ -249,7 +249,7 @@ checks passed on the ECO database as on the base (four-state reset, scan
 shift through all 8 chains, SLVT share 1.03%, insertion 348.3 / 271.7 /
 232.6 ps and skew 48.2 / 37.3 / 37.1 ps at SS / TT / FF), and
 ``scripts/count_touched.py`` counted 888 touched instances, all Vt swaps,
-0.43% of 207,074. ``make signoff`` ended with status 0 at 00:00, since an
+0.43% of 207,074. ``make signoff`` ended with status 0 at 23:54, since an
 open verdict exits 0; the whole run took about 5.3 hours of builds and
 4.2 hours of sign-off runs and own checks.
 
