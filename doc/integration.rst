@@ -131,9 +131,10 @@ The encoder and its job controller must meet the following obligations.
   its lane (|interface|, section 8.3). Meta-blocks that keep their long codes
   within the list, as the workload's do, are verified at the full rate. A
   spilled meta-block of 16 KiB of output with four spilled literal trees is
-  verified at FIGURE spill_symbols_per_cycle symbols per cycle per lane (to
-  be measured by the testbench's spill_rate run), against 0.375 for the
-  workload.
+  verified at 0.0918 symbols per cycle per lane (``FIGURE
+  spill_symbols_per_cycle`` of the testbench's spill_rate run, run 16's
+  sign-off bench), against at least 0.375 for the workload (0.3954 in the
+  same run).
 * The command log is written in the format of |interface|, section 6. The
   end record of meta-block N is also the start record of meta-block N+1 of
   the same stream, and a stream's first record holds the initial state.
@@ -351,8 +352,13 @@ arc.
 ------------------------
 
 A meta-block whose long codes spill from a lane's long-code list is still
-verified, at a lower rate than the workload. The testbench's spill run
-measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``.
+verified, at a lower rate than the workload. The testbench's spill_rate run
+measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``: 0.0918
+symbols per cycle per lane for a 16 KiB meta-block with four spilled literal
+trees in lane 0 alone, with job-buffer responses at 8 to 64 cycles, in the
+sign-off bench of run 16 (both revisions, one RTL), against 0.3954 for the
+workload. Longer response times lower it, since every re-read of a spilled
+tree waits for its responses.
 
 11.5 Estimates from the memory model
 ------------------------------------
