@@ -357,7 +357,7 @@ measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``: 0.0918
 symbols per cycle per lane for a 16 KiB meta-block with four spilled literal
 trees in lane 0 alone, with job-buffer responses at 8 to 64 cycles, in the
 sign-off bench of run 16 (both revisions, one RTL), against 0.3954 for the
-workload. Longer response times lower it, since every re-read of a spilled
+workload. Longer response times would lower it (not measured), since every re-read of a spilled
 tree waits for its responses.
 
 11.5 Estimates from the memory model
