@@ -258,13 +258,39 @@ came before the rtl check's (22:45 and 22:47; the rtl check read the RTL
 as written at 21:44 and optimised at 22:40). The ECO's equiv row was removed as well,
 so the rtl rows are the only ones left in ``signoff/pending``.
 
-5 Open after run 16
+5 The rtl check alone on run 16's databases
+==========================================
+
+After the sign-off runs the clone was brought forward to commit d52bc63,
+and ``make rtl-alone`` ran there (every stage and view kept by its content
+hash, so commit d52bc63's build inputs equal commit 4e0ae8f's). It runs
+``signoff run --only rtl`` on each revision in its own folder, one after
+the other on 8 jobs, and reads the check's status from each report with
+``scripts/check_status.py``:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2160 s
+   check_status: rtl pass, 7 of 7 items passed, 2160 s (build/signoff/rtl_alone/report.json)
+   PASS  rtl          7 of 7 items passed, 2121 s
+   check_status: rtl pass, 7 of 7 items passed, 2121 s (build/signoff/rtl_alone_eco/report.json)
+
+On both revisions it read the RTL as written only, proved 34,638 of
+34,694 registers' next states, 108 of 108 outputs, the clocks and resets
+of 34,466 registers and 1,412 of 1,412 macro inputs, and found no
+difference in 64 random runs of 20,000 cycles on the 56 compare points
+that it left to simulation. The whole make took 4,328 s and ended with
+status 0. On the same netlists the whole sign-off runs failed the check
+(section 4), so its rows stay.
+
+6 Open after run 16
 ===================
 
 - The rtl check, on both revisions: the only open check of both sign-off
   runs, a tool row. ``make rtl-alone`` (commit c0f74ca) runs it alone on
   each revision, each in its own folder, and reads its status from the
-  report; that is the stand-in, with the gate-level simulation.
+  report; that is the stand-in, with the gate-level simulation, and it
+  passed on both revisions (section 5).
 - Release 1.0 is therefore not signed off: ``signoff run --release``
   needs nothing open, and was not run.
 - Not run: the rtl check beside each of the other checks one at a time

@@ -46,7 +46,7 @@ built from commit 4e0ae8f and its sign-off runs ran at commit 49c1b63.
 | target | limit | base revision, 870 MHz | ECO revision, 900 MHz | run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; open: rtl, a tool row | SIGNOFF OPEN: 28 checks passed (frozen too); open: rtl, a tool row | run 16, `make signoff SIGNOFF_FLAGS=--record` |
-| rtl check alone | (stand-in) | passed every item on run 13's netlist, which run 16 rebuilt byte for byte | passed every item on run 15's netlist (2,159 s beside run 16's sign-off) | `signoff run --only rtl`, `runs/eighth_pass.rst`, sections 2 and 4 |
+| rtl check alone | (stand-in for the open rtl check) | pass, 7 of 7 items: 34,638 of 34,694 registers proved, 56 compare points on 64 random runs of 20,000 cycles without a difference (2,160 s) | pass, 7 of 7 items, the same counts (2,121 s) | run 16's clone at commit d52bc63, `make rtl-alone` |
 | setup slack | 0 at every corner and mode | +6.7 / +224.9 / +295.2 ps at SS / TT / FF in `func`; `shift` +4.52 ns at SS | +2.9 / +205.9 / +276.2 ps at SS / TT / FF in `func` (-31.3 ps on the base at 1.111 ns); `shift` as the base | run 16 sign-off |
 | hold slack | 0 at every corner and mode | +16.9 / +16.2 / +11.0 ps at SS / TT / FF, both modes | +16.9 / +16.2 / +11.0 ps at SS / TT / FF, both modes | run 16 sign-off |
 | insertion delay | 350 ps at every corner | 348.3 / 271.7 / 232.6 ps at SS / TT / FF, on the final SPEF | 348.3 / 271.7 / 232.6 ps | run 16, `make check-own` |
