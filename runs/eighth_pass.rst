@@ -259,7 +259,7 @@ as written at 21:44 and optimised at 22:40). The ECO's equiv row was removed as 
 so the rtl rows are the only ones left in ``signoff/pending``.
 
 5 The rtl check alone on run 16's databases
-==========================================
+===========================================
 
 After the sign-off runs the clone was brought forward to commit d52bc63,
 and ``make rtl-alone`` ran there (every stage and view kept by its content
