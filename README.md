@@ -11,7 +11,8 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Layout of the base revision, runs 13 and 16 (one database), fillers left out](runs/layout.png)
 
-**Release 1.0 is not signed off.** Both revisions end in SIGNOFF OPEN: every
+**Release 1.0 is commit 49d96d8, and it is not signed off.** Both revisions
+end in SIGNOFF OPEN: every
 check of the signoff command passes but one, the rtl check, which is open
 on a tool row in `signoff/pending` (28 of 29 judged checks pass on the ECO
 revision, 27 of 28 on the base). `signoff run --release` needs nothing
@@ -29,7 +30,13 @@ sign-off runs and the project's own checks after the clone was brought
 forward to commit 49c1b63, which changed the sign-off configuration's
 patience and pending rows and no stage's input. It rebuilt run 13's base
 (`runs/sixth_pass.rst`) and run 15's ECO revision (`runs/seventh_pass.rst`)
-byte for byte but for dates. The ECO raises the clock from 870 to 900
+byte for byte but for dates. Commit 49d96d8 keeps every build input of
+commit 4e0ae8f (`make rtl-alone` at commit d52bc63 kept every stage by its
+content hash, and later commits change documents only), adds `make
+rtl-alone` and its status script, and differs from commit 49c1b63's
+sign-off configuration only in `signoff/pending`: the equiv rows, which
+covered no miss in run 16, are gone, and the rtl rows name run 16's
+evidence. The ECO raises the clock from 870 to 900
 MHz with 888 Vt swaps (0.43% of instances) and no route. Setup and hold
 are met at every corner and mode in both revisions, and the own checks
 pass on both.
