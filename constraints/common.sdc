@@ -100,10 +100,11 @@ set reset_ports [get_ports {core_rst_n csr_rst_n}]
 set_max_delay -ignore_clock_latency $core_period -from $reset_ports
 set_false_path -hold -from $reset_ports
 
-# core_clk and csr_clk are asynchronous. Lane enables cross through
-# sync_cell and verdict events through a four-phase handshake whose data is
-# held until acknowledged, so each crossing needs only a bound on its wire
-# and cell delay of one core_clk period, and no hold check.
+# core_clk and csr_clk are asynchronous. The lane enable word is loaded
+# only while its hold level, through sync_cell, is low, and verdict events
+# cross through a four-phase handshake whose data is held until
+# acknowledged, so each crossing needs only a bound on its wire and cell
+# delay of one core_clk period, and no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks csr_clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks csr_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks csr_clk]

@@ -685,6 +685,7 @@ class StreamEncoder:
             p1=self.data[-1] if len(self.data) >= 1 else 0,
             p2=self.data[-2] if len(self.data) >= 2 else 0,
             window_bits=self.window_bits,
+            window_full=int(len(self.data) >= rfc7932.window_size(self.window_bits)),
             distances=tuple(self.ring),
         )
 

@@ -28,6 +28,7 @@ class BoundaryRecord:
     p1: int = 0
     p2: int = 0
     window_bits: int = 0
+    window_full: int = 0
     distances: tuple = rfc7932.INITIAL_RING
     record_type: int = RECORD_BOUNDARY
 
@@ -37,6 +38,7 @@ class BoundaryRecord:
         value |= self.p1 << 64
         value |= self.p2 << 72
         value |= self.window_bits << 80
+        value |= self.window_full << 85
         for index, distance in enumerate(self.distances):
             value |= (distance & 0xFFFFFFFF) << (96 + 32 * index)
         value |= self.record_type << 248
@@ -51,12 +53,13 @@ class BoundaryRecord:
             p1=(value >> 64) & 0xFF,
             p2=(value >> 72) & 0xFF,
             window_bits=(value >> 80) & 0x1F,
+            window_full=(value >> 85) & 1,
             distances=tuple((value >> (96 + 32 * index)) & 0xFFFFFFFF for index in range(4)),
             record_type=value >> 248,
         )
 
     def state(self):
-        return (self.output_position, self.p1, self.p2, self.window_bits, tuple(self.distances))
+        return (self.output_position, self.p1, self.p2, self.window_bits, self.window_full, tuple(self.distances))
 
 
 @dataclass

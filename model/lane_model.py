@@ -29,12 +29,22 @@ Rules that the RTL must share with the model:
   ends after its literals. After a copy they are taken on trust.
 * The end position of a meta-block with ISLAST set is the end of the stream,
   after the padding to the next byte.
+* The largest backward distance is the window size when the start record's
+  window_full is set, and otherwise the lesser of the window size and the
+  output so far. The end record's window_full is 1 when the start record's
+  is, or when the start record's output_position plus the meta-block's
+  length is at least the window size.
+* The position of a verdict is the output position at which the lane
+  stopped: the start record's output_position plus the output of every
+  literal and copy that matched the log, a dictionary word at the length of
+  its transformed word. Once the end record is read it is the end position.
 * Long-code list: trees are allocated in stream order (literal, then
-  insert-and-copy, then distance trees). A tree with n codes longer than 8
-  bits takes ceil((7 + n) / 6) rows of six 10-bit entries, for its seven
-  per-length counts (lengths 9 to 15) and its n long symbols, if they fit in
-  what is left of the 212 rows. Otherwise it is spilled and takes none, and
-  later trees are still placed when they fit.
+  insert-and-copy, then distance trees), each if its rows fit in what is
+  left of the 212 rows. Otherwise it is spilled and takes none, and later
+  trees are still placed when they fit. A tree's rows are counted by
+  list_rows. A tree with more long codes than six times the rows left is
+  spilled before its fill, and any other tree that does not fit is filled
+  twice, the second time as spilled.
 * A long code of a spilled tree is decoded canonically from the tree's code
   lengths, which are reloaded from its description in the stream unless
   they are held. Two places hold two literal trees, or one insert-and-copy
@@ -55,7 +65,7 @@ from job_buffer import (
     OUTCOME_NOT_VERIFIABLE, OUTCOME_PASS, RECORD_BOUNDARY, RECORD_COMMAND, BoundaryRecord,
     CommandRecord, JobBuffer, pack_verdict, read_desc, unpack_descriptor, unpack_verdict,
 )
-from prefix_code import PrefixCode
+from prefix_code import PrefixCode, canonical_codes
 
 # ---------------------------------------------------------------------------
 # Lane limits
@@ -66,8 +76,8 @@ MAX_COMMAND_TREES = 4
 MAX_DISTANCE_TREES = 4
 MAX_BLOCK_TYPES = 4
 LONG_CODE_ROWS = 212
-LONG_CODE_ENTRIES_PER_ROW = 6
-PER_LENGTH_ENTRIES = 7
+PURE_ENTRIES_PER_ROW = 6
+MIXED_ENTRIES_PER_ROW = 4
 FIRST_LEVEL_BITS = 8
 
 # ---------------------------------------------------------------------------
@@ -165,6 +175,7 @@ class Statistics:
     block_switches: int = 0
     header_symbols: int = 0
     trees: int = 0
+    refills: int = 0
     long_code_rows: int = 0
     list_need: int = 0
     long_code_trees: list = field(default_factory=list)
@@ -186,7 +197,7 @@ class Statistics:
         return (
             CYCLES_PER_BOUNDARY_RECORD * 2
             + self.header_symbols
-            + CYCLES_PER_FILL * self.trees
+            + CYCLES_PER_FILL * (self.trees + self.refills)
             + CYCLES_PER_SYMBOL * decoded
             + CYCLES_PER_LONG_CODE * self.long_codes
             + self.stalls
@@ -205,6 +216,7 @@ class LaneResult:
     detail: str
     statistics: Statistics
     final_state: tuple = None
+    position: int = 0
 
     def verdict(self, tag, lane=0):
         return pack_verdict(tag, self.outcome, self.reason, self.command, lane)
@@ -303,6 +315,32 @@ class Tree:
         return (self.end - 1) // LINE_BITS - self.start // LINE_BITS + 1
 
 
+def list_rows(lengths):
+    """Rows of the long-code list that a tree takes, as the fill writes them.
+    Codes are taken in canonical order, 8-bit prefix by prefix. The symbols
+    of a pure prefix (one length) go on in rows of six. A mixed prefix
+    (several lengths) closes the open row and takes a table of its own of
+    2^(longest - 8) entries, four a row."""
+    codes = canonical_codes(lengths)
+    prefixes = {}
+    for symbol, length in enumerate(lengths):
+        if length > FIRST_LEVEL_BITS:
+            prefixes.setdefault(codes[symbol] >> (length - FIRST_LEVEL_BITS), []).append(length)
+    rows = 0
+    column = 0
+    for prefix in sorted(prefixes):
+        prefix_lengths = prefixes[prefix]
+        if len(set(prefix_lengths)) == 1:
+            column += len(prefix_lengths)
+            rows += column // PURE_ENTRIES_PER_ROW
+            column %= PURE_ENTRIES_PER_ROW
+        else:
+            rows += column != 0
+            column = 0
+            rows += (1 << (max(prefix_lengths) - FIRST_LEVEL_BITS)) // MIXED_ENTRIES_PER_ROW
+    return rows + (column != 0)
+
+
 def canonical_symbol(lengths, bits):
     """Symbol and length of the code longer than 8 bits at the start of bits
     (first stream bit in bit 0), found from the per-length counts and a scan
@@ -343,6 +381,7 @@ class Lane:
         self.commands = 0
         self.output = 0
         self.position = 0
+        self.matched = 0
         self.log = LogReader(memory, self.log_base)
         self.places = [None, None]
         self.last_place = 0
@@ -475,14 +514,16 @@ class Lane:
         statistics.trees += 1
         long_symbols = code.long_symbols(FIRST_LEVEL_BITS) if code.width else 0
         if long_symbols:
-            rows = -(-(PER_LENGTH_ENTRIES + long_symbols) // LONG_CODE_ENTRIES_PER_ROW)
+            rows = list_rows(code.lengths)
+            left = self.long_code_rows - statistics.long_code_rows
             statistics.list_need += rows
             statistics.long_code_trees.append((tree.name, long_symbols, rows))
-            if statistics.long_code_rows + rows <= self.long_code_rows:
+            if rows <= left:
                 statistics.long_code_rows += rows
             else:
                 tree.spilled = True
                 statistics.spilled_trees.append(tree.name)
+                statistics.refills += long_symbols <= PURE_ENTRIES_PER_ROW * left
         return tree
 
     # ---- spilled trees -----------------------------------------------------
@@ -581,6 +622,9 @@ class Lane:
                                           f"({self.start.p1}, {self.start.p2})")
         return record
 
+    def stop_position(self):
+        return (self.start.output_position + self.matched) & 0xFFFFFFFF
+
     def event(self, *fields):
         if self.events is not None:
             self.events.append(fields)
@@ -602,6 +646,7 @@ class Lane:
         expected = self.log.literal(index)
         if expected != literal:
             raise Fault(MISMATCH_LITERAL, f"literal {index}: decoded {literal:#04x}, log {expected:#04x}")
+        self.matched += 1
 
     # ---- meta-blocks -------------------------------------------------------
 
@@ -789,7 +834,10 @@ class Lane:
                 distance = rfc7932.long_distance(distance_code, reader.read(extra_bits), npostfix, ndirect)
             if distance <= 0:
                 raise Fault(BAD_DISTANCE, f"distance code {distance_code} gives {distance}")
-            reach = min(self.start.output_position + self.position, window)
+            if self.start.window_full:
+                reach = window
+            else:
+                reach = min(self.start.output_position + self.position, window)
             dictionary = distance > reach
             if dictionary:
                 if not rfc7932.MIN_WORD_LENGTH <= copy_length <= rfc7932.MAX_WORD_LENGTH:
@@ -807,25 +855,30 @@ class Lane:
             if distance_code != 0 and not dictionary:
                 self.ring = [distance] + self.ring[:3]
             self.position += output_length
+            self.matched += output_length
             self.commands += 1
             self.context_known = False
         self.output = length
 
     def end(self):
+        self.matched = self.output
         end = self.log.boundary()
         if end.record_type != RECORD_BOUNDARY:
             raise Fault(MISMATCH_RECORD_TYPE, f"end record type {end.record_type:#04x}")
+        output = self.start.output_position + self.output
         final = BoundaryRecord(
             bit_position=self.stream_bit(),
-            output_position=(self.start.output_position + self.output) & 0xFFFFFFFF,
+            output_position=output & 0xFFFFFFFF,
             p1=self.p1 if self.context_known else end.p1,
             p2=self.p2 if self.context_known else end.p2,
             window_bits=self.window_bits,
+            window_full=int(self.start.window_full or output >= rfc7932.window_size(self.window_bits)),
             distances=tuple(self.ring),
         )
         self.final = final
         self.event("end", final.bit_position, final.output_position, final.p1, final.p2,
-                   final.window_bits, final.distances, "context known" if self.context_known else "context on trust")
+                   final.window_bits, final.window_full, final.distances,
+                   "context known" if self.context_known else "context on trust")
         if end.state() != final.state():
             raise Fault(MISMATCH_END_STATE, f"log {end.state()}, decoded {final.state()}")
         if end.bit_position != final.bit_position:
@@ -840,9 +893,11 @@ def verify(memory, descriptor, events=None, lane_class=Lane):
         lane.run()
     except Fault as fault:
         outcome, reason = fault.code
-        return LaneResult(outcome, reason, lane.commands & 0xFFFF, fault.detail, lane.statistics)
+        return LaneResult(outcome, reason, lane.commands & 0xFFFF, fault.detail, lane.statistics,
+                          position=lane.stop_position())
     final = lane.final
-    return LaneResult(OUTCOME_PASS, 0, lane.commands & 0xFFFF, "", lane.statistics, final.state())
+    return LaneResult(OUTCOME_PASS, 0, lane.commands & 0xFFFF, "", lane.statistics, final.state(),
+                      lane.stop_position())
 
 
 # ---------------------------------------------------------------------------
@@ -872,7 +927,7 @@ def check_case(prefix, quiet=False, trace=False):
         if not quiet or not good:
             fields = unpack_verdict(verdict)
             print(f"{index:3d} tag {tag:2d} {statistics.kind:12s} {result.name:40s} command {fields['command']:5d} "
-                  f"symbols {statistics.symbols:6d} cycles {statistics.cycles():7d} "
+                  f"position {result.position:10d} symbols {statistics.symbols:6d} cycles {statistics.cycles():7d} "
                   f"list rows {statistics.list_need:3d} spilled {len(statistics.spilled_trees)} "
                   f"reloads {statistics.reloads:4d} {'ok' if good else 'DIFFERS'}")
             for event in events or []:

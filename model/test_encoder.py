@@ -147,7 +147,7 @@ def test_model_rejects_a_corrupt_log():
 
 def test_long_code_need_of_the_review_trees():
     """Two insert-and-copy trees of 128 8-bit and 512 10-bit codes take
-    2 x ceil((7 + 512) / 6) = 174 of the 212 rows, and a third is spilled."""
+    2 x ceil(512 / 6) = 172 of the 212 rows, and a third is spilled."""
     lengths = [8] * 128 + [10] * 512 + [0] * 64
     writer = BitWriter()
     write_prefix_code(writer, lengths)
@@ -157,8 +157,8 @@ def test_long_code_need_of_the_review_trees():
         tree = lane.read_data_tree(rfc7932.COMMAND_ALPHABET, "insert-and-copy", index)
         assert tree.spilled == (index == 2)
         assert (tree.start, tree.end) == (0, writer.position)
-    assert lane.statistics.long_code_rows == 174
-    assert lane.statistics.list_need == 261
+    assert lane.statistics.long_code_rows == 172
+    assert lane.statistics.list_need == 258
     assert lane.statistics.spilled_trees == ["insert-and-copy tree 2"]
 
 

@@ -13,8 +13,8 @@ import lane_model  # noqa: E402
 import rfc7932  # noqa: E402
 from bit_stream import BitReader, BitWriter  # noqa: E402
 from encoder import (  # noqa: E402
-    MetaBlockOptions, StreamEncoder, write_context_map, write_count_byte, write_length_header, write_prefix_code,
-    write_window_bits,
+    Command, MetaBlockOptions, StreamEncoder, command_entry_lines, write_context_map, write_count_byte,
+    write_length_header, write_prefix_code, write_window_bits,
 )
 from job_buffer import BoundaryRecord, CommandRecord, JobBuffer, pack_descriptor, read_desc  # noqa: E402
 from prefix_code import PrefixCode, huffman_lengths  # noqa: E402
@@ -83,6 +83,7 @@ class OracleLane(lane_model.Lane):
             p1=self.data[output - 1] if output >= 1 else 0,
             p2=self.data[output - 2] if output >= 2 else 0,
             window_bits=self.window_bits,
+            window_full=int(output >= rfc7932.window_size(self.window_bits)),
             distances=tuple(self.ring),
         )
 
@@ -327,3 +328,138 @@ def test_changed_long_code_of_a_spilled_tree_is_a_literal_mismatch():
 @pytest.mark.parametrize("name", ["spill", "spill_reload", "spill_rate"])
 def test_spill_cases_give_their_verdicts(name):
     assert lane_model.check_case(os.path.join(CASE_FOLDER, name), quiet=True) == 0
+
+
+# ---------------------------------------------------------------------------
+# Output position and window
+# ---------------------------------------------------------------------------
+
+POSITION_MASK = 0xFFFFFFFF
+
+
+def placed(stream):
+    buffer = JobBuffer()
+    stream_base = buffer.place(stream.stream())
+    log, offsets = stream.log()
+    log_base = buffer.place(log)
+    descriptors = [pack_descriptor(index, index == 0, stream_base, log_base + offset)
+                   for index, offset in enumerate(offsets)]
+    return buffer, descriptors, [log_base + offset for offset in offsets]
+
+
+def literal_byte(block, start_line, command, index):
+    """Buffer byte of literal index of a command in the log."""
+    places, _ = command_entry_lines(block)
+    line, half = places[command]
+    entry = 2 * line + half + 1 + index // 16
+    return start_line * 32 + entry * 16 + index % 16
+
+
+def apply_commands(data, text, commands):
+    """Output of commands with backward copies only, literals from text."""
+    data = bytearray(data)
+    used = 0
+    for command in commands:
+        data += text[used:used + command.insert_length]
+        used += command.insert_length
+        for _ in range(command.copy_length):
+            data.append(data[-command.distance])
+    return bytes(data)
+
+
+def test_position_after_a_transformed_word():
+    """Ten literals, a word of 4 letters under transform 5 (the word and
+    " the ", 9 bytes), then six literals whose fourth differs in the log:
+    the lane stops at 10 + 9 + 3."""
+    word = (5 << rfc7932.DICTIONARY_INDEX_BITS[4]) + 7
+    commands = [Command(10, 4, 10 + 1 + word, output_length=9), Command(6, 0, 0)]
+    text, _ = web_text(5, 16)
+
+    def encode(data):
+        stream = StreamEncoder(window_bits=20)
+        stream.compressed(data, MetaBlockOptions(commands=commands, last=True))
+        return stream
+
+    output = stream_check.decompress(encode(text[:10] + bytes(9) + text[10:]).stream())
+    data = text[:10] + output[10:19] + text[10:]
+    stream = encode(data)
+    assert stream_check.check_stream(stream.stream(), data) == "equal"
+    buffer, descriptors, start_lines = placed(stream)
+    result = lane_model.verify(buffer.memory, descriptors[0])
+    assert (result.outcome, result.reason, result.position) == (lane_model.OUTCOME_PASS, 0, 25)
+
+    buffer.memory[literal_byte(stream.meta_blocks[0], start_lines[0], 1, 3)] ^= 0x01
+    result = lane_model.verify(buffer.memory, descriptors[0])
+    assert (result.outcome, result.reason) == lane_model.MISMATCH_LITERAL
+    assert (result.command, result.position) == (1, 22)
+
+
+def test_window_full_of_the_log_writer():
+    """Under WBITS 10 the window is 1,008 bytes, so the flag is set from
+    the second boundary after 600-byte meta-blocks, and a changed flag is a
+    mismatch of the state."""
+    text, _ = web_text(6, 3000)
+    stream = StreamEncoder(window_bits=10)
+    for start in range(0, 3000, 600):
+        stream.compressed(text[start:start + 600], MetaBlockOptions(last=start + 600 == 3000))
+    assert [block.start.window_full for block in stream.meta_blocks] == [0, 0, 1, 1, 1]
+    assert [block.end.window_full for block in stream.meta_blocks] == [0, 1, 1, 1, 1]
+    buffer, descriptors, start_lines = placed(stream)
+    for descriptor in descriptors:
+        result = lane_model.verify(buffer.memory, descriptor)
+        assert (result.outcome, result.reason) == (lane_model.OUTCOME_PASS, 0), result.detail
+    original = buffer.memory[:]
+
+    for block, expected in ((1, lane_model.MISMATCH_END_STATE), (2, lane_model.MISMATCH_END_STATE)):
+        buffer.memory[start_lines[block] * 32 + 10] ^= 0x20
+        result = lane_model.verify(buffer.memory, descriptors[block - 1])
+        assert (result.outcome, result.reason) == expected
+        assert result.position == 600 * block
+        buffer.memory[:] = original
+
+    buffer.memory[start_lines[0] * 32 + 10] ^= 0x20
+    result = lane_model.verify(buffer.memory, descriptors[0])
+    assert (result.outcome, result.reason) == lane_model.MISMATCH_START
+
+
+def wrapped_meta_block(start_position, window_full):
+    """A meta-block after 1,100 bytes of output under WBITS 10, whose start
+    record gives start_position and window_full. It has copies at the
+    largest backward distance and at one less, and a short distance code
+    that resolves from the ring, so a distance taken for a dictionary word
+    shows as a mismatch."""
+    window = rfc7932.window_size(10)
+    text, _ = web_text(7, 1500)
+    commands = [Command(300, 4, window), Command(3, 10, window - 1), Command(2, 3, 1), Command(0, 5, window),
+                Command(7, 0, 0)]
+    data = apply_commands(text[:1100], text[1100:], commands)
+    stream = StreamEncoder(window_bits=10)
+    stream.compressed(data[:1100])
+    block = stream.compressed(data[1100:], MetaBlockOptions(commands=commands, last=True))
+    assert stream_check.check_stream(stream.stream(), data) == "equal"
+    length = len(data) - 1100
+    block.start.output_position = start_position & POSITION_MASK
+    block.start.window_full = window_full
+    block.end.output_position = (start_position + length) & POSITION_MASK
+    block.end.window_full = 1
+    buffer, descriptors, start_lines = placed(stream)
+    return buffer, descriptors[1], block, start_lines[1], length
+
+
+@pytest.mark.parametrize("start_position, window_full", [(2 ** 32 - 140, 1), (2 ** 32 - 140, 0), (100, 1)])
+def test_window_past_the_wrap(start_position, window_full):
+    buffer, descriptor, block, start_line, length = wrapped_meta_block(start_position, window_full)
+    result = lane_model.verify(buffer.memory, descriptor)
+    assert (result.outcome, result.reason) == (lane_model.OUTCOME_PASS, 0), result.detail
+    assert result.final_state[0] == (start_position + length) & POSITION_MASK
+
+    buffer.memory[literal_byte(block, start_line, 4, 6)] ^= 0x01
+    result = lane_model.verify(buffer.memory, descriptor)
+    assert (result.outcome, result.reason, result.command) == lane_model.MISMATCH_LITERAL + (4,)
+    assert result.position == (start_position + length - 1) & POSITION_MASK
+
+
+def test_window_after_the_wrap_needs_the_flag():
+    buffer, descriptor, _, _, _ = wrapped_meta_block(100, 0)
+    result = lane_model.verify(buffer.memory, descriptor)
+    assert (result.outcome, result.reason, result.command) == lane_model.MISMATCH_DISTANCE + (1,)

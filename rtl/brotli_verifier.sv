@@ -112,6 +112,7 @@ module brotli_verifier #(
   // ===========================================================================
   logic [LANES-1:0] lane_enable_core;
   logic [LANES-1:0] event_ready;
+  logic [LANES-1:0] event_load;
   logic [LANES-1:0] event_take;
 
   dispatcher #(
@@ -119,6 +120,7 @@ module brotli_verifier #(
   ) u_dispatcher (
     .clk                (core_clk),
     .reset              (core_reset),
+    .reset_early        (core_reset_sync),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
     .desc_data          (desc_data),
@@ -133,6 +135,7 @@ module brotli_verifier #(
     .lane_verdict_ready (lane_verdict_ready),
     .lane_verdict_data  (lane_verdict_data),
     .event_ready        (event_ready),
+    .event_load         (event_load),
     .event_take         (event_take)
   );
 
@@ -163,12 +166,29 @@ module brotli_verifier #(
   // ===========================================================================
   // Clock-domain crossings
   // ===========================================================================
-  logic [LANES-1:0]       lane_enable_csr;
+  logic [LANES-1:0]       enable_word;
+  logic                   enable_hold;
+  logic                   enable_hold_core;
   logic [LANES-1:0]       lane_busy_csr;
   logic [LANES-1:0]       event_pending;
   logic [LANES-1:0]       event_accept;
   logic [LANES-1:0][29:0] held_verdict;
   logic [LANES-1:0][31:0] held_position;
+
+  // The lane enables cross as one word, sampled while the register file does
+  // not hold it. The core side has no reset, so it keeps following the
+  // register port through a core reset and is valid in the first cycle after.
+  sync_cell u_enable_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .data_in  (enable_hold),
+    .data_out (enable_hold_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!enable_hold_core)
+      lane_enable_core <= enable_word;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_bridge
     event_bridge u_event_bridge (
@@ -176,11 +196,10 @@ module brotli_verifier #(
       .core_reset     (core_reset),
       .csr_clk        (csr_clk),
       .csr_reset      (csr_reset),
-      .enable_csr     (lane_enable_csr[lane]),
-      .enable_core    (lane_enable_core[lane]),
       .busy_core      (lane_busy[lane]),
       .busy_csr       (lane_busy_csr[lane]),
       .event_ready    (event_ready[lane]),
+      .event_load     (event_load[lane]),
       .event_take     (event_take[lane]),
       .event_verdict  (lane_verdict_data[lane]),
       .event_position (lane_verdict_position[lane]),
@@ -223,7 +242,8 @@ module brotli_verifier #(
     .access_index   (access_index),
     .access_wdata   (access_wdata),
     .read_data      (read_data),
-    .lane_enable    (lane_enable_csr),
+    .enable_word    (enable_word),
+    .enable_hold    (enable_hold),
     .lane_busy      (lane_busy_csr),
     .event_pending  (event_pending),
     .event_accept   (event_accept),

@@ -6,6 +6,7 @@ module dispatcher #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   reset_early,
 
   input  logic                   desc_valid,
   output logic                   desc_ready,
@@ -25,6 +26,7 @@ module dispatcher #(
   input  logic [LANES-1:0][31:0] lane_verdict_data,
 
   input  logic [LANES-1:0]       event_ready,
+  output logic [LANES-1:0]       event_load,
   output logic [LANES-1:0]       event_take
 );
 
@@ -33,25 +35,32 @@ module dispatcher #(
   // ===========================================================================
   logic             desc_accept;
   logic             desc_held;
+  logic             offer_open;
   logic [LANES-1:0] lane_free;
+  logic [LANES-1:0] offer_lanes;
+  logic [LANES-1:0] offer_ready;
   logic [LANES-1:0] start_pick;
   logic             start_taken;
 
   assign desc_accept = desc_valid & desc_ready;
+  assign offer_open  = ~desc_accept & ~(desc_held & ~start_taken);
   assign lane_free   = start_ready & lane_enable & ~start_valid;
-  assign start_pick  = lane_free & -lane_free;
+  assign offer_ready = offer_lanes & start_ready;
+  assign start_pick  = offer_ready & -offer_ready;
   assign start_taken = |(start_valid & start_ready);
 
   // desc_valid is seen only at the port registers, so desc_ready falls for a
   // cycle after every transfer and rises again once the held descriptor has
-  // gone to its lane.
+  // gone to its lane. desc_ready also falls on the reset synchronizer's own
+  // output, one cycle ahead of the registered reset, so that no descriptor is
+  // taken in the cycle in which the registered reset clears desc_held.
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_ready  <= 1'b0;
       desc_held   <= 1'b0;
       start_valid <= '0;
     end else begin
-      desc_ready <= ~desc_accept & ~(desc_held & ~start_taken) & |lane_free;
+      desc_ready <= offer_open & |lane_free & ~reset_early;
 
       if (desc_accept)
         desc_held <= 1'b1;
@@ -65,9 +74,15 @@ module dispatcher #(
     end
   end
 
+  // The lanes that raised desc_ready are kept until the descriptor taken on
+  // it has started, and its lane is picked from them. The enables may change
+  // in between, and a lane that they no longer name stays idle, so picking
+  // from the current enables could leave the descriptor waiting.
   always_ff @(posedge clk) begin
     if (desc_accept)
       start_descriptor <= desc_data;
+    if (offer_open)
+      offer_lanes <= lane_free;
   end
 
   // ===========================================================================
@@ -78,18 +93,24 @@ module dispatcher #(
   logic [LANES-1:0] verdict_candidates;
   logic [LANES-1:0] verdict_upper;
   logic [LANES-1:0] verdict_pick;
+  logic [LANES-1:0] verdict_owner;
   logic             verdict_open;
+  logic             verdict_leave;
   logic [31:0]      granted_verdict;
 
   // A lane is granted only while the verdict register is empty and its own
-  // event bridge is free, so both take the verdict in the same cycle.
+  // event bridge is idle. The bridge loads the verdict together with the
+  // register but raises its event only when the verdict leaves, so a verdict
+  // that waits at the port, or is lost there in a core reset, is not counted.
   assign verdict_candidates = lane_verdict_valid & event_ready;
   assign verdict_upper      = verdict_candidates & verdict_turn;
   assign verdict_pick       = |verdict_upper ? (verdict_upper & -verdict_upper)
                                              : (verdict_candidates & -verdict_candidates);
   assign verdict_open       = ~verdict_valid & ~|verdict_grant;
+  assign verdict_leave      = verdict_valid & verdict_ready;
   assign lane_verdict_ready = verdict_grant;
-  assign event_take         = verdict_grant & lane_verdict_valid;
+  assign event_load         = verdict_grant & lane_verdict_valid;
+  assign event_take         = verdict_owner & {LANES{verdict_leave}};
 
   always_comb begin
     granted_verdict = '0;
@@ -105,14 +126,17 @@ module dispatcher #(
       verdict_turn  <= '1;
       verdict_valid <= 1'b0;
       verdict_data  <= '0;
+      verdict_owner <= '0;
     end else begin
       verdict_grant <= verdict_open ? verdict_pick : '0;
       if (verdict_open & |verdict_pick)
         verdict_turn <= ~(verdict_pick | (verdict_pick - 1'b1));
 
-      verdict_valid <= |event_take | (verdict_valid & ~verdict_ready);
-      if (|event_take)
-        verdict_data <= granted_verdict;
+      verdict_valid <= |event_load | (verdict_valid & ~verdict_ready);
+      if (|event_load) begin
+        verdict_data  <= granted_verdict;
+        verdict_owner <= verdict_grant;
+      end
     end
   end
 
@@ -136,6 +160,9 @@ module dispatcher #(
       start_held   : assert ((start_valid & ~start_ready) == '0);
       start_single : assert ($onehot0(start_valid) && $onehot0(verdict_grant));
       desc_single  : assert (!(desc_accept && desc_held));
+      desc_offered : assert (!desc_ready || (offer_lanes != '0));
+      held_offered : assert (!desc_held || (|start_valid) || (offer_ready != '0));
+      take_owned   : assert (!verdict_valid || $onehot(verdict_owner));
     end
   end
 

@@ -7,12 +7,11 @@ module event_bridge (
   input  logic        csr_clk,
   input  logic        csr_reset,
 
-  input  logic        enable_csr,
-  output logic        enable_core,
   input  logic        busy_core,
   output logic        busy_csr,
 
   output logic        event_ready,
+  input  logic        event_load,
   input  logic        event_take,
   input  logic [31:0] event_verdict,
   input  logic [31:0] event_position,
@@ -24,18 +23,9 @@ module event_bridge (
 );
 
   // ===========================================================================
-  // Lane enable and busy
+  // Lane busy
   // ===========================================================================
   logic busy_held;
-
-  // The enable synchronizer has no reset, so it keeps following the register
-  // port through a core reset and is valid in the first cycle after it.
-  sync_cell u_enable_sync (
-    .clk      (core_clk),
-    .reset    (1'b0),
-    .data_in  (enable_csr),
-    .data_out (enable_core)
-  );
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
@@ -58,7 +48,7 @@ module event_bridge (
   logic event_ack;
   logic ack_core;
 
-  // The acknowledge synchronizer has no reset either, so after a core reset
+  // The acknowledge synchronizer has no reset, so after a core reset
   // no request is raised until the true acknowledge is seen low. The minimum
   // core reset gives the register port time to drop it.
   sync_cell u_ack_sync (
@@ -79,11 +69,13 @@ module event_bridge (
       event_request <= 1'b0;
   end
 
-  // Only the request is reset. The event data keeps its value through a core
-  // reset because the register port may be sampling it while the request is
-  // being cleared. The lane field is not held, since the lane is known.
+  // The data is loaded when the verdict enters the port register, and the
+  // request is raised when it leaves. Only the request is reset. The event
+  // data keeps its value through a core reset because the register port may
+  // be sampling it while the request is being cleared. The lane field is not
+  // held, since the lane is known.
   always_ff @(posedge core_clk) begin
-    if (event_take) begin
+    if (event_load) begin
       held_verdict  <= {event_verdict[31:26], event_verdict[23:0]};
       held_position <= event_position;
     end
@@ -137,6 +129,7 @@ module event_bridge (
     if (core_checks_armed && !core_reset) begin
       request_held : assert (!$past(event_request & ~ack_core) || event_request);
       take_ready   : assert (!event_take || event_ready);
+      load_ready   : assert (!event_load || event_ready);
     end
     if (core_checks_armed)
       data_held : assert (!$past(event_request)

@@ -25,6 +25,7 @@ module log_comparator #(
   output logic [7:0]        start_p2,
   output logic [4:0]        start_window_bits,
   output logic [3:0][31:0]  start_distance,
+  output logic              start_window_full,
   output logic              start_record_ok,
   input  logic              decoded_window_bits_valid,
   input  logic [4:0]        decoded_window_bits,
@@ -46,12 +47,14 @@ module log_comparator #(
   input  logic              decoded_distance_valid,
   output logic              decoded_distance_ready,
   input  logic [31:0]       decoded_distance,
+  input  logic [24:0]       decoded_output_length,
   input  logic              decoded_end_valid,
   output logic              decoded_end_ready,
   input  logic [31:0]       final_output_position,
   input  logic [7:0]        final_p1,
   input  logic [7:0]        final_p2,
   input  logic [4:0]        final_window_bits,
+  input  logic              final_window_full,
   input  logic [3:0][31:0]  final_distance,
   input  logic [31:0]       final_bit_position,
   input  logic              final_context_known,
@@ -166,8 +169,9 @@ module log_comparator #(
     end
   end
 
-  // Initial state: positions and context bytes 0, ring 4, 11, 15, 16
+  // Initial state: positions, context bytes, window_full 0, ring 4, 11, 15, 16
   assign entry_is_initial_low  = log_entry[79:0] == 80'd0
+                               && !log_entry[85]
                                && log_entry[127:96] == 32'd4;
   assign entry_is_initial_high = log_entry[31:0] == 32'd11
                                && log_entry[63:32] == 32'd15
@@ -179,6 +183,7 @@ module log_comparator #(
                                 || (final_context_known && log_entry[71:64] != final_p1)
                                 || (final_context_known && log_entry[79:72] != final_p2)
                                 || log_entry[84:80] != final_window_bits
+                                || log_entry[85] != final_window_full
                                 || log_entry[127:96] != final_distance[0];
   assign end_high_state_differs = log_entry[31:0] != final_distance[1]
                                 || log_entry[63:32] != final_distance[2]
@@ -473,6 +478,7 @@ module log_comparator #(
       start_p1              <= log_entry[71:64];
       start_p2              <= log_entry[79:72];
       start_window_bits     <= log_entry[84:80];
+      start_window_full     <= log_entry[85];
       start_distance[0]     <= log_entry[127:96];
     end else if (state == STATE_START_HIGH && log_valid) begin
       start_distance[1]     <= log_entry[31:0];
@@ -527,9 +533,10 @@ module log_comparator #(
     end
   end
 
-  // Output position. A literal adds one, and a copy adds its length in the
-  // cycle after its distance. The end takes the decoder's final position,
-  // which counts the output of dictionary transforms exactly.
+  // Output position. A literal adds one, and a copy or dictionary word adds
+  // the decoder's output length in the cycle after its distance. The decoder
+  // holds that length until its next distance, which it cannot write before
+  // this cycle ends, so it is not copied here.
   //
   // The position is kept in four bytes with registered carries between them,
   // so a carry may take up to three more cycles to settle. The verdict waits
@@ -540,7 +547,7 @@ module log_comparator #(
   logic [3:0][8:0] position_sum;
   logic            position_settled;
 
-  assign position_addend = copy_pending ? {7'd0, command_copy_length} : 32'(literal_pending);
+  assign position_addend = copy_pending ? {7'd0, decoded_output_length} : 32'(literal_pending);
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin

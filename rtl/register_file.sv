@@ -12,7 +12,8 @@ module register_file #(
   input  logic [31:0]            access_wdata,
   output logic [31:0]            read_data,
 
-  output logic [LANES-1:0]       lane_enable,
+  output logic [LANES-1:0]       enable_word,
+  output logic                   enable_hold,
   input  logic [LANES-1:0]       lane_busy,
 
   input  logic [LANES-1:0]       event_pending,
@@ -142,11 +143,46 @@ module register_file #(
   // ===========================================================================
   // Control
   // ===========================================================================
+  logic [LANES-1:0] lane_enable;
+  logic             control_write;
+
+  assign control_write = access_write & (access_index == CONTROL_INDEX);
+
   always_ff @(posedge clk) begin
     if (reset)
       lane_enable <= '1;
-    else if (access_write & (access_index == CONTROL_INDEX))
+    else if (control_write)
       lane_enable <= access_wdata[LANES-1:0];
+  end
+
+  // ===========================================================================
+  // Lane enables to the core
+  // ===========================================================================
+  logic [1:0] reset_age;
+  logic       hold_age;
+  logic       word_load;
+
+  // The enables cross as one word, which the core samples in every cycle in
+  // which it does not see enable_hold. A write raises the hold, and the word
+  // is loaded two cycles later, when the core has stopped sampling whatever
+  // the phase of the clocks, and the hold falls with it. A reset loads the
+  // word at its third edge, so that the core has the reset value long before
+  // the release and no load after the release can meet the first write.
+  assign word_load = reset ? reset_age[1] : enable_hold & hold_age & ~control_write;
+
+  always_ff @(posedge clk) begin
+    reset_age <= {reset_age[0], reset};
+    hold_age  <= enable_hold;
+
+    if (reset)
+      enable_hold <= ~reset_age[1];
+    else if (control_write)
+      enable_hold <= 1'b1;
+    else if (word_load)
+      enable_hold <= 1'b0;
+
+    if (word_load)
+      enable_word <= lane_enable;
   end
 
   // ===========================================================================
@@ -181,8 +217,10 @@ module register_file #(
   end
 
   always @(posedge clk) begin
-    if (checks_armed && !reset)
+    if (checks_armed && !reset) begin
       accept_single : assert ($onehot0(event_accept) && ((event_accept & ~event_pending) == '0));
+      word_held     : assert ($stable(enable_word) || ($past(enable_hold) && $past(hold_age)));
+    end
   end
 
 endmodule

@@ -31,6 +31,7 @@ module symbol_decoder (
   input  logic [7:0]            start_p1,
   input  logic [7:0]            start_p2,
   input  logic [3:0][31:0]      start_distance,
+  input  logic                  start_window_full,
 
   // Bit window
   input  logic [63:0]           window,
@@ -90,12 +91,14 @@ module symbol_decoder (
   output logic                  decoded_distance_valid,
   input  logic                  decoded_distance_ready,
   output logic [31:0]           decoded_distance,
+  output logic [24:0]           decoded_output_length,
   output logic                  decoded_end_valid,
   input  logic                  decoded_end_ready,
   output logic [31:0]           final_output_position,
   output logic [7:0]            final_p1,
   output logic [7:0]            final_p2,
   output logic [4:0]            final_window_bits,
+  output logic                  final_window_full,
   output logic [3:0][31:0]      final_distance,
   output logic [31:0]           final_bit_position,
   output logic                  final_context_known,
@@ -127,15 +130,11 @@ module symbol_decoder (
     STATE_TABLE,
     STATE_SHIFT,
     STATE_REFILL,
-    STATE_LONG_PURE,
     STATE_LONG_READ,
     STATE_LONG_DATA,
-    STATE_MIXED_LOW,
-    STATE_MIXED_HIGH,
-    STATE_MIXED_START,
-    STATE_MIXED_SEARCH,
-    STATE_MIXED_DIVIDE,
-    STATE_MIXED_READ,
+    STATE_SPILL_CHECK,
+    STATE_SPILL_START,
+    STATE_SPILL_SEARCH,
     STATE_SPILL_WAIT,
     STATE_SPILL_SCAN,
     STATE_SPILL_PICK,
@@ -478,18 +477,19 @@ module symbol_decoder (
 
   logic [24:0]      block_remaining;
   logic [31:0]      output_position;
+  logic             window_full;
   logic [3:0][31:0] ring;
 
   // Long codes
   logic [2:0]       long_column;
   logic [3:0]       long_length;
   logic [7:0]       long_row;
-  logic [6:0][9:0]  mixed_counts;
-  logic [15:0]      mixed_first;
-  logic [15:0]      mixed_code;
-  logic [10:0]      mixed_index;
-  logic [3:0]       mixed_length;
-  logic [9:0]       mixed_count;
+  logic             long_mixed;
+  logic [7:0]       long_place;
+  logic [15:0]      search_first;
+  logic [15:0]      search_code;
+  logic [3:0]       search_length;
+  logic [9:0]       search_count;
 
   // Spilled trees
   logic             spill_found;
@@ -505,7 +505,20 @@ module symbol_decoder (
 
   assign literal_row_offset  = 2'(3'd4 - types[0]);
   assign distance_row_offset = 2'(3'd4 - types[2]);
-  assign max_distance        = (output_position < {7'd0, max_backward}) ? output_position : {7'd0, max_backward};
+  assign max_distance        = (output_position < {7'd0, max_backward} && !window_full) ? output_position
+                                                                                       : {7'd0, max_backward};
+
+  // The window stays full for the rest of the meta-block once the output
+  // reaches it, because the position may wrap past 2^32.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_full <= 1'b0;
+    end else if (state == STATE_IDLE && start) begin
+      window_full <= start_window_full;
+    end else if (output_position >= {7'd0, max_backward}) begin
+      window_full <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Table entry and symbol fields
@@ -519,6 +532,7 @@ module symbol_decoder (
   logic [15:0]  table_entry;
   logic         long_data;
   logic [9:0]   list_symbol;
+  logic [3:0]   list_length;
   logic [9:0]   source_symbol;
   logic [3:0]   source_length;
   logic [4:0]   symbol_insert_code;
@@ -545,8 +559,9 @@ module symbol_decoder (
 
   assign long_data     = state == STATE_LONG_DATA;
   assign list_symbol   = spill_found ? spill_symbol : aux_read_data[10 * long_column +: 10];
+  assign list_length   = long_mixed ? aux_read_data[40 + 4 * long_column[1:0] +: 4] : long_length;
   assign source_symbol = long_data ? list_symbol : table_entry[9:0];
-  assign source_length = long_data ? long_length : table_entry[13:10];
+  assign source_length = long_data ? list_length : table_entry[13:10];
 
   // Insert-and-copy symbol
   logic [9:0]  command_symbol;
@@ -555,7 +570,7 @@ module symbol_decoder (
   logic [6:0]  command_total;
 
   assign command_symbol = long_data ? list_symbol : command_entry[9:0];
-  assign command_length = long_data ? long_length : command_entry[13:10];
+  assign command_length = long_data ? list_length : command_entry[13:10];
 
   always_comb begin
     logic [3:0] high_codes;
@@ -583,7 +598,7 @@ module symbol_decoder (
   logic [6:0]  distance_total;
 
   assign distance_symbol = long_data ? list_symbol : distance_entry[9:0];
-  assign distance_length = long_data ? long_length : distance_entry[13:10];
+  assign distance_length = long_data ? list_length : distance_entry[13:10];
   assign distance_step   = {1'b0, distance_symbol >> postfix} - {3'd0, distance_base_high};
   assign distance_bits   = distance_step[10] ? 5'd0 : 5'd1 + distance_step[5:1];
   assign distance_total  = {3'd0, distance_length} + {2'd0, distance_bits};
@@ -593,7 +608,7 @@ module symbol_decoder (
   always_comb begin
     case (current_kind)
       SYMBOL_LITERAL: begin
-        symbol_total      = {3'd0, long_data ? long_length : literal_entry[13:10]};
+        symbol_total      = {3'd0, long_data ? list_length : literal_entry[13:10]};
         symbol_first_bits = 5'd0;
       end
       SYMBOL_COMMAND: begin
@@ -736,13 +751,15 @@ module symbol_decoder (
   // ---------------------------------------------------------------------------
   // Long codes
   // ---------------------------------------------------------------------------
-  logic [6:0]  pure_offset;
-  logic [7:0]  pure_sum;
-  logic [7:0]  pure_position;
+  // The entry of a pure prefix gives the list place of its first code, and
+  // the next length - 8 code bits count on from it, six entries a row. The
+  // entry of a mixed prefix gives the first row of the prefix's own table,
+  // with column 0, and the next longest - 8 code bits index that table, four
+  // entries a row. The place is summed in cycle A, and the row is read in the
+  // cycle after.
+  logic [6:0]  long_offset;
   logic [4:0]  pure_rows;
   logic [2:0]  pure_column;
-  logic [6:0]  mixed_rows;
-  logic [2:0]  mixed_column;
   logic [8:0]  reversed_window;
 
   always_comb begin
@@ -751,51 +768,24 @@ module symbol_decoder (
     end
   end
 
-  // A pure prefix gives the list position of its first code, and the next
-  // length - 8 window bits are added to it. A mixed prefix is searched length
-  // by length with the tree's counts of lengths 9 to 15, which head its part
-  // of the list, and its position is divided by six by multiplication. The
-  // position starts at 7, past the counts.
-  assign pure_offset  = reverse7(window[14:8], 3'(long_length - 4'd8));
-  assign pure_sum     = {5'd0, long_column} + {1'b0, pure_offset};
-  assign {pure_rows, pure_column} = divide_by_six(pure_position);
-  assign mixed_rows   = 7'((23'(mixed_index) * 23'd2731) >> 14);
-  assign mixed_column = 3'(mixed_index - 11'(mixed_rows) * 11'd6);
-
-  logic [15:0] mixed_start;
-
-  always_comb begin
-    logic [15:0] total;
-    total = 16'd0;
-    for (int length = 9; length <= 15; length++) begin
-      total = total + ({6'd0, mixed_counts[length - 9]} << (15 - length));
-    end
-    mixed_start = 16'h8000 - total;
-  end
-
-  logic [15:0] mixed_limit;
-  logic        mixed_hit;
-
-  assign mixed_limit = mixed_first + {6'd0, mixed_count};
-  assign mixed_hit   = mixed_code < mixed_limit;
+  assign long_offset = reverse7(window[14:8], table_entry[13:11]);
+  assign {pure_rows, pure_column} = divide_by_six(long_place);
 
   // ---------------------------------------------------------------------------
   // Spilled trees
   // ---------------------------------------------------------------------------
   // The length rows hold the code lengths of up to two spilled literal trees
   // (rows 0 to 15 and 16 to 31) or of one other spilled tree (rows 0 to 43),
-  // and each loaded tree keeps its counts of lengths 9 to 15. A long code of
-  // a loaded tree is searched length by length like a mixed prefix, and its
-  // rank within its length is then found by a scan of the rows. A spilled
-  // entry reaches the mixed states with long_length 15, which no mixed
-  // entry has.
+  // and each loaded tree keeps its counts of lengths 9 to 15. The length of a
+  // long code of a loaded tree is searched one length a cycle from those
+  // counts, and its rank within its length is then found by a scan of the
+  // rows.
   logic [1:0]           loaded_valid;
   logic [1:0]           loaded_kind;
   logic [1:0][2:0]      loaded_index;
   logic [1:0][6:0][9:0] loaded_counts;
   logic                 loaded_recent;
   logic [2:0]           current_tree;
-  logic                 spill_entry;
   logic                 spill_go;
   logic                 loaded_low;
   logic                 loaded_high;
@@ -809,13 +799,10 @@ module symbol_decoder (
     endcase
   end
 
-  assign spill_entry   = long_length == 4'd15;
-
   // An insert-and-copy code is read before the command ahead of it is known
   // not to end the meta-block, and a code past the end must not cause a
   // reload. A spilled prefix of such a code waits as the shift state does.
-  assign spill_go      = state == STATE_MIXED_LOW
-                      && spill_entry
+  assign spill_go      = state == STATE_SPILL_CHECK
                       && !(current_kind == SYMBOL_COMMAND && (command_stops || !distance_ready || lengths_stage));
   assign loaded_low    = loaded_valid[0] && loaded_kind == current_kind && loaded_index[0] == current_tree;
   assign loaded_high   = loaded_valid[1] && current_kind == SYMBOL_LITERAL && loaded_index[1] == current_tree;
@@ -858,6 +845,26 @@ module symbol_decoder (
       loaded_recent <= loaded_high;
     end
   end
+
+  // Length search of a loaded tree
+  logic [6:0][9:0] search_counts;
+  logic [15:0]     search_start;
+  logic [15:0]     search_limit;
+  logic            search_hit;
+
+  assign search_counts = loaded_counts[spill_upper];
+
+  always_comb begin
+    logic [15:0] total;
+    total = 16'd0;
+    for (int length = 9; length <= 15; length++) begin
+      total = total + ({6'd0, search_counts[length - 9]} << (15 - length));
+    end
+    search_start = 16'h8000 - total;
+  end
+
+  assign search_limit = search_first + {6'd0, search_count};
+  assign search_hit   = search_code < search_limit;
 
   // Row scan. A row is read in every cycle, its lengths are compared with the
   // code length in the next, and the count of matches is taken from the rank
@@ -941,7 +948,7 @@ module symbol_decoder (
   always_ff @(posedge clk) begin
     logic [33:0] from_position;
     from_position = {2'b00, output_position} - reach_offset;
-    reach_below        <= output_position < {7'd0, max_backward};
+    reach_below        <= output_position < {7'd0, max_backward} && !window_full;
     reach_position     <= 34'(signed'(from_position) >>> postfix);
     reach_position_low <= 3'(from_position) & ~(3'h7 << postfix);
   end
@@ -1222,21 +1229,9 @@ module symbol_decoder (
     aux_enable  = 1'b0;
     aux_address = 8'd0;
     case (state)
-      STATE_TABLE: begin
-        aux_enable  = table_entry[15] && table_entry[14];
-        aux_address = table_entry[10:3];
-      end
       STATE_LONG_READ: begin
         aux_enable  = 1'b1;
-        aux_address = long_row + {3'd0, pure_rows};
-      end
-      STATE_MIXED_LOW: begin
-        aux_enable  = 1'b1;
-        aux_address = long_row + 8'd1;
-      end
-      STATE_MIXED_READ: begin
-        aux_enable  = 1'b1;
-        aux_address = long_row;
+        aux_address = long_row + {3'd0, long_mixed ? long_place[6:2] : pure_rows};
       end
       STATE_SPILL_SCAN: begin
         aux_enable  = 1'b1;
@@ -1458,7 +1453,8 @@ module symbol_decoder (
       if (distance_output) begin
         distance_pending <= 1'b1;
         distance_overrun <= resolve_output > block_remaining;
-        decoded_distance <= resolve_distance;
+        decoded_distance      <= resolve_distance;
+        decoded_output_length <= resolve_output;
         if (!resolve_dictionary && !(resolve_implicit || resolve_symbol == 10'd0)) begin
           ring <= {ring[2:0], resolve_distance};
         end
@@ -1561,15 +1557,20 @@ module symbol_decoder (
           end
         end
 
+        // A long code needs 15 window bits. Without them the first-level
+        // row is read again from the address state, which waits for 16.
         STATE_TABLE: begin
           if (table_entry[15]) begin
             long_length <= 4'd8 + {1'b0, table_entry[13:11]};
             long_row    <= table_entry[10:3];
-            long_column <= table_entry[2:0];
-            if (table_entry[14]) begin
-              state <= STATE_MIXED_LOW;
+            long_mixed  <= table_entry[14];
+            long_place  <= {5'd0, table_entry[2:0]} + {1'b0, long_offset};
+            if (table_entry[14] && table_entry[13:11] == 3'd0) begin
+              state <= STATE_SPILL_CHECK;
+            end else if (window_count >= 7'd15) begin
+              state <= STATE_LONG_READ;
             end else begin
-              state <= STATE_LONG_PURE;
+              state <= STATE_ADDRESS;
             end
           end else begin
             entry_symbol      <= source_symbol;
@@ -1589,85 +1590,50 @@ module symbol_decoder (
           end
         end
 
-        // The list position is registered before the division by six.
-        STATE_LONG_PURE: begin
-          if (window_count >= 7'd15) begin
-            pure_position <= pure_sum;
-            state         <= STATE_LONG_READ;
-          end
-        end
-
         STATE_LONG_READ: begin
-          long_column <= pure_column;
+          long_column <= long_mixed ? {1'b0, long_place[1:0]} : pure_column;
           state       <= STATE_LONG_DATA;
         end
 
-        STATE_MIXED_LOW: begin
-          for (int column = 0; column < 6; column++) begin
-            mixed_counts[column] <= aux_read_data[10 * column +: 10];
-          end
-          state <= STATE_MIXED_HIGH;
-          if (spill_entry) begin
-            if (current_kind == SYMBOL_COMMAND && command_stops && distance_ready && !lengths_stage) begin
-              state <= STATE_END_WAIT;
-            end else if (!spill_go) begin
-              state <= STATE_MIXED_LOW;
-            end else if (loaded_low || loaded_high) begin
-              mixed_counts <= loaded_high ? loaded_counts[1] : loaded_counts[0];
-              spill_upper  <= loaded_high;
-              state        <= STATE_MIXED_START;
-            end else begin
-              spill_kind  <= current_kind;
-              spill_index <= current_tree;
-              spill_upper <= literal_pair;
-              state       <= STATE_SPILL_WAIT;
-            end
-          end
-        end
-
-        STATE_MIXED_HIGH: begin
-          mixed_counts[6] <= aux_read_data[9:0];
-          state           <= STATE_MIXED_START;
-        end
-
-        STATE_MIXED_START: begin
-          if (window_count >= 7'd15) begin
-            mixed_first  <= mixed_start >> 6;
-            mixed_code   <= {7'd0, reversed_window};
-            mixed_index  <= 11'd7;
-            mixed_length <= 4'd9;
-            mixed_count  <= mixed_counts[0];
-            state        <= STATE_MIXED_SEARCH;
-          end
-        end
-
-        STATE_MIXED_SEARCH: begin
-          if (mixed_hit) begin
-            long_length <= mixed_length;
-            mixed_index <= mixed_index + 11'(mixed_code - mixed_first);
-            state       <= STATE_MIXED_DIVIDE;
-            if (spill_entry) begin
-              spill_rank <= 10'(mixed_code - mixed_first);
-              scan_row   <= {1'b0, spill_upper, 4'd0};
-              state      <= STATE_SPILL_SCAN;
-            end
+        STATE_SPILL_CHECK: begin
+          long_mixed <= 1'b0;
+          if (current_kind == SYMBOL_COMMAND && command_stops && distance_ready && !lengths_stage) begin
+            state <= STATE_END_WAIT;
+          end else if (!spill_go) begin
+            state <= STATE_SPILL_CHECK;
+          end else if (loaded_low || loaded_high) begin
+            spill_upper <= loaded_high;
+            state       <= STATE_SPILL_START;
           end else begin
-            mixed_index  <= mixed_index + {1'b0, mixed_count};
-            mixed_first  <= {mixed_limit[14:0], 1'b0};
-            mixed_code   <= {mixed_code[14:0], window[{2'd0, mixed_length}]};
-            mixed_length <= mixed_length + 4'd1;
-            mixed_count  <= (mixed_length == 4'd15) ? 10'd0 : mixed_counts[mixed_length - 4'd8];
+            spill_kind  <= current_kind;
+            spill_index <= current_tree;
+            spill_upper <= literal_pair;
+            state       <= STATE_SPILL_WAIT;
           end
         end
 
-        STATE_MIXED_DIVIDE: begin
-          long_row    <= long_row + {1'b0, mixed_rows};
-          long_column <= mixed_column;
-          state       <= STATE_MIXED_READ;
+        STATE_SPILL_START: begin
+          if (window_count >= 7'd15) begin
+            search_first  <= search_start >> 6;
+            search_code   <= {7'd0, reversed_window};
+            search_length <= 4'd9;
+            search_count  <= search_counts[0];
+            state         <= STATE_SPILL_SEARCH;
+          end
         end
 
-        STATE_MIXED_READ: begin
-          state <= STATE_LONG_DATA;
+        STATE_SPILL_SEARCH: begin
+          if (search_hit) begin
+            long_length <= search_length;
+            spill_rank  <= 10'(search_code - search_first);
+            scan_row    <= {1'b0, spill_upper, 4'd0};
+            state       <= STATE_SPILL_SCAN;
+          end else begin
+            search_first  <= {search_limit[14:0], 1'b0};
+            search_code   <= {search_code[14:0], window[{2'd0, search_length}]};
+            search_length <= search_length + 4'd1;
+            search_count  <= (search_length == 4'd15) ? 10'd0 : search_counts[search_length - 4'd8];
+          end
         end
 
         // The lane rewinds the stream to the tree's description, decodes its
@@ -1930,6 +1896,7 @@ module symbol_decoder (
   assign final_p1              = last_byte;
   assign final_p2              = second_byte;
   assign final_window_bits     = window_size_bits;
+  assign final_window_full     = window_full;
   assign final_distance        = ring;
 
   // ---------------------------------------------------------------------------

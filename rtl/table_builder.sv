@@ -719,12 +719,15 @@ module table_builder (
   // ---------------------------------------------------------------------------
   // A first-level entry is {0, 0, length, symbol} for a code of up to 8 bits.
   // For a prefix of longer codes it is {1, 0, length - 8, row, column} of the
-  // first code's list place when all codes under the prefix share one length,
-  // {1, 1, 0, tree row, 0} otherwise, and {1, 1, 7, 0} in a spilled tree. A
-  // tree's part of the list starts on its own row with the counts of lengths
-  // 9 to 15, followed by its long symbols in canonical order, six 10-bit
-  // entries to a row.
-  localparam logic [15:0] SPILLED_ENTRY = {1'b1, 1'b1, 3'd7, 11'd0};
+  // first code's list place when all codes under the prefix share one length
+  // (a pure prefix), {1, 1, longest - 8, row, 0} of the prefix's own table
+  // otherwise (a mixed prefix), and {1, 1, 0, 0} in a spilled tree. A tree's
+  // part of the list starts on its own row. The symbols of pure prefixes are
+  // kept in canonical order, six 10-bit entries to a row. A mixed prefix has
+  // a table on rows of its own, indexed by the next longest - 8 code bits,
+  // four entries to a row with the symbols in bits 39:0 and their lengths in
+  // bits 55:40.
+  localparam logic [15:0] SPILLED_ENTRY = {1'b1, 1'b1, 3'd0, 11'd0};
 
   logic        fill_big;
   logic        fill_spilled;
@@ -738,10 +741,10 @@ module table_builder (
   logic [15:0] rewrite_entry;
   logic        rewrite_phase;
   logic        rewrite_idle;
-  logic [7:0]  tree_row;
   logic [8:0]  list_row;
   logic [2:0]  list_column;
   logic [4:0][9:0] list_buffer;
+  logic [2:0][3:0] list_lengths;
   logic [8:0]  list_next;
 
   logic [9:0]  emit_count;
@@ -781,20 +784,109 @@ module table_builder (
   end
 
   assign rewrite_idle   = rewrite_count == 9'd0 || (rewrite_phase && rewrite_count == 9'd1);
-  // The first symbol of a new length waits for that length's count, which is
-  // loaded while the last rewrite of the length before runs.
-  assign emit_ready     = fill_big ? (state == STATE_FILL && rewrite_idle && emit_length == fill_length)
-                                   : (state == STATE_FILL);
   assign code_step      = 16'h8000 >> emit_length;
   assign prefix_first   = code_position[6:0] == 7'd0;
   // All codes under an 8-bit prefix share the emitted length when at least
   // 2^(length - 8) symbols of that length are left, this one included.
   assign prefix_pure    = (emit_left >> (emit_length - 4'd8)) != 10'd0;
+
+  // ---------------------------------------------------------------------------
+  // Long-code list
+  // ---------------------------------------------------------------------------
+  // Before the first code of a mixed prefix is written, the open row of pure
+  // symbols is closed and the prefix's longest length is found by adding the
+  // code space of the lengths after the current one until the prefix is
+  // full, one length a cycle.
+  logic        mixed_active;
+  logic        mixed_ready;
+  logic [2:0]  mixed_bits;
+  logic [7:0]  mixed_row;
+  logic        walk_active;
+  logic [3:0]  walk_length;
+  logic [7:0]  walk_space;
+  logic [8:0]  walk_sum;
+  logic [7:0]  walk_term;
+  logic [9:0]  walk_count;
+  logic [3:0]  rows_done;
+  logic        fill_overflow;
+
+  logic        long_go;
+  logic        code_mixed;
+  logic        mixed_start;
+  logic [6:0]  code_copies;
+  logic [4:0]  code_rows;
+  logic        mixed_write;
+  logic        close_write;
+  logic        pure_write;
+  logic        list_write;
+  logic        list_full;
+  logic [63:0] list_data;
+  logic        long_ready;
+
+  always_comb begin
+    walk_count = 10'd0;
+    for (int length = 10; length <= 15; length++) begin
+      walk_count = walk_count | ({10{walk_length == 4'(length)}} & histogram[length - 1]);
+    end
+    // The space of one length, saturated at the 128 units of a prefix
+    walk_term = ((walk_count >> (walk_length - 4'd8)) != 10'd0) ? 8'd128
+              : 8'(walk_count << (4'd15 - walk_length));
+    walk_sum  = {1'b0, walk_space} + {1'b0, walk_term};
+  end
+
+  // Copies of the code in its prefix's table, and the rows that it completes
+  assign long_go     = fill_big && !fill_spilled && state == STATE_FILL && emit_valid && rewrite_idle
+                    && emit_length == fill_length && emit_length > 4'd8;
+  assign code_mixed  = prefix_first ? !prefix_pure : mixed_active;
+  assign mixed_start = prefix_first && !prefix_pure && !mixed_ready;
+  assign code_copies = 7'd1 << (4'd8 + {1'b0, mixed_bits} - emit_length);
+  assign code_rows   = (code_copies >= 7'd4) ? code_copies[6:2]
+                     : 5'({1'b0, list_column[1:0]} + code_copies[2:0] == 3'd4);
+
+  assign close_write = long_go && mixed_start && !walk_active && list_column != 3'd0;
+  assign mixed_write = long_go && code_mixed && !mixed_start && {1'b0, rows_done} < code_rows;
+  assign pure_write  = long_go && !code_mixed && list_column == 3'd5;
+  assign long_ready  = !code_mixed || (!mixed_start && {1'b0, rows_done} + 5'd1 >= code_rows);
+  assign list_write  = close_write || mixed_write || pure_write;
+  assign list_full   = list_row[8];
+
+  // A mixed row takes the buffered entries below the code's column and the
+  // code in the others. A pure row that closes early has zeros after its
+  // last symbol.
+  always_comb begin
+    list_data = '0;
+    if (code_mixed && !mixed_start) begin
+      for (int column = 0; column < 4; column++) begin
+        if (2'(column) < list_column[1:0]) begin
+          list_data[10 * column +: 10]    = list_buffer[column];
+          list_data[40 + 4 * column +: 4] = list_lengths[column];
+        end else begin
+          list_data[10 * column +: 10]    = emit_symbol;
+          list_data[40 + 4 * column +: 4] = emit_length;
+        end
+      end
+    end else begin
+      for (int column = 0; column < 5; column++) begin
+        if (3'(column) < list_column) begin
+          list_data[10 * column +: 10] = list_buffer[column];
+        end
+      end
+      if (!close_write) begin
+        list_data[50 +: 10] = emit_symbol;
+      end
+    end
+  end
+
+  // The first symbol of a new length waits for that length's count, which is
+  // loaded while the last rewrite of the length before runs.
+  assign emit_ready     = fill_big ? (state == STATE_FILL && rewrite_idle && emit_length == fill_length
+                                      && (emit_length <= 4'd8 || fill_spilled || long_ready))
+                                   : (state == STATE_FILL);
   assign long_entry     = fill_spilled ? SPILLED_ENTRY
                         : prefix_pure
                         ? {1'b1, 1'b0, 3'(emit_length - 4'd8), list_row[7:0], list_column}
-                        : {1'b1, 1'b1, 3'd0, tree_row, 3'd0};
-  assign fill_aux_write = fill_big && !fill_spilled && emit_take && emit_length > 4'd8 && list_column == 3'd5;
+                        : {1'b1, 1'b1, mixed_bits, mixed_row, 3'd0};
+  assign fill_aux_write = list_write;
 
   // ---------------------------------------------------------------------------
   // Spilled trees
@@ -826,17 +918,18 @@ module table_builder (
 
   // The long symbols are counted as their lengths are applied, and the test
   // against the entries left is registered while the lengths end, a cycle
-  // ahead of the fill.
+  // ahead of the fill. A tree that passes it can still overflow the list
+  // during its fill, which then starts again with the tree spilled.
   always_ff @(posedge clk) begin
     if (state == STATE_CODE_KIND) begin
       long_symbols <= 10'd0;
     end else if (state == STATE_LENGTHS && apply && apply_length > 4'd8) begin
       long_symbols <= long_symbols + apply_delta;
     end
-    long_spill <= 11'(long_symbols) + 11'd7 > 11'(LIST_END - list_next) * 11'd6;
+    long_spill <= 11'(long_symbols) > 11'(LIST_END - list_next) * 11'd6;
   end
 
-  assign spill_now = purpose == PURPOSE_TREE && long_present && long_spill;
+  assign spill_now = purpose == PURPOSE_TREE && long_present && (long_spill || fill_overflow);
 
   // The header position settles in the cycle that the first header field is
   // read, and a description's offset in the cycle that its first bits are.
@@ -895,25 +988,18 @@ module table_builder (
       aux_write      = row_write;
       aux_address    = {2'b00, row_write_row};
       aux_write_data = row_write_data;
-    end else if (state == STATE_FILL_SETUP) begin
-      aux_enable     = purpose == PURPOSE_TREE && long_present && !spill_now;
-      aux_write      = aux_enable;
-      aux_address    = list_next[7:0];
-      aux_write_data = {4'd0, histogram[13], histogram[12], histogram[11], histogram[10],
-                        histogram[9], histogram[8]};
     end else if (state == STATE_FILL) begin
       if (fill_aux_write) begin
-        aux_enable     = 1'b1;
-        aux_write      = 1'b1;
+        aux_enable     = !list_full;
+        aux_write      = !list_full;
         aux_address    = list_row[7:0];
-        aux_write_data = {4'd0, emit_symbol, list_buffer[4], list_buffer[3], list_buffer[2],
-                          list_buffer[1], list_buffer[0]};
+        aux_write_data = list_data;
       end else begin
         aux_enable  = scan_read;
         aux_address = {2'b00, scan_read_row};
       end
     end else if (state == STATE_FILL_END) begin
-      aux_enable     = fill_big && !fill_spilled && long_present && list_column != 3'd0;
+      aux_enable     = fill_big && !fill_spilled && long_present && list_column != 3'd0 && !list_full;
       aux_write      = aux_enable;
       aux_address    = list_row[7:0];
       aux_write_data = {4'd0, 10'd0, list_buffer[4], list_buffer[3], list_buffer[2],
@@ -1605,6 +1691,7 @@ module table_builder (
         // Prefix code description
         // ---------------------------------------------------------------------
         STATE_CODE_KIND: begin
+          fill_overflow <= 1'b0;
           if (window_ready) begin
             histogram <= '0;
             if (window[1:0] == 2'd1) begin
@@ -1839,12 +1926,13 @@ module table_builder (
           scan_lengths       <= present & ~present_select;
           scan_length        <= first_length;
           scan_left          <= first_left;
-          tree_row    <= list_next[7:0];
-          list_row    <= list_next + 9'd1;
-          list_column <= 3'd1;
-          list_buffer <= '0;
-          list_buffer[0] <= histogram[14];
-          state       <= STATE_FILL;
+          list_row           <= list_next;
+          list_column        <= 3'd0;
+          mixed_active       <= 1'b0;
+          mixed_ready        <= 1'b0;
+          walk_active        <= 1'b0;
+          rows_done          <= 4'd0;
+          state              <= STATE_FILL;
         end
 
         STATE_FILL: begin
@@ -1911,9 +1999,23 @@ module table_builder (
                 rewrite_code  <= code_position[14:7];
                 rewrite_entry <= long_entry;
                 rewrite_phase <= 1'b0;
+                mixed_active  <= !prefix_pure;
               end
-              if (list_column == 3'd5) begin
-                list_row    <= list_row + 9'd1;
+              mixed_ready <= 1'b0;
+              if (code_mixed) begin
+                if (code_rows == 5'd0) begin
+                  for (int column = 0; column < 3; column++) begin
+                    if (2'(column) >= list_column[1:0]
+                        && 3'(column) < {1'b0, list_column[1:0]} + code_copies[2:0]) begin
+                      list_buffer[column]  <= emit_symbol;
+                      list_lengths[column] <= emit_length;
+                    end
+                  end
+                  list_column <= list_column + code_copies[2:0];
+                end else begin
+                  list_column <= 3'd0;
+                end
+              end else if (list_column == 3'd5) begin
                 list_column <= 3'd0;
               end else begin
                 list_buffer[list_column] <= emit_symbol;
@@ -1922,35 +2024,76 @@ module table_builder (
             end
           end
 
+          // Longest length of a mixed prefix, and rows of a code with more
+          // copies than a row holds
+          if (long_go && mixed_start) begin
+            if (!walk_active) begin
+              walk_active <= 1'b1;
+              walk_length <= emit_length + 4'd1;
+              walk_space  <= 8'(emit_left << (4'd15 - emit_length));
+            end else if (walk_sum[8:7] != 2'd0) begin
+              walk_active <= 1'b0;
+              mixed_ready <= 1'b1;
+              mixed_bits  <= 3'(walk_length - 4'd8);
+              mixed_row   <= list_row[7:0];
+            end else begin
+              walk_space  <= walk_sum[7:0];
+              walk_length <= walk_length + 4'd1;
+            end
+          end
+          if (close_write) begin
+            list_column <= 3'd0;
+          end
+          if (list_write) begin
+            list_row <= list_row + 9'd1;
+          end
+          if (emit_take) begin
+            rows_done <= 4'd0;
+          end else if (mixed_write) begin
+            rows_done <= rows_done + 4'd1;
+          end
+
           if (scan_finished) begin
             scan_active <= 1'b0;
           end
           if (!scan_active && !emit_valid && rewrite_count == 9'd0) begin
             state <= STATE_FILL_END;
           end
+
+          // A tree that overflows the list is filled again as spilled. A
+          // first-level rewrite in flight completes in the setup cycle.
+          if (list_write && list_full) begin
+            fill_overflow <= 1'b1;
+            state         <= STATE_FILL_SETUP;
+          end
         end
 
         STATE_FILL_END: begin
-          if (fill_spilled) begin
-            spill_offset[tree_number(tree_kind, tree_index[2:0])] <= description_offset;
-          end else if (fill_big && long_present) begin
-            list_next <= list_row + {8'd0, list_column != 3'd0};
+          if (fill_big && !fill_spilled && long_present && list_column != 3'd0 && list_full) begin
+            fill_overflow <= 1'b1;
+            state         <= STATE_FILL_SETUP;
+          end else begin
+            if (fill_spilled) begin
+              spill_offset[tree_number(tree_kind, tree_index[2:0])] <= description_offset;
+            end else if (fill_big && long_present) begin
+              list_next <= list_row + {8'd0, list_column != 3'd0};
+            end
+            case (purpose)
+              PURPOSE_TYPE: begin
+                begin_code(PURPOSE_COUNT, 10'd26, 3'd3 + {1'b0, category});
+              end
+              PURPOSE_COUNT: begin
+                state <= STATE_BLOCK_COUNT;
+              end
+              PURPOSE_MAP: begin
+                state <= STATE_MAP_SYMBOL;
+              end
+              default: begin
+                tree_index <= tree_index + 4'd1;
+                state      <= STATE_TREE_NEXT;
+              end
+            endcase
           end
-          case (purpose)
-            PURPOSE_TYPE: begin
-              begin_code(PURPOSE_COUNT, 10'd26, 3'd3 + {1'b0, category});
-            end
-            PURPOSE_COUNT: begin
-              state <= STATE_BLOCK_COUNT;
-            end
-            PURPOSE_MAP: begin
-              state <= STATE_MAP_SYMBOL;
-            end
-            default: begin
-              tree_index <= tree_index + 4'd1;
-              state      <= STATE_TREE_NEXT;
-            end
-          endcase
         end
 
         // ---------------------------------------------------------------------
@@ -2022,7 +2165,8 @@ module table_builder (
       assert (consume <= window_count);
       assert (!(emit_take && fill_big && rewrite_count > 9'd1));
       assert (state != STATE_FILL || !scan_active || code_simple || scan_length != 4'd0);
-      assert (state != STATE_CODE_KIND || bit_position - header_position < 32'h20000);
+      // A reload may start far past the header, but it writes no offset.
+      assert (state != STATE_CODE_KIND || reloading || bit_position - header_position < 32'h20000);
       assert (!(reloading && state == STATE_FAULT));
     end
   end

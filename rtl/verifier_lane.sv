@@ -100,6 +100,7 @@ module verifier_lane #(
   logic [7:0]   start_p2;
   logic [4:0]   start_window_bits;
   logic [3:0][31:0] start_distance;
+  logic         start_window_full;
   logic         command_valid;
   logic [7:0]   command_p1;
   logic [7:0]   command_p2;
@@ -523,12 +524,14 @@ module verifier_lane #(
   logic             decoded_distance_valid;
   logic             decoded_distance_ready;
   logic [31:0]      decoded_distance;
+  logic [24:0]      decoded_output_length;
   logic             decoded_end_valid;
   logic             decoded_end_ready;
   logic [31:0]      final_output_position;
   logic [7:0]       final_p1;
   logic [7:0]       final_p2;
   logic [4:0]       final_window_bits;
+  logic             final_window_full;
   logic [3:0][31:0] final_distance;
   logic [31:0]      final_bit_position;
   logic             final_context_known;
@@ -561,6 +564,7 @@ module verifier_lane #(
     .start_p1               (start_p1),
     .start_p2               (start_p2),
     .start_distance         (start_distance),
+    .start_window_full      (start_window_full),
     .window                 (window),
     .window_count           (window_count),
     .bit_position           (bit_position),
@@ -606,12 +610,14 @@ module verifier_lane #(
     .decoded_distance_valid (decoded_distance_valid),
     .decoded_distance_ready (decoded_distance_ready),
     .decoded_distance       (decoded_distance),
+    .decoded_output_length  (decoded_output_length),
     .decoded_end_valid      (decoded_end_valid),
     .decoded_end_ready      (decoded_end_ready),
     .final_output_position  (final_output_position),
     .final_p1               (final_p1),
     .final_p2               (final_p2),
     .final_window_bits      (final_window_bits),
+    .final_window_full      (final_window_full),
     .final_distance         (final_distance),
     .final_bit_position     (final_bit_position),
     .final_context_known    (final_context_known),
@@ -647,6 +653,7 @@ module verifier_lane #(
     .start_p2                  (start_p2),
     .start_window_bits         (start_window_bits),
     .start_distance            (start_distance),
+    .start_window_full         (start_window_full),
     .start_record_ok           (),
     .decoded_window_bits_valid (window_bits_valid),
     .decoded_window_bits       (header_window_bits),
@@ -664,12 +671,14 @@ module verifier_lane #(
     .decoded_distance_valid    (decoded_distance_valid),
     .decoded_distance_ready    (decoded_distance_ready),
     .decoded_distance          (decoded_distance),
+    .decoded_output_length     (decoded_output_length),
     .decoded_end_valid         (decoded_end_valid),
     .decoded_end_ready         (decoded_end_ready),
     .final_output_position     (final_output_position),
     .final_p1                  (final_p1),
     .final_p2                  (final_p2),
     .final_window_bits         (final_window_bits),
+    .final_window_full         (final_window_full),
     .final_distance            (final_distance),
     .final_bit_position        (final_bit_position),
     .final_context_known       (final_context_known),

@@ -53,13 +53,13 @@ reason = "scan chains are stitched after global placement"
 # =============================================================================
 # Clock-domain crossings
 # =============================================================================
-# Lane enables and the four-phase handshake of each verdict event cross
-# through two-flop synchronizers (sync_cell).
+# Lane busy, the four-phase handshake of each verdict event and the hold of
+# the lane-enable word cross through two-flop synchronizers (sync_cell).
 [[crossing]]
 scheme = "synchroniser"
 from   = ["g_bridge[*].u_event_bridge.busy_held", "g_bridge[*].u_event_bridge.event_ack",
-          "g_bridge[*].u_event_bridge.event_request", "u_register_file.lane_enable"]
-reason = "handshake levels and static lane enables, each into a sync_cell"
+          "g_bridge[*].u_event_bridge.event_request", "u_register_file.enable_hold"]
+reason = "handshake levels and the enable word's hold, each into a sync_cell"
 
 # The verdict and position of an event are held until acknowledged and taken
 # by the register file only on the synchronized request.
@@ -68,6 +68,14 @@ scheme = "qualified"
 from   = ["g_bridge[*].u_event_bridge.held_verdict", "g_bridge[*].u_event_bridge.held_position"]
 to     = ["u_register_file.intake_verdict", "u_register_file.intake_position"]
 reason = "event data held stable from request to acknowledge"
+
+# The lane-enable word changes only after its hold has been high for two
+# csr_clk cycles, and the core loads it only while the synchronized hold is low.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.enable_word"]
+to     = ["lane_enable_core"]
+reason = "enable word held stable while the core loads it"
 
 # Each reset is asserted asynchronously into its own reset_sync.
 [[crossing]]
