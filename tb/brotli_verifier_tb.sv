@@ -457,6 +457,10 @@ module brotli_verifier_tb;
     run_each_lane(10000);
     wait_settled();
     u_host.check_all();
+
+    run_positions();
+    wait_settled();
+    u_host.check_all();
   endtask
 
   task automatic run_workload();
@@ -478,10 +482,12 @@ module brotli_verifier_tb;
   endtask
 
   // Core reset with every tag outstanding at the longest buffer latency. The
-  // reset is held long enough to read every register during it.
+  // reset is held long enough to read every register during it. Then the
+  // reset's entry at several points of a cycle.
   task automatic run_core_reset();
     logic [31:0] value;
     int          open_before;
+    int          order[$];
 
     initial_reset(0);
     load_case("review");
@@ -520,11 +526,20 @@ module brotli_verifier_tb;
     wait_done();
     wait_settled();
     u_host.check_all();
+
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    by_symbols(order);
+    foreach (RESET_ENTRY_POINTS[point])
+      check_reset_entry(RESET_ENTRY_POINTS[point], order[0], order[1], order[2], order[3]);
+    wait_settled();
+    u_host.check_all();
   endtask
 
   // The register map and random traffic, then register-port resets in
   // mid-traffic with two lanes on the fault case: one at the minimum length
-  // and one long enough for verdicts to leave while it is asserted.
+  // and one long enough for verdicts to leave while it is asserted. Then
+  // lane-enable changes under a descriptor, and a verdict held on the port.
   task automatic run_registers();
     logic [31:0] value;
     int          delivered;
@@ -559,6 +574,12 @@ module brotli_verifier_tb;
     u_host.check_all();
 
     wait_done();
+    wait_settled();
+    u_host.check_all();
+
+    load_case("enables");
+    check_enable_change();
+    check_held_verdict();
     wait_settled();
     u_host.check_all();
   endtask
@@ -654,7 +675,8 @@ module brotli_verifier_tb;
   endtask
 
   // Both meta-blocks spill literal tree 5 with other code lengths, back to
-  // back in each lane.
+  // back in each lane. Then lane 3 alone reloads a spilled tree 600 stream
+  // lines past its description.
   task automatic run_spill_reload();
     initial_reset(0);
     load_case("spill_reload");
@@ -662,10 +684,19 @@ module brotli_verifier_tb;
     run_each_lane(max_symbols);
     wait_settled();
     u_host.check_all();
+
+    load_case("far_reload");
+    u_host.write(ADDR_CONTROL, 32'h8);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    run_passes(1);
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
+    wait_settled();
+    u_host.check_all();
   endtask
 
   // The rate of one spilled meta-block, measured as the workload's. Lane 0
-  // decodes it alone, so that its re-reads are judged as well.
+  // decodes it alone, so that its re-reads are judged as well. Then the
+  // cost of long codes in lane 0.
   task automatic run_spill_rate();
     longint first_ps;
     longint last_ps;
@@ -681,6 +712,417 @@ module brotli_verifier_tb;
     $display("FIGURE spill_symbols_per_cycle %.4f", rate);
     wait_settled();
     u_host.check_all();
+
+    check_long_code_cost();
+    wait_settled();
+    u_host.check_all();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Descriptor choice
+  // ---------------------------------------------------------------------------
+  // Descriptors of the loaded case in ascending order of their symbols.
+  function automatic void by_symbols(output int order[$]);
+    order.delete();
+    for (int index = 0; index < desc_count; index++)
+      order.push_back(index);
+    order.sort() with (desc_symbols[item]);
+  endfunction
+
+  // The descriptor with the fewest symbols whose verdict is a pass, or is not.
+  function automatic int shortest_of(input bit pass);
+    int order[$];
+
+    by_symbols(order);
+    foreach (order[index])
+      if ((desc_expected[order[index]][23:22] == 0) == pass)
+        return order[index];
+    fatal($sformatf("bench error: case %s has no %s verdict", case_name, pass ? "pass" : "other"));
+    return 0;
+  endfunction
+
+  function automatic bit has_verdict(input int id);
+    return presentations[id].accept_ps != 0 && tag_owner[desc_word[presentations[id].desc][63:58]] != id;
+  endfunction
+
+  function automatic longint verdict_left_ps(input int id);
+    for (int index = events.size() - 1; index >= 0; index--)
+      if (events[index].delivered && events[index].word[31:26] == desc_word[presentations[id].desc][63:58])
+        return events[index].end_ps;
+    return OPEN_END;
+  endfunction
+
+  // The delivered verdict of a presentation, from the events since first.
+  function automatic logic [31:0] verdict_of(input int id, input int first);
+    for (int index = events.size() - 1; index >= first; index--)
+      if (events[index].delivered && events[index].word[31:26] == desc_word[presentations[id].desc][63:58])
+        return events[index].word;
+    return 'x;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Lane-enable change under a descriptor
+  // ---------------------------------------------------------------------------
+  // The lanes that may take a descriptor accepted at at_ps: under each
+  // setting that may apply then, the lowest-numbered idle enabled lane.
+  function automatic logic [3:0] lanes_by_setting(input longint at_ps, input logic [3:0] idle);
+    logic [3:0] lanes;
+    longint     settled_ps;
+    int         base;
+
+    settled_ps = at_ps - (ENABLE_DELAY_CYCLES + 1) * core_period_ps;
+    base       = 0;
+    foreach (control_changes[index])
+      if (control_changes[index].to_ps < settled_ps)
+        base = index;
+    lanes = '0;
+    for (int index = base; index < control_changes.size(); index++)
+      if ((index == base || control_changes[index].from_ps <= at_ps) && (control_changes[index].value & idle) != 0)
+        lanes[lowest_lane_of(control_changes[index].value & idle)] = 1'b1;
+    return lanes;
+  endfunction
+
+  // A descriptor is presented offset core cycles after the write of
+  // new_value begins. Once that write has settled, a descriptor that was
+  // taken must give its verdict while new_value holds. The old value is
+  // then written back, which lets an untaken descriptor in.
+  task automatic enable_step(input logic [3:0] old_value, input logic [3:0] new_value, input int offset,
+                             input int desc, input int busy_id, inout int taken);
+    int          id;
+    int          first;
+    longint      limit_ps;
+    logic [31:0] word;
+    logic [3:0]  lanes;
+
+    first = events.size();
+    fork
+      u_host.write(ADDR_CONTROL, {28'd0, new_value});
+      begin
+        @(posedge csr_req);
+        repeat (offset) @(posedge core_clk);
+        queue_descriptor(desc, 0);
+        id = presentations.size() - 1;
+      end
+    join
+    repeat (ENABLE_DELAY_CYCLES + 8) @(posedge core_clk);
+
+    if (presentations[id].accept_ps != 0) begin
+      taken++;
+      limit_ps = presentations[id].accept_ps + verdict_limit(desc) * core_period_ps;
+      while (!has_verdict(id) && now_ps() < limit_ps)
+        @(posedge core_clk);
+      if (!has_verdict(id))
+        fail($sformatf("CONTROL %h to %h: descriptor %0d, presented %0d cycles after the write began and taken, has no verdict within %0d cycles while CONTROL is %h",
+                       old_value, new_value, desc, offset, verdict_limit(desc), new_value));
+    end
+
+    u_host.write(ADDR_CONTROL, {28'd0, old_value});
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    limit_ps = now_ps() + verdict_limit(desc) * core_period_ps;
+    while (!has_verdict(id) && now_ps() < limit_ps)
+      @(posedge core_clk);
+    if (!has_verdict(id)) begin
+      fatal($sformatf("CONTROL %h to %h: descriptor %0d has no verdict %0d cycles after CONTROL returned to %h",
+                      old_value, new_value, desc, verdict_limit(desc), old_value));
+      return;
+    end
+
+    // Lane 1 counts as busy until its verdict has left, and as possibly idle
+    // from 64 cycles before.
+    word  = verdict_of(id, first);
+    lanes = lanes_by_setting(presentations[id].accept_ps, 4'hF);
+    if (busy_id >= 0) begin
+      lanes = lanes_by_setting(presentations[id].accept_ps, 4'hD);
+      if (has_verdict(busy_id) && verdict_left_ps(busy_id) < presentations[id].accept_ps + 64 * core_period_ps)
+        lanes |= lanes_by_setting(presentations[id].accept_ps, 4'hF);
+    end
+    if (!lanes[word[25:24]])
+      fail($sformatf("CONTROL %h to %h: descriptor %0d, presented %0d cycles after the write began, decoded by lane %0d, expected one of lanes %04b",
+                     old_value, new_value, desc, offset, word[25:24], lanes));
+  endtask
+
+  // Every lane idle and enabled, CONTROL to 0. Then lane 1 busy on the
+  // case's longest meta-block, CONTROL from 0xF to 0x2. The descriptor is
+  // the case's shortest that passes.
+  task automatic check_enable_change();
+    int          order[$];
+    int          probe;
+    int          longest;
+    int          id;
+    int          taken;
+    int          errors;
+
+    latency_max        = 20;
+    descriptor_gap_max = 0;
+    by_symbols(order);
+    probe   = shortest_of(1);
+    longest = order[order.size() - 1];
+    driver_enabled = 1;
+    u_host.write(ADDR_CONTROL, 32'hF);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+
+    errors = error_count;
+    taken  = 0;
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++)
+      enable_step(4'hF, 4'h0, offset, probe, -1, taken);
+    info($sformatf("CONTROL F to 0 with every lane idle: %0d of %0d descriptors taken during the write, %0d errors",
+                   taken, CROSSING_OFFSETS, error_count - errors));
+
+    errors = error_count;
+    taken  = 0;
+    id     = -1;
+    for (int offset = 0; offset < CROSSING_OFFSETS; offset++) begin
+      // A probe that waits for lane 1 lets its meta-block end, which is
+      // then started again.
+      if (id < 0 || has_verdict(id)) begin
+        wait_done();
+        u_host.write(ADDR_CONTROL, 32'h2);
+        repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+        queue_descriptor(longest, 0);
+        id = presentations.size() - 1;
+        while (presentations[id].accept_ps == 0)
+          @(posedge core_clk);
+        u_host.write(ADDR_CONTROL, 32'hF);
+        repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+      end
+      enable_step(4'hF, 4'h2, offset, probe, id, taken);
+    end
+    info($sformatf("CONTROL F to 2 with lane 1 busy: %0d of %0d descriptors taken during the write, %0d errors",
+                   taken, CROSSING_OFFSETS, error_count - errors));
+    wait_done();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counting of a verdict held on the port
+  // ---------------------------------------------------------------------------
+  // Lane 0 alone, on the case's shortest meta-block whose verdict is not a
+  // pass. The verdict waits on the port, and a core reset withdraws it. The
+  // descriptor is then presented again and its verdict taken.
+  task automatic check_held_verdict();
+    logic [31:0] value;
+    int          desc;
+    int          class_index;
+    int          shown;
+    int          first;
+    int          delivered;
+    int          total;
+    longint      left_ps;
+
+    desc        = shortest_of(0);
+    class_index = key_of(desc_expected[desc]) % 3;
+    u_host.write(ADDR_CONTROL, 32'h1);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    u_host.clear_all();
+    first = events.size();
+
+    verdict_ready_pct = 0;
+    shown = verdicts_shown;
+    queue_descriptor(desc, 0);
+    driver_enabled = 1;
+    while (verdicts_shown == shown)
+      @(posedge core_clk);
+    repeat (HELD_VERDICT_CYCLES) @(posedge core_clk);
+    u_host.read(counter_address(0, class_index), value);
+    if (value != 0)
+      fail($sformatf("lane 0 counter at %02h reads %0d while its verdict has waited %0d cycles on verdict_valid",
+                     counter_address(0, class_index), value, HELD_VERDICT_CYCLES));
+    else
+      info($sformatf("lane 0 counter at %02h reads 0 while its verdict waits", counter_address(0, class_index)));
+    u_host.read(ADDR_MISMATCH_VERDICT, value);
+    if (value != 0)
+      fail($sformatf("MISMATCH_VERDICT reads %08h while the verdict waits on verdict_valid", value));
+
+    core_reset_pulse(CORE_RESET_CYCLES);
+    verdict_ready_pct = 100;
+    wait_done();
+    left_ps = events[events.size() - 1].end_ps;
+    while (now_ps() < left_ps + COUNT_BOUND_CYCLES * csr_period_ps)
+      @(posedge csr_clk);
+
+    delivered = 0;
+    for (int index = first; index < events.size(); index++)
+      delivered += events[index].delivered;
+    u_host.read(counter_address(0, class_index), value);
+    if (value != 1)
+      fail($sformatf("lane 0 counter at %02h reads %0d %0d csr cycles after its verdict left, expected 1",
+                     counter_address(0, class_index), value, COUNT_BOUND_CYCLES));
+    u_host.read(ADDR_MISMATCH_VERDICT, value);
+    if (value != events[events.size() - 1].word)
+      fail($sformatf("MISMATCH_VERDICT reads %08h after the verdict %08h left", value,
+                     events[events.size() - 1].word));
+    total = 0;
+    for (int key = 0; key < KEY_MISMATCH; key++) begin
+      u_host.read(counter_address(key / 3, key % 3), value);
+      total += value;
+    end
+    if (total != delivered)
+      fail($sformatf("the counters sum to %0d for %0d verdicts delivered since they were cleared", total, delivered));
+    else
+      info($sformatf("the counters sum to %0d for %0d verdicts delivered, one withdrawn by a core reset", total, delivered));
+
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset entry
+  // ---------------------------------------------------------------------------
+  // core_rst_n falls percent of the period after edge E - 1, with a verdict
+  // held on the port, requests held at the job-buffer port and an idle lane.
+  // A probe descriptor is presented from the falling edge after E. Edge E is
+  // the last at which a descriptor can be taken, so desc_ready is sampled low
+  // at every edge after it, and verdict_valid and buf_req_valid from edge
+  // E + 2 on.
+  task automatic check_reset_entry(input int percent, input int held, input int first_busy, input int second_busy,
+                                   input int probe);
+    longint release_ps;
+    int     shown;
+    int     taken;
+    int     ready_edge;
+    int     valid_edge;
+    bit     verdict_before;
+    bit     request_before;
+
+    verdict_ready_pct = 0;
+    shown = verdicts_shown;
+    queue_descriptor(held, 0);
+    driver_enabled = 1;
+    while (verdicts_shown == shown)
+      @(posedge core_clk);
+    request_ready_pct = 0;
+    queue_descriptor(first_busy, 0);
+    queue_descriptor(second_busy, 0);
+    while (pending.size() > 0 || u_driver.shown >= 0)
+      @(posedge core_clk);
+    driver_enabled = 0;
+    repeat (REQUEST_LEAD_CYCLES) @(posedge core_clk);
+    do
+      @(posedge core_clk);
+    while (!desc_ready);
+
+    delay(percent * core_period_ps / 100);
+    release_ps = now_ps() + CORE_RESET_CYCLES * core_period_ps + $urandom_range(50, 400) * core_period_ps / 1000;
+    core_rst_n = 1'b0;
+    note_core_reset(1);
+    taken      = u_driver.probe_taken;
+    ready_edge = 0;
+    valid_edge = 0;
+    fork
+      begin
+        repeat (CORE_GRACE_CYCLES) @(posedge core_clk);
+        @(negedge core_clk);
+        settle_core_reset();
+        delay(release_ps - 4 * core_period_ps - now_ps());
+        u_driver.probe_active = 0;
+        delay(release_ps - now_ps());
+        core_rst_n = 1'b1;
+        note_core_reset(0);
+      end
+      begin
+        @(posedge core_clk);
+        verdict_before        = verdict_valid;
+        request_before        = buf_req_valid;
+        u_driver.probe_word   = desc_word[probe];
+        u_driver.probe_active = 1;
+        for (int count = 1; ; count++) begin
+          @(posedge core_clk);
+          if (core_rst_n)
+            break;
+          if (desc_ready && ready_edge == 0)
+            ready_edge = count;
+          if ((verdict_valid || buf_req_valid) && count >= 2 && valid_edge == 0)
+            valid_edge = count;
+        end
+      end
+    join
+
+    if (ready_edge != 0)
+      fail($sformatf("core_rst_n fell %0d%% into the cycle before edge E: desc_ready high at edge E + %0d", percent,
+                     ready_edge));
+    if (u_driver.probe_taken != taken)
+      fail($sformatf("core_rst_n fell %0d%% into the cycle before edge E: a descriptor presented after edge E was taken",
+                     percent));
+    if (valid_edge != 0)
+      fail($sformatf("core_rst_n fell %0d%% into the cycle before edge E: verdict_valid or buf_req_valid high at edge E + %0d",
+                     percent, valid_edge));
+    if (ready_edge == 0 && valid_edge == 0 && u_driver.probe_taken == taken)
+      info($sformatf("core_rst_n fell %0d%% into the cycle before edge E: desc_ready low after edge E, verdict_valid (%0d at E) and buf_req_valid (%0d at E) after edge E + 1",
+                     percent, verdict_before, request_before));
+
+    request_ready_pct = 100;
+    verdict_ready_pct = 100;
+    driver_enabled    = 1;
+    wait_done();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Output positions
+  // ---------------------------------------------------------------------------
+  // Each descriptor of the case alone, after a clear of MISMATCH_VERDICT.
+  // Where the case gives the position of a mismatch, MISMATCH_POSITION must
+  // read it.
+  task automatic run_positions();
+    logic [31:0] value;
+    int          first;
+
+    load_case("positions");
+    driver_enabled = 1;
+    for (int index = 0; index < desc_count; index++) begin
+      u_host.write(ADDR_MISMATCH_VERDICT, 32'h0);
+      first = events.size();
+      queue_descriptor(index, 0);
+      wait_done();
+      if (desc_position[index] < 0)
+        continue;
+      wait_settled();
+      u_host.read(ADDR_MISMATCH_VERDICT, value);
+      if (value != verdict_of(presentations.size() - 1, first))
+        fail($sformatf("descriptor %0d: MISMATCH_VERDICT reads %08h, expected its verdict %08h", index, value,
+                       verdict_of(presentations.size() - 1, first)));
+      u_host.read(ADDR_MISMATCH_POSITION, value);
+      if (value != desc_position[index][31:0])
+        fail($sformatf("descriptor %0d: MISMATCH_POSITION reads %0d, expected %0d", index, value, desc_position[index]));
+      else
+        info($sformatf("descriptor %0d: MISMATCH_POSITION reads %0d", index, value));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cost of long codes
+  // ---------------------------------------------------------------------------
+  // Lane 0 alone, each meta-block of the case in turn with the same buffer
+  // latency. The first has no long code, and each other may take at most two
+  // cycles more for each of its long codes.
+  task automatic check_long_code_cost();
+    longint cycles [$];
+    longint extra;
+    longint bound;
+    int     first;
+
+    latency_min = 1;
+    latency_max = 8;
+    load_case("long_codes");
+    if (desc_long[0] != 0)
+      fatal("bench error: the first meta-block of long_codes has long codes");
+    driver_enabled = 1;
+    for (int index = 0; index < desc_count; index++) begin
+      first = events.size();
+      queue_descriptor(index, 0);
+      wait_done();
+      cycles.push_back((events[events.size() - 1].first_ps - presentations[presentations.size() - 1].accept_ps)
+                       / core_period_ps);
+      info($sformatf("descriptor %0d: %0d long codes, verdict %0d cycles after it was taken", index, desc_long[index],
+                     cycles[index]));
+    end
+    for (int index = 1; index < desc_count; index++) begin
+      extra = cycles[index] - cycles[0];
+      bound = LONG_CODE_CYCLES * longint'(desc_long[index]) + LONG_CODE_ALLOWANCE;
+      if (extra > bound)
+        fail($sformatf("descriptor %0d: %0d cycles more than descriptor 0 for %0d long codes (%.2f each), bound %0d",
+                       index, extra, desc_long[index], real'(extra) / real'(desc_long[index]), bound));
+      else
+        info($sformatf("descriptor %0d: %0d cycles more than descriptor 0 for %0d long codes (%.2f each), bound %0d",
+                       index, extra, desc_long[index], real'(extra) / real'(desc_long[index]), bound));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -74,6 +74,28 @@ package brotli_verifier_tb_pkg;
   localparam int ACK_TIMEOUT_CYCLES = 64;
   localparam int MAX_ERRORS         = 10;
 
+  // A verdict held on the port for this long must not be counted yet, and
+  // once it leaves it must be counted within the csr cycles given. The bound
+  // is generous against the synchronizer, the counter update and an event
+  // handshake still in progress.
+  localparam int HELD_VERDICT_CYCLES = 3000;
+  localparam int COUNT_BOUND_CYCLES  = 20;
+
+  // Descriptors are presented at each of these core cycles after a CONTROL
+  // write begins, which spans its crossing and the 16 cycles after csr_ack.
+  localparam int CROSSING_OFFSETS = 40;
+
+  // core_rst_n falls at these points of the cycle before edge E, in percent
+  // of the period.
+  localparam int RESET_ENTRY_POINTS [5] = '{2, 26, 50, 74, 98};
+
+  // Each long code may take two cycles more than a short one. The allowance
+  // covers the rest of the difference from the meta-block of 8-bit codes,
+  // which is its longer tree description and the long-code list rows written
+  // during the header.
+  localparam int LONG_CODE_CYCLES    = 2;
+  localparam int LONG_CODE_ALLOWANCE = 512;
+
   // ---------------------------------------------------------------------------
   // Run settings
   // ---------------------------------------------------------------------------
@@ -128,6 +150,8 @@ package brotli_verifier_tb_pkg;
   int unsigned desc_symbols  [MAX_DESCRIPTORS];
   int unsigned desc_reloads  [MAX_DESCRIPTORS];
   int unsigned desc_spilled  [MAX_DESCRIPTORS];
+  int          desc_long     [MAX_DESCRIPTORS];
+  longint      desc_position [MAX_DESCRIPTORS];
   int unsigned max_symbols;
 
   // ---------------------------------------------------------------------------
@@ -306,46 +330,78 @@ package brotli_verifier_tb_pkg;
     if (desc_count == 0)
       fatal($sformatf("%s holds no descriptor", path));
 
-    load_spill_counts(path);
+    load_notes(path);
   endfunction
 
-  // The reference model's reloads and long codes of spilled trees follow a
-  // descriptor as a comment. A descriptor without one has neither.
-  function automatic void load_spill_counts(input string path);
+  // The generator's figures follow a descriptor as a comment of items
+  // "name value", separated by commas. The reference model's reloads and
+  // long codes of spilled trees are 0 where they are not given, and so are
+  // the long codes. A mismatch position is -1 where it is not given.
+  function automatic void load_notes(input string path);
     logic [159:0] word;
     string        text;
+    string        item;
+    string        name;
     int           file;
     int           index;
-    int unsigned  reloads;
-    int unsigned  spilled;
-    bit           commented;
+    int           start;
+    int           space;
+    longint       value;
 
     file  = $fopen(path, "r");
     index = 0;
     while (index < desc_count && $fgets(text, file) > 0) begin
       if (text.len() < 40 || text.substr(0, 1) == "//")
         continue;
-      commented = 0;
-      for (int position = 40; position + 1 < text.len(); position++)
-        if (text.substr(position, position + 1) == "//")
-          commented = 1;
-      reloads = 0;
-      spilled = 0;
-      if (commented) begin
-        if ($sscanf(text, "%h // reloads %d, long codes of spilled trees %d", word, reloads, spilled) != 3)
-          fatal($sformatf("%s: cannot read the spill counts of descriptor %0d", path, index));
-      end else if ($sscanf(text, "%h", word) != 1) begin
+      if ($sscanf(text, "%h", word) != 1)
         fatal($sformatf("%s: cannot read descriptor %0d", path, index));
-      end
       if (word[63:0] != desc_word[index])
         fatal($sformatf("%s: descriptor %0d reads %016h, expected %016h", path, index, word[63:0], desc_word[index]));
-      desc_reloads[index] = reloads;
-      desc_spilled[index] = spilled;
+      desc_reloads[index]  = 0;
+      desc_spilled[index]  = 0;
+      desc_long[index]     = 0;
+      desc_position[index] = -1;
+
+      start = -1;
+      for (int position = 40; position + 1 < text.len() && start < 0; position++)
+        if (text.substr(position, position + 1) == "//")
+          start = position + 2;
+      while (start > 0 && start < text.len()) begin
+        item = "";
+        while (start < text.len() && text[start] != "," && text[start] != "\n") begin
+          if (item.len() > 0 || text[start] != " ")
+            item = {item, string'(text[start])};
+          start++;
+        end
+        start++;
+        if (item.len() == 0)
+          continue;
+        space = -1;
+        for (int position = 0; position < item.len(); position++)
+          if (item[position] == " ")
+            space = position;
+        if (space < 1)
+          fatal($sformatf("%s: cannot read the note '%s' of descriptor %0d", path, item, index));
+        name  = item.substr(0, space - 1);
+        value = 0;
+        for (int position = space + 1; position < item.len(); position++) begin
+          if (item[position] < "0" || item[position] > "9")
+            fatal($sformatf("%s: cannot read the note '%s' of descriptor %0d", path, item, index));
+          value = 10 * value + longint'(item[position] - "0");
+        end
+        case (name)
+          "reloads":                     desc_reloads[index]  = value;
+          "long codes of spilled trees": desc_spilled[index]  = value;
+          "long codes":                  desc_long[index]     = value;
+          "mismatch position":           desc_position[index] = value;
+          default: fatal($sformatf("%s: descriptor %0d has the unknown note '%s'", path, index, name));
+        endcase
+      end
       index++;
     end
     $fclose(file);
     if (index != desc_count)
-      fatal($sformatf("%s: %0d of %0d descriptors read for their spill counts", path, index, desc_count));
+      fatal($sformatf("%s: %0d of %0d descriptors read for their notes", path, index, desc_count));
   endfunction
 
   function automatic void queue_case();

@@ -21,7 +21,16 @@ module descriptor_driver
   int release_edges;
   bit watch_release;
 
+  // A probe is presented in every cycle, also during a core reset, until it
+  // is withdrawn. It is counted when taken but is no presentation.
+  bit          probe_active;
+  logic [63:0] probe_word;
+  int          probe_taken;
+
   initial begin
+    probe_active      = 0;
+    probe_word        = '0;
+    probe_taken       = 0;
     desc_valid        = 1'b0;
     desc_data         = '0;
     shown             = -1;
@@ -40,6 +49,9 @@ module descriptor_driver
 
     if (watch_release)
       release_edges++;
+
+    if (probe_active && desc_valid && desc_ready)
+      probe_taken++;
 
     if (shown >= 0 && desc_valid && desc_ready) begin
       note_accept(shown);
@@ -72,12 +84,13 @@ module descriptor_driver
     int id;
     int tag;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || probe_active) begin
       // The sender is reset with the block, so an untaken descriptor is withdrawn.
       if (shown >= 0)
         pending.push_front(shown);
       shown         = -1;
-      desc_valid    = 1'b0;
+      desc_valid    = probe_active;
+      desc_data     = probe_active ? probe_word : desc_data;
       watch_release = 0;
     end else if (shown < 0) begin
       desc_valid = 1'b0;

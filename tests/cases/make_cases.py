@@ -20,9 +20,11 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import rfc7932  # noqa: E402
 import lane_model  # noqa: E402
 from bit_stream import BitReader  # noqa: E402
+import prefix_code  # noqa: E402
 from encoder import Command, MetaBlockOptions, StreamEncoder, command_entry_lines  # noqa: E402
 from job_buffer import (  # noqa: E402
-    ENTRY_BYTES, FULL_MASK, LINE_BYTES, OUTCOME_PASS, CaseEntry, JobBuffer, pack_descriptor, unpack_verdict,
+    ENTRY_BYTES, FULL_MASK, LINE_BYTES, OUTCOME_PASS, BoundaryRecord, CaseEntry, JobBuffer, pack_descriptor,
+    unpack_verdict,
 )
 from stream_check import check_stream, decompress  # noqa: E402
 from web_text import web_text  # noqa: E402
@@ -53,6 +55,7 @@ class Case:
         self.buffer = JobBuffer()
         self.entries = []
         self.results = []
+        self.notes = []
 
     def add_stream(self, stream, expect="equal", data=None, ignore=None, lane_limits=True):
         """Places a finished stream and its log, after checking the stream
@@ -72,9 +75,11 @@ class Case:
                     raise AssertionError(f"{self.name}: meta-block {index} gives '{result.name}' ({result.detail})")
         return placement
 
-    def present(self, placement, index, expect=PASS, tag=None, command=None):
+    def present(self, placement, index, expect=PASS, tag=None, command=None, position=None, notes=None):
         """Adds the descriptor of meta-block index of a placed stream, with
-        the model's verdict, which must be the expected one."""
+        the model's verdict, which must be the expected one. A position is
+        the expected MISMATCH_POSITION, which the model must also give, and
+        notes are further figures that the bench reads after the descriptor."""
         tag = len(self.entries) % 64 if tag is None else tag
         descriptor = pack_descriptor(tag, index == 0, placement.stream_base, placement.log_line(index))
         result = lane_model.verify(self.buffer.memory, descriptor)
@@ -83,19 +88,30 @@ class Case:
                 f"{self.name}: meta-block {index} gives '{result.name}' at command {result.command} "
                 f"({result.detail}), expected {lane_model.REASON_NAMES[expect]}"
                 + (f" at command {command}" if command is not None else ""))
+        notes = dict(notes or {})
+        if position is not None:
+            if result.position != position:
+                raise AssertionError(f"{self.name}: meta-block {index} stops at output position {result.position}, "
+                                     f"expected {position}")
+            notes["mismatch position"] = position
         self.entries.append(CaseEntry(descriptor, result.verdict(tag), FULL_MASK, result.statistics.symbols))
         self.results.append(result)
+        self.notes.append(notes)
         return result
 
     def write(self, folder):
         banner = "// " + "-" * 77
         descriptors = []
-        for entry, result in zip(self.entries, self.results):
+        for entry, result, notes in zip(self.entries, self.results, self.notes):
             statistics = result.statistics
-            line = f"{entry.word():040X}"
+            items = []
             if statistics.spilled_long_codes:
-                line += (f" // reloads {statistics.reloads}, "
-                         f"long codes of spilled trees {statistics.spilled_long_codes}")
+                items += [f"reloads {statistics.reloads}",
+                          f"long codes of spilled trees {statistics.spilled_long_codes}"]
+            items += [f"{name} {value}" for name, value in notes.items()]
+            line = f"{entry.word():040X}"
+            if items:
+                line += " // " + ", ".join(items)
             descriptors.append(line)
         for suffix, lines in (("mem", self.buffer.mem_lines()), ("desc", descriptors + ["0" * 40])):
             path = os.path.join(folder, f"{self.name}.{suffix}")
@@ -399,7 +415,7 @@ def make_review():
         block_types=(1, 2, 1), classes=[value & 1 for value in classes], max_code_length=8,
         forced_lengths={("command", 0): lengths, ("command", 1): lengths}, last=True))
     result = case.present(case.add_stream(stream), 0)
-    assert result.statistics.long_code_rows == 2 * 87
+    assert not result.statistics.spilled_trees and len(result.statistics.long_code_trees) == 2
 
     # trees of 512 codes of 10 bits after a shorter length, used by the commands
     plain = long_length_blocks({}).meta_blocks
@@ -411,9 +427,9 @@ def make_review():
             ("command", 1): spread_long_lengths(used[1], rfc7932.COMMAND_ALPHABET, 1, 1)},
         1: {("distance", 0): spread_long_lengths(used[2], distance_alphabet, 1, 1)}})
     placed = case.add_stream(stream)
-    for index, rows in enumerate((2 * 87, 87)):
+    for index, trees in enumerate((2, 1)):
         result = case.present(placed, index)
-        assert result.statistics.long_code_rows == rows
+        assert not result.statistics.spilled_trees and len(result.statistics.long_code_trees) == trees
 
     # the 63-bit command: a 15-bit insert-and-copy code with 24 + 24 extra bits
     text, _ = web_text(13, 22600)
@@ -944,6 +960,238 @@ def make_spill_rate():
 
 
 # ---------------------------------------------------------------------------
+# enables
+# ---------------------------------------------------------------------------
+
+def make_enables():
+    """A meta-block of 7,000 literals that keeps a lane busy, then two streams
+    of the empty last meta-block alone, whose verdicts come quickly. The
+    second has a differing end record."""
+    case = Case("enables")
+    generator = random.Random(118)
+    data = bytes(generator.randrange(256) for _ in range(7000))
+    stream = StreamEncoder(window_bits=16)
+    stream.compressed(data, MetaBlockOptions(commands=[Command(len(data), 0, 0)], last=True))
+    case.present(case.add_stream(stream), 0)
+
+    for expect in (PASS, lane_model.MISMATCH_END_STATE):
+        stream = StreamEncoder(window_bits=16)
+        stream.empty_last()
+        placed = case.add_stream(stream)
+        if expect != PASS:
+            add_to_field(case, placed.log_base + 1, *BOUNDARY_FIELDS["distance_0"], 1)
+        case.present(placed, 0, expect=expect, command=0)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# positions
+# ---------------------------------------------------------------------------
+
+POSITION_MASK = 0xFFFFFFFF
+
+
+def apply_commands(history, text, commands):
+    """Output of commands with backward copies only, after history, with
+    the literals taken from text in order."""
+    data = bytearray(history)
+    used = 0
+    for command in commands:
+        data += text[used:used + command.insert_length]
+        used += command.insert_length
+        for _ in range(command.copy_length):
+            data.append(data[-command.distance])
+    return bytes(data[len(history):])
+
+
+def set_boundary(case, line, output_position, window_full):
+    record = BoundaryRecord.unpack(case.buffer.line(line))
+    record.output_position = output_position & POSITION_MASK
+    record.window_full = window_full
+    case.buffer.write(line, record.pack())
+
+
+def far_copy_stream(seed, window_bits):
+    """A first meta-block of 2^WBITS bytes, which fills the window, then a
+    meta-block of copies at the largest backward distance, then the empty
+    last meta-block. Returns the stream and the second meta-block's length."""
+    window = rfc7932.window_size(window_bits)
+    text, _ = web_text(seed, 420)
+    fill = 1 << window_bits
+    commands = [Command(300, 4, window), Command(3, 10, window - 1), Command(2, 3, 1), Command(0, 5, window),
+                Command(7, 0, 0)]
+    stream = StreamEncoder(window_bits=window_bits)
+    stream.compressed((text[:100] * (fill // 100 + 1))[:fill],
+                      MetaBlockOptions(commands=[Command(100, fill - 100, 100)]))
+    payload = apply_commands(stream.data, text[100:], commands)
+    stream.compressed(payload, MetaBlockOptions(commands=commands))
+    stream.empty_last()
+    return stream, len(payload)
+
+
+def dictionary_position_stream(seed, word_length, transform):
+    """Ten literals and a dictionary word, then six literals, from the
+    stream start."""
+    output_length = rfc7932.transformed_length(word_length, transform)
+    commands = [Command(10, word_length, dictionary_distance(10, word_length, transform, 7), output_length),
+                Command(6, 0, 0)]
+    stream, _ = directed_stream(seed, commands, window_bits=20)
+    return stream, output_length
+
+
+def make_positions():
+    case = Case("positions")
+
+    # the fourth literal after a word of 4 letters under transform 5 (the
+    # word and " the ") differs, and one after a word of 9 letters under
+    # transform 23 (the last 3 letters omitted)
+    for seed, word_length, transform, position in ((80, 4, 5, 22), (81, 9, 23, 19)):
+        stream, output_length = dictionary_position_stream(seed, word_length, transform)
+        assert 10 + output_length + 3 == position
+        placed = case.add_stream(stream)
+        literal_field(case, placed, 0, 1, 3)
+        case.present(placed, 0, expect=lane_model.MISMATCH_LITERAL, command=1, position=position)
+
+    # copies at the largest backward distance while output_position wraps
+    # past 2^32, with window_full set as the log writer sets it and clear
+    wrapped = ((10, 7, 1), (13, 61, 1), (16, 130, 1), (20, 99, 0), (24, 199, 1))
+    for number, (window_bits, below, window_full) in enumerate(wrapped):
+        stream, length = far_copy_stream(82 + number, window_bits)
+        placed = case.add_stream(stream)
+        start = (1 << 32) - 40 - below
+        set_boundary(case, placed.log_line(1), start, window_full)
+        set_boundary(case, placed.log_line(2), start + length, 1)
+        assert start + 300 > 1 << 32
+        case.present(placed, 1, command=5)
+
+    # meta-blocks that start after the wrap, below the window size
+    for number, (window_bits, start) in enumerate(((10, 0), (18, 500))):
+        stream, length = far_copy_stream(87 + number, window_bits)
+        placed = case.add_stream(stream)
+        set_boundary(case, placed.log_line(1), start, 1)
+        set_boundary(case, placed.log_line(2), start + length, 1)
+        assert start + 300 < rfc7932.window_size(window_bits)
+        case.present(placed, 1, command=5)
+
+    # window_full clear in the end record after a start that has it, and set
+    # in a stream's first record
+    stream, length = far_copy_stream(89, 12)
+    placed = case.add_stream(stream)
+    start = (1 << 32) - 100
+    set_boundary(case, placed.log_line(1), start, 1)
+    set_boundary(case, placed.log_line(2), start + length, 0)
+    case.present(placed, 1, expect=lane_model.MISMATCH_END_STATE, command=5)
+
+    placed = case.add_stream(plain_stream(90, 300))
+    set_boundary(case, placed.log_line(0), 0, 1)
+    case.present(placed, 0, expect=lane_model.MISMATCH_START, command=0)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# long codes
+# ---------------------------------------------------------------------------
+
+LONG_CODE_LITERALS = 5000
+
+
+def mixed_lengths():
+    """A complete code over all 256 literals, up to 15 bits, whose long-code
+    prefixes hold codes of several lengths."""
+    counts = [int(1000000 * 0.94 ** symbol) + 1 for symbol in range(rfc7932.LITERAL_ALPHABET)]
+    return prefix_code.huffman_lengths(counts, rfc7932.MAX_CODE_LENGTH)
+
+
+def long_code_stream(seed, lengths, symbols):
+    """One meta-block of one command of literals drawn evenly from symbols,
+    under one literal tree of the given lengths."""
+    generator = random.Random(seed)
+    data = bytes(generator.choice(symbols) for _ in range(LONG_CODE_LITERALS))
+    stream = StreamEncoder(window_bits=16)
+    stream.compressed(data, MetaBlockOptions(commands=[Command(len(data), 0, 0)],
+                                             forced_lengths={("literal", 0): lengths}, last=True))
+    return stream
+
+
+def make_long_codes():
+    """Every literal code 8 bits long, then every literal a 9-bit code, then
+    codes of 9 to 15 bits that share prefixes."""
+    case = Case("long_codes")
+    every = list(range(rfc7932.LITERAL_ALPHABET))
+    mixed = mixed_lengths()
+    codes = prefix_code.canonical_codes(mixed)
+    prefixes = {}
+    for symbol, length in enumerate(mixed):
+        if length > 8:
+            prefixes.setdefault(codes[symbol] >> (length - 8), set()).add(length)
+    assert sum(len(lengths) > 1 for lengths in prefixes.values()) >= 4
+
+    shapes = (([8] * rfc7932.LITERAL_ALPHABET, every), (nine_bit_lengths([], (0, 1)), every[2:]), (mixed, every))
+    for number, (lengths, symbols) in enumerate(shapes):
+        result = case.present(case.add_stream(long_code_stream(116 + number, lengths, symbols)), 0)
+        case.notes[-1]["long codes"] = result.statistics.long_codes
+    assert case.results[0].statistics.long_codes == 0
+    assert case.results[1].statistics.long_codes == LONG_CODE_LITERALS
+    return case
+
+
+# ---------------------------------------------------------------------------
+# far reload
+# ---------------------------------------------------------------------------
+
+FAR_RELOAD_LINES = 600
+
+
+def make_far_reload():
+    """Five literal trees of 254 codes of 9 bits, so that tree 4 spills, and
+    two literal block types: type 0 takes tree 0 and type 1 the spilled
+    tree, which only the last 30 literals use. Between them, long copies
+    with 24 copy and about 20 distance extra bits each carry the stream
+    far past the spilled tree's description at little decode time."""
+    case = Case("far_reload")
+    generator = random.Random(117)
+    text, _ = web_text(117, 104)
+    commands = [Command(64, 2118, 64)]
+    output = 64 + 2118
+    while output < 8600000:
+        copy_length = 2118 + generator.randrange(1000)
+        commands.append(Command(0, copy_length, generator.randrange(output // 2, output)))
+        output += copy_length
+    commands.append(Command(40, 0, 0))
+
+    data = bytearray()
+    used = 0
+    for command in commands:
+        data += text[used:used + command.insert_length]
+        used += command.insert_length
+        if command.copy_length:
+            start = len(data) - command.distance
+            source = data[start:start + command.copy_length]
+            data += (source * (command.copy_length // len(source) + 1))[:command.copy_length]
+    classes = [0] * (len(data) - 30) + [1] * 30
+
+    lengths = nine_bit_lengths([], (0, 1))
+    stream = StreamEncoder(window_bits=24)
+    stream.compressed(bytes(data), MetaBlockOptions(
+        block_types=(2, 1, 1), classes=classes, literal_map=lambda value, context: 4 * value, literal_trees=5,
+        commands=commands, forced_lengths={("literal", index): lengths for index in range(5)}, last=True))
+    placed = case.add_stream(stream)
+
+    events = []
+    descriptor = pack_descriptor(0, True, placed.stream_base, placed.log_line(0))
+    lane_model.verify(case.buffer.memory, descriptor, events)
+    reloads = [event for event in events if event[0] == "reload"]
+    stalls = [event for event in events if event[0] == "long code"]
+    description = reloads[0][3] - placed.stream_base * LINE_BYTES * 8
+    stall = stalls[0][3] - placed.stream_base * LINE_BYTES * 8
+    assert len(reloads) == 1 and reloads[0][1] == "literal tree 4"
+    assert description < 3 * 8 * LINE_BYTES and stall - description > FAR_RELOAD_LINES * 8 * LINE_BYTES
+    result = case.present(placed, 0)
+    assert result.statistics.spilled_trees == ["literal tree 4"]
+    return case
+
+
+# ---------------------------------------------------------------------------
 # tags
 # ---------------------------------------------------------------------------
 
@@ -1045,6 +1293,10 @@ CASES = {
     "spill": make_spill,
     "spill_reload": make_spill_reload,
     "spill_rate": make_spill_rate,
+    "enables": make_enables,
+    "positions": make_positions,
+    "long_codes": make_long_codes,
+    "far_reload": make_far_reload,
 }
 
 
