@@ -79,7 +79,8 @@ bind table_builder next_left_check u_next_left_check (
   .length_code_phase (state == STATE_LENGTH_CODE || state == STATE_LENGTH_CODE_CHECK
                       || state == STATE_LENGTH_CODE_SETUP),
   .code_phase        (state == STATE_LENGTHS || state == STATE_LENGTHS_END
-                      || state == STATE_FILL_SETUP || state == STATE_FILL),
+                      || state == STATE_FILL_SETUP || state == STATE_FILL
+                      || state == STATE_FILL_END),
   .fill_scan         (state == STATE_FILL),
   .histogram         (histogram),
   .space             (space),
