@@ -81,10 +81,13 @@ first bit of the stream, the lane decodes the stream header (WBITS) before the
 meta-block header, and the start record must hold the initial state of RFC 7932
 (section 6.1).
 
-``desc_ready`` is high while at least one enabled lane is idle. An accepted
-descriptor goes to the lowest-numbered idle enabled lane. The dispatcher reads
-the lane enables only between meta-blocks, so a lane that is disabled finishes
-its current meta-block and then takes no more.
+``desc_ready`` is high while at least one enabled lane is idle. It is set for
+each cycle from the lane enables and the idle lanes of the cycle before, and a
+descriptor accepted in that cycle goes to the lowest-numbered of those lanes.
+It starts there even if the lane enables change in the meantime, so an
+accepted descriptor never waits for a lane. The dispatcher reads the lane
+enables only between meta-blocks, so a lane that is disabled finishes its
+current meta-block and then takes no more.
 
 4 Verdict
 =========
@@ -124,7 +127,7 @@ outcome reason cause
 1       4      literal differs
 1       5      context bytes of the first command record differ from the start record
 1       6      end record differs from the final state (ring, context bytes, output
-               position or window bits)
+               position, window bits or window_full)
 1       7      end record's bit position differs from the end of the meta-block
 1       8      start record of a stream's first meta-block is not the initial state,
                or its window bits differ from the stream header
@@ -145,8 +148,8 @@ outcome reason cause
 3       7      non-zero padding bits
 ======= ====== ======================================================================
 
-Verdicts are returned in the order in which the lanes finish. Where two lanes
-finish in the same cycle, the order between them is free.
+The order of verdicts of different lanes is free. Each lane's verdicts leave
+in the order of its descriptors.
 
 5 Job-buffer port
 =================
@@ -172,9 +175,9 @@ arrive in any order and in any cycle after their request, up to 200 core_clk
 cycles after it. Requests of the four lanes are merged round-robin, and the
 job buffer may hold ``buf_req_ready`` low for any number of cycles. While a
 lane's request waits, no other lane is granted twice, apart from at most two
-requests that were merged before it arrived. A lane presents its first
-request of a meta-block within 32 core_clk cycles after its descriptor is
-taken. A response whose tag names no outstanding request is discarded.
+requests that were merged before it arrived. While ``buf_req_ready`` is
+high, a lane's first request of a meta-block is on ``buf_req_valid`` within
+32 core_clk cycles after its descriptor is taken. A response whose tag names no outstanding request is discarded.
 
 5.1 Slots and re-reads
 ----------------------
@@ -227,7 +230,10 @@ bits      field            meaning
 71:64     p1               last byte of output
 79:72     p2               byte before the last
 84:80     window_bits      WBITS of the stream (10 to 24)
-95:85     \-               0
+85        window_full      1 when the output before the next meta-block, counted
+                           without the modulo, is at least the window size
+                           (2^WBITS - 16 bytes), otherwise 0
+95:86     \-               0
 127:96    distance_0       last distance
 159:128   distance_1       second-to-last distance
 191:160   distance_2       third-to-last distance
@@ -236,14 +242,26 @@ bits      field            meaning
 255:248   type             0x02
 ========= ================ ===========================================================
 
-The initial state is bit_position 0, output_position 0, p1 and p2 0, and the
-distances 4, 11, 15 and 16 (last first). After a meta-block with ISLAST set,
-bit_position is the end of the stream, after the padding to the next byte.
+The initial state is bit_position 0, output_position 0, p1 and p2 0,
+window_full 0, and the distances 4, 11, 15 and 16 (last first). After a
+meta-block with ISLAST set, bit_position is the end of the stream, after the
+padding to the next byte.
+
+The largest backward distance at any point of a meta-block is the window
+size when the start record has window_full set, and otherwise the lesser of
+the window size and the output position at that point. Once the output
+position reaches the window size, the window stays full to the end of the
+meta-block, even where the position wraps past 2^32. A meta-block that starts
+after the wrap keeps the full window through window_full, so streams longer
+than 4 GiB are verified.
 
 The lane checks the end record in this order: its type, then the state
-(mismatch 6), then bit_position (mismatch 7). It compares p1 and p2 only where
-it knows the last two output bytes, which is when the meta-block has no
-command or its last command ends after its literals.
+(mismatch 6), then bit_position (mismatch 7). The state includes window_full,
+which must be 1 when the start record has it set or when the output position
+reaches the window size at any point of the meta-block, and 0 otherwise. The
+lane compares p1 and p2 only where it knows the last two output bytes, which
+is when the meta-block has no command or its last command ends after its
+literals.
 
 6.2 Command record and literals
 -------------------------------
@@ -325,7 +343,15 @@ address register                  access reset      function
 
 Counters stop at 0xFFFF. A write to a counter clears it, whatever the data.
 Each verdict is counted once, in the counter of its lane and outcome, after it
-leaves on ``verdict_data`` or shortly before.
+leaves on ``verdict_data`` and by the eighth rising edge of ``csr_clk`` after
+the ``core_clk`` edge at which it leaves. MISMATCH_VERDICT is updated at the
+same edge. The bound is two ``csr_clk`` cycles for the event to reach the
+first synchronizer stage, one for the second stage, one to take the event and
+one to count it, and three more in which the register port, which takes one
+event a cycle, may take those of the other lanes first. A lane presents its
+next verdict only after the register port has taken the previous one, so
+verdicts of one lane that leave close together are each counted within the
+bound.
 
 7.3 Where accesses and events meet
 ----------------------------------
@@ -357,7 +383,10 @@ move-to-front transform, and every insert-and-copy, literal and distance code,
 with the last-distance ring and references to the static dictionary. A
 dictionary reference is checked for its length (4 to 24), word index and
 transform (below 121), and then compared by its distance and length alone.
-The output position advances by the length of the transformed word.
+The output position advances by the length of the transformed word. This
+holds for MISMATCH_POSITION as well, which counts the output of the literals,
+copies and dictionary references completed before the lane stopped, from the
+start record's output_position and modulo 2^32.
 
 8.2 Limits
 ----------
@@ -369,28 +398,40 @@ block types in any category. No other meta-block gets that verdict.
 8.3 Long-code list and spilled trees
 ------------------------------------
 
-Codes longer than 8 bits (long codes) are decoded through a list of 10-bit
-entries in each lane, 212 rows of six entries. The list is allocated while
-the header is decoded, one tree at a time in the order of the stream:
-literal trees, then insert-and-copy trees, then distance trees, each in
-ascending index. A tree with n long codes needs ceil((7 + n) / 6) rows,
-starting on a row of its own, for its seven per-length counts (lengths 9 to
-15) and its n long symbols. A tree without long codes needs no row.
+Codes longer than 8 bits (long codes) are decoded through a list of 212
+rows in each lane. A long code of a tree in the list takes two cycles more
+than a code of up to 8 bits. The list is allocated while the header is
+decoded, one tree at a time in the order of the stream: literal trees, then
+insert-and-copy trees, then distance trees, each in ascending index.
 
-A tree is placed in the list when its rows fit in the rows that the trees
-before it have left free. Otherwise it is spilled and takes no row, and each
-later tree is still placed if it fits. The first-level entries of a spilled
-tree are filled like those of any other tree, so its codes of up to 8 bits
-decode at the normal rate. The table below gives the allocation of three
+The first 8 bits of a long code are its prefix. A prefix is pure when every
+code of the tree under it has the same length, and mixed otherwise. The rows
+of a tree are counted over its long-code prefixes in canonical order, with an
+open row that holds up to six codes:
+
+* A pure prefix of length l adds its 2^(l - 8) codes to the open row. Each
+  time the open row holds six codes, it counts as one row and starts empty.
+* A mixed prefix whose longest code has m bits counts the open row as one
+  row if it holds a code, empties it and adds 2^(m - 10) rows.
+* An open row that holds a code at the end counts as one row.
+
+A tree without long codes needs no row. A tree is placed in the list when
+its rows fit in the rows that the trees before it have left free. Otherwise
+it is spilled and takes no row, and each later tree is still placed if it
+fits. The first-level entries of a spilled tree are filled like those of any
+other tree, so its codes of up to 8 bits decode at the normal rate. A tree
+whose long codes number more than six times the free rows is spilled before
+its fill. Any other tree that is spilled is filled twice, which adds about
+512 cycles to the meta-block. The table below gives the allocation of three
 meta-blocks within the tree limits.
 
 ====================================================== ========= =========================
 trees with long codes, in stream order                 rows each spilled
 ====================================================== ========= =========================
-eight literal trees of 254 codes of 9 bits             44        literal trees 4 to 7
-two literal trees of 254 codes of 9 bits, then two     44, 87    insert-and-copy tree 1
+eight literal trees of 254 codes of 9 bits             43        literal trees 4 to 7
+two literal trees of 254 codes of 9 bits, then two     43, 86    insert-and-copy tree 1
 insert-and-copy trees of 512 codes of 10 bits
-three insert-and-copy trees of 512 codes of 10 bits    87        insert-and-copy tree 2
+three insert-and-copy trees of 512 codes of 10 bits    86        insert-and-copy tree 2
 ====================================================== ========= =========================
 
 A long code of a spilled tree is decoded from the tree's code lengths. The
@@ -459,12 +500,16 @@ for each meta-block.
 cycles, with both clocks running. That length covers the reset pipeline, the
 job buffer's longest response latency and one return of the event handshake.
 
-While the core is in reset, ``desc_ready``, ``verdict_valid`` and
-``buf_req_valid`` are low and responses are discarded. Meta-blocks in flight
-are lost, with no verdict. The register port keeps working. Its registers,
-counters and lane enables keep their values. A verdict event that was crossing
-into the register port when the reset began is either counted once, with its
-true contents, or not at all.
+Let edge E be the first rising edge of ``core_clk`` after ``core_rst_n``
+falls. ``desc_ready`` is low from edge E, and ``verdict_valid`` and
+``buf_req_valid`` are low from edge E+1, until the reset ends. Responses are
+discarded. Meta-blocks in flight are lost, with no verdict, and this includes
+the meta-block of a descriptor taken at edge E, the last edge at which one can
+be taken. A verdict that leaves at edge E-5 or earlier is counted. One that
+leaves from edge E-4 to edge E is either counted once, with its true contents,
+or not at all, and one that leaves at edge E+1 is not counted. The register
+port keeps working. Its registers, counters and lane enables keep their
+values.
 
 9.2 Register-port reset
 -----------------------
@@ -472,10 +517,13 @@ true contents, or not at all.
 ``csr_rst_n`` is asserted asynchronously and released synchronously to
 ``csr_clk``. It must stay low for at least 8 ``csr_clk`` cycles. While it is
 low, ``csr_ack`` is low and no access is taken. Every register returns to its
-reset value, so the lanes are enabled. The core keeps decoding. Verdicts
-still leave on ``verdict_data``, and those that leave while the reset is
-asserted are not counted. A verdict event that was crossing when the reset
-began is either counted once after the reset or not at all.
+reset value, so the lanes are enabled for every descriptor accepted from the
+fifth ``csr_clk`` edge after ``csr_rst_n`` falls. The core keeps decoding,
+and verdicts still leave on ``verdict_data``. Those that leave while
+``csr_rst_n`` is low are not counted, apart from those in its last two
+``csr_clk`` cycles. Verdicts that leave more than one ``csr_clk`` cycle after
+it rises are counted, and one that leaves in between is either counted once
+or not at all.
 
 9.3 Both resets
 ---------------

@@ -38,7 +38,7 @@ module                                clock  function
                                              port, steers tagged responses
 ``register_port``                     csr    request/acknowledge front end
 ``register_file``                     csr    lane enables, verdict counters, first mismatch, status
-``event_bridge``                      both   lane enables into the core domain, verdict events out
+``event_bridge``                      both   lane busy into the register port, verdict events out
 ``verifier_lane``                     core   one lane with its three SRAMs and clock gates
 ``bit_unpacker``                      core   response slots, 64-bit bit window, log records
 ``table_builder``                     core   headers, prefix-code descriptions, canonical codes,
@@ -88,7 +88,8 @@ because the next table address depends on the length of the current code.
 A shift of more than 56 bits stalls the loop for one refill cycle. Only an
 insert-and-copy code with long insert and copy extra bits can need it (at
 most 15 + 24 + 24 = 63 bits). A code longer than 8 bits takes two more cycles
-(section 2.3), or stalls the loop if its tree is spilled (section 2.5). The
+between cycles A and B, for a read of the long-code list (section 2.3), or
+stalls the loop if its tree is spilled (section 2.5). The
 literal context map (256 x 3 bits), the distance context
 map (16 x 2 bits), the block-type and block-count codes and the code-length
 code are held in registers.
@@ -109,22 +110,68 @@ instance          macro               contents
 ``u_aux_table``   ``fakeram_256x64``  rows 0 to 43 hold code lengths (16 lengths of 4 bits
                                       a row, 704 symbols), of the tree being built during
                                       the header and of spilled trees after it, and rows
-                                      44 to 255 the long-code list (six 10-bit symbols a
-                                      row, 1,272 symbols)
+                                      44 to 255 the long-code list
 ================= =================== =====================================================
 
-A first-level entry holds a 10-bit symbol and its code length. For a peek that
-is the prefix of longer codes, it holds the tree's offset into the long-code
-list instead, or marks the tree as spilled. A long code of a placed tree is
-decoded canonically from the per-length counts at the head of the tree's list
-rows and from its list offset, for each length from 9 to 15.
+A first-level entry of a code of up to 8 bits holds its length in bits 13:10
+and its 10-bit symbol, with bits 15:14 at 0. A peek that is the first 8 bits
+of longer codes is a long prefix. It is pure when every code under it has the
+same length, and mixed otherwise. A tree has at most six mixed prefixes,
+because each holds at least one of the boundaries between the lengths 9 to
+15 in canonical order. The entries of long prefixes are shown below, with m
+the longest length under a mixed prefix.
+
+================= ====== ====== ========== ========== =========
+entry             bit 15 bit 14 bits 13:11 bits 10:3  bits 2:0
+================= ====== ====== ========== ========== =========
+pure prefix       1      0      length - 8 list row   list column
+mixed prefix      1      1      m - 8      table row  0
+spilled tree      1      1      0          0          0
+================= ====== ====== ========== ========== =========
+
+A tree's list rows start on a row of their own and follow its long codes in
+canonical order. The symbols of pure prefixes run on from one prefix to the
+next, six 10-bit symbols a row (bits 59:0), and the entry of a pure prefix
+gives the row and column of its first code. A mixed prefix closes the open
+row and takes a table of 2^(m - 8) entries on rows of its own, four a row,
+each with its 10-bit symbol in bits 39:0 and its 4-bit length in bits 55:40.
+The table is indexed by the m - 8 code bits after the prefix, so a code of
+length l fills 2^(m - l) entries. A tree's rows are therefore the rows of its
+pure symbols, with a row closed before each mixed prefix, plus 2^(m - 10)
+rows for each mixed prefix.
+
+A long code of a placed tree takes two cycles between cycles A and B. The
+steps are shown below. A register stands between the first-level read and
+the list address, so no path runs from one macro's output to another's
+address pins.
+
+#. In cycle A the entry's place is added to the next code bits (length - 8
+   of them for a pure prefix, m - 8 for a mixed one, in code order) and
+   registered.
+#. The place is split into row and column, by six for a pure prefix and by
+   four for a mixed one, and the list row is read.
+#. The symbol, and for a mixed prefix its length, are selected from the row,
+   and the symbol's fields are formed as in cycle A of a short code.
+
+A long code needs 15 bits in the window. With fewer, the first-level row is
+read again once the window holds 16 bits.
 
 The list is a cache. Trees are placed in the order of the stream while their
 rows fit, and a tree that does not fit is spilled (|interface|, section 8.3,
 gives the exact rule). Legal meta-blocks can need far more than the list.
-Eight literal trees of 254 codes of 9 bits need 352 rows, and the worst legal
-need is 1,180 rows (8 x 44 + 4 x 119 + 4 x 88), so no layout of one 256x64
-macro holds every tree. The code-length rows are idle once the header is
+Eight literal trees of 254 codes of 9 bits need 344 rows. The worst legal
+need of one tree is 86 rows for a literal tree, 162 for an insert-and-copy
+tree and 131 for a distance tree of the largest alphabet (520 symbols), so
+the worst meta-block needs 1,860 rows (8 x 86 + 4 x 162 + 4 x 131), and no
+layout of one 256x64 macro holds every tree.
+
+The fill writes a tree's list rows as its codes arrive. Before the first
+code of a mixed prefix it closes the open row and finds m by adding the code
+space of the following lengths, one length a cycle, and a code with more
+copies than a row holds writes one row a cycle. A mixed prefix therefore adds
+up to seven cycles to the fill, and each row of its table about one more.
+
+The code-length rows are idle once the header is
 built, and they then hold the code lengths of spilled trees in two places.
 Place 0 is rows 0 to 15 and place 1 is rows 16 to 31, each holding one literal
 tree. An insert-and-copy or distance tree takes rows 0 to 43 and with them
@@ -141,10 +188,13 @@ or a dictionary reference those bytes are not in the lane, which keeps no
 output history. Each command record therefore carries the two bytes that
 precede the command's first literal. The state that RFC 7932 carries from one
 meta-block to the next (distance ring, last two bytes, output position, window
-size and bit position) is held in boundary records. The end record of
-meta-block N is the start record of meta-block N+1, so consecutive meta-blocks
-of one stream can decode in different lanes at once. The formats are given in
-|interface|, section 6.
+size and bit position) is held in boundary records. The output position is
+held modulo 2^32, so a record also carries whether the output so far fills
+the window. The lane takes the largest backward distance from the flag and
+the position, and a stream that runs past 4 GiB keeps its full window. The
+end record of meta-block N is the start record of meta-block N+1, so
+consecutive meta-blocks of one stream can decode in different lanes at once.
+The formats are given in |interface|, section 6.
 
 2.5 Spilled trees
 -----------------
@@ -156,13 +206,16 @@ table below lists what each unit does.
 unit                 part in a spill
 ==================== ========================================================================
 ``table_builder``    During the header, keeps the stream bit position of each data tree's
-                     description, and spills a tree whose list rows do not fit. On a reload,
-                     decodes the description into a place, counts the code lengths and
-                     records the tree as loaded. For every long code of a spilled tree,
-                     finds the code's length from the counts and its symbol by a scan of
-                     the place, 16 lengths a cycle.
-``symbol_decoder``   Stalls the loop on a first-level entry that marks a spilled tree, asks
-                     the table builder for the symbol and resumes with it.
+                     description, and spills a tree whose list rows do not fit. A tree with
+                     more long codes than six times the rows left is spilled before its
+                     fill. Another tree that runs past the list is filled once more, as
+                     spilled. On a reload, decodes the description into a place and
+                     counts the code lengths.
+``symbol_decoder``   Stalls the loop on a first-level entry that marks a spilled tree, keeps
+                     the record of loaded trees with their counts of lengths 9 to 15, and
+                     picks the place of a reload. For every long code of a loaded tree,
+                     finds the code's length from the counts, one length a cycle, and its
+                     symbol by a scan of the place, 16 lengths a cycle, then resumes.
 ``bit_unpacker``     On a reload, keeps the bit position at which the loop stalled,
                      re-reads the stream from the line that holds the description, then
                      reads it again from the kept position. Stream requests go ahead of
@@ -174,9 +227,10 @@ The stall runs in this order:
 
 #. The first-level entry marks a spilled tree, and the loop stops before the
    window shift.
-#. If the record of loaded trees holds the tree, the table builder scans its
-   place and the loop resumes. This path costs at most 64 cycles.
-#. Otherwise the table builder picks the place by the rules of |interface|,
+#. If the record of loaded trees holds the tree, the symbol decoder finds the
+   code's length and scans the place, and the loop resumes. This path costs
+   at most 64 cycles.
+#. Otherwise the symbol decoder picks the place by the rules of |interface|,
    section 8.3, and clears its record. The bit unpacker re-reads the
    description, and the table builder decodes it into the place as during the
    header, but without a fill. The record then holds the tree, and the scan of
@@ -223,7 +277,7 @@ decoded symbols over its cycles from the first descriptor to its last verdict,
 and printed as ``FIGURE lane_symbols_per_cycle``.
 
 Spilled trees are outside this budget. The workload meta-blocks need at most
-85 of the 212 list rows (reference model), so none of their trees spills and
+94 of the 212 list rows (reference model), so none of their trees spills and
 the budget above is unchanged. A meta-block with spilled trees is verified at
 a lower rate, which the testbench's spill_rate run measures on 16 KiB of
 output with four spilled literal trees and prints as ``FIGURE
@@ -244,8 +298,12 @@ clock        functional mode                    shift    setup uncertainty  hold
 ``csr_clk``  5.0 ns (200 MHz)                   10 ns    100 ps             8 ps
 ============ ================================== ======== ================== ================
 
-The register file is in the ``csr_clk`` domain. Lane enables and lane busy
-cross through ``sync_cell``. Each lane's verdict event (verdict word and
+The register file is in the ``csr_clk`` domain. The lane enables cross as one
+word. A CONTROL write raises a hold level that crosses through ``sync_cell``.
+Two ``csr_clk`` cycles later the word changes and the hold falls at the same
+edge. The core loads the word in every cycle in which the synchronized hold is
+low, so it stops loading before the word changes and starts again after it.
+Lane busy crosses through ``sync_cell``. Each lane's verdict event (verdict word and
 position) crosses to the register file by a four-phase level handshake, with
 the data held stable until it is acknowledged. Every crossing is bounded by
 ``set_max_delay -ignore_clock_latency`` of one ``core_clk`` period with
@@ -426,21 +484,23 @@ obstructions.
 7.3 Pins
 --------
 
-Pins are placed by script from the table below. West pins are on M4 and M6,
-north and south pins on M5 and M7. ``buf_rsp_data`` is spread evenly along the
-north edge, and the request pins sit at the north centre. The east edge has
-no pins.
+Pins are placed by script from the table below. Each group is spread evenly
+over its span, and where a group has two layers its pins alternate between
+them. The east edge has no pins. The spans follow from the outline of section
+7.1 and the macro places of section 7.2.
 
-========================= ================================================= ======= ===============
-edge                      ports                                             pins    pitch
-========================= ================================================= ======= ===============
-west                      ``desc_*``, ``verdict_*``                         100     1.5 um
-north                     ``buf_req_*``, ``buf_rsp_*``                      305     0.8 um
-southwest corner          ``core_clk``, ``core_rst_n``                      2
-south, west part          ``csr_*``, ``csr_clk``, ``csr_rst_n``             77
-south, east part          ``scan_en``, ``test_mode``, ``scan_in``,          18
-                          ``scan_out``
-========================= ================================================= ======= ===============
+================= ================================================= ===== ====== ================ ========
+edge              ports                                             pins  layers span (um)        pitch
+================= ================================================= ===== ====== ================ ========
+west              ``desc_*``, ``verdict_*``                         100   M4, M6 y 7.16 to 205.06 2.00 um
+north             ``buf_rsp_data``                                  256   M5     x 4.16 to 332.21 1.29 um
+north centre      ``buf_req_*``, ``buf_rsp_valid``, ``buf_rsp_tag`` 49    M7     x 161.99 to      0.26 um
+                                                                                 174.54
+south, west end   ``core_clk``, ``core_rst_n``                      2     M7     x 2.66 to 3.66   1.00 um
+south, west part  ``csr_*``, ``csr_clk``, ``csr_rst_n``             77    M5, M7 x 5.16 to 17.06  0.16 um
+south, east part  ``scan_en``, ``test_mode``, ``scan_in``,          18    M5, M7 x 278.73 to      1.97 um
+                  ``scan_out``                                                   312.25
+================= ================================================= ===== ====== ================ ========
 
 8 Power grid
 ============
@@ -735,9 +795,9 @@ cells, and the script fails above 3%.
 The frozen objects are checked as shown below. The sign-off's frozen check
 compares the ECO's final database with the copied base, and is run once more
 on each round's database. Its clock tree item counts a clock cell of another
-master as a change, so the macro clock buffers that took their SLVT twins are
-listed as its exceptions in the ECO's sign-off configuration, with that
-reason. The count script
+master as a change. The rounds change no clock cell, so the ECO's sign-off
+configuration lists no exception for it. A clock buffer swap that is kept
+would have to be listed there as an exception, with its reason. The count script
 accepts a resized or swapped clock cell, as the clock raise allows, but not a
 cell of another function, a moved cell or a changed driver of any cell or
 clock pin. Scan connections are traced through buffers and

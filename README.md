@@ -11,6 +11,16 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Layout of the base revision, runs 13 and 16 (one database), fillers left out](runs/layout.png)
 
+**The RTL of this commit has not been laid out.** It repairs the lane
+choice during a lane-enable change, the counting of a verdict that waits at
+the verdict port, the entry into a core reset, MISMATCH_POSITION after a
+transformed dictionary word and the largest backward distance past an output
+position of 2^32 (the `window_full` flag of the boundary record), decodes a
+long code in two cycles more than a short one, and narrows one assertion of
+the table builder to the header. Every layout figure below is run 16's, made
+from the RTL of release 1.0, and holds for that release only. The function
+checks (`make ci`) run on this commit's RTL.
+
 **Release 1.0 is commit 49d96d8, and it is not signed off.** Both revisions
 end in SIGNOFF OPEN: every
 check of the signoff command passes but one, the rtl check, which is open
@@ -62,7 +72,7 @@ built from commit 4e0ae8f and its sign-off runs ran at commit 49c1b63.
 | static IR drop | 3% per rail | 0.78% on VDD, 0.76% on VSS | 0.79% on VDD, 0.77% on VSS | run 16 sign-off (macro power from the specification's figures, an estimate) |
 | power | (figure) | 109.46 mW at 1.149 ns | 112.06 mW at 1.111 ns | run 16 sign-off, workload activity |
 | touched instances | at most 3% | | 888 (0.43% of 207,074), all Vt swaps; macros, pins, outline, tap cells, clock tree and scan chains unchanged; the sign-off's frozen check finds 0 changes | run 16, `scripts/count_touched.py` |
-| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 | 0.3954 (same RTL) | run 16 sign-off bench |
+| throughput per lane, workload | at least 0.375 symbols per cycle | 0.3954; a spilled meta-block 0.0918 (this commit's RTL: 0.4041 and 0.0947, bench only) | 0.3954 (same RTL) | run 16 sign-off bench; this commit's figures from `signoff run --only design,bench` |
 | cells | ceiling 340,000 | 200,881 after synthesis (the sign-off's count); 207,062 placed after repair | 207,062 | run 16 |
 | outline | 71,000 to 71,420 um2, 1.55 to 1.65 | core 332.208 x 207.900 um, die 336.528 x 212.220 um (71,418 um2, 1.59:1); starting utilization 57.79% | frozen (0 changes) | run 16 sign-off goals, `make check-floorplan` |
 | scan chains | 8, chains 0 to 6 within 10% | shift simulation through all 8 chains (34,447 flops, `core_clk` chains of 4,863 to 4,866) | the same | run 16, `make check-scan` |
@@ -123,9 +133,19 @@ Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pa
   revision (`make rtl-alone`, each with its own `--out`) and the sign-off's
   gate-level simulation; the project writes no equivalence check of its
   own, since the sign-off's checks are not duplicated.
-- Mutant survivors 3 and 102 remain, since they change only behaviour that
-  the interface leaves free; 0, 91, 95 and 104 are proved equivalent
-  (`make proofs`).
+- The mutant check on this commit's RTL (`signoff run --only
+  design,bench,coverage,mutants`, a copy of the tree before the README and
+  document edits) catches 27 of 30 mutants over all modules and 15 of 20 in
+  control logic, and coverage reaches 98.5% of lines and 96.2% of branches.
+  The draw changed with the RTL. Of its eight survivors, 0, 92, 96 and 108
+  are the mutants that `make proofs` proves equivalent (0, 91, 95 and 104
+  of the earlier draw in `runs/README.rst`), and 105 is the earlier 102,
+  which changes only behaviour that the interface leaves free. Survivors
+  11 (bit 0 of lane 1's held mismatch position stuck at 1), 28 (a count
+  term of the table builder's fill) and 91 (the `STATE_CODE_KIND` arm of
+  `simple_pass` in the table builder) are new and have no better test yet.
+- Release 1.0's RTL (run 16) had the earlier draw, where survivors 3 and
+  102 remained and 0, 91, 95 and 104 are proved equivalent.
 - The clock tree uses three taps a lane channel where the plan has two
   (13 to 23 ps less skew, `doc/specification.rst`, section 9).
 
