@@ -81,13 +81,16 @@ first bit of the stream, the lane decodes the stream header (WBITS) before the
 meta-block header, and the start record must hold the initial state of RFC 7932
 (section 6.1).
 
-``desc_ready`` is high while at least one enabled lane is idle. It is set for
-each cycle from the lane enables and the idle lanes of the cycle before, and a
-descriptor accepted in that cycle goes to the lowest-numbered of those lanes.
-It starts there even if the lane enables change in the meantime, so an
-accepted descriptor never waits for a lane. The dispatcher reads the lane
-enables only between meta-blocks, so a lane that is disabled finishes its
-current meta-block and then takes no more.
+A lane is idle once its verdict has been presented on ``verdict_valid`` and
+every job-buffer request of its meta-block has been answered.
+``desc_ready`` is high while at least one enabled lane is idle. It is low in
+the two cycles after each transfer, and otherwise rises in the cycle after an
+enabled lane becomes idle. It is set for each cycle from the lane enables and
+the idle lanes of the cycle before, and a descriptor accepted in that cycle
+goes to the lowest-numbered of those lanes. It starts there even if the lane
+enables change in the meantime, so an accepted descriptor never waits for a
+lane. The dispatcher reads the lane enables only between meta-blocks, so a
+lane that is disabled finishes its current meta-block and then takes no more.
 
 4 Verdict
 =========
@@ -108,15 +111,30 @@ bits    field         meaning
 
 The reason codes are listed below. A lane reports the first fault in the
 order of the decode and stops decoding that meta-block. A command record is
-examined when its command begins, after the meta-block header and every table.
-Within one decoded value, a fault of the stream comes before its comparison
+checked when its insert-and-copy code and extra bits have been decoded, after
+the meta-block header and every table, in this order: its type (mismatch 9),
+for the first command its context bytes (mismatch 5), literals that run past
+the meta-block (malformed 6), the insert length (mismatch 1) and the copy
+length (mismatch 2). Within one decoded value, a fault of the stream comes before its comparison
 with the log. A copy that runs past the meta-block length is found once its
 distance is resolved, after that distance is compared with the log, so a
 differing distance is reported first (outcome 1, reason 3). Each limit of section 8.2 is checked when its count is read.
 
+The lane reads the meta-block from the start record's bit_position, even
+when the record is faulty. After a fault of the start record (mismatch 8 or
+9) it goes on decoding the meta-block header and tables from that position,
+and reading their stream lines, until its verdict is presented. Mismatch 8
+waits for the stream header, so a stream's first meta-block whose start
+record is wrong can instead get a fault of the stream found at that position
+(outcome 3, reason 4 for a reserved WBITS).
+
 The time from a meta-block's last job-buffer response to its verdict is not
-specified. After the fault that decides its verdict, a lane may still
-request the stream lines of the few symbols that it decoded beyond the fault.
+specified. Until its verdict is presented, a lane goes on requesting stream
+and log lines after the fault that decides it. It requests no log line more
+than six lines after the line of the last log entry that it has read. That
+entry is the record that decides the verdict, except for a fault found at a
+distance (mismatch 3, and malformed 5 or 6 at a copy), where it is the last
+literal entry of the command.
 
 ======= ====== ======================================================================
 outcome reason cause
@@ -133,9 +151,10 @@ outcome reason cause
                or its window bits differ from the stream header
 1       9      unexpected record type in the log
 2       1      more than eight literal trees
-2       2      more than four insert-and-copy trees
+2       2      more than four insert-and-copy trees, or more than four insert-and-copy
+               block types (each has its own tree)
 2       3      more than four distance trees
-2       4      more than four block types in a category
+2       4      more than four block types in the literal or distance category
 2       5      reserved, not produced (section 8.3)
 3       1      invalid prefix code (over-subscribed or incomplete, or a bad
                code-length code)
@@ -201,8 +220,9 @@ requests. The lane presents a log request only in a cycle in which it has no
 stream request to present, so log prefetch never delays a rewind request. At
 other times the order between the lane's stream and log requests is free.
 
-Two outstanding requests of one lane may name the same line, on different
-slots. The job buffer answers each of them, in any order. Every line of a
+A lane may present requests of a meta-block after its verdict has been
+presented, and the job buffer answers them like any other. Two outstanding
+requests of one lane may name the same line, on different slots. The job buffer answers each of them, in any order. Every line of a
 meta-block's stream and log must stay unchanged in the job buffer until its
 verdict has been taken, because any of them may be read again before then.
 
@@ -345,13 +365,30 @@ Counters stop at 0xFFFF. A write to a counter clears it, whatever the data.
 Each verdict is counted once, in the counter of its lane and outcome, after it
 leaves on ``verdict_data`` and by the eighth rising edge of ``csr_clk`` after
 the ``core_clk`` edge at which it leaves. MISMATCH_VERDICT is updated at the
-same edge. The bound is two ``csr_clk`` cycles for the event to reach the
-first synchronizer stage, one for the second stage, one to take the event and
-one to count it, and three more in which the register port, which takes one
-event a cycle, may take those of the other lanes first. A lane presents its
-next verdict only after the register port has taken the previous one, so
-verdicts of one lane that leave close together are each counted within the
-bound.
+same edge. The bound allows for the events of the other lanes, since the
+register port takes one event a cycle. A lane presents its next verdict only
+after the register port has taken the previous one, so verdicts of one lane
+that leave close together are each counted within the bound.
+
+MISMATCH_POSITION is the output position of the first byte of the value that
+faults. The table below gives it for each kind of fault.
+
+=================================================================================== ===========================
+fault                                                                               MISMATCH_POSITION
+=================================================================================== ===========================
+literal (mismatch 4)                                                                the literal's own position
+command record (mismatch 1, 2 or 9, malformed 6 of its literals)                    the start of the command
+distance or copy (mismatch 3, malformed 5 or 6 of a copy)                           the start of the copy
+start record, header, tables (mismatch 5, 8 or 9, outcome 2, malformed 1 to 4 or 7) the start of the meta-block
+end record (mismatch 6, 7 or 9), padding after the last meta-block (malformed 7)    the end of the meta-block
+=================================================================================== ===========================
+
+The start of the meta-block is the start record's output_position, and
+malformed 7 at the start is the padding of an uncompressed meta-block.
+
+In a build of three lanes, the CONTROL and STATUS bits of lane 3 read as 0 and
+ignore writes, so CONTROL resets to 0x7, and the counters of lane 3 read as 0
+and ignore writes.
 
 7.3 Where accesses and events meet
 ----------------------------------

@@ -274,7 +274,9 @@ the one request per cycle of the request port.
 
 The figure is measured by the testbench's workload run as the lowest lane's
 decoded symbols over its cycles from the first descriptor to its last verdict,
-and printed as ``FIGURE lane_symbols_per_cycle``.
+and printed as ``FIGURE lane_symbols_per_cycle``. The symbols are the
+literals, insert-and-copy codes and distance codes read from the stream, as
+the reference model counts them. An implied distance is not one.
 
 Spilled trees are outside this budget. The workload meta-blocks need at most
 94 of the 212 list rows (reference model), so none of their trees spills and
