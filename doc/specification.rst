@@ -489,19 +489,20 @@ obstructions.
 Pins are placed by script from the table below. Each group is spread evenly
 over its span, and where a group has two layers its pins alternate between
 them. The east edge has no pins. The spans follow from the outline of section
-7.1 and the macro places of section 7.2.
+7.1 and the macro places of section 7.2, and are given as placed, on the
+routing tracks.
 
 ================= ================================================= ===== ====== ================ ========
 edge              ports                                             pins  layers span (um)        pitch
 ================= ================================================= ===== ====== ================ ========
-west              ``desc_*``, ``verdict_*``                         100   M4, M6 y 7.16 to 205.06 2.00 um
-north             ``buf_rsp_data``                                  256   M5     x 4.16 to 332.21 1.29 um
-north centre      ``buf_req_*``, ``buf_rsp_valid``, ``buf_rsp_tag`` 49    M7     x 161.99 to      0.26 um
+west              ``desc_*``, ``verdict_*``                         100   M4, M6 y 7.18 to 205.07 2.00 um
+north             ``buf_rsp_data``                                  256   M5     x 4.14 to 332.36 1.29 um
+north centre      ``buf_req_*``, ``buf_rsp_valid``, ``buf_rsp_tag`` 49    M7     x 162.00 to      0.26 um
                                                                                  174.54
-south, west end   ``core_clk``, ``core_rst_n``                      2     M7     x 2.66 to 3.66   1.00 um
-south, west part  ``csr_*``, ``csr_clk``, ``csr_rst_n``             77    M5, M7 x 5.16 to 17.06  0.16 um
-south, east part  ``scan_en``, ``test_mode``, ``scan_in``,          18    M5, M7 x 278.73 to      1.97 um
-                  ``scan_out``                                                   312.25
+south, west end   ``core_clk``, ``core_rst_n``                      2     M7     x 2.64 to 3.66   1.00 um
+south, west part  ``csr_*``, ``csr_clk``, ``csr_rst_n``             77    M5, M7 x 5.15 to 17.05  0.16 um
+south, east part  ``scan_en``, ``test_mode``, ``scan_in``,          18    M5, M7 x 278.75 to      1.97 um
+                  ``scan_out``                                                   312.27
 ================= ================================================= ===== ====== ================ ========
 
 8 Power grid
