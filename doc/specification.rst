@@ -742,7 +742,8 @@ The round first tries setup repair by Vt swaps alone
 (``flow/scripts/vt_swap.tcl``). A Vt swap keeps the cell's outline and pins,
 so it moves no wire and needs no route. The resizer still estimates the
 nets at a swapped cell from Steiner trees, which read 7 ps better than their
-extraction on run 14, so after each pass of swaps the round reads its SPEF
+extraction on run 14 and are most optimistic on long nets of high fanout
+(on the base's worst path, a net of 67 loads), so after each pass of swaps the round reads its SPEF
 back for both corners and judges the pass on the extraction alone. Passes
 go on, four at most, while setup at SS is below the 10 ps margin and the
 last pass gained. Where a failing path still starts at
