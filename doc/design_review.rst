@@ -167,7 +167,7 @@ top-level testbench.
      - The code-length rows hold two spilled literal trees, and reloads go
        ahead of log prefetch. A spilled meta-block is verified at a lower
        rate, which is measured and stated in the integration notes. The
-       workload needs at most 85 list rows and spills no tree, so its budget
+       workload needs at most 94 list rows and spills no tree, so its budget
        is unchanged.
      - ``spill_rate`` (``FIGURE spill_symbols_per_cycle``), ``spill``, and
        ``workload`` unchanged

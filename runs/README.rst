@@ -229,3 +229,68 @@ prefix of a spilled tree met while the decoder cannot yet start the search
 (``!spill_go`` in ``symbol_decoder``), and the table builder's done state
 in a cycle without a reload start, because the builder's clock gate opens
 there only for a reload or a change of meta-block.
+
+Mutant check on the repaired RTL
+================================
+
+The RTL of commit d51572b (lane choice from the enable word, verdicts
+counted as they leave, window_full, long codes in two added cycles) changed
+the mutant draw. The table below gives the check on that RTL with the
+bench of the commit that adds the ``simple_order`` case and the per-lane
+positions (``signoff run --only design,bench,coverage,mutants -j 4``, 874 s
+for the mutants beside a layout run).
+
+================= ========== ========== ========
+draw              caught     bar        result
+================= ========== ========== ========
+all modules       28 of 30   26         pass
+control logic     16 of 20   14         pass
+================= ========== ========== ========
+
+Before the two bench changes the same draw gave 27 of 30 and 15 of 20, with
+mutants 11 and 91 among the survivors. Coverage is 98.6% of lines (2,622
+of 2,659) and 96.3% of branches (1,210 of 1,257). The table below gives
+the six survivors and the two mutants that the new bench catches. Five
+survivors are proved equivalent by ``make proofs``. Mutants 0, 92, 96 and
+108 are the earlier draw's 0, 91, 95 and 104 on the same terms, and their
+proofs are those of the table above.
+
+======== =================================================== ==================================================
+mutant   change                                              outcome
+======== =================================================== ==================================================
+0        bit 9 of ``next_left`` stuck at 0 after the         proved, ``proof-builder_next_left``, as the
+         table builder's length-9 step                       earlier mutant 0
+11       bit 0 of lane 1's ``held_position`` stuck at 1 on   caught by ``review``. The positions case runs its
+         the event load (``event_bridge``)                   five mismatch descriptors in each lane alone and
+                                                             reads MISMATCH_POSITION back. Positions 22, 19,
+                                                             234, 0 and 0xFFFFFFFF set every bit of every
+                                                             lane to 0 and to 1.
+28       bit 0 of the length-6 term of ``emit_count``        proved, ``proof-builder_emit_count`` (105 to
+         stuck at 1 (``table_builder``)                      144 s in three runs). Two copies of the builder,
+                                                             one with the term set, agree in every named
+                                                             register and output but ``emit_left``, which
+                                                             agrees whenever ``fill_length`` is neither 0 nor
+                                                             6. The fill reloads ``emit_left`` at each new
+                                                             length and reads it only for codes of more than
+                                                             8 bits.
+91       ``STATE_CODE_KIND`` match stuck at 0 in the logic   caught by ``review`` from the all-ones start.
+         of ``simple_pass`` (``table_builder``)              Each lane first decodes ``simple_order``, whose
+                                                             first code is a simple literal code of four
+                                                             2-bit symbols in reverse order, which only all
+                                                             four sort passes put right. From a start of
+                                                             zeros the mutant is not seen.
+92       ``!lengths_stage`` stuck at 1 in ``shift_go``       proved, ``proof-decoder_lengths_stage``, as the
+                                                             earlier mutant 91
+96       end-record state term of ``decoded_end_ready`` in   proved, ``proof-lane_end_taken`` and
+         ``log_comparator``                                  ``proof-comparator_end_ready``, as the earlier
+                                                             mutant 95
+105      ``fault_taken`` stuck at 1 in the ``mismatch``      stays, unspecified behaviour, as the earlier
+         logic of ``log_comparator``                         mutant 102
+108      ``decode_phase`` stuck at 0 in ``command_write``    proved, ``proof-lane_command_write``, as the
+                                                             earlier mutant 104
+======== =================================================== ==================================================
+
+The sign-off's check does not read the proofs, so it counts six survivors.
+``simple_pass`` is also left non-zero by a core reset or a verdict that
+stops the builder inside the four cycles of its sort. No run aims at that
+window, so mutant 91 is caught only from the power-up state.

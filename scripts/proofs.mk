@@ -2,7 +2,7 @@
 # proofs.mk : formal proofs behind the mutant survivor table
 # -----------------------------------------------------------------------------
 PROOF_DIR        ?= build/proofs
-PROOFS           := decoder_lengths_stage lane_command_write lane_end_taken comparator_end_ready
+PROOFS           := decoder_lengths_stage lane_command_write lane_end_taken comparator_end_ready builder_emit_count
 NEXT_LEFT_TASKS  := pair_1 pair_2 pair_3 pair_4 pair_5 pair_6 pair_7 pair_8 target
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS)) proof-builder_next_left

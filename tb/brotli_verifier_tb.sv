@@ -447,8 +447,14 @@ module brotli_verifier_tb;
     u_host.check_all();
   endtask
 
+  // The simple-order case goes to each lane first. The pass count of the
+  // simple-code sort has no reset, and only a lane's first sort after
+  // power-up shows whether the count is cleared before it.
   task automatic run_review();
     initial_reset(0);
+    load_case("simple_order");
+    run_each_lane(max_symbols);
+
     load_case("review");
     u_host.check_all();
     run_passes(1);
@@ -1059,31 +1065,40 @@ module brotli_verifier_tb;
   // ---------------------------------------------------------------------------
   // Each descriptor of the case alone, after a clear of MISMATCH_VERDICT.
   // Where the case gives the position of a mismatch, MISMATCH_POSITION must
-  // read it.
+  // read it. Each lane has its own path to the register, so these
+  // descriptors run in every lane in turn, and the others in lane 0.
   task automatic run_positions();
     logic [31:0] value;
     int          first;
 
     load_case("positions");
     driver_enabled = 1;
-    for (int index = 0; index < desc_count; index++) begin
-      u_host.write(ADDR_MISMATCH_VERDICT, 32'h0);
-      first = events.size();
-      queue_descriptor(index, 0);
-      wait_done();
-      if (desc_position[index] < 0)
-        continue;
-      wait_settled();
-      u_host.read(ADDR_MISMATCH_VERDICT, value);
-      if (value != verdict_of(presentations.size() - 1, first))
-        fail($sformatf("descriptor %0d: MISMATCH_VERDICT reads %08h, expected its verdict %08h", index, value,
-                       verdict_of(presentations.size() - 1, first)));
-      u_host.read(ADDR_MISMATCH_POSITION, value);
-      if (value != desc_position[index][31:0])
-        fail($sformatf("descriptor %0d: MISMATCH_POSITION reads %0d, expected %0d", index, value, desc_position[index]));
-      else
-        info($sformatf("descriptor %0d: MISMATCH_POSITION reads %0d", index, value));
+    for (int lane = 0; lane < LANES; lane++) begin
+      u_host.write(ADDR_CONTROL, 32'(1 << lane));
+      repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+      for (int index = 0; index < desc_count; index++) begin
+        if (desc_position[index] < 0 && lane > 0)
+          continue;
+        u_host.write(ADDR_MISMATCH_VERDICT, 32'h0);
+        first = events.size();
+        queue_descriptor(index, 0);
+        wait_done();
+        if (desc_position[index] < 0)
+          continue;
+        wait_settled();
+        u_host.read(ADDR_MISMATCH_VERDICT, value);
+        if (value != verdict_of(presentations.size() - 1, first))
+          fail($sformatf("descriptor %0d, lane %0d: MISMATCH_VERDICT reads %08h, expected its verdict %08h", index,
+                         lane, value, verdict_of(presentations.size() - 1, first)));
+        u_host.read(ADDR_MISMATCH_POSITION, value);
+        if (value != desc_position[index][31:0])
+          fail($sformatf("descriptor %0d, lane %0d: MISMATCH_POSITION reads %0d, expected %0d", index, lane, value,
+                         desc_position[index]));
+        else
+          info($sformatf("descriptor %0d, lane %0d: MISMATCH_POSITION reads %0d", index, lane, value));
+      end
     end
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1080,11 +1080,80 @@ def make_positions():
     start = (1 << 32) - 100
     set_boundary(case, placed.log_line(1), start, 1)
     set_boundary(case, placed.log_line(2), start + length, 0)
-    case.present(placed, 1, expect=lane_model.MISMATCH_END_STATE, command=5)
+    case.present(placed, 1, expect=lane_model.MISMATCH_END_STATE, command=5,
+                 position=(start + length) & POSITION_MASK)
 
     placed = case.add_stream(plain_stream(90, 300))
     set_boundary(case, placed.log_line(0), 0, 1)
-    case.present(placed, 0, expect=lane_model.MISMATCH_START, command=0)
+    case.present(placed, 0, expect=lane_model.MISMATCH_START, command=0, position=0)
+
+    # a stream's first record at the last output position, so that every
+    # bit of MISMATCH_POSITION reads 1
+    placed = case.add_stream(plain_stream(91, 300))
+    set_boundary(case, placed.log_line(0), POSITION_MASK, 0)
+    case.present(placed, 0, expect=lane_model.MISMATCH_START, command=0, position=POSITION_MASK)
+    return case
+
+
+# ---------------------------------------------------------------------------
+# simple order
+# ---------------------------------------------------------------------------
+
+SIMPLE_SHAPES = ((1, 1), (1, 2, 2), (2, 2, 2, 2))
+
+
+def simple_order(lengths):
+    """The symbols of a simple code in the order written, shortest first and
+    the symbols of each length from the highest down."""
+    used = [symbol for symbol, length in enumerate(lengths) if length]
+    return sorted(used, key=lambda symbol: (lengths[symbol], -symbol))
+
+
+def unsorted_simple_stream(seed, commands, literals, forced):
+    """One meta-block of explicit commands over a few literals, in which
+    every simple code that has two symbols of one length gives them in
+    descending order. Returns the stream and those codes."""
+    generator = random.Random(seed)
+    text = bytes(generator.choice(literals) for _ in range(sum(command.insert_length for command in commands)))
+    data, _ = command_data(text, commands, 16)
+
+    def encode(simple):
+        stream = StreamEncoder(window_bits=16)
+        block = stream.compressed(data, MetaBlockOptions(commands=commands, forced_lengths=forced,
+                                                         simple_symbols=simple, last=True))
+        return stream, block
+
+    _, block = encode({})
+    simple = {}
+    for group, trees in zip(("literal", "command", "distance"), block.figures["lengths"]):
+        for index, lengths in enumerate(trees):
+            if tuple(sorted(length for length in lengths if length)) in SIMPLE_SHAPES:
+                simple[(group, index)] = simple_order(lengths)
+    stream, _ = encode(simple)
+    return stream, simple
+
+
+def make_simple_order():
+    """Simple codes of two, three and four symbols whose symbols of one
+    length come in descending order. The first code of the case is the
+    literal code of four 2-bit symbols in reverse order, which the sort puts
+    right only in its fourth pass."""
+    case = Case("simple_order")
+    shapes = set()
+    four = {symbol: 2 for symbol in b"abcd"}
+    streams = (
+        (120, [Command(8, 4, 4), Command(8, 5, 11), Command(6, 4, 7), Command(6, 0, 0)], b"abcd",
+         {("literal", 0): [four.get(symbol, 0) for symbol in range(rfc7932.LITERAL_ALPHABET)]}),
+        (121, [Command(5, 4, 4), Command(5, 4, 11), Command(5, 4, 7), Command(5, 4, 4), Command(5, 0, 0)],
+         b"xxxxyz", {}),
+    )
+    for number, (seed, commands, literals, forced) in enumerate(streams):
+        stream, simple = unsorted_simple_stream(seed, commands, literals, forced)
+        if number == 0:
+            assert simple[("literal", 0)] == sorted(b"abcd", reverse=True)
+        case.present(case.add_stream(stream), 0)
+        shapes.update(len(symbols) for symbols in simple.values())
+    assert shapes == {2, 3, 4}
     return case
 
 
@@ -1295,6 +1364,7 @@ CASES = {
     "spill_rate": make_spill_rate,
     "enables": make_enables,
     "positions": make_positions,
+    "simple_order": make_simple_order,
     "long_codes": make_long_codes,
     "far_reload": make_far_reload,
 }

@@ -133,17 +133,17 @@ Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pa
   revision (`make rtl-alone`, each with its own `--out`) and the sign-off's
   gate-level simulation; the project writes no equivalence check of its
   own, since the sign-off's checks are not duplicated.
-- The mutant check on this commit's RTL (`signoff run --only
-  design,bench,coverage,mutants`, a copy of the tree before the README and
-  document edits) catches 27 of 30 mutants over all modules and 15 of 20 in
-  control logic, and coverage reaches 98.5% of lines and 96.2% of branches.
-  The draw changed with the RTL. Of its eight survivors, 0, 92, 96 and 108
-  are the mutants that `make proofs` proves equivalent (0, 91, 95 and 104
-  of the earlier draw in `runs/README.rst`), and 105 is the earlier 102,
-  which changes only behaviour that the interface leaves free. Survivors
-  11 (bit 0 of lane 1's held mismatch position stuck at 1), 28 (a count
-  term of the table builder's fill) and 91 (the `STATE_CODE_KIND` arm of
-  `simple_pass` in the table builder) are new and have no better test yet.
+- The mutant check on this commit's RTL and bench (`signoff run --only
+  design,bench,coverage,mutants -j 4`) catches 28 of 30 mutants over all
+  modules and 16 of 20 in control logic, and coverage reaches 98.6% of
+  lines and 96.3% of branches. The draw changed with the RTL. Of its six
+  survivors, 0, 28, 92, 96 and 108 are proved equivalent by `make proofs`
+  (28 by `proof-builder_emit_count`, the others as the earlier draw's 0, 91,
+  95 and 104), and 105 is the earlier 102, which changes only behaviour
+  that the interface leaves free. Mutant 91 (the sort pass count of a
+  simple code not cleared) is caught only from the power-up state, not
+  after a reset or a stop inside the sort (`runs/README.rst`, the section
+  on the repaired RTL).
 - Release 1.0's RTL (run 16) had the earlier draw, where survivors 3 and
   102 remained and 0, 91, 95 and 104 are proved equivalent.
 - The clock tree uses three taps a lane channel where the plan has two
