@@ -51,7 +51,8 @@ proc eco_vt_swap {setup_margin} {
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
     replace_cell $inst $twin
     puts "slew: [get_full_name $pin] driven by $twin instead of $master"
-    lappend swapped [get_full_name $inst]
+    # The database keeps the escaped name of a register with brackets
+    lappend swapped [[sta::sta_to_db_inst $inst] getName]
   }
   eco_report "after [llength $swapped] Vt swaps, extracted parasitics"
   report_check_types -max_slew -max_capacitance -violators -digits 1
