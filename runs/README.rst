@@ -26,6 +26,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 14  `sixth_pass.rst`_            GDS (ECO)    -5.1       -0.017     +11.0    0         \-    69,066
 15  `seventh_pass.rst`_          GDS (ECO)    +2.9       0.0        +11.0    0         \-    69,066
 16  `eighth_pass.rst`_           GDS (ECO)    +2.9       0.0        +11.0    0         0     69,066
+17  `ninth_pass.rst`_            final        +5.4       0.0        +5.4     0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -78,6 +79,7 @@ run's record check compares its figures with it.
 .. _sixth_pass.rst: sixth_pass.rst
 .. _seventh_pass.rst: seventh_pass.rst
 .. _eighth_pass.rst: eighth_pass.rst
+.. _ninth_pass.rst: ninth_pass.rst
 
 Function checks
 ===============

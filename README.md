@@ -11,15 +11,21 @@ in the base revision and 900 MHz after a timing ECO.
 
 ![Layout of the base revision, runs 13 and 16 (one database), fillers left out](runs/layout.png)
 
-**The RTL of this commit has not been laid out.** It repairs the lane
-choice during a lane-enable change, the counting of a verdict that waits at
-the verdict port, the entry into a core reset, MISMATCH_POSITION after a
-transformed dictionary word and the largest backward distance past an output
-position of 2^32 (the `window_full` flag of the boundary record), decodes a
-long code in two cycles more than a short one, and narrows one assertion of
-the table builder to the header. Every layout figure below is run 16's, made
-from the RTL of release 1.0, and holds for that release only. The function
-checks (`make ci`) run on this commit's RTL.
+**The RTL of this commit is laid out in run 17, which is not signed off
+yet.** The RTL repairs the lane choice during a lane-enable change, the
+counting of a verdict that waits at the verdict port, the entry into a core
+reset, MISMATCH_POSITION after a transformed dictionary word and the
+largest backward distance past an output position of 2^32 (the
+`window_full` flag of the boundary record), decodes a long code in two
+cycles more than a short one, and narrows one assertion of the table
+builder to the header. Run 17 (`runs/ninth_pass.rst`, `make signoff` in a
+clean clone) built the base revision through its detailed route and repair
+round with 0 route violations. Its final stage read setup +5.4 ps at SS and
+hold +5.4 ps at FF after 39 Vt swaps, with 12 pins of one net 0.1 to 1.4 ps
+over their slew limit, and its ECO revision and both sign-off runs have not
+run. Every layout figure below is run 16's, made from the RTL of release
+1.0, and holds for that release only. The function checks (`make ci`) run
+on this commit's RTL.
 
 **Release 1.0 is commit 49d96d8, and it is not signed off.** Both revisions
 end in SIGNOFF OPEN: every
@@ -100,7 +106,13 @@ came after the freeze: register matching for the sign-off's RTL comparison
 legal meta-blocks beyond the long-code list (commit 6d582c0), and the
 `insert_pending` flag and the register file's counters (commit 92cafcd).
 
-Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`):
+Open (details in `runs/sixth_pass.rst`, `runs/seventh_pass.rst`, `runs/eighth_pass.rst`, `runs/ninth_pass.rst`):
+- Run 17, the layout of this commit's RTL (`runs/ninth_pass.rst`): the
+  ECO revision at 900 MHz, both sign-off runs, the views and the own checks
+  have not run. Its base has 12 pins of one net 0.1 to 1.4 ps over their
+  slew limit after the final Vt swaps and hold +5.4 ps at FF (run 16: no
+  pin over and +11.0 ps), both by the flow's extraction. Mending them needs
+  a change in the repair round and a new detailed route.
 - The rtl check, on both revisions, the only open check (a tool row). It
   fails inside every whole sign-off run (runs 13 to 16): after a second,
   optimised read of the RTL, its register matching leaves 40 registers of
