@@ -108,7 +108,10 @@ route: grt
 # reconnected cells lose their wires (eco_round.tcl). The round's detailed
 # route runs in a stage of its own, since the router needs the memory of a
 # first route besides the repair session's timing graph.
-export REPAIR_SLEW_MARGIN    ?= 5
+# The slew target is 15% under the limit because a changed net's Steiner
+# estimate reads low. On run 17, a margin of 5% left a buffer of 90 loads
+# 1.4 ps over the limit once its input net had been routed again.
+export REPAIR_SLEW_MARGIN    ?= 15
 export REPAIR_CAP_MARGIN     ?= 5
 
 # Changed nets are estimated from Steiner trees until the next extraction.
