@@ -519,11 +519,13 @@ event                                           added cycles      added requests
 =============================================== ================= ==========================
 long code of a loaded spilled tree              at most 64        none
 reload, with the long code that causes it       at most 6,000     at most 24 stream lines
+second fill of a tree spilled during its fill   at most 4,000     none
 =============================================== ================= ==========================
 
 A meta-block with s long codes of spilled trees, r of which cause a reload,
-therefore gives its verdict at most 64 s + 6,000 r cycles later than it
-would with a list of unlimited size. The reference model reports s and r
+and f trees filled twice therefore gives its verdict at most
+64 s + 6,000 r + 4,000 f cycles later than it would with a list of
+unlimited size. The reference model reports s and r
 for each meta-block.
 
 9 Resets
