@@ -131,9 +131,9 @@ The encoder and its job controller must meet the following obligations.
   its lane (|interface|, section 8.3). Meta-blocks that keep their long codes
   within the list, as the workload's do, are verified at the full rate. A
   spilled meta-block of 16 KiB of output with four spilled literal trees is
-  verified at 0.0918 symbols per cycle per lane (``FIGURE
-  spill_symbols_per_cycle`` of the testbench's spill_rate run, run 16's
-  sign-off bench), against at least 0.375 for the workload (0.3954 in the
+  verified at 0.0947 symbols per cycle per lane (``FIGURE
+  spill_symbols_per_cycle`` of the testbench's spill_rate run, run 18's
+  sign-off bench), against at least 0.375 for the workload (0.4041 in the
   same run).
 * The command log is written in the format of |interface|, section 6. The
   end record of meta-block N is also the start record of meta-block N+1 of
@@ -310,17 +310,16 @@ block when its registers are clocked that mean latency after the block's
 lines that begin with ``latency:``. It is taken over every register, with the
 macros' clock pins left out as they are for the budgets. The models'
 clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path`` of
-``core_clk``) give the earliest and latest arrival around it. Run 13's views
-(``make views``; the base database is not signed off, ``runs/sixth_pass.rst``,
-section 4) gave the mean latencies below; the ECO
-revisions of runs 14 and 15 gave the same figures, since their Vt swaps left
-every clock cell as it was.
+``core_clk``) give the earliest and latest arrival around it. The views of
+run 18's base (``runs/tenth_pass.rst``) gave the mean latencies below. The
+ECO revision has the same clock cells, since its Vt swaps leave every clock
+cell as it was.
 
 ==================================== ======== ======== ========
 figure                               SS       TT       FF
 ==================================== ======== ======== ========
-``core_clk`` mean latency            307.5 ps 241.9 ps 207.1 ps
-``csr_clk`` mean latency             131.4 ps 108.0 ps 94.9 ps
+``core_clk`` mean latency            305.8 ps 240.3 ps 205.6 ps
+``csr_clk`` mean latency             111.9 ps 90.1 ps  78.1 ps
 ==================================== ======== ======== ========
 
 The latency changes by corner, so the balance is checked at every corner at
@@ -353,10 +352,10 @@ arc.
 
 A meta-block whose long codes spill from a lane's long-code list is still
 verified, at a lower rate than the workload. The testbench's spill_rate run
-measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``: 0.0918
+measures that rate and prints it as ``FIGURE spill_symbols_per_cycle``: 0.0947
 symbols per cycle per lane for a 16 KiB meta-block with four spilled literal
 trees in lane 0 alone, with job-buffer responses at 8 to 64 cycles, in the
-sign-off bench of run 16 (both revisions, one RTL), against 0.3954 for the
+sign-off bench of run 18's base (``runs/tenth_pass.rst``), against 0.4041 for the
 workload. Longer response times would lower it (not measured), since every re-read of a spilled
 tree waits for its responses.
 

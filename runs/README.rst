@@ -27,6 +27,7 @@ run record                       stage        WNS (ps)   TNS (ns)   hold     ove
 15  `seventh_pass.rst`_          GDS (ECO)    +2.9       0.0        +11.0    0         \-    69,066
 16  `eighth_pass.rst`_           GDS (ECO)    +2.9       0.0        +11.0    0         0     69,066
 17  `ninth_pass.rst`_            final        +5.4       0.0        +5.4     0         0     69,066
+18  `tenth_pass.rst`_            GDS          +6.7       0.0        +8.0     0         0     69,066
 === ============================ ============ ========== ========== ======== ========= ===== =========
 
 Overflow is the global placer's last routing overflow estimate (GPL-0041;
@@ -59,7 +60,13 @@ signoff`` from a clean checkout: both revisions rebuilt, equal to runs 13
 and 15 byte for byte but for dates; its slacks are the ECO's, as run
 15's, and its DRC column the base route's markers. Both of its sign-off
 runs gave SIGNOFF OPEN with rtl, a tool row, as the only open check, and
-its own checks passed on both revisions.
+its own checks passed on both revisions. Run 17 is ``make signoff`` on the
+repaired RTL from a clean clone, stopped after the final stage; its slacks
+are the final stage's extraction after its Vt swaps, setup at SS and hold
+at FF, with 12 pins over their slew limit. Run 18 is run 17 from the
+repair round on, with the repair round's slew target 15% under the limit;
+its slacks are the base sign-off's, setup at SS and hold at FF, and its DRC
+column the repair route's markers.
 
 ``signoff.csv`` holds the main figures of run 13's sign-off, written by the
 signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``, and those
@@ -80,6 +87,7 @@ run's record check compares its figures with it.
 .. _seventh_pass.rst: seventh_pass.rst
 .. _eighth_pass.rst: eighth_pass.rst
 .. _ninth_pass.rst: ninth_pass.rst
+.. _tenth_pass.rst: tenth_pass.rst
 
 Function checks
 ===============

@@ -9,7 +9,7 @@ port on its own clock holds the lane enables, verdict counters and the first
 mismatch. The block is hardened flat in ASAP7 with 12 SRAM macros, at 870 MHz
 in the base revision and 900 MHz after a timing ECO.
 
-![Layout of the base revision, runs 13 and 16 (one database), fillers left out](runs/layout.png)
+![Layout of the base revision, run 18, fillers left out](runs/layout.png)
 
 **The RTL of this commit is laid out in run 17, which is not signed off
 yet.** The RTL repairs the lane choice during a lane-enable change, the
