@@ -72,8 +72,10 @@ column the repair route's markers.
 signoff command with ``make signoff-base SIGNOFF_FLAGS=--record``, and those
 of run 15's (rows ``brotli_verifier_eco``), written with ``make eco-signoff
 SIGNOFF_FLAGS=--record``. Run 16's two sign-off runs wrote the same figures
-again with ``make signoff SIGNOFF_FLAGS=--record``; the file did not change. The next full
-run's record check compares its figures with it.
+again with ``make signoff SIGNOFF_FLAGS=--record``; the file did not change.
+Run 18's two sign-off runs, on the repaired RTL, rewrote it with their own
+figures (``tenth_pass.rst``, sections 4 and 5). The next full run's record
+check compares its figures with it.
 
 .. _trial_placement.rst: trial_placement.rst
 .. _placement_repair.rst: placement_repair.rst

@@ -140,7 +140,7 @@ last check):
 
 Every check but rtl passed, and the rtl check's two failing items are the
 tool row's: it read the RTL as written at 09:17 and again optimised at
-10:17, 60 minutes later, and then left 39 RTL and 35 netlist registers
+10:09, 52 minutes later, and then left 39 RTL and 35 netlist registers
 without a partner. The figures, from the report:
 
 ========================== =========================================================
@@ -186,3 +186,81 @@ signoff/brotli_verifier.toml --only rtl -j 4``, started beside the whole
 run at 09:17, 2,084 s) passed 7 of 7 items: 34,578 of 34,638 registers
 proved, 1,412 of 1,412 macro inputs, and 60 of 104,970 compare points on
 64 random runs of 20,000 cycles without a difference.
+
+5 ECO sign-off at 900 MHz
+=========================
+
+The session that ran ``make signoff`` ended during the ECO revision's
+sign-off run, after its frozen check, and that run was lost. ``make
+eco-signoff SIGNOFF_FLAGS=--record`` ran it again in the same clone from
+14:36, on the views and databases that ``make signoff`` had built
+(``build/signoff/eco`` of the clone, 9,093 s to its last check):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 624 s
+   PASS  power        4 of 4 items passed, 2894 s
+   PASS  equiv        6 of 6 items passed, 3673 s
+   PASS  gatesim      24 of 24 items passed, 3777 s
+   PASS  mutants      2 of 2 items passed, 3779 s
+   OPEN  rtl          4 of 6 items passed, 4071 s
+           fail registers: 2507 of 34592 registers' next states differ from the RTL: ...
+           fail macros: 20 of 1412 macro inputs differ from the RTL: ...
+           note: 39 registers of the RTL have no partner: ...
+           note: 35 registers of the final netlist have no partner: ...
+   PASS  slack        42 of 42 items passed, 4709 s
+   PASS  ir           2 of 2 items passed, 4869 s
+   PASS  lvs          7 of 7 items passed, 5072 s
+   PASS  drc          3 of 3 items passed, 5329 s
+   PASS  routing      6 of 6 items passed, 9093 s
+   SIGNOFF OPEN brotli_verifier_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The rtl check read the RTL as written at 14:38 and optimised at 15:22, 44
+minutes later, and failed as on the base.
+
+========================== =========================================================
+figure                     run 18 ECO revision, 900 MHz
+========================== =========================================================
+setup, ``func``            +10.0 / +210.3 / +269.6 ps at SS / TT / FF; worst path
+                           from ``g_lane[2].u_lane.u_symbol_decoder.scan_mask[0]`` to
+                           ``scan_mask[15]``, register to register
+hold, both modes           +30.8 / +18.9 / +8.0 ps at SS / TT / FF, as the base
+setup, ``shift``           +4.53 ns at SS
+frozen                     0 changes in ports, logic, clock tree, pins, pin order,
+                           outline and V7 to M9 against the copied base
+static IR drop             0.79% on VDD, 0.78% on VSS
+power                      112.2 mW at 1.111 ns, workload activity, TT
+touched instances          435 Vt swaps, 0.21% of 207,562 (``scripts/count_touched.py``);
+                           macros, pins, outline, tap cells, clock tree and scan
+                           chains unchanged
+========================== =========================================================
+
+The own checks passed on the ECO database as on the base: four-state reset
+(no unknown output), scan shift through all 8 chains (34,389 flops), SLVT
+share 0.73% (1,510 of 207,550 cells), and the clock tree with the base's
+figures (``core_clk`` insertion 349.2 / 273.0 / 233.3 ps and skew 49.6 /
+38.3 / 37.9 ps at SS / TT / FF). ``make eco-signoff`` ended with status 0 at
+17:23, since an open verdict exits 0.
+
+The rtl check alone on the ECO database (``signoff run
+signoff/brotli_verifier_eco.toml --only rtl -j 4``, beside the ECO
+sign-off run from 14:36, 2,306 s) passed 7 of 7 items with the base's
+counts: 34,578 of 34,638 registers proved, 1,412 of 1,412 macro inputs,
+and 60 of 104,970 compare points on 64 random runs of 20,000 cycles
+without a difference.
+
+Against run 16's ECO revision, setup at SS rose from +2.9 to +10.0 ps (the
+ECO's own margin is 10 ps), with 435 Vt swaps where run 16 needed 888, and
+the worst path no longer starts at a macro.
+
+6 Outcome
+=========
+
+- Release 1.1 is commit 59a641a. Both revisions end in SIGNOFF OPEN with
+  the rtl check, a tool row, as the only open check; ``signoff run
+  --release`` was not run. The rtl rows of ``signoff/pending`` now name
+  run 18's evidence.
+- Setup, hold, slew and capacitance are met at every corner and mode of
+  both revisions; ``core_clk`` insertion at SS is 0.8 ps under the
+  specification's 350 ps, and hold at FF +8.0 ps.
+- ``runs/signoff.csv`` holds run 18's figures of both revisions.
