@@ -160,7 +160,8 @@ outcome reason cause
                code-length code)
 3       2      simple prefix code with a repeated or out-of-range symbol
 3       3      invalid context map (tree index out of range, or a run past its end)
-3       4      reserved bit set, or an invalid WBITS or MNIBBLES field
+3       4      reserved bit set, an invalid WBITS, or a last MLEN nibble or MSKIPLEN
+               byte of zero where MNIBBLES is over 4 or MSKIPBYTES over 1
 3       5      distance of zero or less, or beyond the window and the static
                dictionary
 3       6      command runs past the meta-block length

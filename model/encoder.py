@@ -731,7 +731,9 @@ class StreamEncoder:
         self._end(block, False)
         return block
 
-    def metadata(self, payload, reserved=0, last=False):
+    def metadata(self, payload, reserved=0, last=False, byte_count=None):
+        """A metadata meta-block. A byte count gives MSKIPBYTES, which may
+        leave a top MSKIPLEN byte of zero (a reserved encoding)."""
         block = self._begin("metadata")
         self.writer.write(int(last), 1)
         if last:
@@ -740,7 +742,8 @@ class StreamEncoder:
         self.writer.write(reserved, 1)
         if payload:
             value = len(payload) - 1
-            byte_count = max(1, (value.bit_length() + 7) // 8)
+            if byte_count is None:
+                byte_count = max(1, (value.bit_length() + 7) // 8)
             self.writer.write(byte_count, 2)
             self.writer.write(value, 8 * byte_count)
         else:

@@ -168,7 +168,7 @@ def test_long_code_need_of_the_review_trees():
 
 GENERATOR = os.path.join(ROOT, "tests", "cases", "make_cases.py")
 CASES = ["smoke", "review", "faults", "tags", "workload", "spill", "spill_reload", "spill_rate", "enables",
-         "positions", "simple_order", "long_codes", "far_reload"]
+         "positions", "simple_order", "long_codes", "far_reload", "fill_stop"]
 
 
 def test_case_generator_is_deterministic(tmp_path):

@@ -306,3 +306,38 @@ The sign-off's check does not read the proofs, so it counts six survivors.
 ``simple_pass`` is also left non-zero by a core reset or a verdict that
 stops the builder inside the four cycles of its sort. No run aims at that
 window, so mutant 91 is caught only from the power-up state.
+
+Two faults of the table builder
+===============================
+
+Two one-line faults of ``table_builder`` passed every run of the bench at
+commit 3459dd8. The bench now has a test for each, and the table below
+gives the run that fails on each fault. Each was built as the sign-off's
+bench is built (Verilator with ``+verilator+seed+1``) with the fault in a
+copy of the RTL, and run with ``+test=faults +seed=4``. The RTL is
+unchanged.
+
+=================================================== ====================================================
+fault                                               test and result
+=================================================== ====================================================
+the top MSKIPLEN byte read one bit higher, with     the fault case's 300-byte metadata block, whose two
+``{skip_bytes, 3'b001}`` in ``STATE_META_LENGTH``   MSKIPLEN bytes end in 0x01, must pass, and two blocks
+                                                    of two and three bytes whose top byte is 0 must be
+                                                    malformed (reason 4). The run fails with 5 errors,
+                                                    a malformed verdict in each pass of the first.
+``mixed_ready`` not cleared in ``STATE_FILL_SETUP`` ``check_fill_stop`` in the faults run (fill_stop
+                                                    case). A start record of the wrong type stops its
+                                                    meta-block at a released verdict, in 16 steps of 8
+                                                    cycles over the last 128 before the verdict time of
+                                                    the same header. Two stops fall between the walk of
+                                                    the last tree's mixed prefix and its first code.
+                                                    The next meta-block, whose first long code opens a
+                                                    mixed prefix in another list row, then fails with a
+                                                    literal mismatch (2 errors).
+=================================================== ====================================================
+
+Without a fault, every bench item passes (``signoff run --only
+design,bench``). The faults run's simulated time grows from 316 to 394 us,
+and the twelve runs take 47 s together on this machine (40 s before), over
+the 40 s that the sign-off's bench check advises, which slows its gate-level
+and mutant checks.

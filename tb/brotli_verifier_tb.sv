@@ -485,6 +485,10 @@ module brotli_verifier_tb;
     run_each_lane(max_symbols);
     wait_settled();
     u_host.check_all();
+
+    check_fill_stop();
+    wait_settled();
+    u_host.check_all();
   endtask
 
   // Core reset with every tag outstanding at the longest buffer latency. The
@@ -1098,6 +1102,58 @@ module brotli_verifier_tb;
           info($sformatf("descriptor %0d, lane %0d: MISMATCH_POSITION reads %0d", index, lane, value));
       end
     end
+    u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stop during a table fill
+  // ---------------------------------------------------------------------------
+  // Lane 0 alone, at a fixed latency and with every request taken. The start
+  // record of descriptor 1 has the wrong type, and the lane goes on building
+  // its tables until that verdict is presented. The verdict of descriptor 2
+  // ahead of it is held on the port and released at each step of the span
+  // before the verdict time of descriptor 0, which has the same header, so
+  // that descriptor 1 stops at points of its last tree's long codes. Each
+  // stop is followed by descriptor 2, whose first long code opens a mixed
+  // prefix, and which must pass.
+  task automatic check_fill_stop();
+    longint verdict_cycles;
+    longint release_cycles;
+    int     shown;
+
+    latency_min       = 4;
+    latency_max       = 4;
+    request_ready_pct = 100;
+    verdict_ready_pct = 100;
+    load_case("fill_stop");
+    u_host.write(ADDR_CONTROL, 32'h1);
+    repeat (ENABLE_DELAY_CYCLES + 2) @(posedge core_clk);
+    driver_enabled = 1;
+
+    queue_descriptor(0, 0);
+    wait_done();
+    verdict_cycles = (events[events.size() - 1].first_ps - presentations[presentations.size() - 1].accept_ps)
+                   / core_period_ps;
+    if (verdict_cycles <= FILL_STOP_SPAN)
+      fatal($sformatf("bench error: descriptor 0 of fill_stop has its verdict after %0d cycles", verdict_cycles));
+
+    for (release_cycles = verdict_cycles - FILL_STOP_SPAN; release_cycles < verdict_cycles; release_cycles += FILL_STOP_STEP) begin
+      verdict_ready_pct = 0;
+      shown = verdicts_shown;
+      queue_descriptor(2, 0);
+      while (verdicts_shown == shown)
+        @(posedge core_clk);
+      queue_descriptor(1, 0);
+      while (presentations[presentations.size() - 1].accept_ps == 0)
+        @(posedge core_clk);
+      repeat (release_cycles) @(posedge core_clk);
+      verdict_ready_pct = 100;
+      wait_done();
+    end
+    queue_descriptor(2, 0);
+    wait_done();
+    info($sformatf("fill stop: verdicts released %0d to %0d cycles after descriptor 1 was taken",
+                   verdict_cycles - FILL_STOP_SPAN, release_cycles - FILL_STOP_STEP));
     u_host.write(ADDR_CONTROL, {28'd0, CONTROL_RESET});
   endtask
 

@@ -96,6 +96,12 @@ package brotli_verifier_tb_pkg;
   localparam int LONG_CODE_CYCLES    = 2;
   localparam int LONG_CODE_ALLOWANCE = 512;
 
+  // A held verdict is released at each step over the last cycles before the
+  // verdict time of a meta-block with the same header. The span covers the
+  // long codes of its last tree, its short body and the verdict's grant.
+  localparam int FILL_STOP_SPAN = 128;
+  localparam int FILL_STOP_STEP = 8;
+
   // ---------------------------------------------------------------------------
   // Run settings
   // ---------------------------------------------------------------------------

@@ -680,6 +680,18 @@ def make_faults():
     stream.empty_last()
     case.present(case.add_stream(stream, expect="rejected"), 0, expect=lane_model.BAD_RESERVED, command=0)
 
+    # MSKIPLEN in two and three bytes: a top byte of 1 is valid, one of 0 reserved
+    payload = bytes(index % 251 for index in range(300))
+    stream = StreamEncoder(window_bits=18)
+    stream.metadata(payload)
+    stream.empty_last()
+    case.present(case.add_stream(stream), 0)
+    for byte_count in (2, 3):
+        stream = StreamEncoder(window_bits=18)
+        stream.metadata(payload[:200], byte_count=byte_count)
+        stream.empty_last()
+        case.present(case.add_stream(stream, expect="rejected"), 0, expect=lane_model.BAD_RESERVED, command=0)
+
     stream = plain_stream(57, 300, window_bits=17)
     stream.writer.buffer[0] |= 0x10
     case.present(case.add_stream(stream, expect="rejected"), 0, expect=lane_model.BAD_RESERVED, command=0)
@@ -1205,6 +1217,65 @@ def make_long_codes():
 
 
 # ---------------------------------------------------------------------------
+# fill stop
+# ---------------------------------------------------------------------------
+
+FILL_STOP_LITERALS = 64
+
+# One code of each length from 1 to 8 bits, so that the long codes below
+# share the last 8-bit prefix.
+SHORT_LENGTHS = [1, 2, 3, 4, 5, 6, 7, 8]
+
+# A prefix of codes of 9 to 15 bits. Its first code has 64 copies in a table
+# of 7 bits, which take 16 list rows.
+MIXED_PREFIX = [9, 10, 11, 12, 13, 14, 15, 15]
+
+
+def fill_stop_distances():
+    """A distance code whose long codes begin with 12 codes of 9 bits in six
+    pure prefixes (two list rows), then the mixed prefix."""
+    lengths = [1, 2, 3, 4, 5, 8] + [9] * 12 + MIXED_PREFIX
+    assert prefix_code.kraft_sum(lengths) == 1 << 15
+    return lengths + [0] * (rfc7932.distance_alphabet(0, 0) - len(lengths))
+
+
+def fill_stop_literals(symbols):
+    """A literal code whose first long code opens the mixed prefix."""
+    lengths = [0] * rfc7932.LITERAL_ALPHABET
+    for symbol, length in zip(symbols, SHORT_LENGTHS + MIXED_PREFIX):
+        lengths[symbol] = length
+    assert prefix_code.kraft_sum(lengths) == 1 << 15
+    return lengths
+
+
+def make_fill_stop():
+    """Descriptor 0 has a distance tree that ends with the mixed prefix, 1 is
+    the same meta-block after a start record of the wrong type, and 2 has a
+    literal tree whose first long code opens a mixed prefix in the first
+    list row, where descriptor 0 puts it in the third."""
+    case = Case("fill_stop")
+    generator = random.Random(130)
+
+    stream = StreamEncoder(window_bits=16)
+    stream.compressed(b"fill stop", MetaBlockOptions(commands=[Command(9, 0, 0)],
+                                                     forced_lengths={("distance", 0): fill_stop_distances()},
+                                                     last=True))
+    case.present(case.add_stream(stream), 0)
+    placed = case.add_stream(stream)
+    boundary_field(case, placed, 0, "type", 1)
+    case.present(placed, 0, expect=lane_model.MISMATCH_RECORD_TYPE, command=0)
+
+    symbols = list(b"etaoinsr") + list(b"ETAOINSR")
+    data = bytes(symbols) + bytes(generator.choice(symbols) for _ in range(FILL_STOP_LITERALS - len(symbols)))
+    stream = StreamEncoder(window_bits=16)
+    stream.compressed(data, MetaBlockOptions(commands=[Command(len(data), 0, 0)],
+                                             forced_lengths={("literal", 0): fill_stop_literals(symbols)},
+                                             last=True))
+    case.present(case.add_stream(stream), 0)
+    return case
+
+
+# ---------------------------------------------------------------------------
 # far reload
 # ---------------------------------------------------------------------------
 
@@ -1367,6 +1438,7 @@ CASES = {
     "simple_order": make_simple_order,
     "long_codes": make_long_codes,
     "far_reload": make_far_reload,
+    "fill_stop": make_fill_stop,
 }
 
 
