@@ -22,7 +22,11 @@ run beside it: alone (`make rtl-alone`) it passes every item on both
 revisions of run 18, inside every whole sign-off run it reads the RTL a
 second time, optimised, and fails. The stand-ins are its runs alone and
 the gate-level simulation (24 of 24 on both revisions). Later commits
-change documents and the text of the pending rows only.
+change documents, the text of the pending rows and the bench, which gains
+two tests with the test cases that they read (`runs/README.rst`, the
+section on two faults of the table builder). The RTL is unchanged. The
+gate-level simulation, coverage and mutant figures of run 18 are those of
+the earlier bench; the new bench has not been run on run 18's netlists.
 
 The release's RTL repairs the lane choice during a lane-enable change,
 the counting of a verdict that waits at the verdict port, the entry into
