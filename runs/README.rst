@@ -341,3 +341,15 @@ design,bench``). The faults run's simulated time grows from 316 to 394 us,
 and the twelve runs take 47 s together on this machine (40 s before), over
 the 40 s that the sign-off's bench check advises, which slows its gate-level
 and mutant checks.
+
+CI at commit 92eccaf (``.ci/run`` on a clean clone with an empty HOME, 70
+minutes) passed with this bench. Its mutant check caught 27 of 30 over all
+modules (bar 26) and 15 of 20 in control logic (bar 14), and coverage was
+98.9% of lines (2,629 of 2,659) and 96.4% of branches (1,212 of 1,257).
+That run drew other mutants than the section above, on the same RTL. Its
+survivors are 0, 28, 92, 96, 105 and 108 as above, and two new ones that
+have neither a test nor a proof yet: mutant 8 (address bit 1 of lane 2's
+second-level table inverted at the macro's pin, at every access) and
+mutant 94 (``reset || cancel`` stuck at 0 in the logic of
+``move_to_front`` in ``table_builder``). Mutant 16 (a clock gate's test
+enable stuck at 0) was set aside by the check.

@@ -141,6 +141,12 @@ Open (details in `runs/eighth_pass.rst` and `runs/tenth_pass.rst`):
   simple code not cleared) is caught only from the power-up state, not
   after a reset or a stop inside the sort (`runs/README.rst`, the section
   on the repaired RTL).
+- CI at commit 92eccaf, with the bench's two added tests, drew other
+  mutants on the same RTL and caught 27 of 30 and 15 of 20. Two of its
+  survivors, 8 and 94, have no test or proof yet (`runs/README.rst`, the
+  section on two faults of the table builder).
+- The twelve bench runs take 47 s together, over the 40 s that the
+  sign-off's bench check advises, and CI took 70 minutes at commit 92eccaf.
 - Release 1.0's RTL (run 16) had the earlier draw, where survivors 3 and
   102 remained and 0, 91, 95 and 104 are proved equivalent.
 - The clock tree uses three taps a lane channel where the plan has two
